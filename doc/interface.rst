@@ -1,0 +1,350 @@
+Azulejo-IBC interface
+=====================
+
+The engine evaluates intra-block-copy candidates for one encoder core. Mode
+decision sends the candidates of a block and then the block's original luma.
+Each candidate is costed in three orientations (plain, horizontal flip and
+vertical flip) against a 128x64 window of reconstructed luma, and the engine
+returns one result for every candidate and the winning prediction of the
+block. Reconstruction writes keep the window current. Registers are reached
+over AXI4-Lite.
+
+Every streaming interface uses a valid/ready handshake. A transfer takes
+place at a rising edge of ``clk`` at which both valid and ready are high. A
+source that raises valid holds it and its data until the transfer. Data
+inputs are ignored while their valid is low. Samples are unsigned 8-bit luma.
+
+Ports
+-----
+
+======================= ===== ====== ======== ==============================================
+port                    width dir    clock    description
+======================= ===== ====== ======== ==============================================
+``clk``                 1     in              core clock, 1.125 GHz
+``rst_n``               1     in     async    core reset, active low
+``axi_clk``             1     in              register clock, ``clk`` divided by 2, phase-aligned
+``axi_rst_n``           1     in     async    register reset, active low
+``cand_valid``          1     in     clk      candidate offered
+``cand_ready``          1     out    clk      candidate accepted
+``cand_data``           32    in     clk      candidate word
+``orig_valid``          1     in     clk      original row pair offered
+``orig_ready``          1     out    clk      original row pair accepted
+``orig_data``           256   in     clk      two rows of 16 original samples
+``recon_valid``         1     in     clk      reconstruction write offered
+``recon_ready``         1     out    clk      reconstruction write accepted
+``recon_addr``          9     in     clk      write address
+``recon_data``          256   in     clk      two rows of 16 reconstructed samples
+``res_valid``           1     out    clk      result offered
+``res_ready``           1     in     clk      result accepted
+``res_data``            32    out    clk      result word
+``pred_valid``          1     out    clk      prediction row pair offered
+``pred_ready``          1     in     clk      prediction row pair accepted
+``pred_data``           256   out    clk      two rows of 16 prediction samples
+``pred_last``           1     out    clk      last row pair of the block's prediction
+``s_axi_awvalid``       1     in     axi_clk  write address valid
+``s_axi_awready``       1     out    axi_clk  write address ready
+``s_axi_awaddr``        12    in     axi_clk  write byte address
+``s_axi_wvalid``        1     in     axi_clk  write data valid
+``s_axi_wready``        1     out    axi_clk  write data ready
+``s_axi_wdata``         32    in     axi_clk  write data
+``s_axi_wstrb``         4     in     axi_clk  write byte strobes
+``s_axi_bvalid``        1     out    axi_clk  write response valid
+``s_axi_bready``        1     in     axi_clk  write response ready
+``s_axi_bresp``         2     out    axi_clk  write response
+``s_axi_arvalid``       1     in     axi_clk  read address valid
+``s_axi_arready``       1     out    axi_clk  read address ready
+``s_axi_araddr``        12    in     axi_clk  read byte address
+``s_axi_rvalid``        1     out    axi_clk  read data valid
+``s_axi_rready``        1     in     axi_clk  read data ready
+``s_axi_rdata``         32    out    axi_clk  read data
+``s_axi_rresp``         2     out    axi_clk  read response
+``scan_en``             1     in              scan shift enable, low in functional mode
+``scan_in``             8     in              scan chain inputs
+``scan_out``            8     out             scan chain outputs
+======================= ===== ====== ======== ==============================================
+
+Row pairs
+---------
+
+``orig_data``, ``recon_data`` and ``pred_data`` carry two rows of 16
+samples. Bits 127:0 hold the even row of the pair and bits 255:128 the odd
+row. Sample ``i`` (column ``i`` from the left) of the even row is bits
+``8i+7:8i``, and of the odd row bits ``128+8i+7:128+8i``.
+
+Candidates
+----------
+
+========= ========= =======================================================
+bits      field     meaning
+========= ========= =======================================================
+2:0       ``bx``    block column in the CTU, in units of 8 samples
+5:3       ``by``    block row in the CTU, in units of 8 rows
+6         ``wide``  block width: 0 for 8, 1 for 16
+7         ``tall``  block height: 0 for 8, 1 for 16
+9:8       ``ctu``   CTU index, the CTU count modulo 4
+10        ``left``  the CTU to the left may be referenced
+18:11     ``vx``    horizontal vector component, two's complement
+25:19     ``vy``    vertical vector component, two's complement
+26        ``last``  last candidate of the block
+31:27               reserved, ignored
+========= ========= =======================================================
+
+A block has 1 to 8 candidates, sent in order. Candidate ``c`` of a block is
+the ``c``-th word after the block's first one. The fields ``bx``, ``by``,
+``wide``, ``tall``, ``ctu`` and ``left`` are taken from the block's first
+candidate and ignored in the others. The eighth candidate ends the block
+whether or not ``last`` is set. If it is not set, ``STATUS.overrun`` is set.
+
+The block covers columns ``8*bx`` to ``8*bx+w-1`` and rows ``8*by`` to
+``8*by+h-1`` of its CTU, where ``w`` and ``h`` are its width and height.
+``left`` is clear for the first CTU of a CTU row, picture or tile.
+
+Lambda is the value of ``LAMBDA`` when the block's first candidate is
+accepted.
+
+Reconstruction writes
+---------------------
+
+======= ========= ==========================================================
+bits    field     meaning
+======= ========= ==========================================================
+1:0     ``col``   column in units of 16 samples, within the CTU
+6:2     ``pair``  row pair, rows ``2*pair`` and ``2*pair+1`` of the CTU
+8:7     ``ctu``   CTU index
+======= ========= ==========================================================
+
+A write stores 16 columns of two rows. The producer writes every CTU whole,
+in any order of its 128 writes, and writes each patch once.
+
+Results
+-------
+
+======= =========== =========================================================
+bits    field       meaning
+======= =========== =========================================================
+21:0    ``cost``    cost of the chosen orientation
+23:22   ``orient``  0 plain, 1 horizontal flip, 2 vertical flip
+24      ``valid``   at least one orientation is valid
+27:25   ``index``   candidate index in the block
+28      ``last``    last candidate of the block
+31:29               zero
+======= =========== =========================================================
+
+Results are returned in the order in which the candidates were accepted,
+exactly one for each. The chosen orientation is the valid one of least cost,
+with ties going to plain, then horizontal, then vertical. When no
+orientation is valid, ``valid`` is 0, ``cost`` is all ones and ``orient`` is
+0.
+
+Prediction
+----------
+
+After its last result has been computed, a block whose candidates include a
+valid orientation returns its prediction: ``h/2`` row pairs in row order,
+with ``pred_last`` set on the last. The prediction is the reference of the
+block's winner, the valid orientation of least cost over all its candidates,
+with ties going to the lower candidate index and then to plain, horizontal,
+vertical. The samples are mirrored as the orientation says. For an 8-wide
+block, samples 8 to 15 of each row are zero. A block with no valid
+orientation returns no prediction. Predictions come in block order. Their
+order against the results is free.
+
+Reference window
+----------------
+
+Coordinates are relative to the top-left sample of the block's CTU. The
+window holds columns -64 to 63 (the CTU to the left and the current CTU) and
+rows 0 to 63.
+
+For orientation ``o`` of a candidate, the reference's top-left sample is
+``x0 = 8*bx + vx`` and ``y0 = 8*by + vy``. Prediction sample ``P(i, j)``, at
+column ``i`` and row ``j`` of the block, is the reconstructed sample
+
+=============== ===================================
+orientation     ``P(i, j)``
+=============== ===================================
+plain           ``R(x0 + i, y0 + j)``
+horizontal      ``R(x0 + w - 1 - i, y0 + j)``
+vertical        ``R(x0 + i, y0 + h - 1 - j)``
+=============== ===================================
+
+An orientation is valid when all of the following hold:
+
+1. The block lies inside its CTU: ``8*bx + w <= 64`` and ``8*by + h <= 64``.
+2. The reference lies inside the window: ``-64 <= x0``, ``x0 + w <= 64``,
+   ``0 <= y0`` and ``y0 + h <= 64``.
+3. Every sample of the reference has been reconstructed, as the map below
+   records it at the acceptance of the candidate.
+4. A horizontal flip has ``vy = 0``, and a vertical flip has ``vx = 0``.
+
+The map records reconstruction in units of 16 columns by 2 rows, for two
+window halves of 64x64 samples. Half ``k`` holds the CTU whose index has low
+bit ``k``, and remembers that CTU's 2-bit index. A write to a half that holds
+another index first clears the half and takes the new index, and then marks
+its own unit. Samples in columns 0 to 63 count as reconstructed when half
+``ctu & 1`` holds index ``ctu`` and their unit is marked. Samples in columns
+-64 to -1 count when ``left`` is set, half ``(ctu - 1) & 1`` holds index
+``(ctu - 1) & 3``, and their unit is marked. A write accepted in the same
+cycle as a candidate is not seen by that candidate. A core reset clears the
+map, with half 0 holding index 0 and half 1 index 1.
+
+Because a write into the half of an older CTU overwrites samples that
+earlier blocks may reference, the producers keep this order: the first write
+of a CTU is offered only after the last result and the last prediction row
+pair of every block that may reference the half it replaces. A block that
+reads a half while it is replaced gets unspecified costs and prediction, but
+still exactly one result for each candidate.
+
+Cost
+----
+
+The cost of an orientation is ``SATD + lambda * rate``.
+
+With ``D(i, j) = O(i, j) - P(i, j)``, the difference between the original and
+the prediction, ``SATD`` is the sum, over the block's 4x4 sub-blocks, of the
+sum of the absolute values of ``H * D4 * H``, where ``D4`` is the sub-block's
+4x4 difference and
+
+::
+
+    H = |  1  1  1  1 |
+        |  1 -1  1 -1 |
+        |  1  1 -1 -1 |
+        |  1 -1 -1  1 |
+
+No normalisation is applied. For a signed vector component ``v``, let
+``m = 2v - 1`` for ``v > 0`` and ``m = -2v`` otherwise. Its rate is
+``2 * floor(log2(m + 1)) + 1`` bins, the length of its signed Exp-Golomb
+code, and ``rate`` is the sum over ``vx`` and ``vy``. A 4x4 sub-block gives at
+most ``128 * 255``, so a cost is below ``2^20`` and the 22-bit field never
+overflows.
+
+Invalid orientations are costed too, so that the schedule does not depend on
+the window's state, and their costs are discarded.
+
+Schedule and original rows
+--------------------------
+
+The orientations of a block form slots ``s = 3c + o``, for candidate ``c`` and
+orientation ``o`` (0 plain, 1 horizontal, 2 vertical). The engine runs them in
+passes of ``LANES`` slots. Slot ``s`` runs in pass ``s / LANES`` (integer
+division), so a block of ``n`` candidates takes ``ceil(3n / LANES)`` passes.
+``LANES`` is given by the identification register.
+
+For each pass, mode decision sends the block's ``h/2`` original row pairs in
+row order, so a block's original is sent once for each pass. Row pairs of a
+block are accepted only after its last candidate has been accepted. The
+candidates of the next block may be accepted while a block is running. The
+row pairs of consecutive blocks follow each other with no separator.
+
+A block's result for candidate ``c`` is sent once its three slots have been
+costed. The prediction pass of a block runs after its last pass, once the
+winner is known, and may follow passes of later blocks.
+
+Throughput and latency
+----------------------
+
+A pass of a block of height ``h`` takes ``h/2`` cycles, and a write takes one
+cycle in which no row pair is accepted. Writes take priority over row pairs.
+For a 16x16 block with eight candidates and eight lanes, a block takes three
+passes and one prediction pass, 32 cycles, plus one cycle for each write. A
+sustained stream of such blocks, each with eight writes and with every input
+offered back to back and every output ready, runs at 40 cycles per block or
+fewer.
+
+From the acceptance of a block's first row pair to the acceptance of its
+first result, with no writes and the result port ready, at most 26 cycles
+pass.
+
+Backpressure
+------------
+
+``res_ready`` and ``pred_ready`` may be held low for any time. Results and
+prediction rows are buffered inside the engine, and when the buffers cannot
+take another block's results and prediction, ``orig_ready`` stays low. No
+result or prediction row is dropped or reordered. Reconstruction writes are
+still accepted while outputs are blocked.
+
+Registers
+---------
+
+The registers are 32 bits wide, at byte addresses decoded from
+``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]``. ``s_axi_wstrb`` selects
+the bytes written.
+
+======= ================ ====== ============ ====================================================
+address name             access reset        fields
+======= ================ ====== ============ ====================================================
+0x000   ``ID``           RO     0x1BC0_0108  31:16 0x1BC0, 15:8 revision 1, 7:4 zero, 3:0 ``LANES``
+0x004   ``CTRL``         RW     0x0000_0000  0 ``enable``; 31:1 reserved, read as zero
+0x008   ``LAMBDA``       RW     0x0000_0010  9:0 lambda; 31:10 reserved, read as zero
+0x00C   ``STATUS``       RO/W1C 0x0000_0000  0 ``busy`` (RO), 1 ``overrun`` (write 1 to clear)
+0x010   ``BLOCKS``       RO     0x0000_0000  blocks whose last candidate has been accepted
+0x014   ``CANDIDATES``   RO     0x0000_0000  candidates accepted
+0x018   ``WRITES``       RO     0x0000_0000  reconstruction writes accepted
+======= ================ ====== ============ ====================================================
+
+``enable`` allows new blocks. While it is clear, ``cand_ready`` is low at
+the start of a block. A block whose first candidate has been accepted is
+completed. ``busy`` is set while a block's candidates, passes, results or
+prediction are in the engine. ``overrun`` is set when a block's eighth
+candidate has no ``last`` flag. The counters count in the ``clk`` domain, one
+for every event, wrap at 2^32 and are cleared by the core reset. A read
+returns their value in the ``axi_clk`` cycle of the read.
+
+Reads and writes of an address outside 0x000 to 0x018 get ``SLVERR`` (2),
+with read data zero, and change nothing. Writes to read-only registers are
+ignored with ``OKAY``.
+
+AXI4-Lite behaviour
+-------------------
+
+The register file serves one access at a time. It accepts a write when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready``
+and ``s_axi_wready`` together, and a read when ``s_axi_arvalid`` is high and
+no write is accepted in that cycle. The response follows in the next
+``axi_clk`` cycle and is held until its ready. No new access is accepted
+while a response waits. When a read and a write are offered in the same
+cycle, the write is served first and the read returns the written value.
+
+Clocks
+------
+
+``axi_clk`` is ``clk`` divided by two outside the block and arrives with its
+rising edges aligned to rising edges of ``clk``. Transfers between the
+register file and the core are timed as synchronous paths. Configuration
+(``enable`` and lambda) is sampled by the core when a block starts.
+
+Resets
+------
+
+Each reset is asynchronous at its port, active low, and synchronised inside
+the engine. While a reset is low, the ports of its domain accept nothing: the
+ready and valid outputs of those interfaces are forced low from the reset
+port itself, in the same cycle.
+
+========== ============================ ================================================================
+reset      minimum low time             effect
+========== ============================ ================================================================
+``rst_n``  8 ``clk`` cycles             candidates, blocks in flight, buffered results and prediction
+                                        rows and pending writes are discarded, the map is cleared, and
+                                        ``STATUS`` and the counters read zero. The window's samples and
+                                        the registers ``CTRL`` and ``LAMBDA`` keep their values.
+``axi_rst_n`` 4 ``axi_clk`` cycles      ``CTRL`` and ``LAMBDA`` return to their reset values and a
+                                        pending response is dropped. The core keeps running: blocks
+                                        already started complete, and new blocks wait for ``enable``.
+========== ============================ ================================================================
+
+The ready outputs of a domain rise no later than 4 cycles of its clock after
+its reset has risen, and an access offered in the first cycle after the reset
+ends is accepted then. The resets may be applied alone or together, in any
+cycle. A core reset does not disturb an AXI access in progress, which
+completes with the counters and ``STATUS`` as the reset left them.
+
+Scan
+----
+
+``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out`` at
+every rising edge of ``clk`` and ``axi_clk``. Chain ``k`` ends at
+``scan_out[k]``. In functional mode ``scan_en`` is held low, and ``scan_in``
+is ignored.
