@@ -26,12 +26,19 @@ module ibc_lane
     reset <= !rst_n;
   end
 
+  // the lane number is static, registered so that no deep path starts at the port
+  logic [2:0] lane;
+
+  always_ff @(posedge clk) begin
+    lane <= lane_id;
+  end
+
   // lane position in a pass and return cycle
   logic [2:0] position;
   logic       second_return;
 
   always_comb begin
-    case (lane_id)
+    case (lane)
       3'd0: position = 3'(lane_position(0));
       3'd1: position = 3'(lane_position(1));
       3'd2: position = 3'(lane_position(2));
@@ -44,7 +51,7 @@ module ibc_lane
   end
 
   always_comb begin
-    case (lane_id)
+    case (lane)
       3'd0: second_return = 1'(lane_return_cycle(0));
       3'd1: second_return = 1'(lane_return_cycle(1));
       3'd2: second_return = 1'(lane_return_cycle(2));
@@ -91,7 +98,7 @@ module ibc_lane
   assign start = command_read && fields[5];
   assign read_step = command_read && slot_valid;
   assign write_step = command == CMD_WRITE;
-  assign prediction_step = command == CMD_PRED && command_data[2:0] == lane_id;
+  assign prediction_step = command == CMD_PRED && command_data[2:0] == lane;
 
   // setup of the next and the current block
   logic [6:0] slot_vector_x;
@@ -308,7 +315,7 @@ module ibc_lane
     .clk(clk),
     .reset(reset),
     .second_return(second_return),
-    .field(lane_id[0]),
+    .field(lane[0]),
     .capture(read_step && fields[6]),
     .capture_rate(slot_rate),
     .capture_lambda(lambda),
