@@ -1,0 +1,13 @@
+# supply straps, shared by the grid and by the pin placement that keeps clear of them
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# layers: signals up to M6, supply pins on M6 for the top's M7
+set top_routing_layer M6
+set supply_pin_layer M6
