@@ -1,0 +1,84 @@
+module ibc_prediction
+  import ibc_pkg::*;
+#(
+  parameter int PREDICTION_DEPTH = 3,
+  parameter int PREDICTION_BITS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         end_issued,
+  input  logic         return_valid,
+  input  logic [255:0] return_data,
+
+  output logic         pred_valid,
+  output logic [255:0] pred_data,
+  output logic         pred_last,
+  input  logic         pred_ready,
+  output logic         prediction_freed
+);
+
+  // an end step reaches the return register after the tap, the lane and the merge
+  localparam int END_DELAY = LANE_PRED_CYCLES + 2;
+
+  logic [END_DELAY-1:0] end_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_delay <= '0;
+    end else begin
+      end_delay <= {end_delay[END_DELAY-2:0], end_issued};
+    end
+  end
+
+  // prediction buffer and output register
+  logic [PREDICTION_BITS:0] row_count;
+  logic [256:0] row_head;
+  logic row_load;
+  logic output_clk;
+
+  ibc_fifo #(
+    .WIDTH       (257),
+    .DEPTH       (PREDICTION_DEPTH),
+    .POINTER_BITS(PREDICTION_BITS)
+  ) u_rows (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (return_valid),
+    .push_data  ({end_delay[END_DELAY-1], return_data}),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop        (row_load),
+    .head_data  (row_head),
+    .count      (row_count)
+  );
+
+  assign row_load = row_count != '0 && (!pred_valid || pred_ready);
+  assign prediction_freed = pred_valid && pred_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_valid <= 1'b0;
+    end else begin
+      pred_valid <= row_load || (pred_valid && !pred_ready);
+    end
+  end
+
+  ibc_clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (row_load),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    pred_last <= row_head[256];
+    pred_data <= row_head[255:0];
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !end_delay[END_DELAY-1] || return_valid);
+
+endmodule

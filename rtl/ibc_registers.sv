@@ -1,0 +1,157 @@
+module ibc_registers
+  import ibc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+
+  input  logic        s_axi_awvalid,
+  input  logic [9:0]  write_address,
+  input  logic        s_axi_wvalid,
+  input  logic [9:0]  s_axi_wdata,
+  input  logic [1:0]  s_axi_wstrb,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  input  logic [9:0]  read_address,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        access_ready,
+
+  input  logic        candidate_accepted,
+  input  logic        block_accepted,
+  input  logic        write_accepted,
+  input  logic        overrun_set,
+  input  logic        busy,
+  output logic        enable,
+  output logic [9:0]  lambda
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  localparam logic [9:0] ADDRESS_ID = 10'd0;
+  localparam logic [9:0] ADDRESS_CTRL = 10'd1;
+  localparam logic [9:0] ADDRESS_LAMBDA = 10'd2;
+  localparam logic [9:0] ADDRESS_STATUS = 10'd3;
+  localparam logic [9:0] ADDRESS_BLOCKS = 10'd4;
+  localparam logic [9:0] ADDRESS_CANDIDATES = 10'd5;
+  localparam logic [9:0] ADDRESS_WRITES = 10'd6;
+
+  // handshakes, one access at a time
+  logic write_accept;
+  logic read_accept;
+  logic bvalid_next;
+  logic rvalid_next;
+
+  assign write_accept = s_axi_awvalid && s_axi_wvalid && access_ready;
+  assign read_accept = s_axi_arvalid && access_ready;
+  assign bvalid_next = write_accept || (s_axi_bvalid && !s_axi_bready);
+  assign rvalid_next = read_accept || (s_axi_rvalid && !s_axi_rready);
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      access_ready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      access_ready <= !bvalid_next && !rvalid_next;
+      s_axi_bvalid <= bvalid_next;
+      s_axi_rvalid <= rvalid_next;
+    end
+  end
+
+  // configuration
+  logic ctrl_write;
+  logic lambda_write;
+  logic enable_next;
+  logic [9:0] lambda_next;
+  logic overrun_clear;
+
+  assign ctrl_write = write_accept && write_address == ADDRESS_CTRL;
+  assign lambda_write = write_accept && write_address == ADDRESS_LAMBDA;
+  assign enable_next = ctrl_write && s_axi_wstrb[0] ? s_axi_wdata[0] : enable;
+  assign lambda_next[7:0] = lambda_write && s_axi_wstrb[0] ? s_axi_wdata[7:0] : lambda[7:0];
+  assign lambda_next[9:8] = lambda_write && s_axi_wstrb[1] ? s_axi_wdata[9:8] : lambda[9:8];
+  assign overrun_clear = write_accept && write_address == ADDRESS_STATUS
+                      && s_axi_wstrb[0] && s_axi_wdata[1];
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      enable <= 1'b0;
+      lambda <= LAMBDA_RESET;
+    end else begin
+      enable <= enable_next;
+      lambda <= lambda_next;
+    end
+  end
+
+  // status and counters in the core clock domain
+  logic clear_request;
+  logic clear_seen;
+  logic overrun;
+  logic [31:0] blocks;
+  logic [31:0] candidates;
+  logic [31:0] writes;
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      clear_request <= 1'b0;
+    end else begin
+      clear_request <= overrun_clear;
+    end
+  end
+
+  // a clear request spans two core cycles and acts in the first, where a set wins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b0;
+      overrun <= 1'b0;
+      blocks <= '0;
+      candidates <= '0;
+      writes <= '0;
+    end else begin
+      clear_seen <= clear_request;
+      overrun <= overrun_set || (overrun && !(clear_request && !clear_seen));
+      blocks <= blocks + 32'(block_accepted);
+      candidates <= candidates + 32'(candidate_accepted);
+      writes <= writes + 32'(write_accepted);
+    end
+  end
+
+  // responses, where a read beside a write returns the written value
+  logic [31:0] read_value;
+  logic read_error;
+
+  always_comb begin
+    read_error = 1'b0;
+    case (read_address)
+      ADDRESS_ID: read_value = {ID_CODE, REVISION, 4'd0, 4'(LANES)};
+      ADDRESS_CTRL: read_value = {31'd0, enable_next};
+      ADDRESS_LAMBDA: read_value = {22'd0, lambda_next};
+      ADDRESS_STATUS: read_value = {30'd0, overrun && !overrun_clear, busy};
+      ADDRESS_BLOCKS: read_value = blocks;
+      ADDRESS_CANDIDATES: read_value = candidates;
+      ADDRESS_WRITES: read_value = writes;
+      default: begin
+        read_value = '0;
+        read_error = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (write_accept) begin
+      s_axi_bresp <= write_address > ADDRESS_WRITES ? RESP_SLVERR : RESP_OKAY;
+    end
+    if (read_accept) begin
+      s_axi_rdata <= read_value;
+      s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+module ibc_return
+  import ibc_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  input  logic [LANES-1:0][45:0]          ret_cost,
+  input  logic [LANES-1:0]                ret_pred_valid,
+  input  logic [LANES-1:0][255:0]         ret_pred_data,
+
+  output logic [3:0]                      return_valid,
+  output logic [3:0][COST_BITS-1:0]       return_cost,
+  output logic                            prediction_valid,
+  output logic [255:0]                    prediction_data
+);
+
+  // each half ORs its lanes on the way to the centre
+  logic [45:0] west_cost;
+  logic [45:0] east_cost;
+  logic west_pred_valid;
+  logic east_pred_valid;
+  logic [255:0] west_pred_data;
+  logic [255:0] east_pred_data;
+
+  always_comb begin
+    west_cost = '0;
+    east_cost = '0;
+    west_pred_valid = 1'b0;
+    east_pred_valid = 1'b0;
+    west_pred_data = '0;
+    east_pred_data = '0;
+    for (int lane = 0; lane < LANES / 2; lane++) begin
+      west_cost = west_cost | ret_cost[lane];
+      west_pred_valid = west_pred_valid | ret_pred_valid[lane];
+      west_pred_data = west_pred_data | ret_pred_data[lane];
+    end
+    for (int lane = LANES / 2; lane < LANES; lane++) begin
+      east_cost = east_cost | ret_cost[lane];
+      east_pred_valid = east_pred_valid | ret_pred_valid[lane];
+      east_pred_data = east_pred_data | ret_pred_data[lane];
+    end
+  end
+
+  // return register, with pass positions 0 to 3 of the returning half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      prediction_valid <= 1'b0;
+    end else begin
+      return_valid <= {east_cost[45], east_cost[22], west_cost[45], west_cost[22]};
+      prediction_valid <= west_pred_valid || east_pred_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_cost <= {east_cost[44:23], east_cost[21:0], west_cost[44:23], west_cost[21:0]};
+    prediction_data <= west_pred_data | east_pred_data;
+  end
+
+endmodule

@@ -1,0 +1,320 @@
+module ibc_sequencer
+  import ibc_pkg::*;
+#(
+  parameter int RESULT_DEPTH = 8,
+  parameter int RESULT_BITS = 3,
+  parameter int PREDICTION_DEPTH = 3,
+  parameter int PREDICTION_BITS = 2,
+  parameter int WINNER_DEPTH = 4,
+  parameter int WINNER_BITS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         orig_valid,
+  output logic         orig_ready,
+  input  logic         recon_valid,
+  output logic         recon_ready,
+  input  logic [8:0]   recon_addr,
+  input  logic [255:0] recon_data,
+
+  output logic         write_accepted,
+  output logic         map_update,
+  output logic [8:0]   map_address,
+
+  input  logic         next_ready,
+  input  logic [2:0]   next_last_index,
+  input  logic [1:0]   next_last_pass,
+  input  logic         next_tall,
+  output logic         block_start,
+
+  input  logic         winner_push,
+  input  logic [28:0]  winner_descriptor,
+  input  logic         winner_none,
+  input  logic         result_freed,
+  input  logic         prediction_freed,
+
+  output logic [1:0]   command,
+  output logic [7:0]   command_address,
+  output logic         read_accept,
+  output logic [255:0] alternate_data,
+  output logic         busy
+);
+
+  // prediction rows are counted up to the output register
+  localparam int PREDICTION_CREDITS = PREDICTION_DEPTH + 1;
+
+  // results that pass p of a block with candidates 0 to last_index completes
+  function automatic int pass_results(input logic [1:0] pass, input logic [2:0] last_index);
+    int count;
+    count = 0;
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      if (candidate <= int'(last_index) && (3 * candidate + 2) / LANES == int'(pass)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int chunk(input int rows);
+    return rows < PREDICTION_CREDITS ? rows : PREDICTION_CREDITS;
+  endfunction
+
+  // write buffer of one entry
+  logic write_accept;
+  logic write_pending;
+  logic write_issue;
+  logic write_waiting;
+  logic write_held;
+  logic [1:0] write_count;
+  logic [263:0] write_head;
+  logic orig_ready_next;
+
+  assign write_accept = recon_valid && recon_ready;
+  assign write_pending = write_count != 2'd0;
+  assign write_issue = write_pending && !read_accept;
+  assign write_waiting = write_pending && !write_issue;
+  assign write_held = write_waiting || write_accept;
+
+  ibc_fifo #(
+    .WIDTH       (264),
+    .DEPTH       (1),
+    .POINTER_BITS(1)
+  ) u_write_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (write_accept),
+    .push_data  ({recon_addr[7:0], recon_data}),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop        (write_issue),
+    .head_data  (write_head),
+    .count      (write_count)
+  );
+
+  // a held write leaves at the next edge unless a read step may take it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recon_ready <= 1'b0;
+    end else begin
+      recon_ready <= !write_held || !orig_ready_next;
+    end
+  end
+
+  // the map sees a write one edge after its handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_update <= 1'b0;
+    end else begin
+      map_update <= write_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_accept) begin
+      map_address <= recon_addr;
+    end
+  end
+
+  assign write_accepted = write_accept;
+
+  // read passes
+  logic block_active;
+  logic [2:0] row;
+  logic [1:0] pass;
+  logic [1:0] last_pass;
+  logic [2:0] last_index;
+  logic tall;
+  logic read_end;
+  logic block_end;
+  logic block_active_next;
+  logic [2:0] row_next;
+  logic [1:0] pass_next;
+
+  assign read_accept = orig_valid && orig_ready;
+  assign read_end = block_active && row == (tall ? 3'd7 : 3'd3);
+  assign block_end = read_end && pass == last_pass;
+  assign block_start = read_accept && !block_active;
+  assign block_active_next = block_start || (block_active && !(read_accept && block_end));
+  assign row_next = !read_accept ? row : read_end ? 3'd0 : row + 3'd1;
+  assign pass_next = !(read_accept && read_end) ? pass : block_end ? 2'd0 : pass + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_active <= 1'b0;
+      row <= '0;
+      pass <= '0;
+    end else begin
+      block_active <= block_active_next;
+      row <= row_next;
+      pass <= pass_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      last_pass <= next_last_pass;
+      last_index <= next_last_index;
+      tall <= next_tall;
+    end
+  end
+
+  // blocks waiting for their prediction
+  logic [WINNER_BITS:0] winner_count;
+  logic [28:0] winner_head;
+  logic winner_pop;
+
+  ibc_fifo #(
+    .WIDTH       (29),
+    .DEPTH       (WINNER_DEPTH),
+    .POINTER_BITS(WINNER_BITS)
+  ) u_winners (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (winner_push),
+    .push_data  (winner_descriptor),
+    .push_second(1'b0),
+    .second_data('0),
+    .pop        (winner_pop),
+    .head_data  (winner_head),
+    .count      (winner_count)
+  );
+
+  // prediction passes, in chunks that the prediction buffer can take
+  logic prediction_active;
+  logic prediction_running;
+  logic [2:0] prediction_row;
+  logic [28:0] descriptor;
+  logic [PREDICTION_BITS:0] prediction_credits;
+  logic [PREDICTION_BITS:0] credits_left;
+  logic prediction_issue;
+  logic prediction_end;
+  logic prediction_resume;
+  logic prediction_running_next;
+  int rows_left;
+  int winner_rows;
+
+  assign prediction_issue = prediction_running && !write_pending;
+  assign prediction_end = prediction_row == (descriptor[10] ? 3'd7 : 3'd3);
+  assign credits_left = prediction_credits - (PREDICTION_BITS + 1)'(prediction_issue);
+  assign rows_left = (descriptor[10] ? 8 : 4) - int'(prediction_row);
+  assign winner_rows = winner_head[10] ? 8 : 4;
+
+  // a chunk starts or resumes only where a read pass would start
+  assign winner_pop = row_next == 3'd0
+                   && !(prediction_active && !(prediction_issue && prediction_end))
+                   && winner_count != '0
+                   && int'(credits_left) >= chunk(winner_rows);
+  assign prediction_resume = row_next == 3'd0
+                          && prediction_active && !prediction_running
+                          && int'(credits_left) >= chunk(rows_left);
+  assign prediction_running_next = winner_pop || prediction_resume
+                                || (prediction_running
+                                    && !(prediction_issue && (prediction_end || credits_left == '0)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prediction_active <= 1'b0;
+      prediction_running <= 1'b0;
+      prediction_row <= '0;
+    end else begin
+      prediction_running <= prediction_running_next;
+      if (winner_pop) begin
+        prediction_active <= 1'b1;
+        prediction_row <= '0;
+      end else if (prediction_issue && prediction_end) begin
+        prediction_active <= 1'b0;
+        prediction_row <= '0;
+      end else if (prediction_issue) begin
+        prediction_row <= prediction_row + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (winner_pop) begin
+      descriptor <= winner_head;
+    end
+  end
+
+  // credits for results, prediction rows and waiting blocks
+  logic [RESULT_BITS:0] result_credits;
+  logic [WINNER_BITS:0] blocks_pending;
+  logic [2:0] upcoming_last_index;
+  logic [1:0] upcoming_pass;
+  logic read_ready_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_credits <= (RESULT_BITS + 1)'(RESULT_DEPTH);
+      prediction_credits <= (PREDICTION_BITS + 1)'(PREDICTION_CREDITS);
+      blocks_pending <= '0;
+    end else begin
+      result_credits <= result_credits + (RESULT_BITS + 1)'(result_freed)
+                      - (read_accept && row == 3'd0
+                         ? (RESULT_BITS + 1)'(pass_results(pass, block_active ? last_index
+                                                                              : next_last_index))
+                         : '0);
+      prediction_credits <= credits_left + (PREDICTION_BITS + 1)'(prediction_freed);
+      blocks_pending <= blocks_pending + (WINNER_BITS + 1)'(block_start)
+                      - (WINNER_BITS + 1)'(winner_pop) - (WINNER_BITS + 1)'(winner_none);
+    end
+  end
+
+  // a pass starts only when the result buffer has room for the results it completes
+  assign upcoming_last_index = block_active_next ? last_index : next_last_index;
+  assign upcoming_pass = block_active_next ? pass_next : 2'd0;
+  assign read_ready_next = row_next != 3'd0
+                        || (int'(result_credits) >= pass_results(upcoming_pass, upcoming_last_index)
+                            && (block_active_next
+                                || (next_ready && int'(blocks_pending) < WINNER_DEPTH)));
+
+  // writes come first, then prediction steps, then read steps
+  assign orig_ready_next = !write_waiting && !prediction_running_next && read_ready_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      orig_ready <= 1'b0;
+    end else begin
+      orig_ready <= orig_ready_next;
+    end
+  end
+
+  // command into the broadcast centre register
+  always_comb begin
+    if (read_accept) begin
+      command = CMD_READ;
+      command_address = {1'b0, read_end, !block_active, pass, row};
+    end else if (write_issue) begin
+      command = CMD_WRITE;
+      command_address = write_head[263:256];
+    end else if (prediction_issue) begin
+      command = CMD_PRED;
+      command_address = {1'b0, prediction_end, 3'd0, prediction_row};
+    end else begin
+      command = CMD_IDLE;
+      command_address = '0;
+    end
+  end
+
+  assign alternate_data = write_pending ? write_head[255:0] : {227'd0, descriptor};
+
+  assign busy = blocks_pending != '0
+             || prediction_active
+             || result_credits != (RESULT_BITS + 1)'(RESULT_DEPTH)
+             || prediction_credits != (PREDICTION_BITS + 1)'(PREDICTION_CREDITS);
+
+  // a write accepted at edge t is issued before any read step accepted at t + 2 or later
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !read_accept || 32'(write_count) <= 32'($past(write_accept)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !read_accept || !prediction_running);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !prediction_issue || prediction_credits != '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    32'(result_credits) <= RESULT_DEPTH && 32'(prediction_credits) <= PREDICTION_CREDITS);
+
+endmodule
