@@ -69,7 +69,8 @@ lane's next-block slots and loads the geometry and lambda. For each
 orientation ``o`` of candidate ``c`` the slot is ``s = 3c + o``. The lane keeps
 the vector and orientation of every slot with ``s mod LANES`` equal to its
 own position in a pass, as slot of pass ``s / LANES``. A block's setup words
-are sent only after the ``start`` step of the block before it.
+are sent only after the ``start`` step of the block before it, and its last
+setup word is on ``bc_*`` at least one cycle before its own ``start`` step.
 
 Lane ``L`` has pass position ``q(L)``: the lanes with ``L[1] = 0`` come first,
 in order, then the others (``q`` = 0, 1, 4, 5, 2, 3, 6, 7 for lanes 0 to 7).

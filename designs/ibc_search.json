@@ -1,0 +1,95 @@
+{
+  "top": "ibc_search",
+  "files": [
+    "rtl/ibc_pkg.sv",
+    "rtl/ibc_lane.sv",
+    "rtl/ibc_lane_address.sv",
+    "rtl/ibc_lane_cost.sv",
+    "rtl/ibc_lane_gather.sv",
+    "rtl/ibc_lane_original.sv",
+    "rtl/ibc_lane_satd.sv",
+    "rtl/ibc_lane_setup.sv",
+    "rtl/ibc_lane_window.sv",
+    "rtl/ibc_sram_128x64.sv",
+    "rtl/ibc_clock_gate.sv",
+    "rtl/ibc_broadcast.sv",
+    "rtl/ibc_candidate.sv",
+    "rtl/ibc_compare.sv",
+    "rtl/ibc_fifo.sv",
+    "rtl/ibc_map.sv",
+    "rtl/ibc_prediction.sv",
+    "rtl/ibc_registers.sv",
+    "rtl/ibc_reset_sync.sv",
+    "rtl/ibc_return.sv",
+    "rtl/ibc_search.sv",
+    "rtl/ibc_sequencer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ibc_search_tb",
+    "files": [
+      "model/ibc_model_pkg.sv",
+      "tb/ibc_stimulus_pkg.sv",
+      "tb/ibc_search_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic",
+      "+test=review",
+      "+test=writes",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min",
+      "+test=registers",
+      "+test=latency",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ibc_model_pkg.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "ibc_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ibc_search/config.mk",
+    "sdc": [
+      "constraints/ibc_search.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was examined before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and reported only faults that
+they could show with a failing case. Every fault below was corrected in the
+plan except R10. The last column names the test or run that covers each
+finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - With one shared cost field and eight return cycles after a pass, the
+       costs of an 8-row pass (four cycles) and of the next pass met on the
+       OR-merged field and corrupted each other.
+     - serious
+     - Each half of the return carries two cost fields. Every lane owns one
+       field in one of two return cycles, so a pass returns in two cycles.
+     - ``review``: 8-row blocks back to back, and an 8-row block after a
+       16-row block.
+   * - R2
+     - The serial cost return delivered candidate 0's third cost two cycles
+       after its first, and the latency count left out the result handshake,
+       giving 27 to 28 cycles against the bound of 26.
+     - serious
+     - Slots 0 to 3 run on lanes that return in the first cycle. The budget
+       is counted in clock edges up to the handshake and comes to 24.
+     - ``latency``: ``FIGURE first_cost_cycles``.
+   * - R3
+     - The row-swap rule swapped whenever the flip was vertical or the start
+       row odd. A block at (16, 32) with vector (0, -17), vertically flipped,
+       reads rows 30 and 29 first and needs no swap.
+     - serious
+     - Swap when (vertical flip) XOR (reference start row odd).
+     - ``review``: (16, 32) with (0, -17), and a 16x8 block at (16, 16)
+       with (0, -9), both vertically flipped.
+   * - R4
+     - The prediction pass of block A ran after block B's passes, when the
+       winner's lane already held B's setup, so it read B's vector.
+     - serious
+     - The prediction command carries the winner's position, size and flip
+       on the broadcast data bus.
+     - ``review``: back-to-back blocks whose winner is in the last pass.
+   * - R5
+     - A CTU without candidates left the map's parity unchanged, so the next
+       CTU of the same parity judged the old CTU's samples reconstructed. At
+       a CTU row start the left half held the previous row's last CTU.
+     - serious
+     - Candidates and writes carry a 2-bit CTU index, each map half records
+       the index it holds and is cleared by a write of another CTU, and
+       candidates carry a left-available flag.
+     - ``review``: a CTU with no candidates, and a CTU row start.
+   * - R6
+     - A throughput goal of 32 cycles per block could not hold with eight
+       writes per block, which need 40.
+     - serious
+     - The goal is 40 cycles for eight lanes, derived again when ``LANES``
+       is set.
+     - ``workload``: ``FIGURE cycles_per_block``.
+   * - R7
+     - The pass count ceil(3n / LANES) depended on a parameter that no port
+       showed, so mode decision built for eight lanes would send three passes
+       where a six-lane engine takes four.
+     - serious
+     - The identification register gives ``LANES``, and the interface
+       specification states the pass rule.
+     - ``registers``: the identification word.
+   * - R8
+     - Counters on ``axi_clk`` saw one-cycle core strobes only on even core
+       edges, so writes accepted in odd cycles were lost.
+     - serious
+     - The counters count in the ``clk`` domain and are read over the
+       synchronous crossing.
+     - ``registers``: writes and candidates in consecutive cycles, then
+       counter reads.
+   * - R9
+     - With a synchronised synchronous reset, ``cand_ready`` stayed high for
+       two edges after ``rst_n`` fell, and BVALID and RVALID stayed high into
+       ``axi_rst_n``, which AXI4 forbids.
+     - serious
+     - The raw port reset forces each interface's ready and valid outputs low
+       in combinational logic. That path is bounded as an asynchronous input.
+     - ``reset_core`` and ``reset_axi``: each reset asserted in mid-handshake
+       on every interface.
+   * - R10
+     - The size ceilings of 48,000 and 30,000 cells are twice the estimates
+       of 24,000 and 15,000, which loosens the size check.
+     - minor
+     - Not changed. The figures are estimates that synthesis settings alone
+       move by half. The total is held near 207,000 by the choice of
+       ``LANES``, and the planned size is corrected if a level stays far off.
+     - First synthesis cell count, in the run records.
+   * - R11
+     - With a register at each quarter point feeding lanes 0 to 3, the band
+       over lanes 2 and 3 carried the trunk west and the branch back east,
+       about 580 signals on 437 tracks.
+     - serious
+     - One trunk per half, with a tap register right above each lane.
+     - Top global route, with its congestion map in the run records.
+   * - R12
+     - At about 0.13 um2 a cell, with scan flops and hold buffers, 24,000
+       cells and eight macros come to about 54% of a 103 x 118 um lane.
+     - serious
+     - The lane and the strip are sized again from the first synthesis.
+     - Utilization check on the placed and routed lane.
+   * - R13
+     - An IR-drop split of 1.0% in the lane and 2.0% at the top left the top
+       no margin at about 2.4 W/mm2.
+     - serious
+     - The split is 0.5% in the lane and 2.5% at the top, with the bump
+       pitch and pad width behind the top's figure given in the plan.
+     - ``signoff`` ir at both levels, and the sum of the two.

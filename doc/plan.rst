@@ -1,0 +1,256 @@
+Azulejo-IBC design plan
+=======================
+
+Azulejo-IBC is the intra-block-copy search engine of one encoder core. For
+every block-vector candidate from mode decision it costs three orientations
+of the reference (plain, horizontal flip and vertical flip) as 4x4 Hadamard
+SATD plus lambda times the vector's rate, returns the best valid orientation
+of each candidate, and returns the block's winning prediction, mirrored as
+chosen. Reconstruction writes keep every lane's copy of the reference window
+current. The ports and registers are specified in the Azulejo-IBC interface
+document, and the broadcast and return between the top and the lanes in the
+lane interface document.
+
+The design has two levels. ``ibc_lane`` is a hardened partition placed
+``LANES`` times. ``ibc_search`` is the top, which holds the candidate unit,
+the issue sequencer, the broadcast and return networks, the cost compare,
+the output buffers, the AXI4-Lite register file and the lane instances.
+
+Operation
+---------
+
+A block carries 1 to 8 candidates. The candidate unit expands candidate ``c``
+into slots ``3c`` (plain), ``3c+1`` (horizontal) and ``3c+2`` (vertical) and
+judges each slot's validity against its map of reconstructed samples when
+the candidate is accepted. The slots are dealt to the lanes in passes of
+``LANES``. In every cycle of a pass all lanes consume the same original row
+pair, so mode decision sends the block's original once for each pass, and a
+pass of a block of height ``h`` takes ``h/2`` cycles. Invalid slots are
+costed like valid ones and their costs discarded, so the schedule does not
+depend on the window.
+
+The sequencer issues one command to all lanes in every cycle: idle, read
+step, write or prediction step. Writes take priority over read steps.
+Original rows and write data share the 256-bit broadcast data bus, since
+they never travel in the same cycle. Setup for the next block (vectors,
+geometry and lambda) travels on a separate 37-bit setup field while the
+current block runs, so a block needs no setup cycle.
+
+Each lane returns the cost of its slot in one of two return cycles after the
+pass. The compare forms each candidate's result once its three slots have
+returned, and the block's winner after the last pass. The winner's lane then
+runs one prediction pass of ``h/2`` steps. The sequencer may start the next
+block's passes first, so the compare latency costs no cycles. The prediction
+command carries the winner's position, size and orientation on the broadcast
+data bus, because the lane's setup registers may already hold later blocks.
+
+Lane
+----
+
+Window and memories
+~~~~~~~~~~~~~~~~~~~
+
+Each lane holds the 128x64 window (the current CTU and the one to its left)
+as 8-bit luma in eight ``fakeram7_128x64`` macros, 128 words of 64 bits, one
+typical Liberty view. The window's column ``X`` is ``(64p + x) mod 128``,
+where ``p`` is the low bit of the CTU index and ``x`` the CTU-relative column
+(-64 to 63). Row parity ``r = y mod 2`` selects the bank group. Macro
+``4r + ((X / 8) mod 4)`` holds the word of 8 samples, at address
+``4 (y / 2) + X / 32``.
+
+A reference row of 16 samples at any column spans three consecutive words,
+which lie in three different banks of its group, so one cycle reads a row
+pair with six macros. A write of a row pair at a column that is a multiple
+of 16 writes two macros in each group. Every macro sits behind the wrapper
+``ibc_sram_128x64``, and the project's own model of the macro stands in
+simulation, since the platform ships none.
+
+Pipeline
+~~~~~~~~
+
+Every broadcast input is registered at the lane's north edge and every
+return output comes from a register at its south edge. Between them lie at
+most 11 stages:
+
+======= =====================================================================
+stage   work
+======= =====================================================================
+1       address generation from the vector, the row pair and the flip
+2       SRAM read
+3       bank select, registered right behind the SRAM outputs
+4       gather: shift or reverse 24 samples to 16, swap the rows
+5       alignment of the original with the reference
+6       difference and row transform
+7       column transform
+8       absolute values and sum
+9       accumulation over the pass
+10      final cost add, ``SATD + lambda * rate``
+11      output register
+======= =====================================================================
+
+The rows are swapped when (vertical flip) XOR (reference start row odd),
+which is when the first output row comes from the odd group. The product
+``lambda * rate`` is formed from setup values early, so that the final cost
+adder has slack for a third operand.
+
+Top
+---
+
+The candidate unit keeps a map of reconstructed samples in units of the
+write (16 columns by 2 rows), 256 bits for the two window halves, and the
+2-bit CTU index of each half's contents. A write to a half that holds
+another CTU clears that half first. The map is updated one edge after the
+write's handshake, from the write buffer, and a candidate is judged in the
+cycle after its handshake, so a write accepted in the same cycle as a
+candidate is not seen by it. A write reaches the broadcast register before
+any read step of a later candidate, so a reference that was judged valid is
+in every lane's memory when it is read.
+
+The broadcast network has one register at the north centre and one trunk
+in each half outwards, with a tap register right above each lane's pins.
+Every lane therefore sees two stages. The return network ORs the registered
+outputs of each half's lanes on the way to one register at the centre.
+
+Latency
+~~~~~~~
+
+The bound is 26 cycles from the handshake of a block's first original row
+pair to the handshake of its first result. Edges are counted from the edge
+at which the first row pair is accepted (edge 0). For a 16x16 block, row
+pair 7 travels as follows.
+
+============================================================= ====
+register holding row pair 7 or its result                     edge
+============================================================= ====
+broadcast centre register (top input register)                7
+tap register above the lane                                   8
+lane input register                                           9
+lane output register, 11 stages later                         20
+return register at the top centre                             21
+orientation compare for candidate 0                           22
+result output register (``res_valid``)                        23
+result handshake                                              24
+============================================================= ====
+
+Slots 0 to 3 run on lanes that return in the first return cycle, so
+candidate 0's three costs reach the compare together.
+
+Throughput
+~~~~~~~~~~
+
+A 16x16 block with eight candidates on eight lanes takes ``ceil(24 / 8) = 3``
+passes of 8 cycles and one prediction pass of 8 cycles, 32 cycles, plus one
+cycle for each write. The sustained workload (16x16 blocks, eight
+candidates, eight writes per block, inputs back to back) therefore needs 40
+cycles per block, which is its goal. With 6 or 7 lanes a block needs four
+passes and the goal becomes 48.
+
+Cost width
+~~~~~~~~~~
+
+A 4x4 Hadamard sub-block of differences bounded by 255 gives at most
+``128 * 255 = 32,640``, and a 16x16 block has 16 sub-blocks, so SATD is
+below 522,241. The rate of a component in -128 to 127 is at most 17 bins,
+so ``lambda * rate`` is below ``1023 * 32 = 32,736``. A cost stays below
+2^20 and the 22-bit field needs no saturation.
+
+Clocks, resets and test
+-----------------------
+
+=========== =========== ===================================== ======================
+clock       port        period                                modes
+=========== =========== ===================================== ======================
+``clk``     ``clk``     0.889 ns functional, 10 ns scan shift ``func``, ``scan_shift``
+``axi_clk`` ``axi_clk`` 1.778 ns functional, 10 ns scan shift ``func``, ``scan_shift``
+=========== =========== ===================================== ======================
+
+``axi_clk`` is divided from ``clk`` outside the block and arrives
+phase-aligned at the west edge. The two clocks are timed together, and the
+crossings between them are synchronous paths. The register file runs on
+``axi_clk``. The counters count in the ``clk`` domain. The core samples its
+configuration at block starts. The ``axi_clk`` tree is balanced to the core
+tree at the crossing registers. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps in every mode. Timing is signed off at SS (0.63 V, 100 C)
+for setup and hold and at FF for hold, with 5% OCV and 10% on the macros,
+whose only view is typical.
+
+Each domain has its own active-low reset, asynchronous at the port and
+synchronised inside by ``ibc_reset_sync``. Flip-flops use synchronous reset,
+and only control state is reset, because ASAP7's scan flip-flops have no
+asynchronous reset. The core reset is registered once more in each lane. The
+ready and valid outputs of each interface are forced low by the raw port
+reset in combinational logic, so that they fall as the reset is asserted.
+That path is bounded as an asynchronous input.
+
+Scan is full scan in mode ``scan_shift``. Every lane has four chains. The
+top joins them into eight chains, chains 0 to 3 through lanes 0 to 3 and
+chains 4 to 7 through lanes 4 to 7, with the top's own flip-flops spread
+over all eight. Clock gates are ASAP7 ICG cells behind ``ibc_clock_gate``,
+with ``scan_en`` on the test enable. No chain ends on a synchroniser's first
+stage.
+
+Floorplan
+---------
+
+The block is a strip of about 6:1 between mode decision to the north and
+reconstruction to the south. The eight lanes stand in one row across the
+strip, all in the same orientation, with gaps of at most 12 um that hold no
+standard-cell rows. A 12 um band runs along the north edge and another along
+the south edge, and together they hold all of the top's logic.
+
+The north band carries one broadcast trunk in each half, from the centre
+register outwards, and a tap register right above each lane's pins. The
+south band carries one return trunk in each half, OR-merging each lane's
+registered output on its way to the centre register. The candidate unit,
+sequencer, compare and I/O registers sit at the north band's centre, under
+the north pins. Write data enter at the south edge centre, and results and
+prediction leave at the north edge centre. Both cross between the bands on
+M7 over lanes 3 and 4. The register file sits at the west end of the north
+band, next to the west pins.
+
+In each lane, the four even-row macros form a column on the west side and
+the four odd-row macros a column on the east side, both with their pins
+facing the lane's centre, where the gather and the SATD datapath sit. The
+broadcast pins are on the lane's north edge and the return pins on its
+south edge, so data flow from north to south through the lane. The macros
+keep halos wide enough for their hold buffers.
+
+=============== ============= =================================================
+level           signal layers supply
+=============== ============= =================================================
+``ibc_lane``    M1 to M6      rails on M1 and M2, straps on M5 and M6, pins on M6
+``ibc_search``  M1 to M7      M7 to M9 mesh, fed at bumps on M9
+=============== ============= =================================================
+
+Routing budget
+~~~~~~~~~~~~~~
+
+A 12 um band has 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6
+(64 nm pitch), 437 in all, with about 100 more usable on M2. The north trunk
+carries about 300 signals (256 data bits, the 10-bit command and the 38-bit
+setup field) and the south trunk about 303 (256 prediction bits, its valid
+and the two 23-bit cost fields). That load, 65 to 70% of the tracks before
+the band's own wiring, is the floorplan's main routing risk, and it is judged
+at global route before any detailed routing.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is split into 0.5% inside a lane and
+2.5% from the bumps to the lanes' pins and the top's cells, since the drops
+of the two levels add. The 64 macros at 3 mW each (their power at the full
+read rate) give 192 mW, about 1.7 W/mm2 over the lanes' area, and the logic
+brings the total to about 2.4 W/mm2. The top's bumps and its M8 and M9
+straps are sized for that density.
+
+ECO provisions
+--------------
+
+Two changes are expected after netlist freeze. In the lane, a flipped
+orientation's cost gains ``ceil(lambda / 2)`` in the final cost adder. In
+the top, a new control bit makes the candidate unit reject references that
+overlap the current CTU. The base design therefore keeps at least 90 ps of
+setup slack on the lane's final cost stage at the slow corner, carries
+lambda and the orientation's flip to that stage in every lane, and keeps the
+reference rectangle and the CTU parity at the candidate unit's validity
+check.
