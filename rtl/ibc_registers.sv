@@ -21,6 +21,7 @@ module ibc_registers
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
   output logic        access_ready,
+  input  logic        access_open,
 
   input  logic        candidate_accepted,
   input  logic        block_accepted,
@@ -42,14 +43,14 @@ module ibc_registers
   localparam logic [9:0] ADDRESS_CANDIDATES = 10'd5;
   localparam logic [9:0] ADDRESS_WRITES = 10'd6;
 
-  // handshakes, one access at a time
+  // handshakes use the ready seen at the ports, so nothing is taken while axi_rst_n is low
   logic write_accept;
   logic read_accept;
   logic bvalid_next;
   logic rvalid_next;
 
-  assign write_accept = s_axi_awvalid && s_axi_wvalid && access_ready;
-  assign read_accept = s_axi_arvalid && access_ready;
+  assign write_accept = s_axi_awvalid && s_axi_wvalid && access_open;
+  assign read_accept = s_axi_arvalid && access_open;
   assign bvalid_next = write_accept || (s_axi_bvalid && !s_axi_bready);
   assign rvalid_next = read_accept || (s_axi_rvalid && !s_axi_rready);
 

@@ -118,6 +118,7 @@ module ibc_search
     .s_axi_rdata       (s_axi_rdata),
     .s_axi_rresp       (s_axi_rresp),
     .access_ready      (access_ready),
+    .access_open       (s_axi_awready),
     .candidate_accepted(candidate_accepted),
     .block_accepted    (block_accepted),
     .write_accepted    (write_accepted),
