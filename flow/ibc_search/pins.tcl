@@ -1,0 +1,42 @@
+# pin sides, with the data pins centred on their edges
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc bus_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set north_pins [bus_names {cand_* orig_* res_* pred_*}]
+set south_pins [bus_names {recon_*}]
+set west_pins [bus_names {s_axi_* clk axi_clk rst_n axi_rst_n}]
+set scan_pins [bus_names {scan_*}]
+set die_width [expr {[[$block getDieArea] xMax] / double($micron)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($micron)}]
+set row_ys {}
+foreach row [$block getRows] {
+  lappend row_ys [expr {[[$row getBBox] yMin] / double($micron)}]
+}
+set row_ys [lsort -real -unique $row_ys]
+set south_top [expr {[lindex $row_ys 44] + 0.27}]
+set north_bottom [lindex $row_ys 45]
+set centre [expr {$die_width / 2}]
+set north_span [expr {0.24 * [llength $north_pins]}]
+set south_span [expr {0.24 * [llength $south_pins]}]
+set_io_pin_constraint -pin_names $north_pins \
+  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
+set_io_pin_constraint -pin_names $south_pins \
+  -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
+set_io_pin_constraint -pin_names $west_pins -region left:$north_bottom-$die_height
+set_io_pin_constraint -pin_names $scan_pins -region left:0-$south_top
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+

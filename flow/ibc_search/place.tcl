@@ -1,0 +1,54 @@
+source [file dirname [info script]]/../common/kit.tcl
+
+read_liberty $::env(LANE_VIEWS)/ibc_lane_slow.lib
+load_stage $::env(SEARCH_BUILD)/4_scan.odb $::env(SEARCH_SDC)
+set_wire_rc -clock -layer M5
+
+# scan_en is left free in the flow, so that its net is buffered and the shift paths are repaired.
+# Signoff holds it in each mode by the case analysis of the SDC.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set reports $::env(SEARCH_BUILD)/reports
+
+# global placement, pins again from the cells' positions, then the full run
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+global_placement -skip_io -density 0.6
+source [file dirname [info script]]/pins.tcl
+global_placement -density 0.6 -timing_driven
+
+source [file dirname [info script]]/stitch.tcl
+
+# buffering and legal placement
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+
+# The tap fences have served once the registers are legal. check_placement fails on a region over
+# rows that are not contiguous (vector range error), so the regions are taken out here.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+check_placement -verbose
+
+# placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_wns.rpt
+report_tns >> $reports/place_wns.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew input_pins} \
+  -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+report_design_area
+
+write_db $::env(SEARCH_BUILD)/5_place.odb
