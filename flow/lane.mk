@@ -3,6 +3,7 @@
 # reruns when the content of an input changes, whatever the file dates.
 
 LANE_BUILD := build/ibc_lane
+FLOW_HOME ?= /opt/orfs/flow
 LANE_THREADS ?= 4
 LANE_FLOW := flow/ibc_lane
 LANE_SDC := constraints/ibc_lane.sdc
@@ -20,12 +21,15 @@ LANE_KEY_PDN := $(call lane_digest,$(LANE_FLOW)/pdn.tcl $(LANE_COMMON))-$(LANE_K
 LANE_KEY_SCAN := $(call lane_digest,$(LANE_FLOW)/scan.tcl $(LANE_COMMON))-$(LANE_KEY_PDN)
 LANE_KEY_PLACE := $(call lane_digest,$(LANE_FLOW)/place.tcl $(LANE_COMMON))-$(LANE_KEY_SCAN)
 
+# OpenSTA only warns when a constraint names an object that does not exist
+LANE_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+
 lane_stamp = $(LANE_BUILD)/stamps/$(1).$(shell echo $(2) | sha256sum | cut -c1-16)
 
 LANE_ORFS := $(abspath $(LANE_BUILD))/orfs
 LANE_YOSYS := $(LANE_ORFS)/results/asap7/ibc_lane/base/1_2_yosys.v
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-check lane-check-bad lane-place-ci
+.PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-image lane-check lane-check-bad lane-place-ci
 
 lane-synth: $(call lane_stamp,1_synth,$(LANE_KEY_SYNTH))
 lane-floorplan: $(call lane_stamp,2_floorplan,$(LANE_KEY_FLOORPLAN))
@@ -51,7 +55,7 @@ $(call lane_stamp,$(1),$(LANE_KEY_$(2))): | $(4)
 	  LANE_DB=$(LANE_BUILD)/$(1).odb LANE_REPORTS=$(LANE_BUILD)/reports \
 	  openroad -exit -no_init -threads $(LANE_THREADS) $(LANE_FLOW)/$(5) > $(LANE_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(LANE_BUILD)/logs/$(1).log; rm -f $(LANE_BUILD)/$(1).odb; exit 1; }
-	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LANE_BUILD)/logs/$(1).log; then \
+	@if grep -E '$(LANE_UNMATCHED)' $(LANE_BUILD)/logs/$(1).log; then \
 	  echo "$(1): a constraint matches nothing"; rm -f $(LANE_BUILD)/$(1).odb; exit 1; fi
 	touch $$@
 endef
@@ -60,3 +64,40 @@ $(eval $(call lane_stage,2_floorplan,FLOORPLAN,,$(call lane_stamp,1_synth,$(LANE
 $(eval $(call lane_stage,3_pdn,PDN,$(LANE_BUILD)/2_floorplan.odb,$(call lane_stamp,2_floorplan,$(LANE_KEY_FLOORPLAN)),pdn.tcl))
 $(eval $(call lane_stage,4_scan,SCAN,$(LANE_BUILD)/3_pdn.odb,$(call lane_stamp,3_pdn,$(LANE_KEY_PDN)),scan.tcl))
 $(eval $(call lane_stage,5_place,PLACE,$(LANE_BUILD)/4_scan.odb,$(call lane_stamp,4_scan,$(LANE_KEY_SCAN)),place.tcl))
+
+# picture of the placed lane
+lane-image: lane-place
+	LANE_BUILD=$(LANE_BUILD) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LANE_BUILD))/xdg \
+	  openroad -exit -no_init $(LANE_FLOW)/image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
+
+# floorplan and scan targets on the placed lane
+LANE_TESTS := $(LANE_BUILD)/tests
+
+lane-check: lane-place
+	CHECK_DB=$(LANE_BUILD)/5_place.odb CHECK_SETTINGS=$(LANE_FLOW)/grid.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(LANE_BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LANE_BUILD)/logs/check_floorplan.log; exit 1; }
+	grep -E '^(pass|FAIL) (utilisation|vt_mix|scan_chains)' $(LANE_BUILD)/logs/check_floorplan.log
+
+# Each deliberately bad input must fail its check with the expected message.
+# command, log, expected message
+lane_expect_failure = if $(1) > $(2) 2>&1; then echo "not detected: $(2)"; exit 1; fi; \
+	grep -E -q '$(3)' $(2) || { echo "failed without '$(3)': $(2)"; exit 1; }; echo "detected: $(3)"
+
+lane-check-bad: lane-place
+	mkdir -p $(LANE_TESTS)
+	CHECK_SOURCE=$(LANE_BUILD)/5_place.odb CHECK_DB=$(LANE_TESTS)/rotated_macro.odb \
+	  openroad -exit -no_init tests/cases/lane_rotated_macro.tcl > $(LANE_TESTS)/rotate.log 2>&1
+	@$(call lane_expect_failure,CHECK_DB=$(LANE_TESTS)/rotated_macro.odb CHECK_SETTINGS=$(LANE_FLOW)/grid.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl,$(LANE_TESTS)/rotated_macro.log,^FAIL macro_orientation: bank 1)
+	@$(call lane_expect_failure,CHECK_DB=$(LANE_BUILD)/5_place.odb CHECK_SETTINGS=tests/cases/lane_wrong_layer.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl,$(LANE_TESTS)/wrong_layer.log,^FAIL layer_settings)
+	@$(call lane_expect_failure,CHECK_DB=$(LANE_BUILD)/5_place.odb CHECK_SDC=tests/cases/lane_no_return_budget.sdc \
+	  CHECK_REPORT=$(LANE_TESTS)/no_return_budget.rpt openroad -exit -no_init tests/cases/lane_constraints.tcl,\
+	  $(LANE_TESTS)/no_return_budget.log,check_setup found unconstrained)
+	@CHECK_DB=$(LANE_BUILD)/5_place.odb CHECK_SDC=tests/cases/lane_unmatched.sdc CHECK_REPORT=$(LANE_TESTS)/unmatched.rpt \
+	  openroad -exit -no_init tests/cases/lane_constraints.tcl > $(LANE_TESTS)/unmatched.log 2>&1; \
+	  if grep -E -q '$(LANE_UNMATCHED)' $(LANE_TESTS)/unmatched.log; then echo "detected: a constraint that matches nothing"; \
+	  else echo "not detected: $(LANE_TESTS)/unmatched.log"; exit 1; fi
+
+lane-place-ci: lane-check lane-check-bad

@@ -56,3 +56,11 @@ proc load_stage {database sdc {corners slow}} {
   read_sdc $sdc
   source $kit_dir/setRC.tcl
 }
+
+# every endpoint constrained and every register clocked, else the stage stops
+proc require_constrained {report} {
+  check_setup -verbose > $report
+  if {[file size $report] > 0} {
+    error "check_setup found unconstrained or unclocked points, listed in $report"
+  }
+}

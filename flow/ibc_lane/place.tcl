@@ -98,9 +98,6 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout inpu
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
-check_setup -verbose > $reports/5_place_check_setup.rpt
-if {[file size $reports/5_place_check_setup.rpt] > 0} {
-  error "place: check_setup reports unconstrained or unclocked points, see 5_place_check_setup.rpt"
-}
+require_constrained $reports/5_place_check_setup.rpt
 
 write_db $::env(LANE_DB)
