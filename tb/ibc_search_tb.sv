@@ -1,0 +1,2465 @@
+module ibc_search_tb;
+  import ibc_model_pkg::*;
+  import ibc_stimulus_pkg::*;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic axi_clk;
+  logic axi_rst_n;
+  logic cand_valid;
+  logic cand_ready;
+  logic [31:0] cand_data;
+  logic orig_valid;
+  logic orig_ready;
+  logic [255:0] orig_data;
+  logic recon_valid;
+  logic recon_ready;
+  logic [8:0] recon_addr;
+  logic [255:0] recon_data;
+  logic res_valid;
+  logic res_ready;
+  logic [31:0] res_data;
+  logic pred_valid;
+  logic pred_ready;
+  logic [255:0] pred_data;
+  logic pred_last;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  ibc_search dut (
+    .clk,
+    .rst_n,
+    .axi_clk,
+    .axi_rst_n,
+    .cand_valid,
+    .cand_ready,
+    .cand_data,
+    .orig_valid,
+    .orig_ready,
+    .orig_data,
+    .recon_valid,
+    .recon_ready,
+    .recon_addr,
+    .recon_data,
+    .res_valid,
+    .res_ready,
+    .res_data,
+    .pred_valid,
+    .pred_ready,
+    .pred_data,
+    .pred_last,
+    .s_axi_awvalid,
+    .s_axi_awready,
+    .s_axi_awaddr,
+    .s_axi_wvalid,
+    .s_axi_wready,
+    .s_axi_wdata,
+    .s_axi_wstrb,
+    .s_axi_bvalid,
+    .s_axi_bready,
+    .s_axi_bresp,
+    .s_axi_arvalid,
+    .s_axi_arready,
+    .s_axi_araddr,
+    .s_axi_rvalid,
+    .s_axi_rready,
+    .s_axi_rdata,
+    .s_axi_rresp,
+    .scan_en,
+    .scan_in,
+    .scan_out
+  );
+
+  // register byte addresses
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_LAMBDA = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_BLOCKS = 12'h010;
+  localparam logic [11:0] ADDRESS_CANDIDATES = 12'h014;
+  localparam logic [11:0] ADDRESS_WRITES = 12'h018;
+
+  // counters as the register file shows them
+  localparam int COUNT_BLOCKS = 0;
+  localparam int COUNT_CANDIDATES = 1;
+  localparam int COUNT_WRITES = 2;
+  localparam int COUNT_OVERRUN = 3;
+
+  // a reset acts within its minimum low time, so reads in that time may still see the old state
+  localparam int CORE_SETTLE_CYCLES = 8;
+  localparam int AXI_SETTLE_CYCLES = 4;
+
+  // the latest edge, counted from a reset's rise, at which an offered access must be accepted
+  localparam int READY_DEADLINE = 5;
+
+  // clocks
+  real period_ns;
+  int period_ps;
+  int high_ps;
+  int low_ps;
+
+  initial begin
+    period_ns = 0.889;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(low_ps * 1ps);
+      axi_clk = !axi_clk;
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // run state
+  string test_name;
+  int seed;
+  random_source source;
+  window_model window;
+  bit checking;
+  bit failed;
+  longint cycle;
+  longint watchdog_cycles;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $realtime);
+    end
+    $finish;
+  endfunction
+
+  // stimulus knobs, in percent
+  int cand_gap;
+  int orig_gap;
+  int write_gap;
+  int res_ready_percent;
+  int pred_ready_percent;
+  int bready_percent;
+  int rready_percent;
+  bit idle_noise;
+  bit cand_pause;
+
+  // producer queues
+  stimulus_block cand_blocks[$];
+  int cand_position;
+  bit cand_fired;
+  bit [255:0] orig_queue[$];
+  bit orig_fired;
+  stimulus_write write_queue[$];
+  bit write_fired;
+  bit core_flush;
+  int next_serial;
+
+  // scoreboard
+  block_model assembling;
+  stimulus_block assembling_stimulus;
+  block_model awaiting[$];
+  block_model modelled[int];
+  int awaiting_pairs;
+  stimulus_block flight[$];
+  int results_left[int];
+  int pairs_left[int];
+  bit costed[int];
+  bit complete[int];
+  longint first_pair_edge[int];
+  longint first_result_edge[int];
+  longint complete_edge[int];
+  bit [31:0] expected_result[$];
+  int expected_result_serial[$];
+  bit [255:0] expected_pair[$];
+  bit expected_pair_last[$];
+  int expected_pair_serial[$];
+  bit res_waiting;
+  bit [31:0] res_waiting_data;
+  bit pred_waiting;
+  bit [255:0] pred_waiting_data;
+  bit pred_waiting_last;
+  int started_blocks;
+  bit offered_read_done;
+  longint last_cand_edge;
+  longint last_write_edge;
+  longint last_pair_edge;
+  longint last_result_edge;
+  longint last_pred_edge;
+  int same_cycle_writes;
+  int valid_results;
+  int invalid_results;
+  int orient_wins [3];
+  int overruns_seen;
+
+  // register shadows and counters
+  bit shadow_enable;
+  bit [9:0] shadow_lambda;
+  bit settle_enable;
+  bit [9:0] settle_lambda;
+  int axi_settle_edges;
+  int unsigned counter_value [4];
+  int unsigned counter_stale [4];
+  int core_settle_edges;
+  int unsigned seen_value [4][6];
+  int seen_count [4];
+  int unsigned snapshot_value [4][6];
+  int snapshot_count [4];
+
+  // register port
+  int axi_outstanding;
+  bit [1:0] expected_bresp;
+  bit [1:0] expected_rresp;
+  int expected_read_kind;
+  bit [31:0] expected_rdata;
+  int unsigned read_allowed [6];
+  int read_allowed_count;
+  bit read_shown;
+  bit [31:0] read_shown_data;
+  int axi_release_edges;
+  int axi_epoch;
+  int axi_write_accepts;
+  int axi_read_accepts;
+  int axi_b_transfers;
+  int axi_r_transfers;
+  bit [31:0] axi_last_rdata;
+  bit [1:0] axi_last_rresp;
+  bit [1:0] axi_last_bresp;
+  longint axi_last_accept_edge;
+
+  // reset bookkeeping
+  int core_epoch;
+  longint core_release_edge;
+  longint axi_release_edge;
+
+  // counters as seen over one axi_clk cycle
+  function automatic void seen_add(int index, int unsigned value);
+    for (int entry = 0; entry < seen_count[index]; entry++) begin
+      if (seen_value[index][entry] == value) return;
+    end
+    if (seen_count[index] == 6) begin
+      fail("bench: too many counter values in one axi_clk cycle");
+      return;
+    end
+    seen_value[index][seen_count[index]] = value;
+    seen_count[index]++;
+  endfunction
+
+  function automatic void take_snapshot();
+    for (int index = 0; index < 4; index++) begin
+      snapshot_count[index] = seen_count[index];
+      for (int entry = 0; entry < 6; entry++) snapshot_value[index][entry] = seen_value[index][entry];
+    end
+  endfunction
+
+  function automatic void note_counters(bit axi_edge);
+    for (int index = 0; index < 4; index++) begin
+      if (axi_edge) seen_count[index] = 0;
+      seen_add(index, counter_value[index]);
+      if (core_settle_edges > 0) seen_add(index, counter_stale[index]);
+    end
+    if (core_settle_edges > 0) core_settle_edges--;
+  endfunction
+
+  function automatic string describe_read(int unsigned allowed [6], int count);
+    string text;
+    text = "";
+    for (int entry = 0; entry < count; entry++) text = {text, $sformatf(" %0d", allowed[entry])};
+    return text;
+  endfunction
+
+  // a block may reference the old contents of a half that holds CTU index old
+  function automatic bit may_reference(stimulus_block block, bit [1:0] old);
+    return block.ctu == old || (block.left && block.ctu - 2'd1 == old);
+  endfunction
+
+  function automatic bit is_complete(int serial);
+    return complete.exists(serial) && complete[serial];
+  endfunction
+
+  // geometry, candidate and costs of a block, for a failure report
+  function automatic string describe_block(int serial, int index);
+    block_model block;
+    candidate_t candidate;
+    string text;
+    if (!modelled.exists(serial)) return "";
+    block = modelled[serial];
+    candidate = block.word[index];
+    text = $sformatf(" (block %0dx%0d at (%0d, %0d), CTU %0d, left %0d, lambda %0d; candidate %0d vector (%0d, %0d), valid %0d%0d%0d",
+                     block.width, block.height, block.x, block.y, block.word[0].ctu, block.word[0].left,
+                     block.lambda, index, candidate.vx, candidate.vy,
+                     block.valid[index][0], block.valid[index][1], block.valid[index][2]);
+    for (int orient = 0; orient < 3; orient++) begin
+      if (block.valid[index][orient]) text = {text, $sformatf(", cost %0d: %0d", orient, block.cost(index, orient))};
+    end
+    return {text, ")"};
+  endfunction
+
+  function automatic void settle(int serial);
+    if (costed[serial] && results_left[serial] == 0 && pairs_left[serial] == 0 && !complete[serial]) begin
+      complete[serial] = 1'b1;
+      complete_edge[serial] = cycle;
+      for (int index = 0; index < flight.size(); index++) begin
+        if (flight[index].serial == serial) begin
+          flight.delete(index);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void cost_block(block_model block);
+    bit [31:0] word;
+    int slot;
+    for (int index = 0; index < block.count; index++) begin
+      word = block.result(index);
+      expected_result.push_back(word);
+      expected_result_serial.push_back(block.serial);
+      if (word[24]) valid_results++;
+      else invalid_results++;
+    end
+    slot = block.winner();
+    if (slot >= 0) begin
+      orient_wins[slot % 3]++;
+      for (int pair = 0; pair < block.pairs(); pair++) begin
+        expected_pair.push_back(block.prediction(pair));
+        expected_pair_last.push_back(pair == block.pairs() - 1);
+        expected_pair_serial.push_back(block.serial);
+      end
+    end
+    pairs_left[block.serial] = slot >= 0 ? block.pairs() : 0;
+    costed[block.serial] = 1'b1;
+  endfunction
+
+  // core interfaces, judged at a rising edge of clk
+  function automatic void accept_candidate();
+    candidate_t candidate;
+    int serial;
+    candidate = cand_data;
+    cand_fired = 1'b1;
+    last_cand_edge = cycle;
+    if (cand_blocks.size() == 0) begin
+      fail("candidate accepted while the bench offered none");
+      return;
+    end
+    if (assembling == null) begin
+      if (cand_position != 0) begin
+        fail("candidate accepted as a block's first, but the bench sent it as a later one");
+        return;
+      end
+      if (axi_settle_edges > 0) begin
+        if (!settle_enable) fail("first candidate of a block accepted while CTRL.enable is clear");
+        if (settle_lambda != LAMBDA_RESET) fail("bench: a block started while LAMBDA was being reset");
+      end else if (!shadow_enable) begin
+        fail("first candidate of a block accepted while CTRL.enable is clear");
+      end
+      started_blocks++;
+      assembling_stimulus = cand_blocks[0];
+      serial = assembling_stimulus.serial;
+      assembling = new(serial, candidate, shadow_lambda);
+      modelled[serial] = assembling;
+      flight.push_back(assembling_stimulus);
+      results_left[serial] = assembling_stimulus.count;
+      pairs_left[serial] = 0;
+      costed[serial] = 1'b0;
+      complete[serial] = 1'b0;
+    end
+    assembling.add(candidate, window);
+    counter_value[COUNT_CANDIDATES]++;
+    if (assembling.ended()) begin
+      if (assembling.count != assembling_stimulus.count) begin
+        fail("bench: block ended away from the bench's own boundary");
+        return;
+      end
+      counter_value[COUNT_BLOCKS]++;
+      if (assembling.overrun()) begin
+        counter_value[COUNT_OVERRUN] = 1;
+        overruns_seen++;
+      end
+      for (int pass = 0; pass < assembling.passes(); pass++) begin
+        for (int pair = 0; pair < assembling.pairs(); pair++) begin
+          orig_queue.push_back(assembling_stimulus.original[pair]);
+        end
+      end
+      awaiting.push_back(assembling);
+      assembling = null;
+    end
+  endfunction
+
+  function automatic void accept_write(bit with_candidate);
+    bit [1:0] old;
+    write_fired = 1'b1;
+    last_write_edge = cycle;
+    if (write_queue.size() == 0) begin
+      fail("reconstruction write accepted while the bench offered none");
+      return;
+    end
+    if (window.replaces(recon_addr)) begin
+      old = window.held[recon_addr[7]];
+      foreach (flight[index]) begin
+        if (flight[index].serial < write_queue[0].blocks_before && may_reference(flight[index], old)) begin
+          fail($sformatf("bench: a write replaced CTU %0d while block %0d may reference it",
+                         old, flight[index].serial));
+        end
+      end
+    end
+    if (with_candidate) same_cycle_writes++;
+    window.write(recon_addr, recon_data);
+    counter_value[COUNT_WRITES]++;
+  endfunction
+
+  function automatic void accept_pair();
+    block_model block;
+    orig_fired = 1'b1;
+    last_pair_edge = cycle;
+    if (awaiting.size() == 0) begin
+      fail("original row pair accepted with no block waiting for it");
+      return;
+    end
+    block = awaiting[0];
+    if (awaiting_pairs == 0) first_pair_edge[block.serial] = cycle;
+    if (awaiting_pairs < block.pairs()) block.set_pair(awaiting_pairs, orig_data);
+    awaiting_pairs++;
+    if (awaiting_pairs == block.pairs()) cost_block(block);
+    if (awaiting_pairs == block.passes() * block.pairs()) begin
+      void'(awaiting.pop_front());
+      awaiting_pairs = 0;
+    end
+  endfunction
+
+  function automatic void accept_result();
+    bit [31:0] word;
+    int serial;
+    last_result_edge = cycle;
+    if (expected_result.size() == 0) begin
+      fail($sformatf("result 0x%08h with no candidate waiting for it", res_data));
+      return;
+    end
+    word = expected_result.pop_front();
+    serial = expected_result_serial.pop_front();
+    if (res_data !== word) begin
+      fail($sformatf("block %0d result 0x%08h, expected 0x%08h%s", serial, res_data, word,
+                     describe_block(serial, word[27:25])));
+      return;
+    end
+    if (!first_result_edge.exists(serial)) first_result_edge[serial] = cycle;
+    results_left[serial]--;
+    settle(serial);
+  endfunction
+
+  function automatic void accept_prediction();
+    bit [255:0] data;
+    bit last;
+    int serial;
+    last_pred_edge = cycle;
+    if (expected_pair.size() == 0) begin
+      fail("prediction row pair with no block winner waiting for it");
+      return;
+    end
+    data = expected_pair.pop_front();
+    last = expected_pair_last.pop_front();
+    serial = expected_pair_serial.pop_front();
+    if (pred_data !== data) begin
+      fail($sformatf("block %0d prediction row pair differs: got %h, expected %h", serial, pred_data, data));
+      return;
+    end
+    if (pred_last !== last) begin
+      fail($sformatf("block %0d pred_last %0b, expected %0b", serial, pred_last, last));
+      return;
+    end
+    pairs_left[serial]--;
+    settle(serial);
+  endfunction
+
+  function automatic void core_edge();
+    bit with_candidate;
+    if (!rst_n) begin
+      if (cand_ready || orig_ready || recon_ready || res_valid || pred_valid) begin
+        fail("core ready or valid output high while rst_n is low");
+      end
+      return;
+    end
+
+    // outputs hold until their transfer
+    if (res_waiting) begin
+      if (!res_valid) fail("res_valid fell before its transfer");
+      else if (res_data !== res_waiting_data) fail("res_data changed while waiting for res_ready");
+    end
+    if (pred_waiting) begin
+      if (!pred_valid) fail("pred_valid fell before its transfer");
+      else if (pred_data !== pred_waiting_data || pred_last !== pred_waiting_last) begin
+        fail("pred_data or pred_last changed while waiting for pred_ready");
+      end
+    end
+    res_waiting = res_valid && !res_ready;
+    res_waiting_data = res_data;
+    pred_waiting = pred_valid && !pred_ready;
+    pred_waiting_data = pred_data;
+    pred_waiting_last = pred_last;
+
+    // a candidate does not see a write of its own cycle
+    with_candidate = cand_valid && cand_ready;
+    if (with_candidate) accept_candidate();
+    if (recon_valid && recon_ready) accept_write(with_candidate);
+    if (orig_valid && orig_ready) accept_pair();
+    if (res_valid && res_ready) accept_result();
+    if (pred_valid && pred_ready) accept_prediction();
+  endfunction
+
+  // register file, judged at a rising edge of axi_clk
+  function automatic void register_write();
+    int index;
+    index = s_axi_awaddr[11:2];
+    axi_outstanding = 1;
+    axi_write_accepts++;
+    axi_last_accept_edge = cycle;
+    expected_bresp = index <= REG_WRITES ? RESP_OKAY : RESP_SLVERR;
+    if (index == REG_CTRL && s_axi_wstrb[0]) shadow_enable = s_axi_wdata[0];
+    if (index == REG_LAMBDA) begin
+      if (s_axi_wstrb[0]) shadow_lambda[7:0] = s_axi_wdata[7:0];
+      if (s_axi_wstrb[1]) shadow_lambda[9:8] = s_axi_wdata[9:8];
+    end
+    if (index == REG_STATUS && s_axi_wstrb[0] && s_axi_wdata[1]) counter_value[COUNT_OVERRUN] = 0;
+  endfunction
+
+  function automatic void allow_snapshot(int counter);
+    read_allowed_count = snapshot_count[counter];
+    for (int entry = 0; entry < 6; entry++) read_allowed[entry] = snapshot_value[counter][entry];
+  endfunction
+
+  function automatic void register_read();
+    int index;
+    index = s_axi_araddr[11:2];
+    axi_outstanding = 2;
+    axi_read_accepts++;
+    axi_last_accept_edge = cycle;
+    read_shown = 1'b0;
+    expected_rresp = index <= REG_WRITES ? RESP_OKAY : RESP_SLVERR;
+    expected_read_kind = 0;
+    expected_rdata = '0;
+    case (index)
+      REG_ID: expected_rdata = ID_VALUE;
+      REG_CTRL: expected_rdata = {31'd0, shadow_enable};
+      REG_LAMBDA: expected_rdata = {22'd0, shadow_lambda};
+      REG_STATUS: begin
+        expected_read_kind = 2;
+        allow_snapshot(COUNT_OVERRUN);
+      end
+      REG_BLOCKS: begin
+        expected_read_kind = 1;
+        allow_snapshot(COUNT_BLOCKS);
+      end
+      REG_CANDIDATES: begin
+        expected_read_kind = 1;
+        allow_snapshot(COUNT_CANDIDATES);
+      end
+      REG_WRITES: begin
+        expected_read_kind = 1;
+        allow_snapshot(COUNT_WRITES);
+      end
+      default: expected_rdata = '0;
+    endcase
+  endfunction
+
+  function automatic bit read_allows(int unsigned value);
+    for (int entry = 0; entry < read_allowed_count; entry++) begin
+      if (read_allowed[entry] == value) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_read_data();
+    if (read_shown && s_axi_rdata !== read_shown_data) begin
+      fail("s_axi_rdata changed while waiting for s_axi_rready");
+      return;
+    end
+    read_shown = 1'b1;
+    read_shown_data = s_axi_rdata;
+    if (s_axi_rresp !== expected_rresp) begin
+      fail($sformatf("read response %0d, expected %0d", s_axi_rresp, expected_rresp));
+      return;
+    end
+    case (expected_read_kind)
+      0: if (s_axi_rdata !== expected_rdata) begin
+        fail($sformatf("read data 0x%08h, expected 0x%08h", s_axi_rdata, expected_rdata));
+      end
+      1: if (!read_allows(s_axi_rdata)) begin
+        fail($sformatf("counter read %0d, expected one of%s", s_axi_rdata,
+                       describe_read(read_allowed, read_allowed_count)));
+      end
+      default: if (s_axi_rdata[31:2] != 0 || !read_allows(s_axi_rdata[1])) begin
+        fail($sformatf("STATUS read 0x%08h, overrun expected as one of%s", s_axi_rdata,
+                       describe_read(read_allowed, read_allowed_count)));
+      end
+    endcase
+  endfunction
+
+  function automatic void axi_edge();
+    bit pending;
+    bit strict;
+    bit write_offer;
+    bit address_fire;
+    bit data_fire;
+    bit read_fire;
+    if (axi_settle_edges > 0) axi_settle_edges--;
+    if (!axi_rst_n) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail("register port ready or valid output high while axi_rst_n is low");
+      end
+      return;
+    end
+    axi_release_edges++;
+    strict = axi_release_edges >= READY_DEADLINE;
+    pending = axi_outstanding != 0;
+
+    // responses
+    if (s_axi_bvalid && axi_outstanding != 1) fail("write response with no write waiting for it");
+    if (s_axi_rvalid && axi_outstanding != 2) fail("read response with no read waiting for it");
+    if (axi_outstanding == 1) begin
+      if (!s_axi_bvalid) begin
+        fail("write response missing in the cycle after the write or before its transfer");
+      end else if (s_axi_bresp !== expected_bresp) begin
+        fail($sformatf("write response %0d, expected %0d", s_axi_bresp, expected_bresp));
+      end else if (s_axi_bready) begin
+        axi_outstanding = 0;
+        axi_last_bresp = s_axi_bresp;
+        axi_b_transfers++;
+      end
+    end else if (axi_outstanding == 2) begin
+      if (!s_axi_rvalid) begin
+        fail("read response missing in the cycle after the read or before its transfer");
+      end else begin
+        check_read_data();
+        if (s_axi_rready) begin
+          axi_outstanding = 0;
+          axi_last_rdata = s_axi_rdata;
+          axi_last_rresp = s_axi_rresp;
+          axi_r_transfers++;
+        end
+      end
+    end
+
+    // accesses
+    write_offer = s_axi_awvalid && s_axi_wvalid;
+    address_fire = s_axi_awvalid && s_axi_awready;
+    data_fire = s_axi_wvalid && s_axi_wready;
+    read_fire = s_axi_arvalid && s_axi_arready;
+    if (address_fire != data_fire) fail("write address and write data accepted in different cycles");
+    if (pending && (address_fire || read_fire)) fail("access accepted while a response waits");
+    if (address_fire && read_fire) fail("read accepted in the cycle of a write");
+    if (!pending && strict) begin
+      if (write_offer && !address_fire) fail("write offered to an idle register file and not accepted");
+      if (!write_offer && s_axi_arvalid && !read_fire) fail("read offered to an idle register file and not accepted");
+    end
+    if (address_fire && data_fire) register_write();
+    else if (read_fire) register_read();
+  endfunction
+
+  always @(posedge clk) begin
+    bit axi_rising;
+    axi_rising = axi_clk;
+    cycle++;
+    if (checking) begin
+      if (axi_rising) take_snapshot();
+      core_edge();
+      if (axi_rising) axi_edge();
+      note_counters(axi_rising);
+      if (cycle > watchdog_cycles) fail("watchdog: the run took too long");
+    end
+  end
+
+  // resets act at once on the bench's view
+  always @(negedge rst_n) begin
+    if (checking) begin
+      core_epoch++;
+      foreach (flight[index]) complete[flight[index].serial] = 1'b1;
+      foreach (cand_blocks[index]) complete[cand_blocks[index].serial] = 1'b1;
+      flight.delete();
+      cand_blocks.delete();
+      orig_queue.delete();
+      write_queue.delete();
+      awaiting.delete();
+      awaiting_pairs = 0;
+      assembling = null;
+      expected_result.delete();
+      expected_result_serial.delete();
+      expected_pair.delete();
+      expected_pair_last.delete();
+      expected_pair_serial.delete();
+      res_waiting = 1'b0;
+      pred_waiting = 1'b0;
+      window.reset_map();
+      for (int index = 0; index < 4; index++) begin
+        if (core_settle_edges == 0) counter_stale[index] = counter_value[index];
+        counter_value[index] = 0;
+        seen_add(index, 0);
+      end
+      core_settle_edges = CORE_SETTLE_CYCLES;
+      core_flush = 1'b1;
+    end
+  end
+
+  always @(posedge rst_n) core_release_edge = cycle;
+
+  always @(negedge axi_rst_n) begin
+    if (checking) begin
+      axi_epoch++;
+      if (axi_settle_edges == 0) begin
+        settle_enable = shadow_enable;
+        settle_lambda = shadow_lambda;
+      end
+      axi_settle_edges = 2 * AXI_SETTLE_CYCLES;
+      shadow_enable = 1'b0;
+      shadow_lambda = LAMBDA_RESET;
+      axi_outstanding = 0;
+      axi_release_edges = 0;
+    end
+  end
+
+  always @(posedge axi_rst_n) begin
+    axi_release_edges = 0;
+    axi_release_edge = cycle;
+  end
+
+  // producers, driven between rising edges
+  function automatic bit write_may_go(stimulus_write write);
+    bit [1:0] old;
+    if (write.after_block >= 0 && !is_complete(write.after_block)) return 1'b0;
+    if (window.replaces(write.address)) begin
+      old = window.held[write.address[7]];
+      foreach (flight[index]) begin
+        if (flight[index].serial < write.blocks_before && may_reference(flight[index], old)) return 1'b0;
+      end
+      foreach (cand_blocks[index]) begin
+        if (cand_blocks[index].serial < write.blocks_before && may_reference(cand_blocks[index], old)) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit block_may_start(stimulus_block block);
+    if (cand_pause || axi_settle_edges > 0) return 1'b0;
+    if (recon_valid && window.replaces(recon_addr) && may_reference(block, window.held[recon_addr[7]])) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (core_flush) begin
+      core_flush = 1'b0;
+      cand_fired = 1'b0;
+      orig_fired = 1'b0;
+      write_fired = 1'b0;
+      cand_position = 0;
+      cand_valid = 1'b0;
+      orig_valid = 1'b0;
+      recon_valid = 1'b0;
+    end
+
+    // writes
+    if (write_fired) begin
+      write_fired = 1'b0;
+      recon_valid = 1'b0;
+      void'(write_queue.pop_front());
+    end
+    if (!recon_valid) begin
+      if (idle_noise) begin
+        recon_addr = source.next();
+        recon_data = source.row_pair();
+      end
+      if (write_queue.size() > 0 && write_may_go(write_queue[0]) && !source.chance(write_gap)) begin
+        recon_valid = 1'b1;
+        recon_addr = write_queue[0].address;
+        recon_data = write_queue[0].data;
+      end
+    end
+
+    // candidates
+    if (cand_fired) begin
+      cand_fired = 1'b0;
+      cand_valid = 1'b0;
+      cand_position++;
+      if (cand_position == cand_blocks[0].count) begin
+        void'(cand_blocks.pop_front());
+        cand_position = 0;
+      end
+    end
+    if (!cand_valid) begin
+      if (idle_noise) cand_data = source.next();
+      if (cand_blocks.size() > 0 && (cand_position > 0 || block_may_start(cand_blocks[0]))
+          && !source.chance(cand_gap)) begin
+        cand_valid = 1'b1;
+        cand_data = cand_blocks[0].word[cand_position];
+      end
+    end
+
+    // original row pairs
+    if (orig_fired) begin
+      orig_fired = 1'b0;
+      orig_valid = 1'b0;
+      void'(orig_queue.pop_front());
+    end
+    if (!orig_valid) begin
+      if (idle_noise) orig_data = source.row_pair();
+      if (orig_queue.size() > 0 && !source.chance(orig_gap)) begin
+        orig_valid = 1'b1;
+        orig_data = orig_queue[0];
+      end
+    end
+
+    // output readiness
+    res_ready = source.chance(res_ready_percent);
+    pred_ready = source.chance(pred_ready_percent);
+    s_axi_bready = source.chance(bready_percent);
+    s_axi_rready = source.chance(rready_percent);
+  end
+
+  // run set-up
+  function automatic void initialize();
+    failed = 1'b0;
+    checking = 1'b0;
+    cycle = 0;
+    watchdog_cycles = 120000;
+    cand_gap = 0;
+    orig_gap = 0;
+    write_gap = 0;
+    res_ready_percent = 100;
+    pred_ready_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    idle_noise = 1'b1;
+    cand_pause = 1'b0;
+    cand_position = 0;
+    cand_fired = 1'b0;
+    orig_fired = 1'b0;
+    write_fired = 1'b0;
+    core_flush = 1'b0;
+    next_serial = 0;
+    assembling = null;
+    assembling_stimulus = null;
+    awaiting_pairs = 0;
+    res_waiting = 1'b0;
+    res_waiting_data = '0;
+    pred_waiting = 1'b0;
+    pred_waiting_data = '0;
+    pred_waiting_last = 1'b0;
+    started_blocks = 0;
+    offered_read_done = 1'b0;
+    last_cand_edge = -1;
+    last_write_edge = -1;
+    last_pair_edge = -1;
+    last_result_edge = -1;
+    last_pred_edge = -1;
+    same_cycle_writes = 0;
+    valid_results = 0;
+    invalid_results = 0;
+    for (int orient = 0; orient < 3; orient++) orient_wins[orient] = 0;
+    overruns_seen = 0;
+    shadow_enable = 1'b0;
+    shadow_lambda = LAMBDA_RESET;
+    settle_enable = 1'b0;
+    settle_lambda = LAMBDA_RESET;
+    axi_settle_edges = 0;
+    core_settle_edges = 0;
+    for (int index = 0; index < 4; index++) begin
+      counter_value[index] = 0;
+      counter_stale[index] = 0;
+      seen_count[index] = 1;
+      snapshot_count[index] = 1;
+      for (int entry = 0; entry < 6; entry++) begin
+        seen_value[index][entry] = 0;
+        snapshot_value[index][entry] = 0;
+      end
+    end
+    axi_outstanding = 0;
+    expected_bresp = RESP_OKAY;
+    expected_rresp = RESP_OKAY;
+    expected_read_kind = 0;
+    expected_rdata = '0;
+    read_allowed_count = 0;
+    for (int entry = 0; entry < 6; entry++) read_allowed[entry] = 0;
+    read_shown = 1'b0;
+    read_shown_data = '0;
+    axi_release_edges = 0;
+    axi_epoch = 0;
+    axi_write_accepts = 0;
+    axi_read_accepts = 0;
+    axi_b_transfers = 0;
+    axi_r_transfers = 0;
+    axi_last_rdata = '0;
+    axi_last_rresp = '0;
+    axi_last_bresp = '0;
+    axi_last_accept_edge = -1;
+    core_epoch = 0;
+    core_release_edge = 0;
+    axi_release_edge = 0;
+
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    cand_valid = 1'b0;
+    cand_data = '0;
+    orig_valid = 1'b0;
+    orig_data = '0;
+    recon_valid = 1'b0;
+    recon_addr = '0;
+    recon_data = '0;
+    res_ready = 1'b0;
+    pred_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  endfunction
+
+  // both resets from the start of the run, released between clock edges
+  task automatic power_on(int core_cycles, int axi_cycles, bit offer);
+    #(100 * 1ps);
+    checking = 1'b1;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #(1ps);
+    if (offer) begin
+      // offered from the first cycle, accepted once the resets end
+      queue_write(2'd0, 31, 3, source.row_pair());
+      fork
+        begin
+          bit [31:0] data;
+          axi_read(ADDRESS_ID, data);
+          offered_read_done = 1'b1;
+        end
+      join_none
+    end
+    fork
+      begin
+        #((core_cycles * period_ps - 1) * 1ps);
+        rst_n = 1'b1;
+        if (offer) expect_ready_after_reset(1'b0);
+      end
+      begin
+        #((2 * axi_cycles * period_ps - 1) * 1ps);
+        axi_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // the negedge of clk that follows a rising edge of axi_clk
+  task automatic axi_align();
+    do @(posedge clk); while (!axi_clk);
+    @(negedge clk);
+  endtask
+
+  function automatic bit engine_idle();
+    return cand_blocks.size() == 0 && orig_queue.size() == 0 && write_queue.size() == 0
+        && flight.size() == 0 && awaiting.size() == 0 && assembling == null
+        && expected_result.size() == 0 && expected_pair.size() == 0
+        && !cand_valid && !orig_valid && !recon_valid;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!engine_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not drained: %0d blocks queued, %0d in flight, %0d row pairs and %0d writes unsent, %0d results and %0d prediction row pairs missing",
+                       cand_blocks.size(), flight.size(), orig_queue.size(), write_queue.size(),
+                       expected_result.size(), expected_pair.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writes(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (write_queue.size() > 0 || recon_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d reconstruction writes not accepted", write_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_candidates(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (cand_blocks.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d blocks' candidates not accepted", cand_blocks.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_complete(int serial, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!is_complete(serial)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("block %0d never completed", serial));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void queue_block(stimulus_block block);
+    block.serial = next_serial;
+    next_serial++;
+    cand_blocks.push_back(block);
+  endfunction
+
+  function automatic void queue_write(bit [1:0] ctu, int pair, int column, bit [255:0] data,
+                                      int after_block = -1);
+    stimulus_write write;
+    write = new(ctu, pair, column, data, after_block, next_serial);
+    write_queue.push_back(write);
+  endfunction
+
+  // patches of one CTU in random order, rows 2*first_pair to 2*last_pair+1
+  function automatic void queue_ctu(bit [1:0] ctu, int first_pair = 0, int last_pair = 31,
+                                    int first_column = 0, int last_column = 3);
+    int order[$];
+    int pick;
+    int unit;
+    for (int pair = first_pair; pair <= last_pair; pair++) begin
+      for (int column = first_column; column <= last_column; column++) order.push_back(4 * pair + column);
+    end
+    while (order.size() > 0) begin
+      pick = source.below(order.size());
+      unit = order[pick];
+      order.delete(pick);
+      queue_write(ctu, unit / 4, unit % 4, source.row_pair());
+    end
+  endfunction
+
+  // register port
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    int epoch;
+    int accepts;
+    int transfers;
+    int waited;
+    @(negedge clk);
+    epoch = axi_epoch;
+    accepts = axi_write_accepts;
+    transfers = axi_b_transfers;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    waited = 0;
+    while (axi_write_accepts == accepts && axi_epoch == epoch) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) fail($sformatf("register write to 0x%03h never accepted", address));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (idle_noise) begin
+      s_axi_awaddr = source.next();
+      s_axi_wdata = source.next();
+      s_axi_wstrb = source.next();
+    end
+    while (axi_b_transfers == transfers && axi_epoch == epoch) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40000) fail($sformatf("write response for 0x%03h never transferred", address));
+    end
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data);
+    int epoch;
+    int accepts;
+    int transfers;
+    int waited;
+    @(negedge clk);
+    epoch = axi_epoch;
+    accepts = axi_read_accepts;
+    transfers = axi_r_transfers;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    waited = 0;
+    while (axi_read_accepts == accepts && axi_epoch == epoch) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) fail($sformatf("register read of 0x%03h never accepted", address));
+    end
+    s_axi_arvalid = 1'b0;
+    if (idle_noise) s_axi_araddr = source.next();
+    while (axi_r_transfers == transfers && axi_epoch == epoch) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40000) fail($sformatf("read response for 0x%03h never transferred", address));
+    end
+    data = axi_epoch == epoch ? axi_last_rdata : '0;
+  endtask
+
+  // the monitor checks every read against the model, this checks the caller's own expectation too
+  task automatic axi_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = '1);
+    bit [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h", address, data, value, mask));
+    end
+  endtask
+
+  // a read and a write offered in the same cycle
+  task automatic axi_write_read(bit [11:0] write_address, bit [31:0] data, bit [11:0] read_address,
+                                output bit [31:0] read_data);
+    int write_accepts;
+    int read_accepts;
+    int transfers;
+    int waited;
+    @(negedge clk);
+    write_accepts = axi_write_accepts;
+    read_accepts = axi_read_accepts;
+    transfers = axi_r_transfers;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = write_address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = read_address;
+    waited = 0;
+    while (s_axi_awvalid || s_axi_arvalid || axi_r_transfers == transfers) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) fail("read and write offered together never both completed");
+      if (axi_write_accepts != write_accepts) begin
+        if (axi_read_accepts != read_accepts && s_axi_awvalid) fail("read served before the write offered with it");
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (axi_read_accepts != read_accepts) s_axi_arvalid = 1'b0;
+    end
+    read_data = axi_last_rdata;
+  endtask
+
+  task automatic set_enable(bit enable);
+    axi_write(ADDRESS_CTRL, {31'd0, enable});
+  endtask
+
+  task automatic set_lambda(int lambda);
+    axi_write(ADDRESS_LAMBDA, lambda);
+  endtask
+
+  // reads of every counter, judged by the monitor
+  task automatic read_counters();
+    bit [31:0] data;
+    axi_read(ADDRESS_BLOCKS, data);
+    axi_read(ADDRESS_CANDIDATES, data);
+    axi_read(ADDRESS_WRITES, data);
+    axi_read(ADDRESS_STATUS, data);
+  endtask
+
+  // counters once the engine is idle, against the bench's own totals
+  task automatic expect_counters(int unsigned blocks, int unsigned candidates, int unsigned writes);
+    axi_expect(ADDRESS_BLOCKS, blocks);
+    axi_expect(ADDRESS_CANDIDATES, candidates);
+    axi_expect(ADDRESS_WRITES, writes);
+  endtask
+
+  task automatic expect_busy(bit busy);
+    axi_expect(ADDRESS_STATUS, {31'd0, busy}, 32'h1);
+  endtask
+
+  // stimulus generation
+  function automatic bit inside_window(stimulus_block block, int x0, int y0);
+    return x0 >= -64 && x0 + block.width() <= 64 && y0 >= 0 && y0 + block.height() <= 64;
+  endfunction
+
+  function automatic bit reference_ready(stimulus_block block, int x0, int y0);
+    return inside_window(block, x0, y0)
+        && window.area_reconstructed(block.ctu, block.left, x0, y0, block.width(), block.height());
+  endfunction
+
+  // a reference that the window holds now; kind 1 keeps vy = 0 and kind 2 keeps vx = 0
+  function automatic bit find_reference(stimulus_block block, int kind, output int x0, output int y0);
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      x0 = kind == 2 ? block.x() : source.between(-64, 64 - block.width());
+      y0 = kind == 1 ? block.y() : source.between(0, 64 - block.height());
+      if (reference_ready(block, x0, y0)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void add_random_candidate(stimulus_block block, int valid_percent, bit last = 1'b1);
+    int x0;
+    int y0;
+    if (source.chance(valid_percent) && find_reference(block, source.below(3), x0, y0)) begin
+      block.add_at(x0, y0, last);
+      return;
+    end
+    case (source.below(5))
+      0: block.add(source.between(-128, 127), source.between(-64, 63), last);
+      1: block.add(0, source.between(-64, 63), last);
+      2: block.add(source.between(-128, 127), 0, last);
+      3: block.add_at(source.chance(50) ? -65 : 65 - block.width(), source.between(0, 64 - block.height()), last);
+      default: block.add_at(source.between(-64, 64 - block.width()), source.chance(50) ? -1 : 65 - block.height(), last);
+    endcase
+  endfunction
+
+  // the original copies one candidate's orientation, or is random
+  function automatic void choose_original(stimulus_block block, int copy_percent, int noise);
+    candidate_t candidate;
+    int index;
+    int orient;
+    int x0;
+    int y0;
+    if (source.chance(copy_percent)) begin
+      index = source.below(block.count);
+      candidate = block.word[index];
+      x0 = block.x() + int'(candidate.vx);
+      y0 = block.y() + int'(candidate.vy);
+      orient = source.below(3);
+      if (orient == ORIENT_HORIZONTAL && candidate.vy != 0) orient = ORIENT_PLAIN;
+      if (orient == ORIENT_VERTICAL && candidate.vx != 0) orient = ORIENT_PLAIN;
+      if (reference_ready(block, x0, y0)) begin
+        block.copy_original(window, x0, y0, orient, source, noise);
+        return;
+      end
+    end
+    block.random_original(source);
+  endfunction
+
+  function automatic void copy_candidate(stimulus_block block, int index, int orient, int noise);
+    candidate_t candidate;
+    candidate = block.word[index];
+    if (!inside_window(block, block.x() + int'(candidate.vx), block.y() + int'(candidate.vy))) begin
+      block.random_original(source);
+      return;
+    end
+    block.copy_original(window, block.x() + int'(candidate.vx), block.y() + int'(candidate.vy), orient, source, noise);
+  endfunction
+
+  // size bit 0 wide, bit 1 tall
+  function automatic stimulus_block random_block(bit [1:0] ctu, bit left, int size, int count, int valid_percent);
+    stimulus_block block;
+    bit wide;
+    bit tall;
+    wide = size[0];
+    tall = size[1];
+    block = new(source.below(wide ? 7 : 8), source.below(tall ? 7 : 8), wide, tall, ctu, left);
+    for (int index = 0; index < count; index++) add_random_candidate(block, valid_percent);
+    choose_original(block, 70, source.below(3) * 8);
+    return block;
+  endfunction
+
+  function automatic void queue_random_blocks(bit [1:0] ctu, bit left, int blocks, int valid_percent);
+    for (int index = 0; index < blocks; index++) begin
+      queue_block(random_block(ctu, left, source.below(4), source.between(1, 8), valid_percent));
+    end
+  endfunction
+
+  // a block whose winner is candidate index in the given orientation, with the other candidates costlier
+  function automatic stimulus_block winner_block(bit [1:0] ctu, bit left, int bx, int by, bit wide, bit tall,
+                                                 int count, int index, int orient);
+    stimulus_block block;
+    int x0;
+    int y0;
+    block = new(bx, by, wide, tall, ctu, left);
+    for (int other = 0; other < count; other++) begin
+      if (other == index) begin
+        if (!find_reference(block, orient, x0, y0)) begin
+          fail("bench: no reconstructed reference for a chosen winner");
+          return block;
+        end
+        block.add_at(x0, y0);
+      end else begin
+        add_random_candidate(block, 80);
+      end
+    end
+    copy_candidate(block, index, orient, 0);
+    return block;
+  endfunction
+
+  task automatic enable_engine();
+    set_enable(1'b1);
+  endtask
+
+  task automatic finish_run();
+    res_ready_percent = 100;
+    pred_ready_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    cand_pause = 1'b0;
+    drain();
+    cycles(40);
+    if (!engine_idle()) fail("output after the run had drained");
+    $display("NOTE %0d valid and %0d invalid results, winners plain %0d horizontal %0d vertical %0d, %0d writes in a candidate's cycle",
+             valid_results, invalid_results, orient_wins[0], orient_wins[1], orient_wins[2], same_cycle_writes);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // hand-computed cases of the model itself
+  task automatic check_model();
+    int difference [4][4];
+    window_model scratch;
+    block_model block;
+    candidate_t candidate;
+    int rates [10];
+    int values [10];
+    values = '{0, 1, -1, 2, -2, 4, -64, -128, 127, 63};
+    rates = '{1, 3, 3, 5, 5, 7, 15, 17, 15, 13};
+    for (int index = 0; index < 10; index++) begin
+      if (rate(values[index]) != rates[index]) begin
+        fail($sformatf("model: rate(%0d) is %0d, expected %0d", values[index], rate(values[index]), rates[index]));
+      end
+    end
+
+    foreach (difference[row, column]) difference[row][column] = 0;
+    difference[0] = '{1, 2, 3, 4};
+    if (satd4(difference) != 64) fail($sformatf("model: SATD of one row 1 2 3 4 is %0d, expected 64", satd4(difference)));
+    foreach (difference[row, column]) difference[row][column] = 5;
+    if (satd4(difference) != 80) fail($sformatf("model: SATD of a flat 5 is %0d, expected 80", satd4(difference)));
+    foreach (difference[row, column]) difference[row][column] = 0;
+    difference[2][1] = -3;
+    if (satd4(difference) != 48) fail($sformatf("model: SATD of one -3 is %0d, expected 48", satd4(difference)));
+
+    // 8x8 block at (8, 0), original 10 against a reference of 7, vector (-8, 0), lambda 16
+    scratch = new();
+    for (int pair = 0; pair < 4; pair++) scratch.write({2'd0, pair[4:0], 2'd0}, {32{8'd7}});
+    candidate = '0;
+    candidate.bx = 3'd1;
+    candidate.ctu = 2'd0;
+    candidate.vx = -8'sd8;
+    candidate.last = 1'b1;
+    block = new(0, candidate, 10'd16);
+    block.add(candidate, scratch);
+    for (int pair = 0; pair < 4; pair++) block.set_pair(pair, {32{8'd10}});
+    if (block.result(0) != 32'h1100_0160) fail($sformatf("model: result 0x%08h, expected 0x11000160", block.result(0)));
+    if (!block.valid[0][1] || block.valid[0][2]) fail("model: flip validity of vector (-8, 0)");
+    if (block.prediction(3) != {64'd0, {8{8'd7}}, 64'd0, {8{8'd7}}}) begin
+      fail("model: prediction of an 8-wide block");
+    end
+    if (scratch.reconstructed(2'd0, 1'b0, 16, 0) || !scratch.reconstructed(2'd0, 1'b0, 15, 7)
+        || !scratch.reconstructed(2'd1, 1'b1, -64, 0) || scratch.reconstructed(2'd1, 1'b0, -64, 0)
+        || scratch.reconstructed(2'd0, 1'b0, 0, 8)) begin
+      fail("model: map of four written patches");
+    end
+    scratch.write({2'd1, 5'd31, 2'd3}, '0);
+    scratch.write({2'd2, 5'd0, 2'd1}, '0);
+    if (scratch.reconstructed(2'd0, 1'b0, 0, 0) || !scratch.reconstructed(2'd3, 1'b1, -48, 1)
+        || scratch.reconstructed(2'd3, 1'b0, -48, 1) || !scratch.reconstructed(2'd1, 1'b0, 63, 63)) begin
+      fail("model: map after a write of another CTU");
+    end
+  endtask
+
+  // resets in mid-traffic
+  bit [4:0] core_fall_outputs;
+  bit [1:0] offer_ctu;
+  bit [4:0] axi_fall_outputs;
+
+  task automatic core_reset_now(int low_cycles, bit offer);
+    stimulus_block block;
+    core_fall_outputs |= {cand_ready, orig_ready, recon_ready, res_valid, pred_valid};
+    rst_n = 1'b0;
+    #(1ps);
+    if (cand_ready || orig_ready || recon_ready || res_valid || pred_valid) begin
+      fail("a core ready or valid output stayed high as rst_n fell");
+    end
+    if (offer) begin
+      // the map is clear now, so references to samples written before the reset are invalid
+      queue_write(offer_ctu, source.below(32), source.below(4), source.row_pair());
+      block = new(source.below(8), source.below(8), 1'b0, 1'b0, offer_ctu, 1'b0);
+      for (int index = 0; index < 8; index++) block.add_at(source.between(0, 56), source.between(0, 24));
+      block.random_original(source);
+      queue_block(block);
+    end
+    #((low_cycles * period_ps - 1) * 1ps);
+    rst_n = 1'b1;
+    if (offer) expect_ready_after_reset(shadow_enable);
+  endtask
+
+  // a write and a candidate offered across the end of rst_n are accepted within the deadline
+  task automatic expect_ready_after_reset(bit candidate);
+    longint first_write;
+    longint first_candidate;
+    first_write = -1;
+    first_candidate = -1;
+    repeat (READY_DEADLINE + 1) begin
+      @(negedge clk);
+      if (first_write < 0 && last_write_edge > core_release_edge) first_write = last_write_edge;
+      if (first_candidate < 0 && last_cand_edge > core_release_edge) first_candidate = last_cand_edge;
+    end
+    if (first_write < 0 || first_write > core_release_edge + READY_DEADLINE) begin
+      fail("write offered across the end of rst_n not accepted within 4 cycles");
+    end
+    if (candidate && (first_candidate < 0 || first_candidate > core_release_edge + READY_DEADLINE)) begin
+      fail("candidate offered across the end of rst_n not accepted within 4 cycles");
+    end
+  endtask
+
+  // rst_n falls tenths/10 of a period after a rising edge of clk
+  task automatic core_reset(int low_cycles, int tenths, bit offer);
+    @(posedge clk);
+    #((period_ps * tenths / 10) * 1ps);
+    core_reset_now(low_cycles, offer);
+  endtask
+
+  task automatic axi_reset_now(int low_cycles, bit offer);
+    bit [31:0] data;
+    axi_fall_outputs |= {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+    axi_rst_n = 1'b0;
+    #(1ps);
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      fail("a register port ready or valid output stayed high as axi_rst_n fell");
+    end
+    fork
+      #((2 * low_cycles * period_ps - 1) * 1ps) axi_rst_n = 1'b1;
+    join_none
+    if (offer) begin
+      // offered while the reset is low, so the monitor sees it accepted within the deadline
+      repeat (2) @(negedge clk);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      bready_percent = 100;
+      rready_percent = 100;
+      axi_expect(ADDRESS_LAMBDA, {22'd0, LAMBDA_RESET});
+      axi_expect(ADDRESS_CTRL, 32'd0);
+    end
+    while (!axi_rst_n) @(negedge clk);
+  endtask
+
+  // tests
+  task automatic test_basic();
+    stimulus_block block;
+    int orient;
+
+    enable_engine();
+    queue_ctu(2'd0);
+    queue_ctu(2'd3);
+    wait_writes();
+
+    $display("CASE sizes and candidate counts");
+    for (int size = 0; size < 4; size++) begin
+      for (int count = 1; count <= 8; count++) begin
+        block = random_block(2'd0, 1'b1, size, count, 75);
+        if (count % 3 == 0) block.scramble(source);
+        queue_block(block);
+      end
+    end
+
+    $display("CASE window edges");
+    for (int size = 0; size < 4; size++) begin
+      block = new(2, 2, size[0], size[1], 2'd0, 1'b1);
+      block.add_at(-64, block.y());
+      block.add_at(64 - block.width(), block.y());
+      block.add_at(block.x(), 0);
+      block.add_at(block.x(), 64 - block.height());
+      block.add_at(-65, block.y());
+      block.add_at(65 - block.width(), block.y());
+      block.add_at(block.x(), -1);
+      block.add_at(block.x(), 65 - block.height());
+      orient = source.below(4);
+      copy_candidate(block, orient, orient < 2 ? ORIENT_HORIZONTAL : ORIENT_VERTICAL, 2);
+      queue_block(block);
+    end
+
+    $display("CASE column wrap and column offsets");
+    for (int size = 0; size < 4; size++) begin
+      block = new(4, 1, size[0], size[1], 2'd0, 1'b1);
+      for (int offset = 0; offset < 8; offset++) begin
+        block.add_at(offset - block.width() + 1, offset < 5 ? block.y() : source.between(0, 64 - block.height()));
+      end
+      copy_candidate(block, source.below(5), ORIENT_HORIZONTAL, 3);
+      queue_block(block);
+      block = new(1, 5, size[0], size[1], 2'd0, 1'b1);
+      for (int offset = 0; offset < 8; offset++) block.add_at(8 * source.below(6) + offset, block.y());
+      copy_candidate(block, source.below(8), ORIENT_HORIZONTAL, 3);
+      queue_block(block);
+    end
+
+    $display("CASE invalid references");
+    block = new(7, 0, 1'b1, 1'b0, 2'd0, 1'b1);
+    block.add(-56, 0);
+    block.add(-40, 8);
+    block.random_original(source);
+    queue_block(block);
+    block = new(0, 7, 1'b0, 1'b1, 2'd0, 1'b1);
+    block.add(0, -56);
+    block.add(8, -40);
+    block.random_original(source);
+    queue_block(block);
+    block = new(2, 2, 1'b1, 1'b1, 2'd0, 1'b0);
+    block.add_at(-32, 16);
+    block.add_at(-8, 16);
+    block.add_at(0, 0);
+    copy_candidate(block, 0, ORIENT_PLAIN, 0);
+    queue_block(block);
+    block = new(2, 2, 1'b1, 1'b1, 2'd2, 1'b1);
+    block.add_at(0, 0);
+    block.add_at(-32, 8);
+    block.random_original(source);
+    queue_block(block);
+    block = new(2, 2, 1'b1, 1'b1, 2'd1, 1'b1);
+    block.add_at(0, 0);
+    block.add_at(-32, 8);
+    block.add_at(-8, 16);
+    copy_candidate(block, 1, ORIENT_PLAIN, 2);
+    queue_block(block);
+    block = new(3, 3, 1'b0, 1'b1, 2'd0, 1'b1);
+    block.add(0, 5);
+    block.add(5, 0);
+    block.add(3, 7);
+    block.add(0, -5);
+    copy_candidate(block, 0, ORIENT_VERTICAL, 1);
+    queue_block(block);
+    drain();
+
+    $display("CASE odd CTU index with a partly written window");
+    queue_ctu(2'd1, 0, 23, 0, 2);
+    wait_writes();
+    for (int size = 0; size < 4; size++) begin
+      block = new(source.below(4), source.below(4), size[0], size[1], 2'd1, 1'b1);
+      for (int offset = 0; offset < 4; offset++) begin
+        block.add_at(offset - block.width() + 1 + 2 * offset, block.y());
+      end
+      block.add_at(48, 8);
+      block.add_at(8, 48);
+      block.add_at(40, 40);
+      block.add_at(-64, 48);
+      copy_candidate(block, source.below(4), ORIENT_HORIZONTAL, 2);
+      queue_block(block);
+    end
+    queue_random_blocks(2'd1, 1'b1, 6, 75);
+    queue_ctu(2'd1, 24, 31, 0, 3);
+    queue_ctu(2'd1, 0, 23, 3, 3);
+    queue_random_blocks(2'd1, 1'b1, 6, 75);
+    drain();
+
+    $display("CASE eighth candidate without last");
+    axi_expect(ADDRESS_STATUS, 32'h0, 32'h2);
+    block = new(1, 1, 1'b1, 1'b1, 2'd1, 1'b1);
+    for (int index = 0; index < 8; index++) add_random_candidate(block, 75, 1'b0);
+    choose_original(block, 70, 4);
+    queue_block(block);
+    queue_block(random_block(2'd1, 1'b1, 0, 2, 75));
+    wait_candidates();
+    axi_expect(ADDRESS_STATUS, 32'h2, 32'h2);
+    axi_write(ADDRESS_STATUS, 32'h2, 4'b1110);
+    axi_expect(ADDRESS_STATUS, 32'h2, 32'h2);
+    axi_write(ADDRESS_STATUS, 32'h1);
+    axi_expect(ADDRESS_STATUS, 32'h2, 32'h2);
+    axi_write(ADDRESS_STATUS, 32'h2);
+    axi_expect(ADDRESS_STATUS, 32'h0, 32'h2);
+    queue_block(random_block(2'd1, 1'b1, 3, 8, 75));
+    wait_candidates();
+    axi_expect(ADDRESS_STATUS, 32'h0, 32'h2);
+
+    $display("CASE lambda");
+    set_lambda(0);
+    queue_random_blocks(2'd1, 1'b1, 3, 85);
+    wait_candidates();
+    set_lambda(1023);
+    queue_random_blocks(2'd1, 1'b1, 3, 85);
+    wait_candidates();
+    axi_write(ADDRESS_LAMBDA, 32'h0000_0155, 4'b0001);
+    queue_random_blocks(2'd1, 1'b1, 3, 85);
+    wait_candidates();
+    axi_write(ADDRESS_LAMBDA, 32'h0000_0255, 4'b0010);
+    queue_random_blocks(2'd1, 1'b1, 3, 85);
+    drain();
+    read_counters();
+  endtask
+
+  // design-review findings
+  task automatic case_r5_stale_halves();
+    stimulus_block block;
+    $display("CASE R5 stale halves: a CTU without candidates, then a CTU row start");
+    queue_ctu(2'd0);
+    wait_writes();
+    queue_random_blocks(2'd0, 1'b0, 4, 90);
+    queue_ctu(2'd1);
+    wait_writes();
+    drain();
+
+    // CTU 2 before its writes, its half still holding CTU 0
+    for (int size = 0; size < 4; size++) begin
+      block = new(2, 2, size[0], size[1], 2'd2, 1'b1);
+      block.add_at(0, 0);
+      block.add_at(16, 8);
+      block.add_at(-32, 8);
+      block.add_at(3 - block.width(), 16);
+      block.add_at(block.x(), block.y());
+      copy_candidate(block, 2, ORIENT_PLAIN, 2);
+      queue_block(block);
+    end
+    wait_candidates();
+    queue_ctu(2'd2, 0, 15);
+    wait_writes();
+    for (int size = 0; size < 4; size++) begin
+      block = new(4, 4, size[0], size[1], 2'd2, 1'b1);
+      block.add_at(8, 0);
+      block.add_at(8, 40);
+      block.add_at(-20, 30);
+      block.add_at(40, 20);
+      block.add_at(-5, 8);
+      copy_candidate(block, size == 0 ? 0 : 2, ORIENT_PLAIN, 2);
+      queue_block(block);
+    end
+    wait_candidates();
+    queue_ctu(2'd2, 16, 31);
+    wait_writes();
+
+    // CTU 3 at a row start, before its writes
+    for (int left = 0; left < 2; left++) begin
+      for (int size = 0; size < 4; size++) begin
+        block = new(1, 3, size[0], size[1], 2'd3, left[0]);
+        block.add_at(-32, 0);
+        block.add_at(-40, block.y());
+        block.add_at(8, 8);
+        block.add_at(-6, 20);
+        copy_candidate(block, 0, ORIENT_PLAIN, 2);
+        queue_block(block);
+      end
+    end
+    wait_candidates();
+    queue_ctu(2'd3);
+    wait_writes();
+    for (int left = 0; left < 2; left++) begin
+      for (int size = 0; size < 4; size++) begin
+        block = new(3, 3, size[0], size[1], 2'd3, left[0]);
+        block.add_at(-32, 0);
+        block.add_at(8, 8);
+        block.add_at(-6, 20);
+        block.add_at(-40, block.y());
+        copy_candidate(block, left == 0 ? 1 : 0, left == 0 ? ORIENT_PLAIN : ORIENT_HORIZONTAL, 2);
+        queue_block(block);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic case_r1_eight_row_blocks();
+    $display("CASE R1 8-row blocks back to back, and after 16-row blocks");
+    cand_gap = 0;
+    orig_gap = 0;
+    for (int index = 0; index < 8; index++) begin
+      queue_block(random_block(2'd3, 1'b1, source.below(2), index < 2 ? 8 : source.between(1, 8), 85));
+    end
+    for (int index = 0; index < 8; index++) begin
+      queue_block(random_block(2'd3, 1'b1, 2 + source.below(2), source.between(1, 8), 85));
+      queue_block(random_block(2'd3, 1'b1, source.below(2), source.between(1, 8), 85));
+    end
+    drain();
+  endtask
+
+  task automatic case_r3_vertical_odd_rows();
+    stimulus_block block;
+    int high;
+    $display("CASE R3 vertical flips from odd start rows");
+    block = new(2, 4, 1'b1, 1'b1, 2'd3, 1'b1);
+    block.add(0, -17);
+    copy_candidate(block, 0, ORIENT_VERTICAL, 0);
+    queue_block(block);
+    block = new(2, 2, 1'b1, 1'b0, 2'd3, 1'b1);
+    block.add(0, -9);
+    copy_candidate(block, 0, ORIENT_VERTICAL, 0);
+    queue_block(block);
+    block = new(2, 4, 1'b1, 1'b1, 2'd3, 1'b1);
+    block.add(0, -17);
+    block.add(0, -1);
+    block.add(0, -31);
+    block.add(0, -3);
+    block.random_original(source);
+    queue_block(block);
+    block = new(2, 2, 1'b1, 1'b0, 2'd3, 1'b1);
+    block.add(0, -9);
+    block.add(0, -1);
+    block.add(0, -15);
+    block.add(0, 7);
+    block.random_original(source);
+    queue_block(block);
+    for (int size = 0; size < 4; size++) begin
+      block = new(3, 3, size[0], size[1], 2'd3, 1'b1);
+      high = (39 - block.height()) / 2;
+      for (int index = 0; index < 4; index++) block.add(0, 2 * source.between(-12, high) + 1);
+      copy_candidate(block, source.below(4), ORIENT_VERTICAL, 3);
+      queue_block(block);
+    end
+    drain();
+  endtask
+
+  task automatic case_r4_last_pass_winner();
+    $display("CASE R4 back-to-back blocks won in their last pass");
+    cand_gap = 0;
+    orig_gap = 0;
+    for (int round = 0; round < 2; round++) begin
+      pred_ready_percent = round == 0 ? 100 : 50;
+      for (int orient = 0; orient < 3; orient++) begin
+        queue_block(winner_block(2'd3, 1'b1, source.below(7), source.below(7), 1'b1, 1'b1, 8, 7, orient));
+      end
+      for (int orient = 0; orient < 3; orient++) begin
+        queue_block(winner_block(2'd3, 1'b1, source.below(8), source.below(8), 1'b0, 1'b0, 8, 7, orient));
+      end
+      queue_block(winner_block(2'd3, 1'b1, source.below(7), source.below(7), 1'b1, 1'b1, 6, 5, ORIENT_VERTICAL));
+      queue_block(winner_block(2'd3, 1'b1, source.below(8), source.below(7), 1'b0, 1'b1, 3, 2, ORIENT_VERTICAL));
+      queue_block(winner_block(2'd3, 1'b1, source.below(7), source.below(8), 1'b1, 1'b0, 8, 7, ORIENT_HORIZONTAL));
+    end
+    drain();
+    pred_ready_percent = 100;
+  endtask
+
+  task automatic test_review();
+    enable_engine();
+    case_r5_stale_halves();
+    case_r1_eight_row_blocks();
+    case_r3_vertical_odd_rows();
+    case_r4_last_pass_winner();
+  endtask
+
+  task automatic test_writes();
+    stimulus_block block;
+    enable_engine();
+
+    $display("CASE writes between passes");
+    queue_ctu(2'd0, 0, 15);
+    wait_writes();
+    write_gap = 60;
+    queue_ctu(2'd0, 16, 31);
+    for (int index = 0; index < 12; index++) begin
+      block = new(source.below(7), 4 + source.below(3), 1'b1, 1'b1, 2'd0, 1'b0);
+      for (int count = 0; count < 8; count++) begin
+        if (count % 3 == 2) block.add_at(source.between(0, 48), source.between(32, 48));
+        else add_random_candidate(block, 90);
+      end
+      choose_original(block, 80, 4);
+      queue_block(block);
+    end
+    drain();
+    write_gap = 0;
+
+    $display("CASE write and candidate in one cycle");
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int pair = 1; pair < 4; pair++) queue_write(2'd1, 4 * trial + pair, 0, source.row_pair());
+      wait_writes();
+      cycles(trial % 3);
+      block = new(7, 7, 1'b0, 1'b0, 2'd1, 1'b0);
+      for (int count = 0; count < 8; count++) block.add_at(source.below(9), 8 * trial);
+      block.random_original(source);
+      if (trial < 4) begin
+        queue_block(block);
+        queue_write(2'd1, 4 * trial, 0, source.row_pair());
+      end else begin
+        queue_write(2'd1, 4 * trial, 0, source.row_pair());
+        cycles(trial - 4);
+        queue_block(block);
+      end
+      drain();
+    end
+    queue_ctu(2'd1, 0, 31, 1, 3);
+    wait_writes();
+
+    $display("CASE CTU sequence with interleaved writes");
+    for (int step = 0; step < 5; step++) begin
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        queue_ctu(2'(step + 2), 8 * chunk, 8 * chunk + 7);
+        queue_random_blocks(2'(step + 2), 1'b1, 3, 75);
+        write_gap = source.below(50);
+        cycles(source.between(20, 80));
+      end
+    end
+    drain();
+    write_gap = 0;
+
+    $display("CASE writes back to back");
+    queue_ctu(2'd3);
+    drain();
+    read_counters();
+  endtask
+
+  task automatic test_backpressure();
+    int unsigned writes_before;
+    enable_engine();
+    queue_ctu(2'd0);
+    queue_ctu(2'd3, 0, 23);
+    wait_writes();
+
+    $display("CASE long stall on both outputs");
+    res_ready_percent = 0;
+    pred_ready_percent = 0;
+    queue_random_blocks(2'd0, 1'b1, 30, 80);
+    cycles(400);
+    expect_busy(1'b1);
+    if (!res_valid) fail("no result offered after 400 cycles of queued blocks");
+    writes_before = counter_value[COUNT_WRITES];
+    queue_ctu(2'd3, 24, 31);
+    cycles(200);
+    if (write_queue.size() > 0 || recon_valid) fail("reconstruction writes not accepted while the outputs were blocked");
+    if (counter_value[COUNT_WRITES] != writes_before + 32) fail("bench: write count during the stall");
+    expect_busy(1'b1);
+    res_ready_percent = 100;
+    cycles(300);
+    pred_ready_percent = 100;
+    cycles(200);
+    res_ready_percent = 0;
+    cycles(300);
+    res_ready_percent = 100;
+    drain();
+    cycles(10);
+    expect_busy(1'b0);
+
+    $display("CASE random backpressure");
+    for (int round = 0; round < 3; round++) begin
+      res_ready_percent = round == 0 ? 5 : round == 1 ? 30 : 70;
+      pred_ready_percent = round == 0 ? 60 : round == 1 ? 10 : 50;
+      cand_gap = 10 * round;
+      orig_gap = 5 * round;
+      queue_random_blocks(2'd0, 1'b1, 12, 80);
+      drain();
+    end
+    res_ready_percent = 100;
+    pred_ready_percent = 100;
+    cycles(10);
+    expect_busy(1'b0);
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] data;
+    int waited;
+    bit read_done;
+    enable_engine();
+    set_lambda(40);
+    for (int round = 0; round < 8; round++) begin
+      $display("CASE R9 core reset in mid-traffic, round %0d", round);
+      queue_ctu(2'(round), 0, 15);
+      wait_writes();
+      offer_ctu = 2'(round);
+      queue_ctu(2'(round), 16, 31);
+      queue_random_blocks(2'(round), 1'b0, 10, 85);
+      res_ready_percent = round % 4 == 1 ? 0 : round % 4 == 3 ? 30 : 100;
+      pred_ready_percent = round % 4 == 2 ? 0 : round % 4 == 3 ? 50 : 100;
+      write_gap = round % 2 == 0 ? 40 : 0;
+      cycles(source.between(20, 160));
+      read_done = 1'b0;
+      if (round % 2 == 1) begin
+        // a read whose response waits across the reset
+        rready_percent = 0;
+        fork
+          begin
+            axi_read(ADDRESS_CANDIDATES, data);
+            read_done = 1'b1;
+          end
+        join_none
+        while (axi_outstanding != 2) @(negedge clk);
+      end
+      if (round < 5) begin
+        // the fall lands while the round's chosen output is high
+        waited = 0;
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (!(round == 0 ? cand_ready : round == 1 ? orig_ready : round == 2 ? recon_ready
+                     : round == 3 ? res_valid : pred_valid) && waited < 2000);
+        #((period_ps / 10 + 20 * round) * 1ps);
+        core_reset_now(8 + round % 3, 1'b1);
+      end else begin
+        core_reset(8 + round % 3, 1 + round % 4 + (round / 4) * 5, 1'b1);
+      end
+      rready_percent = 100;
+      if (round % 2 == 1) begin
+        while (!read_done) @(negedge clk);
+      end
+      axi_expect(ADDRESS_LAMBDA, 32'd40);
+      axi_expect(ADDRESS_CTRL, 32'd1);
+      read_counters();
+      res_ready_percent = 100;
+      pred_ready_percent = 100;
+      write_gap = 0;
+      drain();
+      read_counters();
+    end
+    $display("NOTE outputs high at the falls of rst_n: cand_ready orig_ready recon_ready res_valid pred_valid = %05b", core_fall_outputs);
+    if (core_fall_outputs != 5'b11111) fail("rst_n never fell while one of the core's ready or valid outputs was high");
+  endtask
+
+  task automatic test_reset_axi();
+    bit [31:0] data;
+    int started;
+    bit done;
+    stimulus_block block;
+    enable_engine();
+    queue_ctu(2'd0);
+    queue_ctu(2'd3);
+    wait_writes();
+    for (int scenario = 0; scenario < 5; scenario++) begin
+      $display("CASE R9 register reset in mid-handshake, scenario %0d", scenario);
+      set_lambda(70 + scenario);
+      if (scenario == 0) begin
+        block = new(1, 1, 1'b1, 1'b1, 2'd0, 1'b1);
+        for (int index = 0; index < 8; index++) add_random_candidate(block, 80, 1'b0);
+        block.random_original(source);
+        queue_block(block);
+      end
+      queue_random_blocks(2'd0, 1'b1, 6, 85);
+      res_ready_percent = scenario == 3 ? 20 : 100;
+      cycles(source.between(30, 60));
+
+      // started blocks run on, new ones wait for the reset to settle
+      cand_pause = 1'b1;
+      while (cand_valid && cand_position == 0) @(negedge clk);
+      done = 1'b0;
+      case (scenario)
+        0, 4: begin
+          bready_percent = 0;
+          fork
+            begin
+              axi_write(ADDRESS_LAMBDA, 32'd99);
+              done = 1'b1;
+            end
+          join_none
+          while (!s_axi_bvalid) @(negedge clk);
+          cycles(3);
+        end
+        1: begin
+          rready_percent = 0;
+          fork
+            begin
+              axi_read(ADDRESS_STATUS, data);
+              done = 1'b1;
+            end
+          join_none
+          while (!s_axi_rvalid) @(negedge clk);
+          cycles(2);
+        end
+        2: begin
+          @(negedge clk);
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = ADDRESS_LAMBDA;
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = 32'd123;
+          s_axi_wstrb = 4'hF;
+          #((period_ps / 5) * 1ps);
+        end
+        default: begin
+          @(negedge clk);
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = ADDRESS_WRITES;
+          #((period_ps / 5) * 1ps);
+        end
+      endcase
+      if (scenario >= 2) begin
+        axi_reset_now(4 + scenario % 2, 1'b1);
+      end else begin
+        @(posedge clk);
+        #((period_ps * (3 + 4 * scenario) / 10) * 1ps);
+        axi_reset_now(4, 1'b1);
+      end
+      if (scenario <= 1 || scenario == 4) begin
+        while (!done) @(negedge clk);
+      end
+      axi_expect(ADDRESS_STATUS, scenario == 0 ? 32'h2 : 32'h0, 32'h2);
+
+      // a new block waits for enable
+      started = started_blocks;
+      cand_pause = 1'b0;
+      block = random_block(2'd0, 1'b1, 3, 3, 85);
+      queue_block(block);
+      cycles(40);
+      if (started_blocks != started) fail("a new block started while CTRL.enable was clear");
+      set_enable(1'b1);
+      wait_candidates();
+      if (scenario == 0) axi_write(ADDRESS_STATUS, 32'h2);
+      res_ready_percent = 100;
+      drain();
+      read_counters();
+    end
+    $display("NOTE outputs high at the falls of axi_rst_n: awready wready arready bvalid rvalid = %05b", axi_fall_outputs);
+    if (axi_fall_outputs[1:0] != 2'b11) fail("axi_rst_n never fell while a response was waiting");
+  endtask
+
+  task automatic test_reset_min();
+    bit [31:0] data;
+    bit done;
+    stimulus_block block;
+    int writes;
+
+    $display("CASE both resets together at their minimum from the power-on state");
+    while (!offered_read_done) @(negedge clk);
+    axi_expect(ADDRESS_ID, ID_VALUE);
+    for (int index = REG_ID; index <= REG_WRITES; index++) begin
+      axi_expect(12'(4 * index), index == REG_WRITES ? 32'd1 : register_reset(index));
+    end
+    enable_engine();
+    queue_ctu(2'd0, 0, 15);
+    queue_random_blocks(2'd0, 1'b0, 3, 80);
+    drain();
+    writes = 64;
+
+    $display("CASE core reset at its minimum around counter reads");
+    for (int phase = 0; phase < 8; phase++) begin
+      queue_random_blocks(2'd0, 1'b0, 2, 60);
+      queue_write(2'd0, 16 + phase, 0, source.row_pair());
+      drain();
+      axi_align();
+      done = 1'b0;
+      fork
+        begin
+          axi_read(phase % 2 == 0 ? ADDRESS_CANDIDATES : ADDRESS_STATUS, data);
+          done = 1'b1;
+        end
+      join_none
+      #((period_ps * (2 + 5 * phase) / 10) * 1ps);
+      core_reset_now(8, 1'b1);
+      while (!done) @(negedge clk);
+      read_counters();
+      // reads across the rise, with events from the first cycles after it
+      @(posedge clk);
+      #((period_ps * 3 / 10) * 1ps);
+      rst_n = 1'b0;
+      #(1ps);
+      queue_random_blocks(2'd0, 1'b0, 1, 50);
+      queue_write(2'd0, 24 + phase, 1, source.row_pair());
+      fork
+        begin
+          #((8 * period_ps - 1) * 1ps);
+          rst_n = 1'b1;
+        end
+        begin
+          cycles(4 + phase);
+          axi_read(ADDRESS_WRITES, data);
+          axi_read(ADDRESS_CANDIDATES, data);
+          axi_read(ADDRESS_BLOCKS, data);
+        end
+      join
+      drain();
+    end
+
+    $display("CASE register reset at its minimum around register writes");
+    for (int phase = 0; phase < 8; phase++) begin
+      queue_random_blocks(2'd0, 1'b0, 2, 60);
+      cycles(10);
+      cand_pause = 1'b1;
+      while (cand_valid && cand_position == 0) @(negedge clk);
+      axi_align();
+      done = 1'b0;
+      fork
+        begin
+          axi_write(ADDRESS_LAMBDA, 32'd100 + phase);
+          done = 1'b1;
+        end
+      join_none
+      #((period_ps * (2 + 5 * phase) / 10) * 1ps);
+      axi_fall_outputs |= {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+      axi_rst_n = 1'b0;
+      #(1ps);
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail("a register port ready or valid output stayed high as axi_rst_n fell");
+      end
+      fork
+        #((8 * period_ps + (phase % 2) * period_ps / 2 - 1) * 1ps) axi_rst_n = 1'b1;
+      join_none
+      while (!done) @(negedge clk);
+      axi_write(ADDRESS_LAMBDA, 32'd200 + phase);
+      while (!axi_rst_n) @(negedge clk);
+      axi_expect(ADDRESS_LAMBDA, 32'd200 + phase);
+      axi_expect(ADDRESS_CTRL, 32'd0);
+      cand_pause = 1'b0;
+      enable_engine();
+      drain();
+    end
+
+    $display("CASE both resets together at their minimum in mid-traffic");
+    for (int variant = 0; variant < 4; variant++) begin
+      queue_random_blocks(2'd0, 1'b0, 4, 60);
+      cycles(20 + 7 * variant);
+      cand_pause = 1'b1;
+      while (cand_valid && cand_position == 0) @(negedge clk);
+      @(posedge clk);
+      #((period_ps * (1 + 2 * variant) / 10) * 1ps);
+      fork
+        begin
+          #((variant % 2) * period_ps * 1ps);
+          core_reset_now(8, 1'b0);
+        end
+        begin
+          #(((variant + 1) % 2) * period_ps * 1ps);
+          axi_reset_now(4, 1'b0);
+        end
+        begin
+          cycles(3);
+          queue_write(2'd1, variant, 0, source.row_pair());
+          axi_read(ADDRESS_ID, data);
+        end
+      join
+      cand_pause = 1'b0;
+      axi_expect(ADDRESS_CTRL, 32'd0);
+      for (int index = REG_ID; index <= REG_WRITES; index++) axi_read(12'(4 * index), data);
+      enable_engine();
+      queue_random_blocks(2'd1, 1'b0, 2, 60);
+      drain();
+    end
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    int started;
+    bit done;
+    stimulus_block block;
+    int unsigned blocks;
+    int unsigned candidates;
+    int unsigned writes;
+
+    $display("CASE R7 identification and reset values");
+    axi_expect(ADDRESS_ID, ID_VALUE);
+    axi_expect(ADDRESS_ID, LANES, 32'hF);
+    for (int index = REG_ID; index <= REG_WRITES; index++) axi_expect(12'(4 * index), register_reset(index));
+
+    $display("CASE register writes and strobes");
+    axi_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    axi_expect(ADDRESS_CTRL, 32'h1);
+    axi_write(ADDRESS_CTRL, 32'h0, 4'b0000);
+    axi_expect(ADDRESS_CTRL, 32'h1);
+    axi_write(ADDRESS_CTRL, 32'h0, 4'b1110);
+    axi_expect(ADDRESS_CTRL, 32'h1);
+    axi_write(ADDRESS_CTRL, 32'hFFFF_FF00, 4'b0001);
+    axi_expect(ADDRESS_CTRL, 32'h0);
+    axi_write(ADDRESS_LAMBDA, 32'hFFFF_FFFF);
+    axi_expect(ADDRESS_LAMBDA, 32'h3FF);
+    axi_write(ADDRESS_LAMBDA, 32'h0000_0012, 4'b0001);
+    axi_expect(ADDRESS_LAMBDA, 32'h312);
+    axi_write(ADDRESS_LAMBDA, 32'hFFFF_FE00, 4'b0010);
+    axi_expect(ADDRESS_LAMBDA, 32'h212);
+    axi_write(ADDRESS_LAMBDA, 32'h0000_0000, 4'b1100);
+    axi_expect(ADDRESS_LAMBDA, 32'h212);
+    axi_write(ADDRESS_LAMBDA | 12'h3, 32'h55);
+    axi_expect(ADDRESS_LAMBDA | 12'h2, 32'h55);
+
+    $display("CASE read-only registers and unmapped addresses");
+    axi_write(ADDRESS_ID, 32'h0);
+    axi_write(ADDRESS_BLOCKS, 32'h1234);
+    axi_write(ADDRESS_CANDIDATES, 32'h1234);
+    axi_write(ADDRESS_WRITES, 32'h1234);
+    axi_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    for (int index = 0; index < 6; index++) begin
+      bit [11:0] address;
+      address = index == 0 ? 12'h01C : index == 1 ? 12'h020 : index == 2 ? 12'h100
+              : index == 3 ? 12'h7FC : index == 4 ? 12'h800 : 12'hFFC;
+      axi_write(address, 32'hFFFF_FFFF);
+      if (axi_last_bresp != RESP_SLVERR) fail($sformatf("write to 0x%03h not answered with SLVERR", address));
+      axi_read(address, data);
+      if (axi_last_rresp != RESP_SLVERR || data != 0) fail($sformatf("read of 0x%03h not answered with SLVERR and zero", address));
+    end
+    for (int index = REG_ID; index <= REG_WRITES; index++) begin
+      axi_expect(12'(4 * index), index == REG_LAMBDA ? 32'h55 : register_reset(index));
+    end
+
+    $display("CASE read and write in one cycle");
+    axi_write_read(ADDRESS_LAMBDA, 32'h2A5, ADDRESS_LAMBDA, data);
+    if (data != 32'h2A5) fail($sformatf("read offered with a write of LAMBDA returned 0x%08h", data));
+    axi_write_read(ADDRESS_CTRL, 32'h1, ADDRESS_CTRL, data);
+    if (data != 32'h1) fail($sformatf("read offered with a write of CTRL returned 0x%08h", data));
+    axi_write_read(ADDRESS_LAMBDA, 32'h10, ADDRESS_CTRL, data);
+    if (data != 32'h1) fail($sformatf("read of CTRL offered with a write of LAMBDA returned 0x%08h", data));
+
+    $display("CASE slow response readiness");
+    bready_percent = 25;
+    rready_percent = 25;
+    for (int index = 0; index < 24; index++) begin
+      case (source.below(4))
+        0: axi_write(ADDRESS_LAMBDA, source.next());
+        1: axi_write(12'(4 * source.below(10)), source.next() & 32'hFFFF_FFFD);
+        default: axi_read(12'(4 * source.below(10)), data);
+      endcase
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+    set_lambda(16);
+    enable_engine();
+
+    $display("CASE R8 writes and candidates in consecutive cycles, then counter reads");
+    cand_gap = 0;
+    orig_gap = 0;
+    write_gap = 0;
+    queue_ctu(2'd0, 0, 15);
+    queue_ctu(2'd1, 0, 31);
+    for (int index = 0; index < 16; index++) begin
+      queue_block(random_block(2'd0, 1'b0, source.below(4), index % 8 + 1, 60));
+    end
+    for (int index = 0; index < 4; index++) begin
+      cycles(source.between(5, 40));
+      read_counters();
+    end
+    drain();
+    blocks = 0;
+    candidates = 0;
+    for (int index = 0; index < 16; index++) begin
+      blocks++;
+      candidates += index % 8 + 1;
+    end
+    writes = 64 + 128;
+    expect_counters(blocks, candidates, writes);
+
+    $display("CASE enable");
+    set_enable(1'b0);
+    started = started_blocks;
+    queue_block(random_block(2'd0, 1'b0, 3, 4, 60));
+    cycles(60);
+    if (started_blocks != started) fail("a block started while CTRL.enable was clear");
+    set_enable(1'b1);
+    wait_candidates();
+    cand_gap = 85;
+    block = random_block(2'd0, 1'b0, 3, 8, 60);
+    queue_block(block);
+    while (cand_position == 0) @(negedge clk);
+    set_enable(1'b0);
+    wait_candidates(400);
+    cand_gap = 0;
+    drain();
+    set_enable(1'b1);
+    expect_counters(blocks + 2, candidates + 12, writes);
+
+    $display("CASE lambda and enable at a block's first candidate");
+    for (int shift = 0; shift < 4; shift++) begin
+      drain();
+      cand_pause = 1'b1;
+      queue_block(random_block(2'd0, 1'b0, 3, 2, 80));
+      axi_align();
+      done = 1'b0;
+      fork
+        begin
+          axi_write(ADDRESS_LAMBDA, 32'd500 + 100 * shift);
+          done = 1'b1;
+        end
+      join_none
+      // the candidate is first offered shift cycles after the write's edge
+      #((shift * period_ps + period_ps / 10) * 1ps);
+      cand_pause = 1'b0;
+      while (!done) @(negedge clk);
+    end
+    for (int shift = 0; shift < 4; shift++) begin
+      drain();
+      set_enable(shift % 2 == 0);
+      cand_pause = 1'b1;
+      queue_block(random_block(2'd0, 1'b0, 3, 2, 80));
+      axi_align();
+      done = 1'b0;
+      fork
+        begin
+          set_enable(shift % 2 != 0);
+          done = 1'b1;
+        end
+      join_none
+      #(((shift / 2) * period_ps + period_ps / 10) * 1ps);
+      cand_pause = 1'b0;
+      while (!done) @(negedge clk);
+      set_enable(1'b1);
+    end
+    drain();
+    set_lambda(16);
+
+    $display("CASE busy");
+    res_ready_percent = 0;
+    queue_block(random_block(2'd0, 1'b0, 3, 8, 60));
+    cycles(100);
+    expect_busy(1'b1);
+    res_ready_percent = 100;
+    drain();
+    cycles(10);
+    expect_busy(1'b0);
+  endtask
+
+  task automatic test_latency();
+    stimulus_block block;
+    int worst;
+    int latency;
+    enable_engine();
+    queue_ctu(2'd0);
+    queue_ctu(2'd3);
+    drain();
+    worst = 0;
+    for (int index = 0; index < 6; index++) begin
+      block = random_block(2'd0, 1'b1, 3, index == 1 ? 1 : index == 2 ? 3 : index == 4 ? 5 : index == 5 ? 2 : 8, 90);
+      queue_block(block);
+      drain();
+      latency = int'(first_result_edge[block.serial] - first_pair_edge[block.serial]);
+      $display("NOTE block of %0d candidates: first result %0d cycles after its first row pair", block.count, latency);
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE first_cost_cycles %0d", worst);
+    if (worst > 26) fail($sformatf("first result %0d cycles after the first row pair, bound 26", worst));
+  endtask
+
+  // writer of the 16x16 region of a workload CTU, in stream order; the prefilled CTU counts as -16
+  function automatic bit workload_old(int block_index, int x0, int y0, int width, int height);
+    int stream;
+    int writer;
+    int x;
+    int y;
+    stream = block_index / 16;
+    for (int corner = 0; corner < 4; corner++) begin
+      x = corner[0] ? x0 + width - 1 : x0;
+      y = corner[1] ? y0 + height - 1 : y0;
+      writer = (x >= 0 ? stream : stream - 1) * 16 + (y / 16) * 4 + (x >= 0 ? x : x + 64) / 16;
+      if (stream == 0 && x < 0) writer = -16;
+      if (writer > block_index - 4) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_workload();
+    stimulus_block block;
+    int first_serial;
+    int blocks;
+    int place;
+    int kind;
+    int x0;
+    int y0;
+    bit found;
+    bit [1:0] ctu;
+    longint span;
+    int per_block;
+
+    enable_engine();
+    idle_noise = 1'b0;
+    queue_ctu(2'd0);
+    wait_writes();
+
+    blocks = 72;
+    first_serial = next_serial;
+    for (int index = 0; index < blocks; index++) begin
+      ctu = 2'(1 + index / 16);
+      place = index % 16;
+      block = new(2 * (place % 4), 2 * (place / 4), 1'b1, 1'b1, ctu, 1'b1);
+      for (int count = 0; count < 8; count++) begin
+        kind = count == 5 ? ORIENT_HORIZONTAL : count == 6 ? ORIENT_VERTICAL : ORIENT_PLAIN;
+        found = 1'b0;
+        for (int attempt = 0; attempt < 64 && !found; attempt++) begin
+          x0 = kind == ORIENT_VERTICAL ? block.x() : source.between(-64, 48);
+          y0 = kind == ORIENT_HORIZONTAL ? block.y() : source.between(0, 48);
+          found = workload_old(index, x0, y0, 16, 16);
+        end
+        if (found) block.add_at(x0, y0);
+        else block.add(source.between(-40, 40), source.between(-20, 20));
+      end
+      block.random_original(source);
+      queue_block(block);
+      for (int pair = 0; pair < 8; pair++) begin
+        queue_write(ctu, 8 * (place / 4) + pair, place % 4, source.row_pair());
+      end
+    end
+    drain(40000);
+
+    span = complete_edge[first_serial + 63] - complete_edge[first_serial + 8];
+    per_block = int'((span + 54) / 55);
+    $display("NOTE workload: %0d blocks, %0d cycles from the completion of block 8 to block 63", blocks, span);
+    $display("FIGURE cycles_per_block %0d", per_block);
+    if (per_block > 40) fail($sformatf("sustained workload at %0d cycles per block, goal 40", per_block));
+  endtask
+
+  task automatic test_random();
+    bit [1:0] ctu;
+    bit left;
+    stimulus_block block;
+    enable_engine();
+    set_lambda(source.below(1024));
+    for (int step = 0; step < 6; step++) begin
+      ctu = 2'(step);
+      left = step % 3 != 0;
+      $display("CASE random CTU %0d, index %0d, left %0d", step, ctu, left);
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        res_ready_percent = source.chance(30) ? 100 : source.between(10, 100);
+        pred_ready_percent = source.chance(30) ? 100 : source.between(10, 100);
+        cand_gap = source.chance(50) ? 0 : source.below(60);
+        orig_gap = source.chance(50) ? 0 : source.below(40);
+        write_gap = source.chance(50) ? 0 : source.below(60);
+        queue_ctu(ctu, 8 * chunk, 8 * chunk + 7);
+        queue_random_blocks(ctu, left, source.between(1, 4), 75);
+        case (source.below(6))
+          0: begin
+            block = new(source.below(8), source.below(8), 1'b1, 1'b1, ctu, left);
+            for (int index = 0; index < 8; index++) add_random_candidate(block, 75, 1'b0);
+            choose_original(block, 50, 8);
+            queue_block(block);
+          end
+          1: set_lambda(source.below(1024));
+          2: read_counters();
+          3: axi_write(ADDRESS_STATUS, 32'h2);
+          default: cycles(source.below(60));
+        endcase
+      end
+    end
+  endtask
+
+  function automatic int test_code(string name);
+    int code;
+    code = 0;
+    for (int index = 0; index < name.len(); index++) code = code * 31 + name[index];
+    return code;
+  endfunction
+
+  initial begin
+    initialize();
+    core_fall_outputs = '0;
+    offer_ctu = 2'd0;
+    axi_fall_outputs = '0;
+    window = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    source = new(seed + test_code(test_name));
+    check_model();
+
+    if (test_name == "reset_min") power_on(8, 4, 1'b1);
+    else power_on(12, 6, 1'b0);
+    cycles(6);
+
+    case (test_name)
+      "basic": test_basic();
+      "review": test_review();
+      "writes": test_writes();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_min": test_reset_min();
+      "registers": test_registers();
+      "latency": test_latency();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
