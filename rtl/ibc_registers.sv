@@ -95,6 +95,7 @@ module ibc_registers
   logic clear_request;
   logic clear_seen;
   logic overrun;
+  logic [2:0] counted;
   logic [31:0] blocks;
   logic [31:0] candidates;
   logic [31:0] writes;
@@ -112,15 +113,25 @@ module ibc_registers
     if (!rst_n) begin
       clear_seen <= 1'b0;
       overrun <= 1'b0;
+    end else begin
+      clear_seen <= clear_request;
+      overrun <= overrun_set || (overrun && !(clear_request && !clear_seen));
+    end
+  end
+
+  // events are counted one edge late, so that the handshakes stay out of the carry chains,
+  // and a read adds the event still in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted <= '0;
       blocks <= '0;
       candidates <= '0;
       writes <= '0;
     end else begin
-      clear_seen <= clear_request;
-      overrun <= overrun_set || (overrun && !(clear_request && !clear_seen));
-      blocks <= blocks + 32'(block_accepted);
-      candidates <= candidates + 32'(candidate_accepted);
-      writes <= writes + 32'(write_accepted);
+      counted <= {write_accepted, candidate_accepted, block_accepted};
+      blocks <= blocks + 32'(counted[0]);
+      candidates <= candidates + 32'(counted[1]);
+      writes <= writes + 32'(counted[2]);
     end
   end
 
@@ -135,9 +146,9 @@ module ibc_registers
       ADDRESS_CTRL: read_value = {31'd0, enable_next};
       ADDRESS_LAMBDA: read_value = {22'd0, lambda_next};
       ADDRESS_STATUS: read_value = {30'd0, overrun && !overrun_clear, busy};
-      ADDRESS_BLOCKS: read_value = blocks;
-      ADDRESS_CANDIDATES: read_value = candidates;
-      ADDRESS_WRITES: read_value = writes;
+      ADDRESS_BLOCKS: read_value = blocks + 32'(counted[0]);
+      ADDRESS_CANDIDATES: read_value = candidates + 32'(counted[1]);
+      ADDRESS_WRITES: read_value = writes + 32'(counted[2]);
       default: begin
         read_value = '0;
         read_error = 1'b1;
