@@ -7,7 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 LANE_THREADS ?= 4
 LANE_FLOW := flow/ibc_lane
 LANE_SDC := constraints/ibc_lane.sdc
-LANE_RTL := rtl/ibc_pkg.sv $(sort $(wildcard rtl/ibc_lane*.sv)) rtl/ibc_sram_128x64.sv rtl/ibc_clock_gate.sv
+# LANE_RTL_DIR can point at a snapshot of the RTL, so that a recorded run stays repeatable
+LANE_RTL_DIR ?= rtl
+LANE_RTL := $(LANE_RTL_DIR)/ibc_pkg.sv $(sort $(wildcard $(LANE_RTL_DIR)/ibc_lane*.sv)) \
+  $(LANE_RTL_DIR)/ibc_sram_128x64.sv $(LANE_RTL_DIR)/ibc_clock_gate.sv
 LANE_COMMON := flow/common/kit.tcl $(LANE_FLOW)/grid.tcl $(LANE_SDC)
 
 # the platform sets DONT_USE_CELLS itself, so only the command line can add DFFHQx4
@@ -41,7 +44,7 @@ $(call lane_stamp,1_synth,$(LANE_KEY_SYNTH)):
 	rm -rf $(LANE_ORFS) $(LANE_BUILD)/stamps
 	mkdir -p $(LANE_BUILD)/stamps $(LANE_BUILD)/logs $(LANE_BUILD)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LANE_FLOW)/config.mk) WORK_HOME=$(LANE_ORFS) \
-	  NUM_CORES=$(LANE_THREADS) "DONT_USE_CELLS=$(LANE_DONT_USE)" $(LANE_YOSYS) \
+	  NUM_CORES=$(LANE_THREADS) "DONT_USE_CELLS=$(LANE_DONT_USE)" LANE_RTL=$(abspath $(LANE_RTL_DIR)) $(LANE_YOSYS) \
 	  > $(LANE_BUILD)/logs/1_synth.log 2>&1
 	cp $(LANE_YOSYS) $(LANE_BUILD)/1_synth.v
 	cp $(LANE_ORFS)/reports/asap7/ibc_lane/base/synth_stat.txt $(LANE_BUILD)/reports/1_synth_stat.txt

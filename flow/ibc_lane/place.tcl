@@ -85,7 +85,9 @@ foreach chain {0 1 2 3} {
 # repair and legalisation
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Placement estimates read the worst path about 45 ps faster than global routing does on this
+# lane (M2 and M3 carry most wires), so setup is repaired to 50 ps of margin here.
+repair_timing -setup -setup_margin 50 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
