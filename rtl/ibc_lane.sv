@@ -185,7 +185,7 @@ module ibc_lane
   logic       read_end;
   logic       read_odd;
   logic       read_first;
-  logic [2:0] read_offset;
+  logic [4:0] read_start;
   logic       read_horizontal;
   logic       read_swap;
   logic       read_wide;
@@ -194,10 +194,6 @@ module ibc_lane
   logic       bank_end;
   logic       bank_odd;
   logic       bank_first;
-  logic [2:0] bank_offset;
-  logic       bank_horizontal;
-  logic       bank_swap;
-  logic       bank_wide;
   logic       gather_read;
   logic       gather_prediction;
   logic       gather_end;
@@ -226,36 +222,29 @@ module ibc_lane
     read_end <= address_end;
     read_odd <= address_odd;
     read_first <= address_first;
-    read_offset <= address_offset;
+    read_start <= {address_word, address_offset};
     read_horizontal <= address_horizontal;
     read_swap <= address_swap;
     read_wide <= address_wide;
     bank_end <= read_end;
     bank_odd <= read_odd;
     bank_first <= read_first;
-    bank_offset <= read_offset;
-    bank_horizontal <= read_horizontal;
-    bank_swap <= read_swap;
-    bank_wide <= read_wide;
     gather_end <= bank_end;
     gather_odd <= bank_odd;
     gather_first <= bank_first;
   end
 
-  // window memories and bank select
-  logic [255:0]      address_data;
-  logic [1:0][191:0] reference_rows;
+  // window memories
+  logic [7:0][63:0] read_data;
+  logic [255:0]     address_data;
 
   ibc_lane_window u_window (
     .clk(clk),
-    .scan_en(scan_en),
     .macro_enable(macro_enable),
     .macro_write(macro_write),
     .macro_address(macro_address),
     .write_data(address_data),
-    .word(address_word),
-    .load(read_read || read_prediction),
-    .rows(reference_rows)
+    .read_data(read_data)
   );
 
   // original rows
@@ -267,25 +256,27 @@ module ibc_lane
     .command_data(command_data),
     .load_address(read_step || write_step),
     .load_read(address_read),
-    .load_bank(read_read),
+    .load_bank(read_read || read_prediction),
+    .subtract(read_read),
+    .wide(read_wide),
     .address_data(address_data),
     .original(original)
   );
 
-  // gather and difference
+  // reference gather beside the bank select, difference a step later
   logic [1:0][15:0][8:0] difference;
 
   ibc_lane_gather u_gather (
     .clk(clk),
     .scan_en(scan_en),
-    .load(bank_read || bank_prediction),
-    .subtract(bank_read),
-    .rows(reference_rows),
+    .load_reference(read_read || read_prediction),
+    .read_data(read_data),
+    .start(read_start),
+    .horizontal(read_horizontal),
+    .swap(read_swap),
+    .wide(read_wide),
+    .load_difference(bank_read || bank_prediction),
     .original(original),
-    .offset(bank_offset),
-    .horizontal(bank_horizontal),
-    .swap(bank_swap),
-    .wide(bank_wide),
     .difference(difference)
   );
 

@@ -1,38 +1,49 @@
 module ibc_lane_gather (
   input  logic                   clk,
   input  logic                   scan_en,
-  input  logic                   load,
-  input  logic                   subtract,
-  input  logic [1:0][191:0]      rows,
-  input  logic [255:0]           original,
-  input  logic [2:0]             offset,
+  input  logic                   load_reference,
+  input  logic [7:0][63:0]       read_data,
+  input  logic [4:0]             start,
   input  logic                   horizontal,
   input  logic                   swap,
   input  logic                   wide,
+  input  logic                   load_difference,
+  input  logic [255:0]           original,
   output logic [1:0][15:0][8:0]  difference
 );
 
-  logic [1:0][15:0][7:0] shifted;
-  logic [1:0][15:0][7:0] mirrored;
-  logic [1:0][15:0][7:0] ordered;
+  // the four words of a group form a ring of 32 samples, rotated by the start column one level per bit
+  logic [1:0][255:0] rotation [6];
 
-  always_comb begin
-    for (int group = 0; group < 2; group++) begin
-      for (int sample = 0; sample < 16; sample++) begin
-        shifted[group][sample] = rows[group][8 * (int'(offset) + sample) +: 8];
-      end
+  assign rotation[5][0] = read_data[3:0];
+  assign rotation[5][1] = read_data[7:4];
+
+  for (genvar level = 0; level < 5; level++) begin : g_level
+    localparam int Bits = 8 << level;
+    for (genvar group = 0; group < 2; group++) begin : g_group
+      assign rotation[level][group] = start[level] ? {rotation[level + 1][group][Bits - 1:0], rotation[level + 1][group][255:Bits]}
+                                                   : rotation[level + 1][group];
     end
   end
+
+  logic [1:0][15:0][7:0] rotated;
+
+  assign rotated[0] = rotation[0][0][127:0];
+  assign rotated[1] = rotation[0][1][127:0];
+
+  logic [1:0][15:0][7:0] mirrored;
+  logic [1:0][15:0][7:0] ordered;
+  logic [1:0][15:0][7:0] selected;
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       for (int sample = 0; sample < 16; sample++) begin
         if (!horizontal) begin
-          mirrored[group][sample] = shifted[group][sample];
+          mirrored[group][sample] = rotated[group][sample];
         end else if (wide) begin
-          mirrored[group][sample] = shifted[group][15 - sample];
+          mirrored[group][sample] = rotated[group][15 - sample];
         end else begin
-          mirrored[group][sample] = shifted[group][7 - (sample % 8)];
+          mirrored[group][sample] = rotated[group][7 - (sample % 8)];
         end
       end
     end
@@ -41,19 +52,39 @@ module ibc_lane_gather (
   // the first output row comes from the odd group when swapped
   assign ordered = swap ? {mirrored[0], mirrored[1]} : mirrored;
 
-  // a prediction step subtracts nothing and returns the reference itself
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int sample = 0; sample < 16; sample++) begin
+        if (!wide && sample >= 8) begin
+          selected[row][sample] = 8'd0;
+        end else begin
+          selected[row][sample] = ordered[row][sample];
+        end
+      end
+    end
+  end
+
+  logic [1:0][15:0][7:0] reference;
+  logic                  reference_clk;
+
+  ibc_clock_gate u_reference_gate (
+    .clk(clk),
+    .enable(load_reference),
+    .scan_en(scan_en),
+    .gated_clk(reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference <= selected;
+  end
+
+  // the original is zero for a prediction step, which returns the reference itself
   logic [1:0][15:0][8:0] subtracted;
 
   always_comb begin
     for (int row = 0; row < 2; row++) begin
       for (int sample = 0; sample < 16; sample++) begin
-        if (!wide && sample >= 8) begin
-          subtracted[row][sample] = 9'd0;
-        end else if (subtract) begin
-          subtracted[row][sample] = 9'(ordered[row][sample]) - 9'(original[128 * row + 8 * sample +: 8]);
-        end else begin
-          subtracted[row][sample] = 9'(ordered[row][sample]);
-        end
+        subtracted[row][sample] = 9'(reference[row][sample]) - 9'(original[128 * row + 8 * sample +: 8]);
       end
     end
   end
@@ -62,7 +93,7 @@ module ibc_lane_gather (
 
   ibc_clock_gate u_difference_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load_difference),
     .scan_en(scan_en),
     .gated_clk(difference_clk)
   );

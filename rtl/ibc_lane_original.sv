@@ -5,6 +5,8 @@ module ibc_lane_original (
   input  logic         load_address,
   input  logic         load_read,
   input  logic         load_bank,
+  input  logic         subtract,
+  input  logic         wide,
   output logic [255:0] address_data,
   output logic [255:0] original
 );
@@ -46,8 +48,23 @@ module ibc_lane_original (
     read_data <= address_data;
   end
 
+  // zero for a prediction step and past the eighth sample of a narrow block
+  logic [255:0] masked;
+
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int sample = 0; sample < 16; sample++) begin
+        if (!subtract || (!wide && sample >= 8)) begin
+          masked[128 * row + 8 * sample +: 8] = 8'd0;
+        end else begin
+          masked[128 * row + 8 * sample +: 8] = read_data[128 * row + 8 * sample +: 8];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge bank_clk) begin
-    original <= read_data;
+    original <= masked;
   end
 
 endmodule
