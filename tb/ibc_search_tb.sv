@@ -4,9 +4,9 @@ module ibc_search_tb;
 
   // ports
   logic clk;
-  logic rst_n;
+  logic rst_n = 1'b0;
   logic axi_clk;
-  logic axi_rst_n;
+  logic axi_rst_n = 1'b0;
   logic cand_valid;
   logic cand_ready;
   logic [31:0] cand_data;
@@ -139,9 +139,9 @@ module ibc_search_tb;
   int seed;
   random_source source;
   window_model window;
-  bit checking;
-  bit failed;
-  longint cycle;
+  bit checking = 1'b0;
+  bit failed = 1'b0;
+  longint cycle = 0;
   longint watchdog_cycles;
 
   function automatic void fail(string reason);
@@ -688,51 +688,55 @@ module ibc_search_tb;
   end
 
   // resets act at once on the bench's view
-  always @(negedge rst_n) begin
-    if (checking) begin
-      core_epoch++;
-      foreach (flight[index]) complete[flight[index].serial] = 1'b1;
-      foreach (cand_blocks[index]) complete[cand_blocks[index].serial] = 1'b1;
-      flight.delete();
-      cand_blocks.delete();
-      orig_queue.delete();
-      write_queue.delete();
-      awaiting.delete();
-      awaiting_pairs = 0;
-      assembling = null;
-      expected_result.delete();
-      expected_result_serial.delete();
-      expected_pair.delete();
-      expected_pair_last.delete();
-      expected_pair_serial.delete();
-      res_waiting = 1'b0;
-      pred_waiting = 1'b0;
-      window.reset_map();
-      for (int index = 0; index < 4; index++) begin
-        if (core_settle_edges == 0) counter_stale[index] = counter_value[index];
-        counter_value[index] = 0;
-        seen_add(index, 0);
-      end
-      core_settle_edges = CORE_SETTLE_CYCLES;
-      core_flush = 1'b1;
+  function automatic void core_reset_effects();
+    core_epoch++;
+    foreach (flight[index]) complete[flight[index].serial] = 1'b1;
+    foreach (cand_blocks[index]) complete[cand_blocks[index].serial] = 1'b1;
+    flight.delete();
+    cand_blocks.delete();
+    orig_queue.delete();
+    write_queue.delete();
+    awaiting.delete();
+    awaiting_pairs = 0;
+    assembling = null;
+    expected_result.delete();
+    expected_result_serial.delete();
+    expected_pair.delete();
+    expected_pair_last.delete();
+    expected_pair_serial.delete();
+    res_waiting = 1'b0;
+    pred_waiting = 1'b0;
+    window.reset_map();
+    for (int index = 0; index < 4; index++) begin
+      if (core_settle_edges == 0) counter_stale[index] = counter_value[index];
+      counter_value[index] = 0;
+      seen_add(index, 0);
     end
+    core_settle_edges = CORE_SETTLE_CYCLES;
+    core_flush = 1'b1;
+  endfunction
+
+  always @(negedge rst_n) begin
+    if (checking) core_reset_effects();
   end
 
   always @(posedge rst_n) core_release_edge = cycle;
 
-  always @(negedge axi_rst_n) begin
-    if (checking) begin
-      axi_epoch++;
-      if (axi_settle_edges == 0) begin
-        settle_enable = shadow_enable;
-        settle_lambda = shadow_lambda;
-      end
-      axi_settle_edges = 2 * AXI_SETTLE_CYCLES;
-      shadow_enable = 1'b0;
-      shadow_lambda = LAMBDA_RESET;
-      axi_outstanding = 0;
-      axi_release_edges = 0;
+  function automatic void axi_reset_effects();
+    axi_epoch++;
+    if (axi_settle_edges == 0) begin
+      settle_enable = shadow_enable;
+      settle_lambda = shadow_lambda;
     end
+    axi_settle_edges = AXI_SETTLE_CYCLES;
+    shadow_enable = 1'b0;
+    shadow_lambda = LAMBDA_RESET;
+    axi_outstanding = 0;
+    axi_release_edges = 0;
+  endfunction
+
+  always @(negedge axi_rst_n) begin
+    if (checking) axi_reset_effects();
   end
 
   always @(posedge axi_rst_n) begin
@@ -764,7 +768,7 @@ module ibc_search_tb;
     return 1'b1;
   endfunction
 
-  always @(negedge clk) begin
+  function automatic void drive_producers();
     if (core_flush) begin
       core_flush = 1'b0;
       cand_fired = 1'b0;
@@ -832,6 +836,10 @@ module ibc_search_tb;
     pred_ready = source.chance(pred_ready_percent);
     s_axi_bready = source.chance(bready_percent);
     s_axi_rready = source.chance(rready_percent);
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking) drive_producers();
   end
 
   // run set-up
@@ -914,8 +922,6 @@ module ibc_search_tb;
     core_release_edge = 0;
     axi_release_edge = 0;
 
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
     cand_valid = 1'b0;
     cand_data = '0;
     orig_valid = 1'b0;
@@ -938,13 +944,14 @@ module ibc_search_tb;
     scan_in = '0;
   endfunction
 
-  // both resets from the start of the run, released between clock edges
+  // both resets low from the start of the run, released between clock edges
   task automatic power_on(int core_cycles, int axi_cycles, bit offer);
-    #(100 * 1ps);
-    checking = 1'b1;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    #(1ps);
+    #(100 * 1ps);
+    checking = 1'b1;
+    core_reset_effects();
+    axi_reset_effects();
     if (offer) begin
       // offered from the first cycle, accepted once the resets end
       queue_write(2'd0, 31, 3, source.row_pair());
@@ -1325,8 +1332,8 @@ module ibc_search_tb;
     drain();
     cycles(40);
     if (!engine_idle()) fail("output after the run had drained");
-    $display("NOTE %0d valid and %0d invalid results, winners plain %0d horizontal %0d vertical %0d, %0d writes in a candidate's cycle",
-             valid_results, invalid_results, orient_wins[0], orient_wins[1], orient_wins[2], same_cycle_writes);
+    $display("NOTE %0d cycles, %0d valid and %0d invalid results, winners plain %0d horizontal %0d vertical %0d, %0d writes in a candidate's cycle",
+             cycle, valid_results, invalid_results, orient_wins[0], orient_wins[1], orient_wins[2], same_cycle_writes);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2395,7 +2402,7 @@ module ibc_search_tb;
     stimulus_block block;
     enable_engine();
     set_lambda(source.below(1024));
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 8; step++) begin
       ctu = 2'(step);
       left = step % 3 != 0;
       $display("CASE random CTU %0d, index %0d, left %0d", step, ctu, left);
@@ -2407,7 +2414,7 @@ module ibc_search_tb;
         write_gap = source.chance(50) ? 0 : source.below(60);
         queue_ctu(ctu, 8 * chunk, 8 * chunk + 7);
         queue_random_blocks(ctu, left, source.between(1, 4), 75);
-        case (source.below(6))
+        case (source.below(7))
           0: begin
             block = new(source.below(8), source.below(8), 1'b1, 1'b1, ctu, left);
             for (int index = 0; index < 8; index++) add_random_candidate(block, 75, 1'b0);
@@ -2417,6 +2424,7 @@ module ibc_search_tb;
           1: set_lambda(source.below(1024));
           2: read_counters();
           3: axi_write(ADDRESS_STATUS, 32'h2);
+          4: if (source.chance(25)) core_reset(8 + source.below(4), source.chance(50) ? 2 : 8, 1'b0);
           default: cycles(source.below(60));
         endcase
       end
