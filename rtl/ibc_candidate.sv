@@ -43,19 +43,40 @@ module ibc_candidate
     return 2'((3 * (int'(last_index) + 1) + LANES - 1) / LANES - 1);
   endfunction
 
-  // acceptance
+  // acceptance; the candidate goes straight into the input register
   logic accept;
-  logic ends;
+  logic taken;
+  logic [26:0] word;
+  logic [9:0] word_lambda;
+
+  assign accept = cand_valid && cand_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= cand_data;
+    word_lambda <= lambda;
+  end
+
+  // index of the candidate in the input register, and of the one after it
   logic [2:0] index;
   logic [2:0] index_next;
+  logic word_ends;
+  logic input_ends;
   logic [BLOCK_BITS-1:0] fill_block;
   logic [BLOCK_BITS:0] held;
   logic [BLOCK_BITS:0] held_next;
 
-  assign accept = cand_valid && cand_ready;
-  assign ends = cand_data[26] || index == 3'd7;
-  assign index_next = !accept ? index : ends ? 3'd0 : index + 3'd1;
-  assign held_next = held + (BLOCK_BITS + 1)'(accept && index == 3'd0)
+  assign word_ends = word[26] || index == 3'd7;
+  assign index_next = !taken ? index : word_ends ? 3'd0 : index + 3'd1;
+  assign input_ends = cand_data[26] || index_next == 3'd7;
+  assign held_next = held + (BLOCK_BITS + 1)'(taken && index == 3'd0)
                    - (BLOCK_BITS + 1)'(compare_done);
 
   always_ff @(posedge clk) begin
@@ -63,60 +84,49 @@ module ibc_candidate
       index <= '0;
       fill_block <= '0;
       held <= '0;
-      cand_ready <= 1'b0;
     end else begin
       index <= index_next;
-      fill_block <= fill_block + BLOCK_BITS'(accept && ends);
+      fill_block <= fill_block + BLOCK_BITS'(taken && word_ends);
       held <= held_next;
-      cand_ready <= index_next != 3'd0 || (enable && held_next < (BLOCK_BITS + 1)'(BLOCKS));
+    end
+  end
+
+  // only the handshake and the last flag reach the ready from the inputs
+  logic ready_after_accept;
+  logic ready_without_accept;
+
+  assign ready_after_accept = !input_ends
+                           || (enable && held_next + (BLOCK_BITS + 1)'(index_next == 3'd0)
+                                         < (BLOCK_BITS + 1)'(BLOCKS));
+  assign ready_without_accept = index_next != 3'd0
+                             || (enable && held_next < (BLOCK_BITS + 1)'(BLOCKS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_ready <= 1'b0;
+    end else begin
+      cand_ready <= accept ? ready_after_accept : ready_without_accept;
     end
   end
 
   assign candidate_accepted = accept;
-  assign block_accepted = accept && ends;
-  assign overrun = accept && index == 3'd7 && !cand_data[26];
+  assign block_accepted = accept && input_ends;
+  assign overrun = accept && index_next == 3'd7 && !cand_data[26];
   assign blocks_held = held != '0;
 
-  // candidate register
-  logic candidate_valid;
-  logic candidate_first;
-  logic candidate_ends;
-  logic [2:0] candidate_index;
-  logic [BLOCK_BITS-1:0] candidate_block;
-  logic [25:0] candidate_word;
-  logic [9:0] candidate_lambda;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      candidate_valid <= 1'b0;
-    end else begin
-      candidate_valid <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      candidate_first <= index == 3'd0;
-      candidate_ends <= ends;
-      candidate_index <= index;
-      candidate_block <= fill_block;
-      candidate_word <= cand_data[25:0];
-    end
-    if (accept && index == 3'd0) begin
-      candidate_lambda <= lambda;
-    end
-  end
-
-  // validity against the map
+  // validity against the map, one cycle after the input register
   logic [10:0] block_geometry;
   logic [10:0] geometry;
   logic [2:0] orientation_valid;
+  logic checked;
+  logic [2:0] checked_index;
+  logic [BLOCK_BITS-1:0] checked_block;
 
-  assign geometry = candidate_first ? candidate_word[10:0] : block_geometry;
+  assign geometry = index == 3'd0 ? word[10:0] : block_geometry;
 
   always_ff @(posedge clk) begin
-    if (candidate_valid && candidate_first) begin
-      block_geometry <= candidate_word[10:0];
+    if (taken && index == 3'd0) begin
+      block_geometry <= word[10:0];
     end
   end
 
@@ -131,10 +141,23 @@ module ibc_candidate
     .tall             (geometry[7]),
     .ctu              (geometry[9:8]),
     .left             (geometry[10]),
-    .vx               (candidate_word[18:11]),
-    .vy               (candidate_word[25:19]),
+    .vx               (word[18:11]),
+    .vy               (word[25:19]),
     .orientation_valid(orientation_valid)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b0;
+    end else begin
+      checked <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checked_index <= index;
+    checked_block <= fill_block;
+  end
 
   // block records
   logic [14:0] record_vector [BLOCKS][8];
@@ -148,16 +171,18 @@ module ibc_candidate
   logic [BLOCK_BITS-1:0] compare_block;
 
   always_ff @(posedge clk) begin
-    if (candidate_valid) begin
-      record_vector[candidate_block][candidate_index] <= candidate_word[25:11];
-      record_slot_valid[candidate_block][3 * candidate_index +: 3] <= orientation_valid;
+    if (taken) begin
+      record_vector[fill_block][index] <= word[25:11];
     end
-    if (candidate_valid && candidate_first) begin
-      record_geometry[candidate_block] <= geometry[8:0];
-      record_lambda[candidate_block] <= candidate_lambda;
+    if (taken && index == 3'd0) begin
+      record_geometry[fill_block] <= word[8:0];
+      record_lambda[fill_block] <= word_lambda;
     end
-    if (candidate_valid && candidate_ends) begin
-      record_last_index[candidate_block] <= candidate_index;
+    if (taken && word_ends) begin
+      record_last_index[fill_block] <= index;
+    end
+    if (checked) begin
+      record_slot_valid[checked_block][3 * checked_index +: 3] <= orientation_valid;
     end
   end
 
@@ -176,25 +201,37 @@ module ibc_candidate
         record_written[setup_block] <= '0;
         record_complete[setup_block] <= 1'b0;
       end
-      if (candidate_valid) begin
-        record_written[candidate_block] <= {1'b0, candidate_index} + 4'd1;
+      if (taken) begin
+        record_written[fill_block] <= {1'b0, index} + 4'd1;
       end
-      if (candidate_valid && candidate_ends) begin
-        record_complete[candidate_block] <= 1'b1;
+      if (taken && word_ends) begin
+        record_complete[fill_block] <= 1'b1;
       end
     end
   end
 
-  // setup words, sent after the start step of the block before
+  // setup words, sent after the start step of the block before, through an output register
   logic [2:0] setup_index;
   logic setup_done;
+  logic setup_send;
   logic setup_last;
 
-  assign setup_valid = !setup_done && {1'b0, setup_index} < record_written[setup_block];
-  assign setup_word = {record_lambda[setup_block], record_geometry[setup_block],
-                       record_vector[setup_block][setup_index], setup_index};
+  assign setup_send = !setup_done && {1'b0, setup_index} < record_written[setup_block];
   assign setup_last = record_complete[setup_block]
                    && setup_index == record_last_index[setup_block];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_valid <= 1'b0;
+    end else begin
+      setup_valid <= setup_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    setup_word <= {record_lambda[setup_block], record_geometry[setup_block],
+                   record_vector[setup_block][setup_index], setup_index};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,10 +241,10 @@ module ibc_candidate
     end else if (block_start) begin
       setup_block <= setup_block + 1'b1;
       setup_done <= 1'b0;
-    end else if (setup_valid && setup_last) begin
+    end else if (setup_send && setup_last) begin
       setup_index <= '0;
       setup_done <= 1'b1;
-    end else if (setup_valid) begin
+    end else if (setup_send) begin
       setup_index <= setup_index + 3'd1;
     end
   end

@@ -102,16 +102,6 @@ module ibc_compare
   assign slot_base = {pass, second_half, 2'b00};
   assign field_valid = 4'(slot_valid >> slot_base);
 
-  always_comb begin
-    case ({pass, second_half})
-      3'd1: {first_index, first_orient} = {3'd1, 2'd1};
-      3'd2: {first_index, first_orient} = {3'd2, 2'd2};
-      3'd3: {first_index, first_orient} = {3'd4, 2'd0};
-      3'd4: {first_index, first_orient} = {3'd5, 2'd1};
-      3'd5: {first_index, first_orient} = {3'd6, 2'd2};
-      default: {first_index, first_orient} = {3'd0, 2'd0};
-    endcase
-  end
 
   choice_t field [4];
 
@@ -150,18 +140,23 @@ module ibc_compare
   assign push_a = returning && first_index <= last_index;
   assign push_b = returning && first_orient == 2'd2 && first_index + 3'd1 <= last_index;
 
+  // each half moves the first slot on by four, the candidate of slot 3c + o as kept below
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_half <= 1'b0;
       pass <= '0;
-    end else if (arrival) begin
-      second_half <= 1'b1;
+      first_index <= '0;
+      first_orient <= '0;
     end else if (second_half && pass == last_pass) begin
       second_half <= 1'b0;
       pass <= '0;
-    end else if (second_half) begin
-      second_half <= 1'b0;
-      pass <= pass + 2'd1;
+      first_index <= '0;
+      first_orient <= '0;
+    end else if (returning) begin
+      second_half <= !second_half;
+      pass <= pass + 2'(second_half);
+      first_index <= first_index + (first_orient == 2'd2 ? 3'd2 : 3'd1);
+      first_orient <= first_orient == 2'd2 ? 2'd0 : first_orient + 2'd1;
     end
   end
 
@@ -208,27 +203,30 @@ module ibc_compare
     end
   end
 
-  // block winner, one cycle behind
+  // block winner, one cycle behind; the descriptor follows once it is final
   logic stage_push_a;
   logic stage_push_b;
   logic stage_end;
+  logic decided;
   logic [2:0] stage_index;
   choice_t stage_a;
   choice_t stage_b;
-  choice_t winner;
+  logic winner_valid;
+  logic [1:0] winner_orient;
+  logic [COST_BITS-1:0] winner_cost;
   logic [2:0] winner_index;
-  choice_t final_choice;
-  logic [2:0] final_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_push_a <= 1'b0;
       stage_push_b <= 1'b0;
       stage_end <= 1'b0;
+      decided <= 1'b0;
     end else begin
       stage_push_a <= push_a;
       stage_push_b <= push_b;
       stage_end <= second_half && pass == last_pass;
+      decided <= stage_end;
     end
   end
 
@@ -240,47 +238,40 @@ module ibc_compare
     end
   end
 
-  always_comb begin
-    case (pick(winner.valid, winner.cost, stage_push_a && stage_a.valid, stage_a.cost,
-               stage_push_b && stage_b.valid, stage_b.cost))
-      2'd1: begin
-        final_choice = stage_a;
-        final_index = stage_index;
-      end
-      2'd2: begin
-        final_choice = stage_b;
-        final_index = stage_index + 3'd1;
-      end
-      default: begin
-        final_choice = winner;
-        final_index = winner_index;
-      end
-    endcase
-  end
+  logic [1:0] update;
+
+  assign update = pick(winner_valid, winner_cost, stage_push_a && stage_a.valid, stage_a.cost,
+                       stage_push_b && stage_b.valid, stage_b.cost);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stage_end) begin
-      winner.valid <= 1'b0;
+    if (!rst_n || decided) begin
+      winner_valid <= 1'b0;
     end else begin
-      winner.valid <= final_choice.valid;
+      winner_valid <= winner_valid || update == 2'd1 || update == 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    winner.orient <= final_choice.orient;
-    winner.cost <= final_choice.cost;
-    winner_index <= final_index;
+    if (update == 2'd1) begin
+      winner_orient <= stage_a.orient;
+      winner_cost <= stage_a.cost;
+      winner_index <= stage_index;
+    end
+    if (update == 2'd2) begin
+      winner_orient <= stage_b.orient;
+      winner_cost <= stage_b.cost;
+      winner_index <= stage_index + 3'd1;
+    end
   end
 
   logic [2:0] winner_position;
 
-  assign winner_position = 3'(3 * int'(final_index) + int'(final_choice.orient));
-  assign vector_index = final_index;
-  assign block_done = stage_end;
-  assign winner_push = stage_end && final_choice.valid;
-  assign winner_none = stage_end && !final_choice.valid;
-  assign winner_descriptor = {final_choice.orient, vector, geometry,
-                              lane_of_position[winner_position]};
+  assign winner_position = 3'(3 * int'(winner_index) + int'(winner_orient));
+  assign vector_index = winner_index;
+  assign block_done = decided;
+  assign winner_push = decided && winner_valid;
+  assign winner_none = decided && !winner_valid;
+  assign winner_descriptor = {winner_orient, vector, geometry, lane_of_position[winner_position]};
 
   // the lanes mark exactly the slots of the block, and only while it returns
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -23,8 +23,10 @@ module ibc_fifo #(
   logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [WIDTH-1:0] entry [DEPTH];
+  logic [POINTER_BITS:0] count_pushed;
 
   assign second_pointer = advance(write_pointer);
+  assign count_pushed = count + (POINTER_BITS + 1)'(push) + (POINTER_BITS + 1)'(push_second);
 
   // storage, one clock gate per entry
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -67,8 +69,7 @@ module ibc_fifo #(
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + (POINTER_BITS + 1)'(push) + (POINTER_BITS + 1)'(push_second)
-             - (POINTER_BITS + 1)'(pop);
+      count <= pop ? count_pushed - 1'b1 : count_pushed;
     end
   end
 

@@ -18,13 +18,31 @@ module ibc_map (
   logic [1:0] held [2];
   logic [127:0] marked [2];
 
+  // a write reaches the map two edges after its handshake, after the check of a candidate
+  // accepted with it has read the map
+  logic write_valid;
+  logic [8:0] write_address;
   logic [1:0] write_ctu;
   logic write_half;
   logic [6:0] write_unit;
 
-  assign write_ctu = update_address[8:7];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      write_address <= update_address;
+    end
+  end
+
+  assign write_ctu = write_address[8:7];
   assign write_half = write_ctu[0];
-  assign write_unit = update_address[6:0];
+  assign write_unit = write_address[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,7 +50,7 @@ module ibc_map (
       held[1] <= 2'd1;
       marked[0] <= '0;
       marked[1] <= '0;
-    end else if (update) begin
+    end else if (write_valid) begin
       held[write_half] <= write_ctu;
       if (held[write_half] != write_ctu) begin
         marked[write_half] <= 128'd1 << write_unit;
@@ -47,13 +65,11 @@ module ibc_map (
   logic signed [8:0] ref_y0;
   logic [4:0] ref_width;
   logic [4:0] ref_height;
-  logic ctu_parity;
 
   assign ref_x0 = signed'({4'd0, bx, 3'd0}) + 10'(signed'(vx));
   assign ref_y0 = signed'({3'd0, by, 3'd0}) + 9'(signed'(vy));
   assign ref_width = wide ? 5'd16 : 5'd8;
   assign ref_height = tall ? 5'd16 : 5'd8;
-  assign ctu_parity = ctu[0];
 
   logic block_inside;
   logic reference_inside;
@@ -89,38 +105,65 @@ module ibc_map (
     end
   end
 
-  // units 0 to 3 lie in the CTU to the left, units 4 to 7 in the current one
+  // check register
+  logic check_geometry;
+  logic check_plain_vy;
+  logic check_plain_vx;
+  logic [7:0] check_units;
+  logic [31:0] check_pairs;
+  logic [1:0] check_ctu;
+  logic check_left;
+
+  always_ff @(posedge clk) begin
+    check_geometry <= block_inside && reference_inside;
+    check_plain_vy <= vy == 7'd0;
+    check_plain_vx <= vx == 8'd0;
+    check_units <= unit_needed;
+    check_pairs <= pair_needed;
+    check_ctu <= ctu;
+    check_left <= left;
+  end
+
+  // both halves are checked at once and the CTU index picks one, to keep the index off the
+  // wide AND
   logic [1:0] prior_ctu;
   logic prior_held;
   logic current_held;
+  logic [1:0] prior_marked;
+  logic [1:0] current_marked;
 
-  assign prior_ctu = ctu - 2'd1;
-  assign prior_held = left && held[prior_ctu[0]] == prior_ctu;
-  assign current_held = held[ctu_parity] == ctu;
-
-  logic reconstructed;
+  assign prior_ctu = check_ctu - 2'd1;
+  assign prior_held = check_left && held[prior_ctu[0]] == prior_ctu;
+  assign current_held = held[check_ctu[0]] == check_ctu;
 
   always_comb begin
-    reconstructed = 1'b1;
-    for (int pair = 0; pair < 32; pair++) begin
-      for (int unit = 0; unit < 4; unit++) begin
-        if (unit_needed[unit] && pair_needed[pair]
-            && !(prior_held && marked[prior_ctu[0]][4 * pair + unit])) begin
-          reconstructed = 1'b0;
-        end
-        if (unit_needed[unit + 4] && pair_needed[pair]
-            && !(current_held && marked[ctu_parity][4 * pair + unit])) begin
-          reconstructed = 1'b0;
+    for (int half = 0; half < 2; half++) begin
+      prior_marked[half] = 1'b1;
+      current_marked[half] = 1'b1;
+      for (int pair = 0; pair < 32; pair++) begin
+        for (int unit = 0; unit < 4; unit++) begin
+          if (check_units[unit] && check_pairs[pair] && !marked[half][4 * pair + unit]) begin
+            prior_marked[half] = 1'b0;
+          end
+          if (check_units[unit + 4] && check_pairs[pair] && !marked[half][4 * pair + unit]) begin
+            current_marked[half] = 1'b0;
+          end
         end
       end
     end
   end
 
+  logic reconstructed;
+
+  assign reconstructed = (check_units[3:0] == '0 || (prior_held && prior_marked[prior_ctu[0]]))
+                      && (check_units[7:4] == '0
+                          || (current_held && current_marked[check_ctu[0]]));
+
   logic readable;
 
-  assign readable = block_inside && reference_inside && reconstructed;
+  assign readable = check_geometry && reconstructed;
   assign orientation_valid[0] = readable;
-  assign orientation_valid[1] = readable && vy == 7'd0;
-  assign orientation_valid[2] = readable && vx == 8'd0;
+  assign orientation_valid[1] = readable && check_plain_vy;
+  assign orientation_valid[2] = readable && check_plain_vx;
 
 endmodule

@@ -65,17 +65,12 @@ module ibc_sequencer
   logic write_accept;
   logic write_pending;
   logic write_issue;
-  logic write_waiting;
-  logic write_held;
   logic [1:0] write_count;
   logic [263:0] write_head;
-  logic orig_ready_next;
 
   assign write_accept = recon_valid && recon_ready;
   assign write_pending = write_count != 2'd0;
   assign write_issue = write_pending && !read_accept;
-  assign write_waiting = write_pending && !write_issue;
-  assign write_held = write_waiting || write_accept;
 
   ibc_fifo #(
     .WIDTH       (264),
@@ -94,16 +89,7 @@ module ibc_sequencer
     .count      (write_count)
   );
 
-  // a held write leaves at the next edge unless a read step may take it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recon_ready <= 1'b0;
-    end else begin
-      recon_ready <= !write_held || !orig_ready_next;
-    end
-  end
-
-  // the map sees a write one edge after its handshake
+  // the map sees a write after its handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_update <= 1'b0;
@@ -113,9 +99,7 @@ module ibc_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (write_accept) begin
-      map_address <= recon_addr;
-    end
+    map_address <= recon_addr;
   end
 
   assign write_accepted = write_accept;
@@ -129,27 +113,25 @@ module ibc_sequencer
   logic tall;
   logic read_end;
   logic block_end;
-  logic block_active_next;
-  logic [2:0] row_next;
-  logic [1:0] pass_next;
 
   assign read_accept = orig_valid && orig_ready;
   assign read_end = block_active && row == (tall ? 3'd7 : 3'd3);
   assign block_end = read_end && pass == last_pass;
   assign block_start = read_accept && !block_active;
-  assign block_active_next = block_start || (block_active && !(read_accept && block_end));
-  assign row_next = !read_accept ? row : read_end ? 3'd0 : row + 3'd1;
-  assign pass_next = !(read_accept && read_end) ? pass : block_end ? 2'd0 : pass + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_active <= 1'b0;
       row <= '0;
       pass <= '0;
-    end else begin
-      block_active <= block_active_next;
-      row <= row_next;
-      pass <= pass_next;
+    end else if (read_accept) begin
+      block_active <= !(block_active && block_end);
+      row <= read_end ? 3'd0 : row + 3'd1;
+      if (block_end) begin
+        pass <= '0;
+      end else if (read_end) begin
+        pass <= pass + 2'd1;
+      end
     end
   end
 
@@ -183,37 +165,49 @@ module ibc_sequencer
     .count      (winner_count)
   );
 
+  // credits, returned one edge after the buffers free them
+  logic [RESULT_BITS:0] result_credits;
+  logic [PREDICTION_BITS:0] prediction_credits;
+  logic [WINNER_BITS:0] blocks_pending;
+  logic result_returned;
+  logic prediction_returned;
+  logic [2:0] reserved;
+
   // prediction passes, in chunks that the prediction buffer can take
   logic prediction_active;
   logic prediction_running;
   logic [2:0] prediction_row;
   logic [28:0] descriptor;
-  logic [PREDICTION_BITS:0] prediction_credits;
-  logic [PREDICTION_BITS:0] credits_left;
   logic prediction_issue;
   logic prediction_end;
-  logic prediction_resume;
-  logic prediction_running_next;
-  int rows_left;
-  int winner_rows;
+  logic [PREDICTION_BITS:0] credits_left;
+  logic winner_ready;
+  logic resume_ready;
+  logic winner_ready_idle;
+  logic resume_ready_idle;
+  logic running_next_idle;
 
   assign prediction_issue = prediction_running && !write_pending;
   assign prediction_end = prediction_row == (descriptor[10] ? 3'd7 : 3'd3);
   assign credits_left = prediction_credits - (PREDICTION_BITS + 1)'(prediction_issue);
-  assign rows_left = (descriptor[10] ? 8 : 4) - int'(prediction_row);
-  assign winner_rows = winner_head[10] ? 8 : 4;
 
-  // a chunk starts or resumes only where a read pass would start
-  assign winner_pop = row_next == 3'd0
-                   && !(prediction_active && !(prediction_issue && prediction_end))
-                   && winner_count != '0
-                   && int'(credits_left) >= chunk(winner_rows);
-  assign prediction_resume = row_next == 3'd0
-                          && prediction_active && !prediction_running
-                          && int'(credits_left) >= chunk(rows_left);
-  assign prediction_running_next = winner_pop || prediction_resume
-                                || (prediction_running
-                                    && !(prediction_issue && (prediction_end || credits_left == '0)));
+  // a chunk starts or resumes only where a read pass would start; a read step ends a pass
+  // exactly when read_end is set, and no step is issued in that cycle
+  assign winner_ready = !prediction_active && winner_count != '0
+                     && int'(prediction_credits) >= chunk(winner_head[10] ? 8 : 4);
+  assign resume_ready = prediction_active && !prediction_running
+                     && int'(prediction_credits)
+                        >= chunk((descriptor[10] ? 8 : 4) - int'(prediction_row));
+  assign winner_ready_idle = row == 3'd0 && winner_count != '0
+                          && !(prediction_active && !(prediction_issue && prediction_end))
+                          && int'(credits_left) >= chunk(winner_head[10] ? 8 : 4);
+  assign resume_ready_idle = row == 3'd0 && prediction_active && !prediction_running
+                          && int'(credits_left)
+                             >= chunk((descriptor[10] ? 8 : 4) - int'(prediction_row));
+  assign running_next_idle = winner_ready_idle || resume_ready_idle
+                          || (prediction_running
+                              && !(prediction_issue && (prediction_end || credits_left == '0)));
+  assign winner_pop = read_accept ? read_end && winner_ready : winner_ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +215,8 @@ module ibc_sequencer
       prediction_running <= 1'b0;
       prediction_row <= '0;
     end else begin
-      prediction_running <= prediction_running_next;
+      prediction_running <= read_accept ? read_end && (winner_ready || resume_ready)
+                                        : running_next_idle;
       if (winner_pop) begin
         prediction_active <= 1'b1;
         prediction_row <= '0;
@@ -240,46 +235,56 @@ module ibc_sequencer
     end
   end
 
-  // credits for results, prediction rows and waiting blocks
-  logic [RESULT_BITS:0] result_credits;
-  logic [WINNER_BITS:0] blocks_pending;
-  logic [2:0] upcoming_last_index;
-  logic [1:0] upcoming_pass;
-  logic read_ready_next;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      result_returned <= 1'b0;
+      prediction_returned <= 1'b0;
+      reserved <= '0;
       result_credits <= (RESULT_BITS + 1)'(RESULT_DEPTH);
       prediction_credits <= (PREDICTION_BITS + 1)'(PREDICTION_CREDITS);
       blocks_pending <= '0;
     end else begin
-      result_credits <= result_credits + (RESULT_BITS + 1)'(result_freed)
-                      - (read_accept && row == 3'd0
-                         ? (RESULT_BITS + 1)'(pass_results(pass, block_active ? last_index
-                                                                              : next_last_index))
-                         : '0);
-      prediction_credits <= credits_left + (PREDICTION_BITS + 1)'(prediction_freed);
+      result_returned <= result_freed;
+      prediction_returned <= prediction_freed;
+      reserved <= read_accept && row == 3'd0
+                ? 3'(pass_results(pass, block_active ? last_index : next_last_index)) : 3'd0;
+      result_credits <= result_credits + (RESULT_BITS + 1)'(result_returned)
+                      - (RESULT_BITS + 1)'(reserved);
+      prediction_credits <= prediction_credits + (PREDICTION_BITS + 1)'(prediction_returned)
+                          - (PREDICTION_BITS + 1)'(prediction_issue);
       blocks_pending <= blocks_pending + (WINNER_BITS + 1)'(block_start)
                       - (WINNER_BITS + 1)'(winner_pop) - (WINNER_BITS + 1)'(winner_none);
     end
   end
 
   // a pass starts only when the result buffer has room for the results it completes
-  assign upcoming_last_index = block_active_next ? last_index : next_last_index;
-  assign upcoming_pass = block_active_next ? pass_next : 2'd0;
-  assign read_ready_next = row_next != 3'd0
-                        || (int'(result_credits) >= pass_results(upcoming_pass, upcoming_last_index)
-                            && (block_active_next
-                                || (next_ready && int'(blocks_pending) < WINNER_DEPTH)));
+  logic start_ready;
+  logic pass_ready;
+  logic next_pass_ready;
+  logic ready_after_accept;
+  logic ready_without_accept;
+
+  assign start_ready = next_ready
+                    && int'(result_credits) >= pass_results(2'd0, next_last_index)
+                    && int'(blocks_pending) < WINNER_DEPTH;
+  assign pass_ready = int'(result_credits) >= pass_results(pass, last_index);
+  assign next_pass_ready = int'(result_credits) >= pass_results(pass + 2'd1, last_index);
 
   // writes come first, then prediction steps, then read steps
-  assign orig_ready_next = !write_waiting && !prediction_running_next && read_ready_next;
+  assign ready_after_accept = !write_pending
+                           && !(read_end && (winner_ready || resume_ready))
+                           && (!read_end || (block_end ? start_ready : next_pass_ready));
+  assign ready_without_accept = !running_next_idle
+                             && (row != 3'd0 || (block_active ? pass_ready : start_ready));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       orig_ready <= 1'b0;
+      recon_ready <= 1'b0;
     end else begin
-      orig_ready <= orig_ready_next;
+      orig_ready <= read_accept ? ready_after_accept : ready_without_accept;
+      recon_ready <= read_accept ? !(write_pending || write_accept) || !ready_after_accept
+                                 : !write_accept || !ready_without_accept;
     end
   end
 
