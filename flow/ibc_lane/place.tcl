@@ -9,6 +9,13 @@ file mkdir $reports
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# Both sign-off modes hold scan_en constant, which would leave its net of 3,973 SE pins unbuffered
+# and the shift paths from QN to SI untimed. Here scan_en is free, so that repair_design buffers it
+# and the shift paths are timed. Its own transitions are not timed in this session, because scan_en
+# settles between shift and capture and sign-off times neither mode's transition.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # cells the repairs may use: no scan-less DFFHQx4 and no clock gates beyond the RTL's own
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
@@ -85,20 +92,29 @@ foreach chain {0 1 2 3} {
 # repair and legalisation
 estimate_parasitics -placement
 repair_design
+# The final cost add keeps 90 ps of setup slack for the flipped-orientation term planned there, so
+# its register is repaired against a bound 90 ps tighter than the clock's, in this session only.
+set final_cost [get_pins u_cost.cost_field*/D]
+set_max_delay [expr {[get_property [get_clocks clk] period] - 90}] -to $final_cost
+
 # Placement estimates read the worst path about 45 ps faster than global routing does on this
 # lane (M2 and M3 carry most wires), so setup is repaired to 50 ps of margin here.
 repair_timing -setup -setup_margin 50 -repair_tns 100
+unset_path_exceptions -to $final_cost
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-# reports
+# reports, with the sign-off constraints of the functional mode again
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 \
   > $reports/5_place_setup.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_checks -path_delay max -to $final_cost -format end > $reports/5_place_final_cost.rpt
 report_design_area
 require_constrained $reports/5_place_check_setup.rpt
 
