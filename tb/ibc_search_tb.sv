@@ -847,7 +847,7 @@ module ibc_search_tb;
     failed = 1'b0;
     checking = 1'b0;
     cycle = 0;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 30000;
     cand_gap = 0;
     orig_gap = 0;
     write_gap = 0;
@@ -2387,7 +2387,7 @@ module ibc_search_tb;
         queue_write(ctu, 8 * (place / 4) + pair, place % 4, source.row_pair());
       end
     end
-    drain(40000);
+    drain(10000);
 
     span = complete_edge[first_serial + 63] - complete_edge[first_serial + 8];
     per_block = int'((span + 54) / 55);
