@@ -1,4 +1,7 @@
 module ibc_search_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ibc_model_pkg::*;
   import ibc_stimulus_pkg::*;
 
