@@ -57,10 +57,6 @@ module ibc_sequencer
     return count;
   endfunction
 
-  function automatic int chunk(input int rows);
-    return rows < PREDICTION_CREDITS ? rows : PREDICTION_CREDITS;
-  endfunction
-
   // write buffer of one entry
   logic write_accept;
   logic write_pending;
@@ -173,55 +169,36 @@ module ibc_sequencer
   logic prediction_returned;
   logic [2:0] reserved;
 
-  // prediction passes, in chunks that the prediction buffer can take
+  // prediction steps go whenever the prediction buffer has room for their row, between read
+  // steps too, so that the buffer's round trip costs no cycles
   logic prediction_active;
-  logic prediction_running;
   logic [2:0] prediction_row;
   logic [28:0] descriptor;
+  logic prediction_wanted;
   logic prediction_issue;
   logic prediction_end;
-  logic [PREDICTION_BITS:0] credits_left;
-  logic winner_ready;
-  logic resume_ready;
-  logic winner_ready_idle;
-  logic resume_ready_idle;
-  logic running_next_idle;
+  logic prediction_active_next;
+  logic [PREDICTION_BITS:0] credits_next;
+  logic prediction_wanted_next;
 
-  assign prediction_issue = prediction_running && !write_pending;
+  assign prediction_wanted = prediction_active && prediction_credits != '0;
+  assign prediction_issue = prediction_wanted && !write_pending;
   assign prediction_end = prediction_row == (descriptor[10] ? 3'd7 : 3'd3);
-  assign credits_left = prediction_credits - (PREDICTION_BITS + 1)'(prediction_issue);
-
-  // a chunk starts or resumes only where a read pass would start; a read step ends a pass
-  // exactly when read_end is set, and no step is issued in that cycle
-  assign winner_ready = !prediction_active && winner_count != '0
-                     && int'(prediction_credits) >= chunk(winner_head[10] ? 8 : 4);
-  assign resume_ready = prediction_active && !prediction_running
-                     && int'(prediction_credits)
-                        >= chunk((descriptor[10] ? 8 : 4) - int'(prediction_row));
-  assign winner_ready_idle = row == 3'd0 && winner_count != '0
-                          && !(prediction_active && !(prediction_issue && prediction_end))
-                          && int'(credits_left) >= chunk(winner_head[10] ? 8 : 4);
-  assign resume_ready_idle = row == 3'd0 && prediction_active && !prediction_running
-                          && int'(credits_left)
-                             >= chunk((descriptor[10] ? 8 : 4) - int'(prediction_row));
-  assign running_next_idle = winner_ready_idle || resume_ready_idle
-                          || (prediction_running
-                              && !(prediction_issue && (prediction_end || credits_left == '0)));
-  assign winner_pop = read_accept ? read_end && winner_ready : winner_ready_idle;
+  assign winner_pop = !(prediction_active && !(prediction_issue && prediction_end))
+                   && winner_count != '0;
+  assign prediction_active_next = winner_pop
+                               || (prediction_active && !(prediction_issue && prediction_end));
+  assign credits_next = prediction_credits + (PREDICTION_BITS + 1)'(prediction_returned)
+                      - (PREDICTION_BITS + 1)'(prediction_issue);
+  assign prediction_wanted_next = prediction_active_next && credits_next != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prediction_active <= 1'b0;
-      prediction_running <= 1'b0;
       prediction_row <= '0;
     end else begin
-      prediction_running <= read_accept ? read_end && (winner_ready || resume_ready)
-                                        : running_next_idle;
+      prediction_active <= prediction_active_next;
       if (winner_pop) begin
-        prediction_active <= 1'b1;
-        prediction_row <= '0;
-      end else if (prediction_issue && prediction_end) begin
-        prediction_active <= 1'b0;
         prediction_row <= '0;
       end else if (prediction_issue) begin
         prediction_row <= prediction_row + 3'd1;
@@ -250,8 +227,7 @@ module ibc_sequencer
                 ? 3'(pass_results(pass, block_active ? last_index : next_last_index)) : 3'd0;
       result_credits <= result_credits + (RESULT_BITS + 1)'(result_returned)
                       - (RESULT_BITS + 1)'(reserved);
-      prediction_credits <= prediction_credits + (PREDICTION_BITS + 1)'(prediction_returned)
-                          - (PREDICTION_BITS + 1)'(prediction_issue);
+      prediction_credits <= credits_next;
       blocks_pending <= blocks_pending + (WINNER_BITS + 1)'(block_start)
                       - (WINNER_BITS + 1)'(winner_pop) - (WINNER_BITS + 1)'(winner_none);
     end
@@ -271,10 +247,9 @@ module ibc_sequencer
   assign next_pass_ready = int'(result_credits) >= pass_results(pass + 2'd1, last_index);
 
   // writes come first, then prediction steps, then read steps
-  assign ready_after_accept = !write_pending
-                           && !(read_end && (winner_ready || resume_ready))
+  assign ready_after_accept = !write_pending && !prediction_wanted_next
                            && (!read_end || (block_end ? start_ready : next_pass_ready));
-  assign ready_without_accept = !running_next_idle
+  assign ready_without_accept = !prediction_wanted_next
                              && (row != 3'd0 || (block_active ? pass_ready : start_ready));
 
   always_ff @(posedge clk) begin
@@ -316,7 +291,7 @@ module ibc_sequencer
   assert property (@(posedge clk) disable iff (!rst_n)
     !read_accept || 32'(write_count) <= 32'($past(write_accept)));
   assert property (@(posedge clk) disable iff (!rst_n)
-    !read_accept || !prediction_running);
+    !read_accept || !prediction_wanted);
   assert property (@(posedge clk) disable iff (!rst_n)
     !prediction_issue || prediction_credits != '0);
   assert property (@(posedge clk) disable iff (!rst_n)
