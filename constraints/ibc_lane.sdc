@@ -37,16 +37,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # broadcast inputs
+# The top's tap register sits right above the north pins, so its clock to Q and pin wire take about
+# 100 ps. The top gets 34% of the period, which leaves room for skew between the two trees.
 set broadcast_inputs [get_ports {bc_* rst_n lane_id[*] scan_en}]
 set_input_delay {*}$outside -max [expr {0.34 * $clock_period}] $broadcast_inputs
 set_input_delay {*}$outside -min 0 $broadcast_inputs
 
 # return outputs
+# Each output crosses up to 450 um of OR-merged return trunk to the register at the top's centre,
+# so the top gets 62% of the period and the lane's south registers drive their pins in the rest.
 set return_outputs [get_ports {ret_*}]
 set_output_delay {*}$outside -max [expr {0.62 * $clock_period}] $return_outputs
 set_output_delay {*}$outside -min 0 $return_outputs
 
 # scan chain ports
+# A chain runs from one lane's east edge straight to the next lane's west edge, and each lane gets
+# half of the period.
 set chain_inputs [get_ports {scan_in[*]}]
 set chain_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max [expr {0.5 * $clock_period}] $chain_inputs

@@ -2,6 +2,9 @@
 # Every stage is stamped with a digest of its inputs and of the stage before it, so a stage
 # reruns when the content of an input changes, whatever the file dates.
 
+# an including makefile keeps its own default goal
+lane_default_goal := $(.DEFAULT_GOAL)
+
 LANE_BUILD := build/ibc_lane
 FLOW_HOME ?= /opt/orfs/flow
 LANE_THREADS ?= 4
@@ -70,7 +73,7 @@ $(eval $(call lane_stage,5_place,PLACE,$(LANE_BUILD)/4_scan.odb,$(call lane_stam
 
 # picture of the placed lane
 lane-image: lane-place
-	LANE_BUILD=$(LANE_BUILD) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LANE_BUILD))/xdg \
+	LANE_BUILD=$(LANE_BUILD) \
 	  openroad -exit -no_init $(LANE_FLOW)/image.tcl > $(LANE_BUILD)/logs/image.log 2>&1
 
 # floorplan and scan targets on the placed lane
@@ -104,3 +107,5 @@ lane-check-bad: lane-place
 	  else echo "not detected: $(LANE_TESTS)/unmatched.log"; exit 1; fi
 
 lane-place-ci: lane-check lane-check-bad
+
+.DEFAULT_GOAL := $(lane_default_goal)

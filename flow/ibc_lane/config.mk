@@ -24,4 +24,3 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export SYNTH_HIERARCHICAL ?= 0
