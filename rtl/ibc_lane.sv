@@ -194,6 +194,9 @@ module ibc_lane
   logic       bank_end;
   logic       bank_odd;
   logic       bank_first;
+  logic       bank_horizontal;
+  logic       bank_swap;
+  logic       bank_wide;
   logic       gather_read;
   logic       gather_prediction;
   logic       gather_end;
@@ -229,6 +232,9 @@ module ibc_lane
     bank_end <= read_end;
     bank_odd <= read_odd;
     bank_first <= read_first;
+    bank_horizontal <= read_horizontal;
+    bank_swap <= read_swap;
+    bank_wide <= read_wide;
     gather_end <= bank_end;
     gather_odd <= bank_odd;
     gather_first <= bank_first;
@@ -263,7 +269,7 @@ module ibc_lane
     .original(original)
   );
 
-  // reference gather beside the bank select, difference a step later
+  // reference rotated beside the bank select, mirrored and subtracted a step later
   logic [1:0][15:0][8:0] difference;
 
   ibc_lane_gather u_gather (
@@ -272,10 +278,11 @@ module ibc_lane
     .load_reference(read_read || read_prediction),
     .read_data(read_data),
     .start(read_start),
-    .horizontal(read_horizontal),
-    .swap(read_swap),
-    .wide(read_wide),
+    .narrow(!read_wide),
     .load_difference(bank_read || bank_prediction),
+    .horizontal(bank_horizontal),
+    .swap(bank_swap),
+    .wide(bank_wide),
     .original(original),
     .difference(difference)
   );

@@ -4,10 +4,11 @@ module ibc_lane_gather (
   input  logic                   load_reference,
   input  logic [7:0][63:0]       read_data,
   input  logic [4:0]             start,
+  input  logic                   narrow,
+  input  logic                   load_difference,
   input  logic                   horizontal,
   input  logic                   swap,
   input  logic                   wide,
-  input  logic                   load_difference,
   input  logic [255:0]           original,
   output logic [1:0][15:0][8:0]  difference
 );
@@ -26,39 +27,16 @@ module ibc_lane_gather (
     end
   end
 
-  logic [1:0][15:0][7:0] rotated;
-
-  assign rotated[0] = rotation[0][0][127:0];
-  assign rotated[1] = rotation[0][1][127:0];
-
-  logic [1:0][15:0][7:0] mirrored;
-  logic [1:0][15:0][7:0] ordered;
+  // a narrow block keeps its first eight samples
   logic [1:0][15:0][7:0] selected;
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       for (int sample = 0; sample < 16; sample++) begin
-        if (!horizontal) begin
-          mirrored[group][sample] = rotated[group][sample];
-        end else if (wide) begin
-          mirrored[group][sample] = rotated[group][15 - sample];
+        if (narrow && sample >= 8) begin
+          selected[group][sample] = 8'd0;
         end else begin
-          mirrored[group][sample] = rotated[group][7 - (sample % 8)];
-        end
-      end
-    end
-  end
-
-  // the first output row comes from the odd group when swapped
-  assign ordered = swap ? {mirrored[0], mirrored[1]} : mirrored;
-
-  always_comb begin
-    for (int row = 0; row < 2; row++) begin
-      for (int sample = 0; sample < 16; sample++) begin
-        if (!wide && sample >= 8) begin
-          selected[row][sample] = 8'd0;
-        end else begin
-          selected[row][sample] = ordered[row][sample];
+          selected[group][sample] = rotation[0][group][8 * sample +: 8];
         end
       end
     end
@@ -78,13 +56,34 @@ module ibc_lane_gather (
     reference <= selected;
   end
 
+  // mirror, the zero samples of a narrow block staying in place
+  logic [1:0][15:0][7:0] mirrored;
+  logic [1:0][15:0][7:0] ordered;
+
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      for (int sample = 0; sample < 16; sample++) begin
+        if (horizontal && wide) begin
+          mirrored[group][sample] = reference[group][15 - sample];
+        end else if (horizontal && sample < 8) begin
+          mirrored[group][sample] = reference[group][7 - sample];
+        end else begin
+          mirrored[group][sample] = reference[group][sample];
+        end
+      end
+    end
+  end
+
+  // the first output row comes from the odd group when swapped
+  assign ordered = swap ? {mirrored[0], mirrored[1]} : mirrored;
+
   // the original is zero for a prediction step, which returns the reference itself
   logic [1:0][15:0][8:0] subtracted;
 
   always_comb begin
     for (int row = 0; row < 2; row++) begin
       for (int sample = 0; sample < 16; sample++) begin
-        subtracted[row][sample] = 9'(reference[row][sample]) - 9'(original[128 * row + 8 * sample +: 8]);
+        subtracted[row][sample] = 9'(ordered[row][sample]) - 9'(original[128 * row + 8 * sample +: 8]);
       end
     end
   end
