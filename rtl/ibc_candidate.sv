@@ -11,6 +11,7 @@ module ibc_candidate
   output logic                  cand_ready,
   input  logic                  enable,
   input  logic [9:0]            lambda,
+  input  logic                  phase,
   input  logic                  map_update,
   input  logic [8:0]            map_address,
 
@@ -91,15 +92,27 @@ module ibc_candidate
     end
   end
 
+  // a block starts only at an edge of axi_clk, before which CTRL.enable has held its value
+  // for two core cycles; phase differs from its copy in the cycle after an axi_clk edge
+  logic phase_seen;
+  logic start_edge;
+
+  always_ff @(posedge clk) begin
+    phase_seen <= phase;
+  end
+
+  assign start_edge = phase != phase_seen;
+
   // only the handshake and the last flag reach the ready from the inputs
   logic ready_after_accept;
   logic ready_without_accept;
 
   assign ready_after_accept = !input_ends
-                           || (enable && held_next + (BLOCK_BITS + 1)'(index_next == 3'd0)
-                                         < (BLOCK_BITS + 1)'(BLOCKS));
+                           || (enable && start_edge
+                               && held_next + (BLOCK_BITS + 1)'(index_next == 3'd0)
+                                  < (BLOCK_BITS + 1)'(BLOCKS));
   assign ready_without_accept = index_next != 3'd0
-                             || (enable && held_next < (BLOCK_BITS + 1)'(BLOCKS));
+                             || (enable && start_edge && held_next < (BLOCK_BITS + 1)'(BLOCKS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -29,7 +29,8 @@ module ibc_registers
   input  logic        overrun_set,
   input  logic        busy,
   output logic        enable,
-  output logic [9:0]  lambda
+  output logic [9:0]  lambda,
+  output logic        phase
 );
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
@@ -81,13 +82,16 @@ module ibc_registers
   assign overrun_clear = write_accept && write_address == ADDRESS_STATUS
                       && s_axi_wstrb[0] && s_axi_wdata[1];
 
+  // phase toggles at every edge of axi_clk, so that the core can tell its edges apart
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       enable <= 1'b0;
       lambda <= LAMBDA_RESET;
+      phase <= 1'b0;
     end else begin
       enable <= enable_next;
       lambda <= lambda_next;
+      phase <= !phase;
     end
   end
 

@@ -92,6 +92,7 @@ module ibc_search
   logic axi_rvalid;
   logic enable;
   logic [9:0] lambda;
+  logic phase;
   logic candidate_accepted;
   logic block_accepted;
   logic write_accepted;
@@ -125,7 +126,8 @@ module ibc_search
     .overrun_set       (overrun),
     .busy              (busy),
     .enable            (enable),
-    .lambda            (lambda)
+    .lambda            (lambda),
+    .phase             (phase)
   );
 
   // candidate unit
@@ -158,6 +160,7 @@ module ibc_search
     .cand_ready        (cand_ready_register),
     .enable            (enable),
     .lambda            (lambda),
+    .phase             (phase),
     .map_update        (map_update),
     .map_address       (map_address),
     .candidate_accepted(candidate_accepted),
