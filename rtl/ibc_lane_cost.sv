@@ -60,26 +60,56 @@ module ibc_lane_cost
     end
   end
 
-  // final cost add
-  logic [FIELD_BITS-1:0] cost_field;
-  logic [FIELD_BITS-1:0] delayed_field;
+  // final cost add as a carry select, both high sums registered beside the low one
+  typedef struct packed {
+    logic        valid;
+    logic [10:0] high;
+    logic [10:0] high_carry;
+    logic        carry;
+    logic [10:0] low;
+  } partial_t;
+
+  partial_t    cost_field;
+  logic [11:0] low_sum;
+
+  assign low_sum = 12'(total[10:0]) + 12'(rate_cost[10:0]);
 
   always_ff @(posedge clk) begin
-    if (reset || !total_end) begin
-      cost_field <= '0;
+    if (reset) begin
+      cost_field.valid <= 1'b0;
     end else begin
-      cost_field <= {1'b1, COST_BITS'(total) + COST_BITS'(rate_cost)};
+      cost_field.valid <= total_end;
     end
   end
 
+  // the carried sum has its own carry-in, so that it is not built on the other sum
+  logic [11:0] high_carry_sum;
+
+  assign high_carry_sum = {1'b0, total[19:11], 1'b1} + {6'd0, rate_cost[15:11], 1'b1};
+
   always_ff @(posedge clk) begin
-    delayed_field <= cost_field;
+    cost_field.high <= 11'(total[19:11]) + 11'(rate_cost[15:11]);
+    cost_field.high_carry <= high_carry_sum[11:1];
+    cost_field.carry <= low_sum[11];
+    cost_field.low <= low_sum[10:0];
+  end
+
+  logic [10:0]           high_sum;
+  logic [FIELD_BITS-1:0] current_field;
+
+  assign high_sum = cost_field.carry ? cost_field.high_carry : cost_field.high;
+  assign current_field = cost_field.valid ? {1'b1, high_sum, cost_field.low} : '0;
+
+  logic [FIELD_BITS-1:0] delayed_field;
+
+  always_ff @(posedge clk) begin
+    delayed_field <= current_field;
   end
 
   // return cycle and field of the lane
   logic [FIELD_BITS-1:0] return_field;
 
-  assign return_field = second_return ? delayed_field : cost_field;
+  assign return_field = second_return ? delayed_field : current_field;
 
   always_ff @(posedge clk) begin
     if (reset) begin
