@@ -317,6 +317,7 @@ module ibc_lane
     .capture(read_step && fields[6]),
     .capture_rate(slot_rate),
     .capture_lambda(lambda),
+    .capture_flip(slot_orientation != ORIENT_PLAIN),
     .context_load(column_end),
     .product_load(block_end),
     .total_end(total_end),

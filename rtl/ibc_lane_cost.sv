@@ -8,6 +8,7 @@ module ibc_lane_cost
   input  logic                   capture,
   input  logic [5:0]             capture_rate,
   input  logic [9:0]             capture_lambda,
+  input  logic                   capture_flip,
   input  logic                   context_load,
   input  logic                   product_load,
   input  logic                   total_end,
@@ -18,6 +19,7 @@ module ibc_lane_cost
   typedef struct packed {
     logic [5:0] rate;
     logic [9:0] lambda;
+    logic       flip;
   } pass_t;
 
   // two entries cover the passes in flight, since a pass takes at least four steps
@@ -27,7 +29,7 @@ module ibc_lane_cost
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      queue[write_pointer] <= '{rate: capture_rate, lambda: capture_lambda};
+      queue[write_pointer] <= '{rate: capture_rate, lambda: capture_lambda, flip: capture_flip};
     end
   end
 
@@ -45,7 +47,8 @@ module ibc_lane_cost
     end
   end
 
-  pass_t pass_context;
+  // lambda and the flip stay beside the final add, kept for a flipped-orientation term planned there
+  (* keep *) pass_t pass_context;
   logic [15:0] rate_cost;
 
   always_ff @(posedge clk) begin
