@@ -44,7 +44,7 @@ module ibc_candidate
     return 2'((3 * (int'(last_index) + 1) + LANES - 1) / LANES - 1);
   endfunction
 
-  // acceptance; the candidate goes straight into the input register
+  // candidate input register
   logic accept;
   logic taken;
   logic [26:0] word;
@@ -92,8 +92,8 @@ module ibc_candidate
     end
   end
 
-  // a block starts only at an edge of axi_clk, before which CTRL.enable has held its value
-  // for two core cycles; phase differs from its copy in the cycle after an axi_clk edge
+  // a block starts only at an edge of axi_clk, where CTRL.enable has held its value for two
+  // core cycles. The phase bit differs from its copy in the core cycle after an axi_clk edge.
   logic phase_seen;
   logic start_edge;
 

@@ -102,7 +102,6 @@ module ibc_compare
   assign slot_base = {pass, second_half, 2'b00};
   assign field_valid = 4'(slot_valid >> slot_base);
 
-
   choice_t field [4];
 
   always_comb begin
@@ -140,7 +139,7 @@ module ibc_compare
   assign push_a = returning && first_index <= last_index;
   assign push_b = returning && first_orient == 2'd2 && first_index + 3'd1 <= last_index;
 
-  // each half moves the first slot on by four, the candidate of slot 3c + o as kept below
+  // each half moves the first slot on by four
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_half <= 1'b0;
@@ -203,7 +202,7 @@ module ibc_compare
     end
   end
 
-  // block winner, one cycle behind; the descriptor follows once it is final
+  // block winner, one cycle behind, and its descriptor once it is final
   logic stage_push_a;
   logic stage_push_b;
   logic stage_end;
