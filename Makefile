@@ -19,7 +19,10 @@ function: function-ibc_lane function-ibc_search
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff-function/$*
 
-CI_TARGETS := function-ibc_search function-ibc_lane
+include flow/lane.mk
+include flow/search.mk
+
+CI_TARGETS := function-ibc_search function-ibc_lane lane-place-ci
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)
