@@ -222,6 +222,35 @@ level           signal layers supply
 ``ibc_search``  M1 to M7      M7 to M9 mesh, fed at bumps on M9
 =============== ============= =================================================
 
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the lane (run record "Lane synthesis", RTL 99a1a1a)
+gave 23,903 cells, the eight macros included, and the first synthesis of the
+top with the lanes as blocks gave about 20,140 cells of its own. Eight lanes
+therefore come to about 211,000 cells and seven to about 187,000, so
+``LANES`` is 8, the value nearest the planned 207,000.
+
+The lane outline follows from that synthesis. The standard cells (3137 um2)
+grow by 289 um2 when the flip-flops become scan flip-flops, and by a further
+8% to routing, since the lane meets timing at placement. With 51 um2 of taps
+and 2889 um2 of macro outlines, 6640 um2 at 46% utilisation needs a core of
+14,435 um2. At the plan's height of 128 um this is a core of 112.8 x 128.0
+um and a die of 113.3 x 128.5 um, with one row of margin. The strip then
+comes to about 8 x 113.3 um of lanes, seven gaps and the two ends, by 128.5
+um of lanes and two 12 um bands.
+
+Lane pins
+~~~~~~~~~
+
+The broadcast inputs, ``clk``, ``rst_n``, ``lane_id`` and ``scan_en`` are on
+the north edge on M5, since they all come from the top's north band. The
+even row of ``bc_data`` lies over the west half and the odd row over the
+east half, above the bank columns that store them. The return outputs are on
+the south edge in the same bit order. ``scan_in`` is on the west edge and
+``scan_out`` on the east edge on M4, so that a chain crosses the gap straight
+into the next lane.
+
 Routing budget
 ~~~~~~~~~~~~~~
 
