@@ -111,7 +111,7 @@ module ibc_search_tb;
   localparam int CORE_SETTLE_CYCLES = 8;
   localparam int AXI_SETTLE_CYCLES = 4;
 
-  // the latest edge, counted from a reset's rise, at which an offered access must be accepted
+  // readies rise within 4 cycles of a reset rising between edges, so an access offered then is accepted by the fifth edge
   localparam int READY_DEADLINE = 5;
 
   // clocks
@@ -1448,7 +1448,6 @@ module ibc_search_tb;
   endtask
 
   task automatic axi_reset_now(int low_cycles, bit offer);
-    bit [31:0] data;
     axi_fall_outputs |= {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
     axi_rst_n = 1'b0;
     #(1ps);
