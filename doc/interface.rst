@@ -299,13 +299,16 @@ ignored with ``OKAY``.
 AXI4-Lite behaviour
 -------------------
 
-The register file serves one access at a time. It accepts a write when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready``
-and ``s_axi_wready`` together, and a read when ``s_axi_arvalid`` is high and
-no write is accepted in that cycle. The response follows in the next
-``axi_clk`` cycle and is held until its ready. No new access is accepted
-while a response waits. When a read and a write are offered in the same
-cycle, the write is served first and the read returns the written value.
+The register file takes the write address and the write data together.
+In the cycle after it sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high
+while no write response waits, it raises ``s_axi_awready`` and
+``s_axi_wready`` together for one cycle. In the cycle after it sees
+``s_axi_arvalid`` high while no read response waits, it raises
+``s_axi_arready`` for one cycle. The ready outputs therefore come from
+registers, and an address is never accepted without its data. A read and a
+write may be accepted in the same cycle. The write is then applied first,
+and the read returns the written value. Each response is raised in the cycle
+after its acceptance and held until its ready.
 
 Clocks
 ------

@@ -44,7 +44,9 @@ prediction   2:0 row pair ``k``, 6 ``end``            winner descriptor (below)
 
 ``start`` marks the first read step of a block. The lane then moves the
 next block's setup into its current registers before it uses them. ``end``
-marks the last row pair (``k = h/2 - 1``) of a pass. Unused bits are zero.
+marks the last row pair (``k = h/2 - 1``) of a pass. The read steps of a pass
+come in row-pair order, and write and prediction steps may come between
+them. Unused bits are zero.
 
 Setup words
 -----------
