@@ -21,6 +21,7 @@ function-%:
 
 include flow/lane.mk
 include flow/search.mk
+include flow/checks.mk
 
 CI_TARGETS := function-ibc_search function-ibc_lane lane-place-ci
 
