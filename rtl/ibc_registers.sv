@@ -20,8 +20,10 @@ module ibc_registers
   input  logic        s_axi_rready,
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
-  output logic        access_ready,
-  input  logic        access_open,
+  output logic        write_ready,
+  input  logic        write_open,
+  output logic        read_ready,
+  input  logic        read_open,
 
   input  logic        candidate_accepted,
   input  logic        block_accepted,
@@ -44,24 +46,27 @@ module ibc_registers
   localparam logic [9:0] ADDRESS_CANDIDATES = 10'd5;
   localparam logic [9:0] ADDRESS_WRITES = 10'd6;
 
-  // handshakes use the ready seen at the ports, so nothing is taken while axi_rst_n is low
+  // handshakes use the readies seen at the ports, so nothing is taken while axi_rst_n is low
   logic write_accept;
   logic read_accept;
   logic bvalid_next;
   logic rvalid_next;
 
-  assign write_accept = s_axi_awvalid && s_axi_wvalid && access_open;
-  assign read_accept = s_axi_arvalid && access_open;
+  assign write_accept = s_axi_awvalid && s_axi_wvalid && write_open;
+  assign read_accept = s_axi_arvalid && read_open;
   assign bvalid_next = write_accept || (s_axi_bvalid && !s_axi_bready);
   assign rvalid_next = read_accept || (s_axi_rvalid && !s_axi_rready);
 
+  // a ready lasts one cycle, since the access it takes leaves a response waiting
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      access_ready <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      access_ready <= !bvalid_next && !rvalid_next;
+      write_ready <= s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !write_ready;
+      read_ready <= s_axi_arvalid && !s_axi_rvalid && !read_ready;
       s_axi_bvalid <= bvalid_next;
       s_axi_rvalid <= rvalid_next;
     end

@@ -87,7 +87,8 @@ module ibc_search
   );
 
   // registers
-  logic access_ready;
+  logic write_ready;
+  logic read_ready;
   logic axi_bvalid;
   logic axi_rvalid;
   logic enable;
@@ -118,8 +119,10 @@ module ibc_search
     .s_axi_rready      (s_axi_rready),
     .s_axi_rdata       (s_axi_rdata),
     .s_axi_rresp       (s_axi_rresp),
-    .access_ready      (access_ready),
-    .access_open       (s_axi_awready),
+    .write_ready       (write_ready),
+    .write_open        (s_axi_awready),
+    .read_ready        (read_ready),
+    .read_open         (s_axi_arready),
     .candidate_accepted(candidate_accepted),
     .block_accepted    (block_accepted),
     .write_accepted    (write_accepted),
@@ -362,9 +365,9 @@ module ibc_search
   assign recon_ready = recon_ready_register && rst_n;
   assign res_valid = res_valid_register && rst_n;
   assign pred_valid = pred_valid_register && rst_n;
-  assign s_axi_awready = access_ready && axi_rst_n;
-  assign s_axi_wready = access_ready && axi_rst_n;
-  assign s_axi_arready = access_ready && axi_rst_n;
+  assign s_axi_awready = write_ready && axi_rst_n;
+  assign s_axi_wready = write_ready && axi_rst_n;
+  assign s_axi_arready = read_ready && axi_rst_n;
   assign s_axi_bvalid = axi_bvalid && axi_rst_n;
   assign s_axi_rvalid = axi_rvalid && axi_rst_n;
 
