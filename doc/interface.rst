@@ -338,11 +338,14 @@ reset      minimum low time             effect
                                         already started complete, and new blocks wait for ``enable``.
 ========== ============================ ================================================================
 
-The ready outputs of a domain rise no later than 4 cycles of its clock after
-its reset has risen, and an access offered in the first cycle after the reset
-ends is accepted then. The resets may be applied alone or together, in any
-cycle. A core reset does not disturb an AXI access in progress, which
-completes with the counters and ``STATUS`` as the reset left them.
+Each reset acts on the state within 4 rising edges of its clock after the reset
+port falls. A read of ``STATUS`` or a counter accepted before the core reset
+acts may return the value from before the reset. After a reset port rises,
+the ready outputs of the streaming interfaces rise within 4 cycles of
+``clk``, and an AXI access offered from the first ``axi_clk`` cycle after
+``axi_rst_n`` rises is accepted within 4 cycles of ``axi_clk``. The resets
+may be applied alone or together, in any cycle. A core reset does not
+disturb an AXI access in progress.
 
 Scan
 ----
