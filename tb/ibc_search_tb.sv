@@ -202,6 +202,7 @@ module ibc_search_tb;
   bit [255:0] pred_waiting_data;
   bit pred_waiting_last;
   int started_blocks;
+  longint last_start_edge;
   bit offered_read_done;
   longint last_cand_edge;
   longint last_write_edge;
@@ -229,7 +230,11 @@ module ibc_search_tb;
   int snapshot_count [4];
 
   // register port
-  int axi_outstanding;
+  bit write_outstanding;
+  bit read_outstanding;
+  bit write_seen;
+  bit read_seen;
+  bit overrun_cleared;
   bit [1:0] expected_bresp;
   bit [1:0] expected_rresp;
   int expected_read_kind;
@@ -247,7 +252,8 @@ module ibc_search_tb;
   bit [31:0] axi_last_rdata;
   bit [1:0] axi_last_rresp;
   bit [1:0] axi_last_bresp;
-  longint axi_last_accept_edge;
+  longint axi_last_write_edge;
+  longint axi_last_read_edge;
 
   // reset bookkeeping
   int core_epoch;
@@ -376,6 +382,7 @@ module ibc_search_tb;
         fail("first candidate of a block accepted while CTRL.enable is clear");
       end
       started_blocks++;
+      last_start_edge = cycle;
       assembling_stimulus = cand_blocks[0];
       serial = assembling_stimulus.serial;
       assembling = new(serial, candidate, shadow_lambda);
@@ -532,16 +539,19 @@ module ibc_search_tb;
   function automatic void register_write();
     int index;
     index = s_axi_awaddr[11:2];
-    axi_outstanding = 1;
+    write_outstanding = 1'b1;
     axi_write_accepts++;
-    axi_last_accept_edge = cycle;
+    axi_last_write_edge = cycle;
     expected_bresp = index <= REG_WRITES ? RESP_OKAY : RESP_SLVERR;
     if (index == REG_CTRL && s_axi_wstrb[0]) shadow_enable = s_axi_wdata[0];
     if (index == REG_LAMBDA) begin
       if (s_axi_wstrb[0]) shadow_lambda[7:0] = s_axi_wdata[7:0];
       if (s_axi_wstrb[1]) shadow_lambda[9:8] = s_axi_wdata[9:8];
     end
-    if (index == REG_STATUS && s_axi_wstrb[0] && s_axi_wdata[1]) counter_value[COUNT_OVERRUN] = 0;
+    if (index == REG_STATUS && s_axi_wstrb[0] && s_axi_wdata[1]) begin
+      counter_value[COUNT_OVERRUN] = 0;
+      overrun_cleared = 1'b1;
+    end
   endfunction
 
   function automatic void allow_snapshot(int counter);
@@ -552,9 +562,9 @@ module ibc_search_tb;
   function automatic void register_read();
     int index;
     index = s_axi_araddr[11:2];
-    axi_outstanding = 2;
+    read_outstanding = 1'b1;
     axi_read_accepts++;
-    axi_last_accept_edge = cycle;
+    axi_last_read_edge = cycle;
     read_shown = 1'b0;
     expected_rresp = index <= REG_WRITES ? RESP_OKAY : RESP_SLVERR;
     expected_read_kind = 0;
@@ -566,6 +576,11 @@ module ibc_search_tb;
       REG_STATUS: begin
         expected_read_kind = 2;
         allow_snapshot(COUNT_OVERRUN);
+        // a clear written at this edge is applied before the read
+        if (overrun_cleared) begin
+          read_allowed_count = 1;
+          read_allowed[0] = 0;
+        end
       end
       REG_BLOCKS: begin
         expected_read_kind = 1;
@@ -617,9 +632,7 @@ module ibc_search_tb;
   endfunction
 
   function automatic void axi_edge();
-    bit pending;
     bit strict;
-    bit write_offer;
     bit address_fire;
     bit data_fire;
     bit read_fire;
@@ -628,53 +641,60 @@ module ibc_search_tb;
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
         fail("register port ready or valid output high while axi_rst_n is low");
       end
+      write_seen = 1'b0;
+      read_seen = 1'b0;
       return;
     end
     axi_release_edges++;
     strict = axi_release_edges >= READY_DEADLINE;
-    pending = axi_outstanding != 0;
 
-    // responses
-    if (s_axi_bvalid && axi_outstanding != 1) fail("write response with no write waiting for it");
-    if (s_axi_rvalid && axi_outstanding != 2) fail("read response with no read waiting for it");
-    if (axi_outstanding == 1) begin
-      if (!s_axi_bvalid) begin
-        fail("write response missing in the cycle after the write or before its transfer");
-      end else if (s_axi_bresp !== expected_bresp) begin
+    // responses rise in the cycle after their acceptance and hold until their ready
+    if (s_axi_bvalid && !write_outstanding) fail("write response with no write waiting for it");
+    if (s_axi_rvalid && !read_outstanding) fail("read response with no read waiting for it");
+    if (write_outstanding && !s_axi_bvalid) fail("write response missing in the cycle after the write or before its transfer");
+    if (read_outstanding && !s_axi_rvalid) fail("read response missing in the cycle after the read or before its transfer");
+    if (write_outstanding && s_axi_bvalid) begin
+      if (s_axi_bresp !== expected_bresp) begin
         fail($sformatf("write response %0d, expected %0d", s_axi_bresp, expected_bresp));
       end else if (s_axi_bready) begin
-        axi_outstanding = 0;
+        write_outstanding = 1'b0;
         axi_last_bresp = s_axi_bresp;
         axi_b_transfers++;
       end
-    end else if (axi_outstanding == 2) begin
-      if (!s_axi_rvalid) begin
-        fail("read response missing in the cycle after the read or before its transfer");
-      end else begin
-        check_read_data();
-        if (s_axi_rready) begin
-          axi_outstanding = 0;
-          axi_last_rdata = s_axi_rdata;
-          axi_last_rresp = s_axi_rresp;
-          axi_r_transfers++;
-        end
+    end
+    if (read_outstanding && s_axi_rvalid) begin
+      check_read_data();
+      if (s_axi_rready) begin
+        read_outstanding = 1'b0;
+        axi_last_rdata = s_axi_rdata;
+        axi_last_rresp = s_axi_rresp;
+        axi_r_transfers++;
       end
     end
 
-    // accesses
-    write_offer = s_axi_awvalid && s_axi_wvalid;
+    // readies are high for one cycle, exactly in the cycle after their valids were seen
+    if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
+    if (s_axi_awready && !write_seen) begin
+      fail("s_axi_awready high without both write valids seen, with s_axi_bvalid and s_axi_awready low, at the edge before");
+    end
+    if (s_axi_arready && !read_seen) begin
+      fail("s_axi_arready high without s_axi_arvalid seen, with s_axi_rvalid and s_axi_arready low, at the edge before");
+    end
+    if (strict && write_seen && !s_axi_awready) fail("write readies not raised in the cycle after both write valids were seen");
+    if (strict && read_seen && !s_axi_arready) fail("s_axi_arready not raised in the cycle after s_axi_arvalid was seen");
+
+    // a write is applied before a read of the same edge
     address_fire = s_axi_awvalid && s_axi_awready;
     data_fire = s_axi_wvalid && s_axi_wready;
     read_fire = s_axi_arvalid && s_axi_arready;
     if (address_fire != data_fire) fail("write address and write data accepted in different cycles");
-    if (pending && (address_fire || read_fire)) fail("access accepted while a response waits");
-    if (address_fire && read_fire) fail("read accepted in the cycle of a write");
-    if (!pending && strict) begin
-      if (write_offer && !address_fire) fail("write offered to an idle register file and not accepted");
-      if (!write_offer && s_axi_arvalid && !read_fire) fail("read offered to an idle register file and not accepted");
-    end
+    overrun_cleared = 1'b0;
     if (address_fire && data_fire) register_write();
-    else if (read_fire) register_read();
+    if (read_fire) register_read();
+
+    // a response transferred at this edge still counts as waiting
+    write_seen = s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !s_axi_awready;
+    read_seen = s_axi_arvalid && !s_axi_rvalid && !s_axi_arready;
   endfunction
 
   always @(posedge clk) begin
@@ -734,7 +754,10 @@ module ibc_search_tb;
     axi_settle_edges = AXI_SETTLE_CYCLES;
     shadow_enable = 1'b0;
     shadow_lambda = LAMBDA_RESET;
-    axi_outstanding = 0;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    write_seen = 1'b0;
+    read_seen = 1'b0;
     axi_release_edges = 0;
   endfunction
 
@@ -875,6 +898,7 @@ module ibc_search_tb;
     pred_waiting_data = '0;
     pred_waiting_last = 1'b0;
     started_blocks = 0;
+    last_start_edge = -1;
     offered_read_done = 1'b0;
     last_cand_edge = -1;
     last_write_edge = -1;
@@ -902,7 +926,11 @@ module ibc_search_tb;
         snapshot_value[index][entry] = 0;
       end
     end
-    axi_outstanding = 0;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    write_seen = 1'b0;
+    read_seen = 1'b0;
+    overrun_cleared = 1'b0;
     expected_bresp = RESP_OKAY;
     expected_rresp = RESP_OKAY;
     expected_read_kind = 0;
@@ -920,7 +948,8 @@ module ibc_search_tb;
     axi_last_rdata = '0;
     axi_last_rresp = '0;
     axi_last_bresp = '0;
-    axi_last_accept_edge = -1;
+    axi_last_write_edge = -1;
+    axi_last_read_edge = -1;
     core_epoch = 0;
     core_release_edge = 0;
     axi_release_edge = 0;
@@ -1081,7 +1110,8 @@ module ibc_search_tb;
   endfunction
 
   // register port
-  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+  // skew cycles of clk between the two valids, address first when positive
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF, int skew = 0);
     int epoch;
     int accepts;
     int transfers;
@@ -1090,11 +1120,16 @@ module ibc_search_tb;
     epoch = axi_epoch;
     accepts = axi_write_accepts;
     transfers = axi_b_transfers;
-    s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
-    s_axi_wvalid = 1'b1;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
+    if (skew >= 0) s_axi_awvalid = 1'b1;
+    if (skew <= 0) s_axi_wvalid = 1'b1;
+    if (skew != 0) begin
+      repeat (skew < 0 ? -skew : skew) @(negedge clk);
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end
     waited = 0;
     while (axi_write_accepts == accepts && axi_epoch == epoch) begin
       @(negedge clk);
@@ -1170,18 +1205,61 @@ module ibc_search_tb;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = read_address;
     waited = 0;
-    while (s_axi_awvalid || s_axi_arvalid || axi_r_transfers == transfers) begin
+    while (s_axi_awvalid || s_axi_arvalid || axi_r_transfers == transfers || write_outstanding) begin
       @(negedge clk);
       waited++;
       if (waited > 4000) fail("read and write offered together never both completed");
       if (axi_write_accepts != write_accepts) begin
-        if (axi_read_accepts != read_accepts && s_axi_awvalid) fail("read served before the write offered with it");
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
       end
       if (axi_read_accepts != read_accepts) s_axi_arvalid = 1'b0;
     end
+    if (axi_last_write_edge != axi_last_read_edge) fail("read and write offered together not accepted at the same edge");
     read_data = axi_last_rdata;
+  endtask
+
+  // accesses offered back to back, each valid held high from one access to the next
+  task automatic axi_write_stream(int count, bit [11:0] address, bit [31:0] data [$]);
+    int accepts;
+    int waited;
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_wstrb = 4'hF;
+    for (int index = 0; index < count; index++) begin
+      accepts = axi_write_accepts;
+      s_axi_awaddr = address;
+      s_axi_wdata = data[index];
+      waited = 0;
+      while (axi_write_accepts == accepts) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 4000) fail("streamed register write never accepted");
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    while (write_outstanding) @(negedge clk);
+  endtask
+
+  task automatic axi_read_stream(int count, bit [11:0] address);
+    int accepts;
+    int waited;
+    @(negedge clk);
+    s_axi_arvalid = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      accepts = axi_read_accepts;
+      s_axi_araddr = address + 12'(4 * (index % 7));
+      waited = 0;
+      while (axi_read_accepts == accepts) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 4000) fail("streamed register read never accepted");
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    while (read_outstanding) @(negedge clk);
   endtask
 
   task automatic set_enable(bit enable);
@@ -1892,7 +1970,7 @@ module ibc_search_tb;
             read_done = 1'b1;
           end
         join_none
-        while (axi_outstanding != 2) @(negedge clk);
+        while (!read_outstanding) @(negedge clk);
       end
       if (round < 5) begin
         // the fall lands while the round's chosen output is high
@@ -2150,6 +2228,7 @@ module ibc_search_tb;
     int unsigned blocks;
     int unsigned candidates;
     int unsigned writes;
+    longint write_edge;
 
     $display("CASE R7 identification and reset values");
     axi_expect(ADDRESS_ID, ID_VALUE);
@@ -2203,16 +2282,70 @@ module ibc_search_tb;
     axi_write_read(ADDRESS_LAMBDA, 32'h10, ADDRESS_CTRL, data);
     if (data != 32'h1) fail($sformatf("read of CTRL offered with a write of LAMBDA returned 0x%08h", data));
 
-    $display("CASE slow response readiness");
+    $display("CASE register port readies");
+    for (int skew = -4; skew <= 4; skew++) begin
+      axi_write(ADDRESS_LAMBDA, 32'h100 + skew, 4'hF, skew);
+      axi_expect(ADDRESS_LAMBDA, 32'h100 + skew);
+    end
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] values [$];
+      values.delete();
+      for (int index = 0; index < 6; index++) values.push_back(32'h40 + 7 * index + round);
+      bready_percent = round == 0 ? 100 : 30;
+      rready_percent = round == 0 ? 100 : 30;
+      axi_write_stream(6, ADDRESS_LAMBDA, values);
+      axi_expect(ADDRESS_LAMBDA, values[5]);
+      axi_read_stream(10, ADDRESS_ID);
+      fork
+        axi_write_stream(6, ADDRESS_CTRL, values);
+        axi_read_stream(8, ADDRESS_CTRL);
+      join
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+
+    $display("CASE reads and writes while the other response waits");
+    bready_percent = 0;
+    done = 1'b0;
+    fork
+      begin
+        axi_write(ADDRESS_LAMBDA, 32'h77);
+        done = 1'b1;
+      end
+    join_none
+    while (!s_axi_bvalid) @(negedge clk);
+    axi_expect(ADDRESS_LAMBDA, 32'h77);
+    bready_percent = 100;
+    while (!done) @(negedge clk);
+    rready_percent = 0;
+    done = 1'b0;
+    fork
+      begin
+        axi_read(ADDRESS_LAMBDA, data);
+        done = 1'b1;
+      end
+    join_none
+    while (!s_axi_rvalid) @(negedge clk);
+    axi_write(ADDRESS_LAMBDA, 32'h99);
+    cycles(4);
+    rready_percent = 100;
+    while (!done) @(negedge clk);
+    if (data != 32'h77) fail($sformatf("read of LAMBDA waiting across a write returned 0x%08h", data));
+    axi_expect(ADDRESS_LAMBDA, 32'h99);
+
+    $display("CASE slow response readiness, reads and writes side by side");
     bready_percent = 25;
     rready_percent = 25;
-    for (int index = 0; index < 24; index++) begin
-      case (source.below(4))
-        0: axi_write(ADDRESS_LAMBDA, source.next());
-        1: axi_write(12'(4 * source.below(10)), source.next() & 32'hFFFF_FFFD);
-        default: axi_read(12'(4 * source.below(10)), data);
-      endcase
-    end
+    fork
+      for (int index = 0; index < 16; index++) begin
+        if (source.chance(40)) axi_write(ADDRESS_LAMBDA, source.next(), source.next(), source.between(-2, 2));
+        else axi_write(12'(4 * source.below(10)), source.next() & 32'hFFFF_FFFD, source.next(), source.between(-2, 2));
+      end
+      for (int index = 0; index < 16; index++) begin
+        bit [31:0] read_data;
+        axi_read(12'(4 * source.below(10)), read_data);
+      end
+    join
     bready_percent = 100;
     rready_percent = 100;
     set_lambda(16);
@@ -2260,8 +2393,9 @@ module ibc_search_tb;
     set_enable(1'b1);
     expect_counters(blocks + 2, candidates + 12, writes);
 
+    // a write accepted at the edge of a block's first candidate is not seen by that block
     $display("CASE lambda and enable at a block's first candidate");
-    for (int shift = 0; shift < 4; shift++) begin
+    for (int shift = 0; shift < 6; shift++) begin
       drain();
       cand_pause = 1'b1;
       queue_block(random_block(2'd0, 1'b0, 3, 2, 80));
@@ -2273,12 +2407,16 @@ module ibc_search_tb;
           done = 1'b1;
         end
       join_none
-      // the candidate is first offered shift cycles after the write's edge
+      // the candidate is first offered for edge 2 + shift, the write is accepted at edge 4
       #((shift * period_ps + period_ps / 10) * 1ps);
       cand_pause = 1'b0;
       while (!done) @(negedge clk);
+      write_edge = axi_last_write_edge;
+      drain();
+      $display("NOTE LAMBDA written at edge %0d, block started at edge %0d with lambda %0d", write_edge,
+               last_start_edge, modelled[next_serial - 1].lambda);
     end
-    for (int shift = 0; shift < 4; shift++) begin
+    for (int shift = 0; shift < 8; shift++) begin
       drain();
       set_enable(shift % 2 == 0);
       cand_pause = 1'b1;
@@ -2294,7 +2432,11 @@ module ibc_search_tb;
       #(((shift / 2) * period_ps + period_ps / 10) * 1ps);
       cand_pause = 1'b0;
       while (!done) @(negedge clk);
+      write_edge = axi_last_write_edge;
       set_enable(1'b1);
+      drain();
+      $display("NOTE CTRL.enable %0d written at edge %0d, block started at edge %0d", shift % 2 != 0, write_edge,
+               last_start_edge);
     end
     drain();
     set_lambda(16);
