@@ -66,6 +66,14 @@ module ibc_prediction
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_last <= 1'b0;
+    end else if (row_load) begin
+      pred_last <= row_head[256];
+    end
+  end
+
   ibc_clock_gate u_output_gate (
     .clk      (clk),
     .enable   (row_load),
@@ -74,7 +82,6 @@ module ibc_prediction
   );
 
   always_ff @(posedge output_clk) begin
-    pred_last <= row_head[256];
     pred_data <= row_head[255:0];
   end
 

@@ -165,13 +165,24 @@ module ibc_registers
     endcase
   end
 
+  // responses reset, so that no control output is unknown after reset
   always_ff @(posedge axi_clk) begin
-    if (write_accept) begin
-      s_axi_bresp <= write_address > ADDRESS_WRITES ? RESP_SLVERR : RESP_OKAY;
+    if (!axi_rst_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+    end else begin
+      if (write_accept) begin
+        s_axi_bresp <= write_address > ADDRESS_WRITES ? RESP_SLVERR : RESP_OKAY;
+      end
+      if (read_accept) begin
+        s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      end
     end
+  end
+
+  always_ff @(posedge axi_clk) begin
     if (read_accept) begin
       s_axi_rdata <= read_value;
-      s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
