@@ -174,7 +174,10 @@ module ibc_candidate
 
   // block records
   logic [14:0] record_vector [BLOCKS][8];
-  logic [23:0] record_slot_valid [BLOCKS];
+  // the flags of a candidate are one element, written by element index. Yosys reads a
+  // part select at a variable base as a shift by a negative amount, which Verilator
+  // reverses when it runs the Yosys netlist.
+  logic [2:0] record_slot_valid [BLOCKS][8];
   logic [8:0] record_geometry [BLOCKS];
   logic [9:0] record_lambda [BLOCKS];
   logic [2:0] record_last_index [BLOCKS];
@@ -195,7 +198,7 @@ module ibc_candidate
       record_last_index[fill_block] <= index;
     end
     if (checked) begin
-      record_slot_valid[checked_block][3 * checked_index +: 3] <= orientation_valid;
+      record_slot_valid[checked_block][checked_index] <= orientation_valid;
     end
   end
 
@@ -268,7 +271,9 @@ module ibc_candidate
   assign next_tall = record_geometry[setup_block][7];
 
   // block under compare
-  assign compare_slot_valid = record_slot_valid[compare_block];
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    assign compare_slot_valid[3 * slot +: 3] = record_slot_valid[compare_block][slot];
+  end
   assign compare_last_index = record_last_index[compare_block];
   assign compare_last_pass = last_pass_of(record_last_index[compare_block]);
   assign compare_geometry = record_geometry[compare_block];
