@@ -16,7 +16,7 @@ help:
 # function checks on the RTL
 function: function-ibc_lane function-ibc_search
 
-function-%:
+$(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff-function/$*
 
 include flow/lane.mk
