@@ -1895,6 +1895,42 @@ module ibc_search_tb;
     queue_ctu(2'd3);
     drain();
     read_counters();
+    // one unmarked unit in each reference, so every unit of both halves decides a result
+    $display("CASE map units one by one");
+    drain();
+    for (int round = 0; round < 8; round++) begin
+      bit [1:0] ctu;
+      int phase;
+      int references[$];
+      ctu = window.held[round % 2] ^ 2'd2;
+      phase = round / 2;
+      for (int pair = 0; pair < 32; pair++) begin
+        for (int column = 0; column < 4; column++) begin
+          if (pair % 4 != phase) queue_write(ctu, pair, column, source.row_pair());
+          else references.push_back(4 * pair + column);
+        end
+      end
+      wait_writes();
+      while (references.size() > 0) begin
+        block = new(source.below(8), source.below(8), 1'b0, 1'b0, ctu, 1'b0);
+        for (int count = 0; count < 8 && references.size() > 0; count++) begin
+          int unit;
+          int top;
+          unit = references.pop_front();
+          top = 2 * (unit / 4) - 2 * source.below(4);
+          if (top < 0) top = 0;
+          if (top > 56) top = 56;
+          block.add_at(16 * (unit % 4) + 8 * source.below(2), top, references.size() == 0 || count == 7);
+        end
+        block.random_original(source);
+        queue_block(block);
+      end
+      drain();
+      for (int pair = phase; pair < 32; pair += 4) begin
+        for (int column = 0; column < 4; column++) queue_write(ctu, pair, column, source.row_pair());
+      end
+      wait_writes();
+    end
   endtask
 
   task automatic test_backpressure();
