@@ -68,9 +68,7 @@ $(SEARCH_BUILD)/5_place.odb: $(SEARCH_BUILD)/stamps/place.sum
 	$(SEARCH_OPENROAD) flow/ibc_search/place.tcl > $(SEARCH_BUILD)/logs/5_place.log 2>&1
 
 $(SEARCH_BUILD)/reports/congestion.rpt: $(SEARCH_BUILD)/stamps/groute.sum
-	env QT_QPA_PLATFORM=offscreen SEARCH_BUILD=$(abspath $(SEARCH_BUILD)) LANE_VIEWS=$(abspath $(SEARCH_LANE_VIEWS)) \
-	  SEARCH_SDC=$(abspath constraints/ibc_search.sdc) openroad -no_init -no_splash -threads $(SEARCH_THREADS) -gui \
-	  flow/ibc_search/groute.tcl > $(SEARCH_BUILD)/logs/6_groute.log 2>&1
+	$(SEARCH_OPENROAD) flow/ibc_search/groute.tcl > $(SEARCH_BUILD)/logs/6_groute.log 2>&1
 
 # floorplan targets of the placed top
 search-check: $(SEARCH_BUILD)/5_place.odb
@@ -91,3 +89,11 @@ search-check-bad: $(SEARCH_BUILD)/5_place.odb
 	  grep -q "^FAIL $$target:" $(SEARCH_BUILD)/tests/check_bad.log || { echo "bad case: $$target not reported"; exit 1; }; \
 	done
 	grep "^FAIL\|^floorplan check" $(SEARCH_BUILD)/tests/check_bad.log
+
+# pictures of the placed top and of its global-route overflow
+SEARCH_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+search-images: $(SEARCH_BUILD)/reports/congestion.rpt flow/ibc_search/draw_top.py
+	mkdir -p $(SEARCH_BUILD)/images
+	$(SEARCH_PYTHON) flow/ibc_search/draw_top.py $(SEARCH_BUILD)/reports/cells.txt $< \
+	  $(SEARCH_BUILD)/images/place.png $(SEARCH_BUILD)/images/congestion.png

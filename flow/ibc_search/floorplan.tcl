@@ -97,7 +97,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # tap registers above each lane
 # Every register that drives lane L's broadcast pins, with the inverter that the QN-only flops
-# put behind it, is fenced to the lower half of the north band across lane L's pins.
+# put behind it, is fenced to the lowest 12 rows of the north band across lane L's pins.
 proc broadcast_cells {lane_inst} {
   set cells {}
   foreach iterm [$lane_inst getITerms] {
@@ -126,7 +126,7 @@ proc broadcast_cells {lane_inst} {
   return [lsort -unique $cells]
 }
 
-set fence_height [expr {22 * $row_height}]
+set fence_height [expr {12 * $row_height}]
 dict for {lane inst} $lanes {
   set cells [broadcast_cells $inst]
   set flops 0
@@ -149,6 +149,56 @@ dict for {lane inst} $lanes {
   }
   puts "floorplan: lane $lane fence holds $flops registers and [expr {[llength $cells] - $flops}] other cells"
 }
+
+# return network in the south band
+# The OR trees fed by the lanes' ret_* pins and the return registers that they end in are fenced
+# to the south band. The fence is exclusive, so every other cell of the top goes north.
+set cone [dict create]
+set pending {}
+dict for {lane inst} $lanes {
+  foreach iterm [$inst getITerms] {
+    if {[string match ret_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $cone [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    if {[$master isSequential]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend pending [$pin getNet]
+      }
+    }
+  }
+}
+set flops 0
+dict for {name inst} $cone {
+  if {[[$inst getMaster] isSequential]} {
+    incr flops
+  }
+}
+if {$flops < 300} {
+  error "floorplan: the return network ends in $flops registers, expected at least 300"
+}
+set region [odb::dbRegion_create $block return_network]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region 0 [um $core_bottom] [um $die_width] [um [expr {$core_bottom + $band_height}]]
+set group [odb::dbGroup_create $region return_network]
+dict for {name inst} $cone {
+  $group addInst $inst
+}
+puts "floorplan: south fence holds $flops return registers and [expr {[dict size $cone] - $flops}] other cells"
 
 source [file dirname [info script]]/pins.tcl
 

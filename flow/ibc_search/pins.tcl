@@ -27,8 +27,14 @@ foreach row [$block getRows] {
   lappend row_ys [expr {[[$row getBBox] yMin] / double($micron)}]
 }
 set row_ys [lsort -real -unique $row_ys]
-set south_top [expr {[lindex $row_ys 44] + 0.27}]
-set north_bottom [lindex $row_ys 45]
+set south_top 0
+set north_bottom 0
+foreach low [lrange $row_ys 0 end-1] high [lrange $row_ys 1 end] {
+  if {$high - $low > $north_bottom - $south_top} {
+    set south_top [expr {$low + 0.27}]
+    set north_bottom $high
+  }
+}
 set centre [expr {$die_width / 2}]
 set north_span [expr {0.24 * [llength $north_pins]}]
 set south_span [expr {0.24 * [llength $south_pins]}]

@@ -17,19 +17,9 @@ global_placement -skip_io -density 0.6
 source [file dirname [info script]]/pins.tcl
 global_placement -density 0.6 -timing_driven
 
-source [file dirname [info script]]/stitch.tcl
-
-# buffering and legal placement
-estimate_parasitics -placement
-buffer_ports
-repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
-detailed_placement
-
-# The tap fences have served once the registers are legal. check_placement fails on a region over
-# rows that are not contiguous (vector range error), so the regions are taken out here.
+# The fences have served once global placement has put the cells in their bands. Buffers added
+# later join no group and would be legalized out of an exclusive fence, and check_placement fails
+# on a region over rows that are not contiguous (vector range error), so the regions go here.
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst
@@ -39,6 +29,19 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+source [file dirname [info script]]/stitch.tcl
+
+# buffering and legal placement
+estimate_parasitics -placement
+buffer_ports
+# Repeaters stand at most 80 um apart on the trunks, since a longer ASAP7 span costs more than a
+# buffer. The spans over the lanes, with no rows under them, stay unbuffered.
+repair_design -max_wire_length 80
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # placed timing at the slow corner, ideal clocks

@@ -1,8 +1,10 @@
 # scan chains by location
-# Chain k of 0 to 3 runs from scan_in[k] through chain k of lanes 0 to 3, then through a quarter of
-# the core flops of the west half from east to west, with the register flops last, and leaves at
-# scan_out[k] on the west edge. Chain k + 4 does the same through lanes 4 to 7 and the east half.
-# A chain then changes clock at most once, from clk to axi_clk.
+# Chain k of 0 to 3 runs from scan_in[k] through chain k of lanes 0 to 3, then through one quarter
+# of a path that covers the west half's core flops, out along the north band and back along the
+# south band, and leaves at scan_out[k] on the west edge. Chains 4 to 7 do the same through lanes
+# 4 to 7 and the east half. The register file's axi_clk flops close the west chains, so that a
+# chain changes clock at most once. A chain crosses between the bands at most once, at the end of
+# the strip, and never zigzags over the lanes.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($micron)}]
@@ -50,6 +52,7 @@ proc synchronizer_first {inst} {
   return 0
 }
 
+set die_height [expr {[[$block getDieArea] yMax] / double($micron)}]
 set lanes [dict create]
 set core_flops {}
 set register_flops {}
@@ -61,10 +64,12 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![string match SDFH* $master]} continue
-  set x [expr {[lindex [$inst getLocation] 0] / double($micron)}]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($micron)}]
+  set north [expr {$y / double($micron) > $die_height / 2}]
   switch [clock_root $inst] {
-    clk {lappend core_flops [list $x $inst]}
-    axi_clk {lappend register_flops [list $x $inst]}
+    clk {lappend core_flops [list $x $north $inst]}
+    axi_clk {lappend register_flops [list $x $north $inst]}
     default {error "stitch: no clock port found behind [$inst getName]"}
   }
 }
@@ -73,28 +78,42 @@ foreach x [lsort -real [dict keys $lanes]] {
   lappend lane_order [dict get $lanes $x]
 }
 
-# deal each half's flops out to its four chains, east to west
-set core_flops [lsort -real -index 0 $core_flops]
-set half [expr {[llength $core_flops] / 2}]
+# each half's path, from the centre out along the north band and back along the south band
+set centre [expr {$die_width / 2}]
+set paths {west {} east {}}
+foreach half {west east} {
+  set outward [expr {$half eq "west" ? "-decreasing" : "-increasing"}]
+  set inward [expr {$half eq "west" ? "-increasing" : "-decreasing"}]
+  set north {}
+  set south {}
+  foreach item $core_flops {
+    lassign $item x is_north inst
+    if {($x < $centre) != ($half eq "west")} continue
+    if {$is_north} {
+      lappend north $item
+    } else {
+      lappend south $item
+    }
+  }
+  set path {}
+  foreach item [concat [lsort -real $outward -index 0 $north] [lsort -real $inward -index 0 $south]] {
+    lappend path [lindex $item 2]
+  }
+  dict set paths $half $path
+}
+
+# quarters of each path to the chains, then the register flops
 set members [dict create]
 foreach chain {0 1 2 3 4 5 6 7} {
-  dict set members $chain {}
-}
-set west [lreverse [lrange $core_flops 0 [expr {$half - 1}]]]
-set east [lreverse [lrange $core_flops $half end]]
-set index 0
-foreach item $west {
-  dict lappend members [expr {$index % 4}] [lindex $item 1]
-  incr index
-}
-set index 0
-foreach item $east {
-  dict lappend members [expr {4 + $index % 4}] [lindex $item 1]
-  incr index
+  set path [dict get $paths [expr {$chain < 4 ? "west" : "east"}]]
+  set quarter [expr {$chain % 4}]
+  set first [expr {$quarter * [llength $path] / 4}]
+  set last [expr {($quarter + 1) * [llength $path] / 4 - 1}]
+  dict set members $chain [lrange $path $first $last]
 }
 set index 0
 foreach item [lsort -real -decreasing -index 0 $register_flops] {
-  dict lappend members [expr {$index % 4}] [lindex $item 1]
+  dict lappend members [expr {$index % 4}] [lindex $item 2]
   incr index
 }
 
