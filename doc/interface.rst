@@ -99,8 +99,9 @@ The block covers columns ``8*bx`` to ``8*bx+w-1`` and rows ``8*by`` to
 ``8*by+h-1`` of its CTU, where ``w`` and ``h`` are its width and height.
 ``left`` is clear for the first CTU of a CTU row, picture or tile.
 
-Lambda is the value of ``LAMBDA`` when the block's first candidate is
-accepted.
+Lambda and ``enable`` are the values of ``LAMBDA`` and ``CTRL`` before the
+rising edge at which the block's first candidate is accepted. A register
+write accepted at that edge is not seen by the block.
 
 Reconstruction writes
 ---------------------
@@ -299,16 +300,17 @@ ignored with ``OKAY``.
 AXI4-Lite behaviour
 -------------------
 
-The register file takes the write address and the write data together.
-In the cycle after it sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high
-while no write response waits, it raises ``s_axi_awready`` and
-``s_axi_wready`` together for one cycle. In the cycle after it sees
-``s_axi_arvalid`` high while no read response waits, it raises
-``s_axi_arready`` for one cycle. The ready outputs therefore come from
-registers, and an address is never accepted without its data. A read and a
-write may be accepted in the same cycle. The write is then applied first,
-and the read returns the written value. Each response is raised in the cycle
-after its acceptance and held until its ready.
+The register file takes the write address and the write data together. In
+the cycle after a rising edge at which ``s_axi_awvalid`` and ``s_axi_wvalid``
+are both high and ``s_axi_bvalid`` and ``s_axi_awready`` are low, it raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle. In the cycle
+after a rising edge at which ``s_axi_arvalid`` is high and ``s_axi_rvalid``
+and ``s_axi_arready`` are low, it raises ``s_axi_arready`` for one cycle. The
+ready outputs therefore come from registers, and an address is never
+accepted without its data. A read and a write may be accepted in the same
+cycle. The write is then applied first, and the read returns the written
+value. Each response is raised in the cycle after its acceptance and held
+until its ready.
 
 Clocks
 ------
