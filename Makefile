@@ -7,7 +7,7 @@ JOBS ?= 4
 
 LEVELS := ibc_lane ibc_search
 
-.PHONY: help ci function function-ibc_lane function-ibc_search
+.PHONY: help ci function function-ibc_lane function-ibc_search mutants-ibc_search early-ibc_lane
 
 help:
 	@echo "make function     signoff lock, design and bench at both levels"
@@ -23,7 +23,15 @@ include flow/lane.mk
 include flow/search.mk
 include flow/checks.mk
 
-CI_TARGETS := function-ibc_search function-ibc_lane lane-place-ci
+# coverage and mutants draw over every module, the lanes' included
+mutants-ibc_search:
+	$(SIGNOFF) run signoff/ibc_search.toml --only coverage,mutants -j 8 --out build/signoff-mutants/ibc_search
+
+early-ibc_lane: lane-place
+	$(SIGNOFF) run signoff/ibc_lane.toml --early build/ibc_lane/5_place.odb -j $(JOBS) --out build/signoff-early/ibc_lane
+
+CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search lane-place-ci early-ibc_lane \
+  fourstate fourstate-bad vt-mix-bad
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

@@ -17,8 +17,6 @@ checks_expect_failure = if $(1) > $(2) 2>&1; then echo "not detected: $(2)"; exi
 	grep -E -q '$(3)' $(2) || { echo "failed without '$(3)': $(2)"; exit 1; }; echo "detected: $(3)"
 
 # four-state run of the RTL
-# It fails at present: pred_last, s_axi_bresp and s_axi_rresp come from registers without reset,
-# which stay x until the first prediction row, write response and read response.
 fourstate:
 	scripts/fourstate.sh $(CHECKS_BUILD)/fourstate $(CHECKS_RTL)
 
