@@ -30,7 +30,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
 set_case_analysis [expr {$sdc_mode eq "scan_shift"}] [get_ports scan_en]
 
 # boundary
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driving cell, which write_timing_model would count into every arc.
+if {![info exists ::lane_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

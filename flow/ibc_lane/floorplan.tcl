@@ -8,7 +8,7 @@ link_design ibc_lane
 read_sdc $::env(LANE_SDC)
 
 # outline
-# 474 rows hold the two macro columns with about 21 um above and below them. The width gives 46%
+# 474 rows hold the two macro columns with about 17 um above and below them. The width gives 46%
 # utilisation once routed: 3426 um2 of cells in the scan netlist, 8% growth to routing for a lane
 # that meets timing at placement, 51 um2 of taps and 2889 um2 of macros over 14,437 um2.
 set core_width 112.806
@@ -42,16 +42,19 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 # Even-row banks stand on the west edge, mirrored so that their pins face east, and odd-row banks
 # on the east edge. Both columns are flush with the core edge so that no short rows remain
 # outside them. Their rows start on a multiple of 2.16 um, where the pins meet M4 tracks.
+# Abutted macros left the M4 wire to a pin at a macro's edge too close to the obstruction of the
+# macro next to it (six spacing markers after routing), so the banks stand 2.16 um apart.
 set macro_master [[dict get $banks 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($micron)}]
 set macro_height [expr {[$macro_master getHeight] / double($micron)}]
-set column_height [expr {4 * $macro_height}]
+set macro_gap 2.16
+set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
 set column_bottom [expr {2.16 * round(($margin + ($core_height - $column_height) / 2) / 2.16)}]
 set column_top [expr {$column_bottom + $column_height}]
 set west_column $margin
 set east_column [expr {$margin + 0.054 * floor(($core_width - $macro_width) / 0.054)}]
 dict for {bank inst} $banks {
-  set y [expr {$column_bottom + (3 - $bank % 4) * $macro_height}]
+  set y [expr {$column_bottom + (3 - $bank % 4) * ($macro_height + $macro_gap)}]
   if {$bank < 4} {
     place_macro -macro_name [$inst getName] -location [list $west_column $y] -orientation MY -exact
   } else {

@@ -36,6 +36,21 @@ proc chain_net {iterm name} {
   return $net
 }
 
+# back from a net through buffers to its tie cell, removing each net that then drives nothing
+proc remove_constant {net} {
+  while {$net ne "NULL" && [$net getITermCount] == 1 && ![llength [$net getBTerms]]} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master]} {
+      error "scan: [$net getName] is driven by $master [$inst getName], not by a tie cell"
+    }
+    set input [expr {[string match BUF* $master] ? [[$inst findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -84,8 +99,20 @@ foreach chain {0 1 2 3} {
     }
     set eastward [expr {!$eastward}]
   }
+  # The last flop's output also feeds its own logic, so the port gets a buffer of its own.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  # The RTL ties scan_out low. The tie and its port buffer are removed, since a net left under the
+  # port's name would drive the port in the netlist too.
+  set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $port_net
+  remove_constant $old_net
+  set port_box [$scan_out getBBox]
+  $buffer setLocation [expr {[$port_box xMin] - 2 * $micron}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
   puts "scan: chain $chain holds [llength $members] flops in $bands bands"
 }
 
@@ -99,7 +126,8 @@ set_max_delay [expr {[get_property [get_clocks clk] period] - 90}] -to $final_co
 
 # Placement estimates read the worst path about 45 ps faster than global routing does on this
 # lane (M2 and M3 carry most wires), so setup is repaired to 50 ps of margin here.
-repair_timing -setup -setup_margin 50 -repair_tns 100
+# Pin swapping changed the function of 35 registers (the sign-off equivalence check), so it is left out.
+repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_pin_swap
 unset_path_exceptions -to $final_cost
 detailed_placement
 optimize_mirroring
