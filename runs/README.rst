@@ -17,7 +17,7 @@ lane     99a1a1a   placement     +0.3       0.0                    0            
 lane     99a1a1a   placement     +41.4      0.0                    0                44.1% util     Lane placement, run 3 (-5.3 routed)
 lane     99a1a1a   placement     +43.8      0.0                    0                44.7% util     Lane placement, run 4 (+6.1 routed)
 lane     2918e7f   placement     +38.7      0.0                    0                43.2% util     Lane placement, run 5 (-3.6 routed)
-lane     898a1e6   GDS           +14.2                 +6.5                                        Lane clock tree and routing
+lane     898a1e6   GDS           +6.1                  +6.7                 0     47.0% util     Lane to GDS, first pass        
 top      2918e7f   synthesis                                                        2825 um2 cells Top synthesis
 top      44c9da6   placement     -399       -47.0                  not finished                    Top placement, run 1
 top      44c9da6   placement     -465       -54.6                  1,474,260                       Top placement, run 2

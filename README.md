@@ -26,13 +26,13 @@ stand in `signoff/pending`.
 
 | target (specification) | result | run or check |
 |---|---|---|
-| core period 889 ps, setup at SS, lane | +14.2 ps in the flow's own final report (slow corner, extracted); sign-off not yet run | "Lane clock tree and routing", RTL 898a1e6 |
-| hold at SS and FF, lane | +6.5 ps in the flow's own final report | same |
+| core period 889 ps, setup at SS, lane | +6.1 ps in the flow's own final report (routed, extracted); sign-off not yet run | "Lane to GDS, first pass", RTL 898a1e6 |
+| hold at SS and FF, lane | +6.7 ps in the flow's own final report; 42 pins over the slew limit | same |
 | core period 889 ps, setup at SS, top | -345 ps at placement, on a stand-in lane abstract; **missed** | "Top placement", run 4 |
 | first original row pair to first result, at most 26 cycles | 24 | bench `latency`, RTL 694aea4 |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, RTL 694aea4 |
 | about 207,000 cells | 8 x 22,578 (lane) + 19,971 (top) = about 200,600 | "Lane synthesis" (RTL 2918e7f, lane now 22,578), "Top synthesis" |
-| lane utilization 46% | 43.2% placed (window 43 to 45% before routing) | "Lane placement", run 5 |
+| lane utilization 46% | 47.0% routed (43.2% placed); **missed by one point** | "Lane to GDS, first pass" |
 | top channels at most 12 um | 4.158 um gaps | "Top floorplan and power grid" |
 | SLVT at most 28% per level | lane 8.9%, top 10.5% (placed) | `make vt-mix` |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | not run | open |
