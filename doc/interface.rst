@@ -328,17 +328,17 @@ the engine. While a reset is low, the ports of its domain accept nothing: the
 ready and valid outputs of those interfaces are forced low from the reset
 port itself, in the same cycle.
 
-========== ============================ ================================================================
-reset      minimum low time             effect
-========== ============================ ================================================================
-``rst_n``  8 ``clk`` cycles             candidates, blocks in flight, buffered results and prediction
-                                        rows and pending writes are discarded, the map is cleared, and
-                                        ``STATUS`` and the counters read zero. The window's samples and
-                                        the registers ``CTRL`` and ``LAMBDA`` keep their values.
-``axi_rst_n`` 4 ``axi_clk`` cycles      ``CTRL`` and ``LAMBDA`` return to their reset values and a
-                                        pending response is dropped. The core keeps running: blocks
-                                        already started complete, and new blocks wait for ``enable``.
-========== ============================ ================================================================
+============== ============================ ================================================================
+reset          minimum low time             effect
+============== ============================ ================================================================
+``rst_n``      8 ``clk`` cycles             candidates, blocks in flight, buffered results and prediction
+                                            rows and pending writes are discarded, the map is cleared, and
+                                            ``STATUS`` and the counters read zero. The window's samples and
+                                            the registers ``CTRL`` and ``LAMBDA`` keep their values.
+``axi_rst_n``  4 ``axi_clk`` cycles          ``CTRL`` and ``LAMBDA`` return to their reset values and a
+                                            pending response is dropped. The core keeps running: blocks
+                                            already started complete, and new blocks wait for ``enable``.
+============== ============================ ================================================================
 
 Each reset acts on the state within 4 rising edges of its clock after the reset
 port falls. A read of ``STATUS`` or a counter accepted before the core reset

@@ -7,23 +7,23 @@ figure here is an estimate until sign-off. "Overflow" is global-route
 overflow, "DRC" the router's count. Each row's record is named in the last
 column.
 
-======== ========= ============= ========== ============ ========= ========== ===== ============== =====================================
-level    RTL       stage reached WNS (ps)   TNS (ns)     hold (ps) overflow   DRC   area           record
-======== ========= ============= ========== ============ ========= ========== ===== ============== =====================================
-lane     99a1a1a   synthesis                                                        3137 um2 cells Lane synthesis
-lane     2918e7f   synthesis                                                        3013 um2 cells Lane synthesis
-lane     99a1a1a   placement     -0.2                                               42.4% util     Lane placement, run 1
-lane     99a1a1a   placement     +0.3       0.0                    0                44.1% util     Lane placement, run 2 (-45.7 routed)
-lane     99a1a1a   placement     +41.4      0.0                    0                44.1% util     Lane placement, run 3 (-5.3 routed)
-lane     99a1a1a   placement     +43.8      0.0                    0                44.7% util     Lane placement, run 4 (+6.1 routed)
-lane     2918e7f   placement     +38.7      0.0                    0                43.2% util     Lane placement, run 5 (-3.6 routed)
-lane     898a1e6   GDS           +6.1                  +6.7                 0     47.0% util     Lane to GDS, first pass        
-top      2918e7f   synthesis                                                        2825 um2 cells Top synthesis
-top      44c9da6   placement     -399       -47.0                  not finished                    Top placement, run 1
-top      44c9da6   placement     -465       -54.6                  1,474,260                       Top placement, run 2
-top      2918e7f   placement     -503       -204.3                 1,330,036                       Top placement, run 3
-top      c558068   placement     -345       -117.1                 1,925,031                       Top placement, run 4
-======== ========= ============= ========== ============ ========= ========== ===== ============== =====================================
+===== ======= ============= ======== ======== ========= ============ === ============== ====================================
+level RTL     stage reached WNS (ps) TNS (ns) hold (ps) overflow     DRC area           record
+===== ======= ============= ======== ======== ========= ============ === ============== ====================================
+lane  99a1a1a synthesis                                                  3137 um2 cells Lane synthesis
+lane  2918e7f synthesis                                                  3013 um2 cells Lane synthesis
+lane  99a1a1a placement     -0.2                                         42.4% util     Lane placement, run 1
+lane  99a1a1a placement     +0.3     0.0                0                44.1% util     Lane placement, run 2 (-45.7 routed)
+lane  99a1a1a placement     +41.4    0.0                0                44.1% util     Lane placement, run 3 (-5.3 routed)
+lane  99a1a1a placement     +43.8    0.0                0                44.7% util     Lane placement, run 4 (+6.1 routed)
+lane  2918e7f placement     +38.7    0.0                0                43.2% util     Lane placement, run 5 (-3.6 routed)
+lane  898a1e6 GDS           +6.1              +6.7                   0   47.0% util     Lane to GDS, first pass
+top   2918e7f synthesis                                                  2825 um2 cells Top synthesis
+top   44c9da6 placement     -399     -47.0              not finished                    Top placement, run 1
+top   44c9da6 placement     -465     -54.6              1,474,260                       Top placement, run 2
+top   2918e7f placement     -503     -204.3             1,330,036                       Top placement, run 3
+top   c558068 placement     -345     -117.1             1,925,031                       Top placement, run 4
+===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs used a stand-in abstract of the lane (see the top synthesis
 record). The lane's final-report figures come from the flow's own timing with
