@@ -335,7 +335,7 @@ reset          minimum low time             effect
                                             rows and pending writes are discarded, the map is cleared, and
                                             ``STATUS`` and the counters read zero. The window's samples and
                                             the registers ``CTRL`` and ``LAMBDA`` keep their values.
-``axi_rst_n``  4 ``axi_clk`` cycles          ``CTRL`` and ``LAMBDA`` return to their reset values and a
+``axi_rst_n``  4 ``axi_clk`` cycles         ``CTRL`` and ``LAMBDA`` return to their reset values and a
                                             pending response is dropped. The core keeps running: blocks
                                             already started complete, and new blocks wait for ``enable``.
 ============== ============================ ================================================================
