@@ -96,7 +96,7 @@ LANE_LEFS := $(LANE_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LANE
 LANE_GDS := $(foreach vt,L R SL,$(LANE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The macro ships no GDS and stays a black box, and the DEF's 1 nm unit is read exactly into the
 # technology's 0.25 nm grid. Any other warning stops the stage.
-LANE_GDS_EXPECTED := LEF Cell 'fakeram7_128x64' ignored|DEF UNITS does not match reader DBU
+LANE_GDS_EXPECTED := LEF Cell .fakeram7_128x64. ignored|DEF UNITS does not match reader DBU
 
 $(call lane_stamp,6_final,$(LANE_KEY_FINAL)): | $(call lane_stamp,8_route,$(LANE_KEY_ROUTE))
 	rm -f $(LANE_BUILD)/stamps/6_final.* $(LANE_BUILD)/6_final.*
