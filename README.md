@@ -12,22 +12,23 @@ macros, address generation, gather and SATD), placed eight times, and the top
 `ibc_search` (candidate unit, sequencer, broadcast and return networks, cost
 compare, output buffers and AXI4-Lite registers).
 
-![placed lane](runs/lane_place.png)
+![routed lane](runs/lane_route.png)
 
-*The placed lane (run record "Lane placement", run 5): even-row macros west,
-odd-row macros east, pins facing the datapath between them.*
+*The routed lane (run record "Lane clock tree and routing"): even-row macros
+west, odd-row macros east, pins facing the datapath between them.*
 
 **Status: not signed off.** Both levels are placed at full size with
-`LANES` = 8, and the lane is routed to GDS. The top misses timing at
-placement, and no whole `signoff run` has passed at either level. Open items
+`LANES` = 8. The lane is routed to GDS, and its first whole `signoff run`
+fails only on gate simulation, constant outputs, IR drop (0.526% against
+0.5%) and slew. The top misses timing at placement and is not routed. Open items
 stand in `signoff/pending`.
 
 ## Targets and results
 
 | target (specification) | result | run or check |
 |---|---|---|
-| core period 889 ps, setup at SS, lane | +6.1 ps in the flow's own final report (routed, extracted); sign-off not yet run | "Lane to GDS, first pass", RTL 898a1e6 |
-| hold at SS and FF, lane | +6.7 ps in the flow's own final report; 42 pins over the slew limit | same |
+| core period 889 ps, setup at SS, lane | +6.1 ps (`signoff run`, slow corner) | "Lane clock tree and routing", RTL 898a1e6 |
+| hold at SS and FF, lane | +36.1 ps (SS), +6.7 ps (FF) (`signoff run`); 22 to 42 pins over the slew limit | same |
 | core period 889 ps, setup at SS, top | -345 ps at placement, on a stand-in lane abstract; **missed** | "Top placement", run 4 |
 | first original row pair to first result, at most 26 cycles | 24 | bench `latency`, RTL 694aea4 |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, RTL 694aea4 |
@@ -35,7 +36,8 @@ stand in `signoff/pending`.
 | lane utilization 46% | 47.0% routed (43.2% placed); **missed by one point** | "Lane to GDS, first pass" |
 | top channels at most 12 um | 4.158 um gaps | "Top floorplan and power grid" |
 | SLVT at most 28% per level | lane 8.9%, top 10.5% (placed) | `make vt-mix` |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | not run | open |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | lane 0.526%, **missed**; top not run | "Lane clock tree and routing" |
+| DRC and LVS, lane | DRC clean, LVS pass (`signoff run`) | same |
 | bench coverage and mutants | 100% lines and branches, mutants 27 of 30 and 19 of 20 (control) | `make mutants-ibc_search` |
 
 Figures that rest on the macro's typical-only Liberty view (every timing
