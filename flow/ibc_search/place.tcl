@@ -30,6 +30,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# one tie cell beside each constant input, in place of synthesis's single pair
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
 source [file dirname [info script]]/stitch.tcl
 
 # buffering and legal placement

@@ -18,6 +18,15 @@ proc driver_of {net} {
   return ""
 }
 
+# a tie cell left driving nothing goes, with its net
+proc drop_orphan_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {![string match TIE* [[$tie getMaster] getName]]} return
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+
 # clock port behind a flop, through clock gates
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -134,7 +143,9 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set lane_chain [expr {$chain % 4}]
   foreach lane [lrange $lane_order $first_lane [expr {$first_lane + 3}]] {
     set input [$lane findITerm scan_in\[$lane_chain\]]
+    set old [$input getNet]
     $input disconnect
+    drop_orphan_tie $old
     $input connect $net
     set output [$lane findITerm scan_out\[$lane_chain\]]
     set net [$output getNet]
@@ -155,13 +166,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set port [$block findBTerm scan_out\[$chain\]]
   set old [$port getNet]
   $port connect $net
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    set tie [[lindex [$old getITerms] 0] getInst]
-    if {[llength [$tie getITerms]] <= 3} {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $old
-  }
+  drop_orphan_tie $old
   puts "stitch: chain $chain holds [llength [dict get $members $chain]] top flops and lanes $first_lane to [expr {$first_lane + 3}]"
 }
 if {$stitched != [llength $core_flops] + [llength $register_flops]} {
