@@ -46,7 +46,7 @@ come from the reports and pictures:
   the demand where none can be. M7, the only layer over the lanes, then takes
   the vertical legs of those detours and overflows too.
 - The north band holds, besides the broadcast trunk that the plan budgets (304
-  signals, 57 to 70% of its tracks), every other cell of the top except the
+  signals, 65 to 70% of its tracks), every other cell of the top except the
   return network: the candidate unit, sequencer, compare, prediction buffer,
   write buffer, register file and the roots of the 585 north pins. In run 4
   these spread over about 400 um of the band around its centre. Their own
@@ -79,8 +79,8 @@ These change the plan's floorplan and are not made here:
   without crossing the lanes, which is also the second worst timing group, and
   the crossing moves to the results, the prediction rows and the write data,
   which are registered at both ends.
-- Give the north band more height than the south band (for example 18 and
-  9 um) if the logic stays north.
+- Give the north band more height than the south band (for example 18 um
+  north and 12 um south) if the logic stays north.
 
 Not run
 -------

@@ -34,6 +34,7 @@ stand in `signoff/pending`.
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, RTL 694aea4 |
 | about 207,000 cells | 8 x 22,578 (lane) + 19,971 (top) = about 200,600 | "Lane synthesis" (RTL 2918e7f, lane now 22,578), "Top synthesis" |
 | lane utilization 46% | 47.0% routed (43.2% placed); **missed by one point** | "Lane to GDS, first pass" |
+| top bands route (global route, no overflow) | overflow 1,924,913 at the north band's centre; **missed**, the 12 um bands do not route as planned | "Top global route", run 5 |
 | top channels at most 12 um | 4.158 um gaps | "Top floorplan and power grid" |
 | SLVT at most 28% per level | lane 8.9%, top 10.5% (placed) | `make vt-mix` |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | lane 0.526%, **missed**; top not run | "Lane clock tree and routing" |
