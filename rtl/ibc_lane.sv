@@ -9,6 +9,7 @@ module ibc_lane
   output logic [3:0]              scan_out,
   input  logic [1:0]              bc_cmd,
   input  logic [7:0]              bc_addr,
+  input  logic [1:0]              bc_strobe,
   input  logic [255:0]            bc_data,
   input  logic                    bc_setup_valid,
   input  logic [SETUP_BITS-1:0]   bc_setup,
@@ -66,6 +67,7 @@ module ibc_lane
   // north edge registers
   logic [1:0]            command;
   logic [7:0]            fields;
+  logic [1:0]            strobe;
   logic [255:0]          command_data;
   logic                  setup_valid;
   logic [SETUP_BITS-1:0] setup_word;
@@ -82,6 +84,7 @@ module ibc_lane
 
   always_ff @(posedge clk) begin
     fields <= bc_addr;
+    strobe <= bc_strobe;
     command_data <= bc_data;
     setup_word <= bc_setup;
   end
@@ -155,6 +158,7 @@ module ibc_lane
     .prediction_step(prediction_step),
     .write_step(write_step),
     .fields(fields),
+    .strobe(strobe),
     .descriptor(command_data[28:3]),
     .slot_vector_x(slot_vector_x),
     .slot_vector_y(slot_vector_y),

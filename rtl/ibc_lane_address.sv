@@ -7,6 +7,7 @@ module ibc_lane_address
   input  logic            prediction_step,
   input  logic            write_step,
   input  logic [7:0]      fields,
+  input  logic [1:0]      strobe,
   input  logic [28:3]     descriptor,
   input  logic [6:0]      slot_vector_x,
   input  logic [5:0]      slot_vector_y,
@@ -117,7 +118,8 @@ module ibc_lane_address
         logic [1:0] bank_word;
         bank_word = 2'((column + 7'(24 - 8 * bank)) >> 5);
         if (write_step) begin
-          enable[4 * group + bank] = write_unit[0] == 1'((bank >> 1) & 1);
+          // each strobe bit covers one bank, eight columns of the sixteen
+          enable[4 * group + bank] = write_unit[0] == 1'((bank >> 1) & 1) && strobe[bank % 2];
           address[4 * group + bank] = {write_pair, write_page, write_unit[1]};
         end else begin
           enable[4 * group + bank] = (read_step || prediction_step) && column[4:3] + 2'd3 != 2'(bank);

@@ -101,8 +101,8 @@ report_corners tree
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_cts_latency.rpt
 
-# timing repair at both corners
-repair_design
+# timing repair at both corners, slew with the same margin as at global route
+repair_design -slew_margin 20 -cap_margin 20
 
 # The final cost add keeps 90 ps of setup slack for the flipped-orientation term, as at placement.
 set final_cost [get_pins u_cost.cost_field*/D]

@@ -9,9 +9,10 @@ read_sdc $::env(LANE_SDC)
 
 # outline
 # 474 rows hold the two macro columns with about 17 um above and below them. The width gives 46%
-# utilisation once routed: 3426 um2 of cells in the scan netlist, 8% growth to routing for a lane
-# that meets timing at placement, 51 um2 of taps and 2889 um2 of macros over 14,437 um2.
-set core_width 112.806
+# utilisation once routed. The first routed lane grew 14.6% from the scan netlist (hold buffers at
+# the macro inputs, the clock tree and setup repair) and came to 47.0% on a core 112.806 um wide,
+# so the same cells over 46% take 115.29 um.
+set core_width 115.29
 set core_height 127.98
 # One row of margin keeps the outer rails inside the die, where their vias to the straps fit.
 set margin 0.27
@@ -106,9 +107,9 @@ proc spread_pins {names y} {
 }
 
 # Broadcast pins lie under the top's tap registers in bit order: the even row of bc_data feeds
-# the west banks and the odd row the east banks, with command, setup, reset, lane number,
-# scan enable and clock between them.
-set north [concat [lrange [bits bc_data] 0 127] [bits bc_cmd] [bits bc_addr] \
+# the west banks and the odd row the east banks, with command, address, strobes, setup, reset,
+# lane number, scan enable and clock between them.
+set north [concat [lrange [bits bc_data] 0 127] [bits bc_cmd] [bits bc_addr] [bits bc_strobe] \
   [bits bc_setup_valid] [bits rst_n] [bits clk] [bits scan_en] [bits lane_id] [bits bc_setup] \
   [lrange [bits bc_data] 128 255]]
 spread_pins $north [expr {$die_height - 0.096}]

@@ -21,8 +21,10 @@ estimate_parasitics -global_routing
 report_corners routed
 
 # repair on the routes
+# The first routed lane kept 22 to 42 pins over the 320 ps slew limit after extraction, where the
+# global-route estimate had read them clear, so slew and capacitance are repaired with 20% margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # The final cost add keeps 90 ps of setup slack for the flipped-orientation term, as at placement.
 set final_cost [get_pins u_cost.cost_field*/D]
