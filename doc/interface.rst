@@ -33,6 +33,7 @@ port                    width dir    clock    description
 ``recon_valid``         1     in     clk      reconstruction write offered
 ``recon_ready``         1     out    clk      reconstruction write accepted
 ``recon_addr``          9     in     clk      write address
+``recon_strobe``        2     in     clk      write column strobes, one for each 8 columns
 ``recon_data``          256   in     clk      two rows of 16 reconstructed samples
 ``res_valid``           1     out    clk      result offered
 ``res_ready``           1     in     clk      result accepted
@@ -81,7 +82,7 @@ bits      field     meaning
 5:3       ``by``    block row in the CTU, in units of 8 rows
 6         ``wide``  block width: 0 for 8, 1 for 16
 7         ``tall``  block height: 0 for 8, 1 for 16
-9:8       ``ctu``   CTU index, the CTU count modulo 4
+9:8       ``ctu``   CTU index (see below)
 10        ``left``  the CTU to the left may be referenced
 18:11     ``vx``    horizontal vector component, two's complement
 25:19     ``vy``    vertical vector component, two's complement
@@ -99,6 +100,12 @@ The block covers columns ``8*bx`` to ``8*bx+w-1`` and rows ``8*by`` to
 ``8*by+h-1`` of its CTU, where ``w`` and ``h`` are its width and height.
 ``left`` is clear for the first CTU of a CTU row, picture or tile.
 
+The CTU index is the low two bits of a running count of the CTUs sent to the
+engine since the last core reset. The first CTU after a core reset has count
+0. The count is never restarted at a picture, tile or CTU row. A 1920x1080
+picture has 510 CTUs, for example, so the first CTU of the next picture has
+index 2.
+
 Lambda and ``enable`` are the values of ``LAMBDA`` and ``CTRL`` before the
 rising edge at which the block's first candidate is accepted. A register
 write accepted at that edge is not seen by the block.
@@ -111,11 +118,19 @@ bits    field     meaning
 ======= ========= ==========================================================
 1:0     ``col``   column in units of 16 samples, within the CTU
 6:2     ``pair``  row pair, rows ``2*pair`` and ``2*pair+1`` of the CTU
-8:7     ``ctu``   CTU index
+8:7     ``ctu``   CTU index, as for candidates
 ======= ========= ==========================================================
 
-A write stores 16 columns of two rows. The producer writes every CTU whole,
-in any order of its 128 writes, and writes each patch once.
+A write covers columns ``16*col`` to ``16*col+15`` of two rows and stores
+the columns that ``recon_strobe`` enables. Bit 0 enables columns ``16*col``
+to ``16*col+7`` and bit 1 columns ``16*col+8`` to ``16*col+15``. The samples
+of columns that are not enabled are ignored. A write with both strobe bits
+clear is accepted and counted but changes nothing: no sample is stored, no
+unit of the map is marked, and no window half takes its CTU index.
+
+The producer writes every CTU whole, in any order, and writes each
+half-patch of 8 columns by 2 rows exactly once. A half-patch may be written
+alone or together with the other half of its 16 columns.
 
 Results
 -------
@@ -178,11 +193,12 @@ An orientation is valid when all of the following hold:
    records it at the acceptance of the candidate.
 4. A horizontal flip has ``vy = 0``, and a vertical flip has ``vx = 0``.
 
-The map records reconstruction in units of 16 columns by 2 rows, for two
-window halves of 64x64 samples. Half ``k`` holds the CTU whose index has low
-bit ``k``, and remembers that CTU's 2-bit index. A write to a half that holds
-another index first clears the half and takes the new index, and then marks
-its own unit. Samples in columns 0 to 63 count as reconstructed when half
+The map records reconstruction in units of 8 columns by 2 rows, for two
+window halves of 64x64 samples, so 256 units for each half. Half ``k`` holds
+the CTU whose index has low bit ``k``, and remembers that CTU's 2-bit index.
+A write with a strobe bit set to a half that holds another index first
+clears the half and takes the new index, and then marks the units that its
+strobes enable. Samples in columns 0 to 63 count as reconstructed when half
 ``ctu & 1`` holds index ``ctu`` and their unit is marked. Samples in columns
 -64 to -1 count when ``left`` is set, half ``(ctu - 1) & 1`` holds index
 ``(ctu - 1) & 3``, and their unit is marked. A write accepted in the same
@@ -191,10 +207,10 @@ map, with half 0 holding index 0 and half 1 index 1.
 
 Because a write into the half of an older CTU overwrites samples that
 earlier blocks may reference, the producers keep this order: the first write
-of a CTU is offered only after the last result and the last prediction row
-pair of every block that may reference the half it replaces. A block that
-reads a half while it is replaced gets unspecified costs and prediction, but
-still exactly one result for each candidate.
+of a CTU with a strobe bit set is offered only after the last result and the
+last prediction row pair of every block that may reference the half it
+replaces. A block that reads a half while it is replaced gets unspecified
+costs and prediction, but still exactly one result for each candidate.
 
 Cost
 ----
@@ -324,9 +340,7 @@ Resets
 ------
 
 Each reset is asynchronous at its port, active low, and synchronised inside
-the engine. While a reset is low, the ports of its domain accept nothing: the
-ready and valid outputs of those interfaces are forced low from the reset
-port itself, in the same cycle.
+the engine by two registers on the clock of its domain.
 
 ============== ============================ ================================================================
 reset          minimum low time             effect
@@ -340,14 +354,38 @@ reset          minimum low time             effect
                                             already started complete, and new blocks wait for ``enable``.
 ============== ============================ ================================================================
 
-Each reset acts on the state within 4 rising edges of its clock after the reset
-port falls. A read of ``STATUS`` or a counter accepted before the core reset
-acts may return the value from before the reset. After a reset port rises,
-the ready outputs of the streaming interfaces rise within 4 cycles of
-``clk``, and an AXI access offered from the first ``axi_clk`` cycle after
-``axi_rst_n`` rises is accepted within 4 cycles of ``axi_clk``. The resets
-may be applied alone or together, in any cycle. A core reset does not
-disturb an AXI access in progress.
+For the core reset, edges are counted from edge 1, the first rising edge of
+``clk`` that samples ``rst_n`` low. Because ``rst_n`` is asynchronous, edge
+1 is the first or the second rising edge after ``rst_n`` falls.
+
+* After edge 2, ``cand_ready``, ``orig_ready``, ``recon_ready``,
+  ``res_valid`` and ``pred_valid`` are low, and they stay low until the core
+  leaves reset. No core transfer takes place at edge 3 or later while the
+  reset lasts. These outputs change only at rising edges of ``clk``.
+* The reset acts on the state at edge 3, the third or fourth rising edge
+  after ``rst_n`` falls. A transfer accepted before edge 3, at edge 1 or 2
+  included, is discarded with the rest of the state. The samples of a write
+  accepted in the last few cycles before edge 3 may or may not reach the
+  window, and the cleared map records none of them.
+* After ``rst_n`` rises, let edge R1 be the first rising edge of ``clk`` that
+  samples it high, the first or the second edge after the rise. The core
+  leaves reset at edge R3. ``recon_ready`` is high from edge R3 on, so a
+  write offered across the end of the reset is accepted at edge R4. With
+  ``enable`` set, ``cand_ready`` rises at edge R3 or R4, since a block
+  starts only in the ``clk`` cycle that follows an ``axi_clk`` edge.
+
+The AXI4-Lite outputs ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are forced low by
+``axi_rst_n`` itself while it is low, without waiting for a clock edge,
+because AXI requires ``BVALID`` and ``RVALID`` low during reset. The register
+reset acts on the state within 4 rising edges of ``axi_clk`` after
+``axi_rst_n`` falls, and an AXI access offered from the first ``axi_clk``
+cycle after ``axi_rst_n`` rises is accepted within 4 cycles of ``axi_clk``.
+
+A read of ``STATUS`` or a counter accepted before the core reset acts may
+return the value from before the reset. The resets may be applied alone or
+together, in any cycle. A core reset does not disturb an AXI access in
+progress.
 
 Scan
 ----

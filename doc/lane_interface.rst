@@ -16,6 +16,7 @@ port                width dir  description
 ``scan_out``        4     out  scan chain outputs
 ``bc_cmd``          2     in   command: 0 idle, 1 read step, 2 write, 3 prediction step
 ``bc_addr``         8     in   command fields
+``bc_strobe``       2     in   write strobes, one for each 8 columns of a write
 ``bc_data``         256   in   original row pair, write data or winner descriptor
 ``bc_setup_valid``  1     in   setup word present
 ``bc_setup``        37    in   setup word
@@ -47,6 +48,13 @@ next block's setup into its current registers before it uses them. ``end``
 marks the last row pair (``k = h/2 - 1``) of a pass. The read steps of a pass
 come in row-pair order, and write and prediction steps may come between
 them. Unused bits are zero.
+
+``bc_strobe`` is registered with ``bc_addr`` and is read only in a write.
+Bit 0 enables the first 8 columns of the write's 16 and bit 1 the last 8. In
+a write of column unit ``u``, macro ``4*group + bank`` is written when
+``bank[1]`` equals ``u[0]`` and ``bc_strobe[bank[0]]`` is set. A write with
+both bits clear writes no macro. The top carries the strobes from
+``recon_strobe`` through the same registers as the write's ``bc_addr``.
 
 Setup words
 -----------

@@ -61,9 +61,10 @@ where ``p`` is the low bit of the CTU index and ``x`` the CTU-relative column
 A reference row of 16 samples at any column spans three consecutive words,
 which lie in three different banks of its group, so one cycle reads a row
 pair with six macros. A write of a row pair at a column that is a multiple
-of 16 writes two macros in each group. Every macro sits behind the wrapper
-``ibc_sram_128x64``, and the project's own model of the macro stands in
-simulation, since the platform ships none.
+of 16 writes up to two macros in each group, one for each of its two write
+strobes, since a strobe enables 8 columns and a macro word holds 8 samples.
+Every macro sits behind the wrapper ``ibc_sram_128x64``, and the project's
+own model of the macro stands in simulation, since the platform ships none.
 
 Pipeline
 ~~~~~~~~
@@ -96,15 +97,26 @@ adder has slack for a third operand.
 Top
 ---
 
-The candidate unit keeps a map of reconstructed samples in units of the
-write (16 columns by 2 rows), 256 bits for the two window halves, and the
-2-bit CTU index of each half's contents. A write to a half that holds
-another CTU clears that half first. The map is updated one edge after the
-write's handshake, from the write buffer, and a candidate is judged in the
-cycle after its handshake, so a write accepted in the same cycle as a
-candidate is not seen by it. A write reaches the broadcast register before
-any read step of a later candidate, so a reference that was judged valid is
-in every lane's memory when it is read.
+The candidate unit keeps a map of reconstructed samples in units of one
+write strobe (8 columns by 2 rows), 256 bits for each window half and 512 in
+all, and the 2-bit CTU index of each half's contents. The unit is 8 columns
+wide so that an 8-wide block can reference its left neighbour inside the
+same 16 columns as soon as that neighbour is written. A write with a strobe
+bit set to a half that holds another CTU clears that half first, and a write
+with no strobe bit set changes neither the map nor the index. The map is
+updated one edge after the write's handshake, from the write buffer, and a
+candidate is judged in the cycle after its handshake, so a write accepted in
+the same cycle as a candidate is not seen by it. A write reaches the
+broadcast register before any read step of a later candidate, so a reference
+that was judged valid is in every lane's memory when it is read.
+
+The CTU index is the low two bits of a count of the CTUs sent since the last
+core reset. The first CTU after the reset has count 0, and the count runs on
+across pictures, tiles and CTU rows. After a core reset half 0 holds index 0
+and half 1 index 1. Because the first write of a CTU replaces the half of
+the CTU two before it, the producers offer that write only after the last
+result and the last prediction row pair of every block that may reference
+the half.
 
 The broadcast network has one register at the north centre and one trunk
 in each half outwards, with a tap register right above each lane's pins.
@@ -177,10 +189,16 @@ whose only view is typical.
 Each domain has its own active-low reset, asynchronous at the port and
 synchronised inside by ``ibc_reset_sync``. Flip-flops use synchronous reset,
 and only control state is reset, because ASAP7's scan flip-flops have no
-asynchronous reset. The core reset is registered once more in each lane. The
-ready and valid outputs of each interface are forced low by the raw port
-reset in combinational logic, so that they fall as the reset is asserted.
-That path is bounded as an asynchronous input.
+asynchronous reset. The core reset is registered once more in each lane.
+
+The ready and valid outputs of the core's streaming interfaces are ANDed
+with the synchronised core reset, so they fall in the cycle before the edge
+at which the reset clears the logic behind them and change only at clock
+edges. Gating them with the raw ``rst_n`` would let them fall at any time,
+inside the setup and hold window of the neighbours' registers. The AXI4-Lite
+ready and valid outputs keep the raw ``axi_rst_n`` gate, because the AXI
+master shares that reset and AXI requires ``BVALID`` and ``RVALID`` low
+during reset. Only that path is bounded as an asynchronous input.
 
 Scan is full scan in mode ``scan_shift``. Every lane has four chains. The
 top joins them into eight chains, chains 0 to 3 through lanes 0 to 3 and
@@ -254,13 +272,13 @@ into the next lane.
 Routing budget
 ~~~~~~~~~~~~~~
 
-A 12 um band has 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6
-(64 nm pitch), 437 in all, with about 100 more usable on M2. The north trunk
-carries about 300 signals (256 data bits, the 10-bit command and the 38-bit
-setup field) and the south trunk about 303 (256 prediction bits, its valid
-and the two 23-bit cost fields). That load, 65 to 70% of the tracks before
-the band's own wiring, is the floorplan's main routing risk, and it is judged
-at global route before any detailed routing.
+A 12 um band has 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64
+nm pitch), 437 in all, with about 100 more usable on M2. The north trunk
+carries about 300 signals (256 data bits, the 12-bit command with its write
+strobes and the 38-bit setup field) and the south trunk about 303 (256
+prediction bits, its valid and the two 23-bit cost fields). That load, 65 to
+70% of the tracks before the band's own wiring, is the floorplan's main
+routing risk, and it is judged at global route before any detailed routing.
 
 Power
 -----

@@ -129,10 +129,10 @@ package ibc_model_pkg;
     return data;
   endfunction
 
-  // reconstructed window and its map
+  // reconstructed window and its map, one unit per 8 columns of a row pair
   class window_model;
     bit [7:0] sample [2][64][64];
-    bit marked [2][32][4];
+    bit marked [2][32][8];
     bit [1:0] held [2];
 
     function new();
@@ -146,27 +146,34 @@ package ibc_model_pkg;
       held[1] = 2'd1;
     endfunction
 
-    function bit replaces(bit [8:0] address);
+    // a write with no strobe bit set takes no index
+    function bit replaces(bit [8:0] address, bit [1:0] strobe);
       write_address_t target;
       target = address;
-      return held[target.ctu[0]] != target.ctu;
+      return strobe != 2'b00 && held[target.ctu[0]] != target.ctu;
     endfunction
 
-    function void write(bit [8:0] address, bit [255:0] data);
+    function void write(bit [8:0] address, bit [1:0] strobe, bit [255:0] data);
       write_address_t target;
       int half;
+      int column;
       target = address;
       half = target.ctu[0];
-      if (held[half] != target.ctu) begin
+      if (replaces(address, strobe)) begin
         for (int pair = 0; pair < 32; pair++) begin
-          for (int unit = 0; unit < 4; unit++) marked[half][pair][unit] = 1'b0;
+          for (int unit = 0; unit < 8; unit++) marked[half][pair][unit] = 1'b0;
         end
         held[half] = target.ctu;
       end
-      marked[half][target.pair][target.column] = 1'b1;
-      for (int column = 0; column < 16; column++) begin
-        sample[half][2 * target.pair][16 * target.column + column] = data[8 * column +: 8];
-        sample[half][2 * target.pair + 1][16 * target.column + column] = data[128 + 8 * column +: 8];
+      for (int side = 0; side < 2; side++) begin
+        if (strobe[side]) begin
+          marked[half][target.pair][2 * target.column + side] = 1'b1;
+          for (int offset = 0; offset < 8; offset++) begin
+            column = 16 * target.column + 8 * side + offset;
+            sample[half][2 * target.pair][column] = data[8 * (8 * side + offset) +: 8];
+            sample[half][2 * target.pair + 1][column] = data[128 + 8 * (8 * side + offset) +: 8];
+          end
+        end
       end
     endfunction
 
@@ -174,10 +181,10 @@ package ibc_model_pkg;
     function bit reconstructed(bit [1:0] ctu, bit left, int x, int y);
       bit [1:0] prior;
       if (x >= 0) begin
-        return held[ctu[0]] == ctu && marked[ctu[0]][y / 2][x / 16];
+        return held[ctu[0]] == ctu && marked[ctu[0]][y / 2][x / 8];
       end
       prior = ctu - 2'd1;
-      return left && held[prior[0]] == prior && marked[prior[0]][y / 2][(x + 64) / 16];
+      return left && held[prior[0]] == prior && marked[prior[0]][y / 2][(x + 64) / 8];
     endfunction
 
     function bit [7:0] read(bit [1:0] ctu, int x, int y);
