@@ -22,6 +22,7 @@ $(addprefix function-,$(LEVELS)): function-%:
 include flow/lane.mk
 include flow/search.mk
 include flow/checks.mk
+include flow/signoff.mk
 
 # coverage and mutants draw over every module, the lanes' included
 mutants-ibc_search:
@@ -31,7 +32,7 @@ early-ibc_lane: lane-place
 	$(SIGNOFF) run signoff/ibc_lane.toml --early build/ibc_lane/5_place.odb -j $(JOBS) --out build/signoff-early/ibc_lane
 
 CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search lane-place-ci early-ibc_lane \
-  fourstate fourstate-bad vt-mix-bad
+  early-ibc_search fourstate fourstate-bad vt-mix-bad
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

@@ -1,0 +1,28 @@
+# whole sign-off of both levels, and the top's early sign-off for CI
+
+# top synthesised with the lane as a black box
+# CI cannot build the lane's views in time. The lane's RTL is read but kept as a black box, and the
+# macro enters by its kit Liberty, so no view of the lane is needed.
+EARLY_SEARCH_BUILD := build/early/ibc_search
+EARLY_SEARCH_ORFS := $(abspath $(EARLY_SEARCH_BUILD))/orfs
+EARLY_SEARCH_NETLIST := $(EARLY_SEARCH_BUILD)/1_synth.v
+EARLY_SEARCH_THREADS ?= $(JOBS)
+EARLY_SEARCH_RTL := rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EARLY_SEARCH_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+.PHONY: early-search-synth early-ibc_search
+
+early-search-synth: $(EARLY_SEARCH_NETLIST)
+
+$(EARLY_SEARCH_NETLIST): $(EARLY_SEARCH_RTL) constraints/ibc_search.sdc flow/ibc_search/config.mk
+	rm -rf $(EARLY_SEARCH_BUILD)
+	mkdir -p $(EARLY_SEARCH_BUILD)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/ibc_search/config.mk) WORK_HOME=$(EARLY_SEARCH_ORFS) \
+	  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(EARLY_SEARCH_THREADS) VERILOG_FILES="$(abspath $(EARLY_SEARCH_RTL))" \
+	  SYNTH_BLACKBOXES=ibc_lane ADDITIONAL_LIBS=$(EARLY_SEARCH_MACRO_LIB) ADDITIONAL_LEFS= DONT_USE_CELLS="$(SEARCH_DONT_USE)" \
+	  $(EARLY_SEARCH_ORFS)/results/asap7/ibc_search/base/1_2_yosys.v > $(EARLY_SEARCH_BUILD)/synth.log 2>&1 \
+	  || { tail -n 20 $(EARLY_SEARCH_BUILD)/synth.log; exit 1; }
+	cp $(EARLY_SEARCH_ORFS)/results/asap7/ibc_search/base/1_2_yosys.v $@
+
+early-ibc_search: $(EARLY_SEARCH_NETLIST)
+	$(SIGNOFF) run signoff/ibc_search.toml --early $< -j $(JOBS) --out build/signoff-early/ibc_search
