@@ -72,3 +72,16 @@ load_ff = 5
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# supply current of the macros at their full read rate, as the plan's IR budget takes it
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+
+# The cost of an orientation is even (the absolute Hadamard coefficients of a 4x4 difference sum to
+# an even number, and each vector component's rate is odd, so lambda times their sum is even) and
+# below 2^20, so synthesis ties bit 0 and bit 21 of each cost field. Bit 0 becomes live with the
+# flipped-orientation rate of the first ECO, and bit 21 keeps the 22-bit field of the specification.
+[[allow]]
+what = "constant_output"
+names = ["ret_cost[0]", "ret_cost[21]", "ret_cost[23]", "ret_cost[44]"]
+reason = "cost fields are always even and below 2^20 in the base revision; bit 0 carries the first ECO's odd flip rate"

@@ -36,21 +36,6 @@ proc chain_net {iterm name} {
   return $net
 }
 
-# back from a net through buffers to its tie cell, removing each net that then drives nothing
-proc remove_constant {net} {
-  while {$net ne "NULL" && [$net getITermCount] == 1 && ![llength [$net getBTerms]]} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|TIE)} $master]} {
-      error "scan: [$net getName] is driven by $master [$inst getName], not by a tie cell"
-    }
-    set input [expr {[string match BUF* $master] ? [[$inst findITerm A] getNet] : "NULL"}]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -99,17 +84,17 @@ foreach chain {0 1 2 3} {
     }
     set eastward [expr {!$eastward}]
   }
-  # The last flop's output also feeds its own logic, so the port gets a buffer of its own.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
-  [$buffer findITerm Y] connect $port_net
-  # The RTL ties scan_out low. The tie and its port buffer are removed, since a net left under the
-  # port's name would drive the port in the netlist too.
+  # The last flop's output also feeds its own logic, so the port gets a buffer of its own. The RTL
+  # ties scan_out low through a buffer, which is reused here: destroying a cell after the
+  # timing-driven placement leaves the resizer a stale pin (ORD-2018, or a crash in repair_design).
   set old_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $port_net
-  remove_constant $old_net
+  set driver [lindex [$old_net getITerms] 0]
+  if {[llength [$old_net getITerms]] != 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "scan: scan_out\[$chain\] is not driven by one tie buffer"
+  }
+  set buffer [$driver getInst]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
   set port_box [$scan_out getBBox]
   $buffer setLocation [expr {[$port_box xMin] - 2 * $micron}] [$port_box yMin]
   $buffer setPlacementStatus PLACED
