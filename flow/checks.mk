@@ -7,10 +7,11 @@ CHECKS_RTL ?= rtl
 CHECKS_LANE_DB ?= $(firstword $(wildcard build/ibc_lane/6_final.odb) build/ibc_lane/5_place.odb)
 CHECKS_SEARCH_DB ?= $(firstword $(wildcard build/ibc_search/6_final.odb) build/ibc_search/5_place.odb)
 
-.PHONY: checks checks-bad fourstate fourstate-bad scan-shift-lane scan-shift-bad vt-mix vt-mix-bad
+.PHONY: checks checks-bad fourstate fourstate-bad scan-shift-lane scan-shift-bad vt-mix vt-mix-bad \
+  lane-utilisation-check lane-utilisation-bad
 
-checks: fourstate scan-shift-lane vt-mix
-checks-bad: fourstate-bad scan-shift-bad vt-mix-bad
+checks: fourstate scan-shift-lane vt-mix lane-utilisation-check
+checks-bad: fourstate-bad scan-shift-bad vt-mix-bad lane-utilisation-bad
 
 # command, log, expected message
 checks_expect_failure = if $(1) > $(2) 2>&1; then echo "not detected: $(2)"; exit 1; fi; \
@@ -79,3 +80,21 @@ vt-mix-bad:
 	mkdir -p $(CHECKS_VT)
 	@$(call checks_expect_failure,$(CHECKS_PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt.v fixture,\
 	  $(CHECKS_BUILD)/vt_mix_bad.log,^FAIL vt_mix fixture: .* SLVT 30.0%)
+
+# routed lane utilisation
+CHECKS_LANE_FINAL ?= build/ibc_lane/6_final.odb
+CHECKS_UTILISATION := $(CHECKS_BUILD)/utilisation
+
+lane-utilisation-check:
+	mkdir -p $(CHECKS_UTILISATION)
+	test -f $(CHECKS_LANE_FINAL) || { echo "FAIL utilisation: no routed lane $(CHECKS_LANE_FINAL)"; exit 1; }
+	LANE_INPUT=$(CHECKS_LANE_FINAL) openroad -exit -no_init -threads 1 flow/ibc_lane/utilisation.tcl \
+	  > $(CHECKS_UTILISATION)/lane.log 2>&1 || { tail -n 5 $(CHECKS_UTILISATION)/lane.log; exit 1; }
+	$(CHECKS_PYTHON) scripts/utilisation_check.py $(CHECKS_UTILISATION)/lane.log
+
+lane-utilisation-bad:
+	mkdir -p $(CHECKS_UTILISATION)
+	@$(call checks_expect_failure,$(CHECKS_PYTHON) scripts/utilisation_check.py tests/cases/utilisation_first_pass.log,\
+	  $(CHECKS_UTILISATION)/first_pass.log,^FAIL utilisation: 47.00%)
+	@$(call checks_expect_failure,$(CHECKS_PYTHON) scripts/utilisation_check.py tests/cases/utilisation_unparsed.log,\
+	  $(CHECKS_UTILISATION)/unparsed.log,^FAIL utilisation: unparsed line)
