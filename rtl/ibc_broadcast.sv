@@ -7,6 +7,7 @@ module ibc_broadcast
 
   input  logic [1:0]                       command,
   input  logic [7:0]                       command_address,
+  input  logic [1:0]                       command_strobe,
   input  logic                             read_accept,
   input  logic [255:0]                     orig_data,
   input  logic [255:0]                     alternate_data,
@@ -17,6 +18,7 @@ module ibc_broadcast
 
   output logic [LANES-1:0][1:0]            bc_cmd,
   output logic [LANES-1:0][7:0]            bc_addr,
+  output logic [LANES-1:0][1:0]            bc_strobe,
   output logic [LANES-1:0][255:0]          bc_data,
   output logic [LANES-1:0]                 bc_setup_valid,
   output logic [LANES-1:0][SETUP_BITS-1:0] bc_setup
@@ -25,6 +27,7 @@ module ibc_broadcast
   // centre register
   logic [1:0] centre_command;
   logic [7:0] centre_address;
+  logic [1:0] centre_strobe;
   logic [255:0] centre_data;
   logic centre_setup_valid;
   logic [SETUP_BITS-1:0] centre_setup;
@@ -41,6 +44,7 @@ module ibc_broadcast
 
   always_ff @(posedge clk) begin
     centre_address <= command_address;
+    centre_strobe <= command_strobe;
     centre_data <= read_accept ? orig_data : alternate_data;
     centre_setup <= setup_word;
   end
@@ -68,6 +72,7 @@ module ibc_broadcast
 
     logic [1:0] tap_command;
     logic [7:0] tap_address;
+    logic [1:0] tap_strobe;
     logic [255:0] tap_data;
     logic tap_setup_valid;
     logic [SETUP_BITS-1:0] tap_setup;
@@ -84,6 +89,7 @@ module ibc_broadcast
 
     always_ff @(posedge command_clk) begin
       tap_address <= centre_address;
+      tap_strobe <= centre_strobe;
       tap_data <= centre_data;
     end
 
@@ -93,6 +99,7 @@ module ibc_broadcast
 
     assign bc_cmd[lane] = tap_command;
     assign bc_addr[lane] = tap_address;
+    assign bc_strobe[lane] = tap_strobe;
     assign bc_data[lane] = tap_data;
     assign bc_setup_valid[lane] = tap_setup_valid;
     assign bc_setup[lane] = tap_setup;

@@ -14,6 +14,7 @@ module ibc_candidate
   input  logic                  phase,
   input  logic                  map_update,
   input  logic [8:0]            map_address,
+  input  logic [1:0]            map_strobe,
 
   output logic                  candidate_accepted,
   output logic                  block_accepted,
@@ -27,7 +28,8 @@ module ibc_candidate
   output logic [2:0]            next_last_index,
   output logic [1:0]            next_last_pass,
   output logic                  next_tall,
-  input  logic                  block_start,
+  input  logic                  orig_valid,
+  input  logic                  start_armed,
 
   output logic [23:0]           compare_slot_valid,
   output logic [2:0]            compare_last_index,
@@ -39,6 +41,12 @@ module ibc_candidate
 );
 
   localparam int BLOCKS = 1 << BLOCK_BITS;
+
+  // the block start is formed here from the port, so that orig_valid, which arrives late, does
+  // not reach the block records through the sequencer's read_accept fanout
+  logic block_start;
+
+  assign block_start = orig_valid && start_armed;
 
   function automatic logic [1:0] last_pass_of(input logic [2:0] last_index);
     return 2'((3 * (int'(last_index) + 1) + LANES - 1) / LANES - 1);
@@ -148,6 +156,7 @@ module ibc_candidate
     .rst_n            (rst_n),
     .update           (map_update),
     .update_address   (map_address),
+    .update_strobe    (map_strobe),
     .bx               (geometry[2:0]),
     .by               (geometry[5:3]),
     .wide             (geometry[6]),
@@ -279,9 +288,22 @@ module ibc_candidate
   assign compare_geometry = record_geometry[compare_block];
   assign compare_vector = record_vector[compare_block][compare_index];
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // the checks start once a reset has acted, since a random start state need not satisfy them.
+  // The flag loses its only loads when synthesis removes the assertions, and its declared value
+  // keeps it clear from a random start.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !block_start || setup_done);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !compare_done || held != '0);
 
 endmodule

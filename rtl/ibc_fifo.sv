@@ -73,11 +73,24 @@ module ibc_fifo #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // the checks start once a reset has acted, since a random start state need not satisfy them.
+  // The flag loses its only loads when synthesis removes the assertions, and its declared value
+  // keeps it clear from a random start.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !push_second || push);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pop || count != '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     32'(count) + 32'(push) + 32'(push_second) <= DEPTH + 32'(pop));
 
 endmodule

@@ -3,6 +3,7 @@ module ibc_map (
   input  logic       rst_n,
   input  logic       update,
   input  logic [8:0] update_address,
+  input  logic [1:0] update_strobe,
   input  logic [2:0] bx,
   input  logic [2:0] by,
   input  logic       wide,
@@ -14,17 +15,18 @@ module ibc_map (
   output logic [2:0] orientation_valid
 );
 
-  // units of 16 columns by one row pair, numbered pair * 4 + column unit
+  // units of 8 columns by one row pair, numbered pair * 8 + unit
   logic [1:0] held [2];
-  logic [127:0] marked [2];
+  logic [255:0] marked [2];
 
   // a write reaches the map two edges after its handshake, after the check of a candidate
   // accepted with it has read the map
   logic write_valid;
   logic [8:0] write_address;
+  logic [1:0] write_strobe;
   logic [1:0] write_ctu;
   logic write_half;
-  logic [6:0] write_unit;
+  logic [255:0] write_units;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -37,25 +39,27 @@ module ibc_map (
   always_ff @(posedge clk) begin
     if (update) begin
       write_address <= update_address;
+      write_strobe <= update_strobe;
     end
   end
 
   assign write_ctu = write_address[8:7];
   assign write_half = write_ctu[0];
-  assign write_unit = write_address[6:0];
+  assign write_units = 256'(write_strobe) << {write_address[6:0], 1'b0};
 
+  // a write without strobes leaves the half and its index alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held[0] <= 2'd0;
       held[1] <= 2'd1;
       marked[0] <= '0;
       marked[1] <= '0;
-    end else if (write_valid) begin
+    end else if (write_valid && write_strobe != 2'b00) begin
       held[write_half] <= write_ctu;
       if (held[write_half] != write_ctu) begin
-        marked[write_half] <= 128'd1 << write_unit;
+        marked[write_half] <= write_units;
       end else begin
-        marked[write_half][write_unit] <= 1'b1;
+        marked[write_half] <= marked[write_half] | write_units;
       end
     end
   end
@@ -82,23 +86,23 @@ module ibc_map (
 
   // window columns 0 to 127 hold CTU columns -64 to 63
   logic [6:0] column_first;
-  logic [2:0] unit_first;
-  logic [2:0] unit_last;
+  logic [3:0] unit_first;
+  logic [3:0] unit_last;
   logic [4:0] pair_first;
   logic [4:0] pair_last;
 
   assign column_first = 7'(ref_x0 + 10'sd64);
-  assign unit_first = column_first[6:4];
-  assign unit_last = 3'((column_first + 7'(ref_width) - 7'd1) >> 4);
+  assign unit_first = column_first[6:3];
+  assign unit_last = 4'((column_first + 7'(ref_width) - 7'd1) >> 3);
   assign pair_first = 5'(ref_y0 >>> 1);
   assign pair_last = 5'((6'(ref_y0) + 6'(ref_height) - 6'd1) >> 1);
 
-  logic [7:0] unit_needed;
+  logic [15:0] unit_needed;
   logic [31:0] pair_needed;
 
   always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      unit_needed[unit] = 3'(unit) >= unit_first && 3'(unit) <= unit_last;
+    for (int unit = 0; unit < 16; unit++) begin
+      unit_needed[unit] = 4'(unit) >= unit_first && 4'(unit) <= unit_last;
     end
     for (int pair = 0; pair < 32; pair++) begin
       pair_needed[pair] = 5'(pair) >= pair_first && 5'(pair) <= pair_last;
@@ -109,7 +113,7 @@ module ibc_map (
   logic check_geometry;
   logic check_plain_vy;
   logic check_plain_vx;
-  logic [7:0] check_units;
+  logic [15:0] check_units;
   logic [31:0] check_pairs;
   logic [1:0] check_ctu;
   logic check_left;
@@ -141,11 +145,11 @@ module ibc_map (
       prior_marked[half] = 1'b1;
       current_marked[half] = 1'b1;
       for (int pair = 0; pair < 32; pair++) begin
-        for (int unit = 0; unit < 4; unit++) begin
-          if (check_units[unit] && check_pairs[pair] && !marked[half][4 * pair + unit]) begin
+        for (int unit = 0; unit < 8; unit++) begin
+          if (check_units[unit] && check_pairs[pair] && !marked[half][8 * pair + unit]) begin
             prior_marked[half] = 1'b0;
           end
-          if (check_units[unit + 4] && check_pairs[pair] && !marked[half][4 * pair + unit]) begin
+          if (check_units[unit + 8] && check_pairs[pair] && !marked[half][8 * pair + unit]) begin
             current_marked[half] = 1'b0;
           end
         end
@@ -155,8 +159,8 @@ module ibc_map (
 
   logic reconstructed;
 
-  assign reconstructed = (check_units[3:0] == '0 || (prior_held && prior_marked[prior_ctu[0]]))
-                      && (check_units[7:4] == '0
+  assign reconstructed = (check_units[7:0] == '0 || (prior_held && prior_marked[prior_ctu[0]]))
+                      && (check_units[15:8] == '0
                           || (current_held && current_marked[check_ctu[0]]));
 
   logic readable;

@@ -19,6 +19,7 @@ module ibc_search
   input  logic         recon_valid,
   output logic         recon_ready,
   input  logic [8:0]   recon_addr,
+  input  logic [1:0]   recon_strobe,
   input  logic [255:0] recon_data,
 
   output logic         res_valid,
@@ -137,6 +138,7 @@ module ibc_search
   logic cand_ready_register;
   logic map_update;
   logic [8:0] map_address;
+  logic [1:0] map_strobe;
   logic blocks_held;
   logic setup_valid;
   logic [SETUP_BITS-1:0] setup_word;
@@ -144,7 +146,7 @@ module ibc_search
   logic [2:0] next_last_index;
   logic [1:0] next_last_pass;
   logic next_tall;
-  logic block_start;
+  logic start_armed;
   logic [23:0] compare_slot_valid;
   logic [2:0] compare_last_index;
   logic [1:0] compare_last_pass;
@@ -166,6 +168,7 @@ module ibc_search
     .phase             (phase),
     .map_update        (map_update),
     .map_address       (map_address),
+    .map_strobe        (map_strobe),
     .candidate_accepted(candidate_accepted),
     .block_accepted    (block_accepted),
     .overrun           (overrun),
@@ -176,7 +179,8 @@ module ibc_search
     .next_last_index   (next_last_index),
     .next_last_pass    (next_last_pass),
     .next_tall         (next_tall),
-    .block_start       (block_start),
+    .orig_valid        (orig_valid),
+    .start_armed       (start_armed),
     .compare_slot_valid(compare_slot_valid),
     .compare_last_index(compare_last_index),
     .compare_last_pass (compare_last_pass),
@@ -196,6 +200,7 @@ module ibc_search
   logic prediction_freed;
   logic [1:0] command;
   logic [7:0] command_address;
+  logic [1:0] command_strobe;
   logic read_accept;
   logic [255:0] alternate_data;
   logic sequencer_busy;
@@ -216,15 +221,17 @@ module ibc_search
     .recon_valid      (recon_valid),
     .recon_ready      (recon_ready_register),
     .recon_addr       (recon_addr),
+    .recon_strobe     (recon_strobe),
     .recon_data       (recon_data),
     .write_accepted   (write_accepted),
     .map_update       (map_update),
     .map_address      (map_address),
+    .map_strobe       (map_strobe),
     .next_ready       (next_ready),
     .next_last_index  (next_last_index),
     .next_last_pass   (next_last_pass),
     .next_tall        (next_tall),
-    .block_start      (block_start),
+    .start_armed      (start_armed),
     .winner_push      (winner_push),
     .winner_descriptor(winner_descriptor),
     .winner_none      (winner_none),
@@ -232,6 +239,7 @@ module ibc_search
     .prediction_freed (prediction_freed),
     .command          (command),
     .command_address  (command_address),
+    .command_strobe   (command_strobe),
     .read_accept      (read_accept),
     .alternate_data   (alternate_data),
     .busy             (sequencer_busy)
@@ -241,6 +249,7 @@ module ibc_search
   logic prediction_end;
   logic [LANES-1:0][1:0] bc_cmd;
   logic [LANES-1:0][7:0] bc_addr;
+  logic [LANES-1:0][1:0] bc_strobe;
   logic [LANES-1:0][255:0] bc_data;
   logic [LANES-1:0] bc_setup_valid;
   logic [LANES-1:0][SETUP_BITS-1:0] bc_setup;
@@ -251,6 +260,7 @@ module ibc_search
     .scan_en        (scan_en),
     .command        (command),
     .command_address(command_address),
+    .command_strobe (command_strobe),
     .read_accept    (read_accept),
     .orig_data      (orig_data),
     .alternate_data (alternate_data),
@@ -259,6 +269,7 @@ module ibc_search
     .prediction_end (prediction_end),
     .bc_cmd         (bc_cmd),
     .bc_addr        (bc_addr),
+    .bc_strobe      (bc_strobe),
     .bc_data        (bc_data),
     .bc_setup_valid (bc_setup_valid),
     .bc_setup       (bc_setup)
@@ -282,6 +293,7 @@ module ibc_search
       .scan_out      (lane_scan_out[lane]),
       .bc_cmd        (bc_cmd[lane]),
       .bc_addr       (bc_addr[lane]),
+      .bc_strobe     (bc_strobe[lane]),
       .bc_data       (bc_data[lane]),
       .bc_setup_valid(bc_setup_valid[lane]),
       .bc_setup      (bc_setup[lane]),
@@ -359,12 +371,13 @@ module ibc_search
 
   assign busy = blocks_held || sequencer_busy || res_valid_register || pred_valid_register;
 
-  // ready and valid outputs fall with their reset port
-  assign cand_ready = cand_ready_register && rst_n;
-  assign orig_ready = orig_ready_register && rst_n;
-  assign recon_ready = recon_ready_register && rst_n;
-  assign res_valid = res_valid_register && rst_n;
-  assign pred_valid = pred_valid_register && rst_n;
+  // core handshakes fall one cycle before the reset clears their registers, and only at clock
+  // edges. The AXI outputs fall with the port, as AXI requires during reset.
+  assign cand_ready = cand_ready_register && core_rst_n;
+  assign orig_ready = orig_ready_register && core_rst_n;
+  assign recon_ready = recon_ready_register && core_rst_n;
+  assign res_valid = res_valid_register && core_rst_n;
+  assign pred_valid = pred_valid_register && core_rst_n;
   assign s_axi_awready = write_ready && axi_rst_n;
   assign s_axi_wready = write_ready && axi_rst_n;
   assign s_axi_arready = read_ready && axi_rst_n;

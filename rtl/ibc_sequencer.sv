@@ -17,17 +17,19 @@ module ibc_sequencer
   input  logic         recon_valid,
   output logic         recon_ready,
   input  logic [8:0]   recon_addr,
+  input  logic [1:0]   recon_strobe,
   input  logic [255:0] recon_data,
 
   output logic         write_accepted,
   output logic         map_update,
   output logic [8:0]   map_address,
+  output logic [1:0]   map_strobe,
 
   input  logic         next_ready,
   input  logic [2:0]   next_last_index,
   input  logic [1:0]   next_last_pass,
   input  logic         next_tall,
-  output logic         block_start,
+  output logic         start_armed,
 
   input  logic         winner_push,
   input  logic [28:0]  winner_descriptor,
@@ -37,6 +39,7 @@ module ibc_sequencer
 
   output logic [1:0]   command,
   output logic [7:0]   command_address,
+  output logic [1:0]   command_strobe,
   output logic         read_accept,
   output logic [255:0] alternate_data,
   output logic         busy
@@ -62,14 +65,14 @@ module ibc_sequencer
   logic write_pending;
   logic write_issue;
   logic [1:0] write_count;
-  logic [263:0] write_head;
+  logic [265:0] write_head;
 
   assign write_accept = recon_valid && recon_ready;
   assign write_pending = write_count != 2'd0;
   assign write_issue = write_pending && !read_accept;
 
   ibc_fifo #(
-    .WIDTH       (264),
+    .WIDTH       (266),
     .DEPTH       (1),
     .POINTER_BITS(1)
   ) u_write_buffer (
@@ -77,7 +80,7 @@ module ibc_sequencer
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (write_accept),
-    .push_data  ({recon_addr[7:0], recon_data}),
+    .push_data  ({recon_strobe, recon_addr[7:0], recon_data}),
     .push_second(1'b0),
     .second_data('0),
     .pop        (write_issue),
@@ -96,6 +99,7 @@ module ibc_sequencer
 
   always_ff @(posedge clk) begin
     map_address <= recon_addr;
+    map_strobe <= recon_strobe;
   end
 
   assign write_accepted = write_accept;
@@ -109,11 +113,13 @@ module ibc_sequencer
   logic tall;
   logic read_end;
   logic block_end;
+  logic block_start;
 
   assign read_accept = orig_valid && orig_ready;
   assign read_end = block_active && row == (tall ? 3'd7 : 3'd3);
   assign block_end = read_end && pass == last_pass;
   assign block_start = read_accept && !block_active;
+  assign start_armed = orig_ready && !block_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,12 +271,14 @@ module ibc_sequencer
 
   // command into the broadcast centre register
   always_comb begin
+    command_strobe = '0;
     if (read_accept) begin
       command = CMD_READ;
       command_address = {1'b0, read_end, !block_active, pass, row};
     end else if (write_issue) begin
       command = CMD_WRITE;
       command_address = write_head[263:256];
+      command_strobe = write_head[265:264];
     end else if (prediction_issue) begin
       command = CMD_PRED;
       command_address = {1'b0, prediction_end, 3'd0, prediction_row};
@@ -287,14 +295,27 @@ module ibc_sequencer
              || result_credits != (RESULT_BITS + 1)'(RESULT_DEPTH)
              || prediction_credits != (PREDICTION_BITS + 1)'(PREDICTION_CREDITS);
 
+  // the checks start once a reset has acted, since a random start state need not satisfy them.
+  // The flag loses its only loads when synthesis removes the assertions, and its declared value
+  // keeps it clear from a random start.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a write accepted at edge t is issued before any read step accepted at t + 2 or later
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !read_accept || 32'(write_count) <= 32'($past(write_accept)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !read_accept || !prediction_wanted);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !prediction_issue || prediction_credits != '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     32'(result_credits) <= RESULT_DEPTH && 32'(prediction_credits) <= PREDICTION_CREDITS);
 
 endmodule
