@@ -4,9 +4,10 @@ Design review
 The plan was examined before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
-they could show with a failing case. Every fault below was corrected in the
-plan except R10. The last column names the test or run that covers each
-finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
+they could show with a failing case. R14 to R17 were found in a second review
+of the plan, after design work had started. Every fault below was corrected
+in the plan, the interface specification or the design, except R10. The last
+column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +87,10 @@ finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
        two edges after ``rst_n`` fell, and BVALID and RVALID stayed high into
        ``axi_rst_n``, which AXI4 forbids.
      - serious
-     - The raw port reset forces each interface's ready and valid outputs low
-       in combinational logic. That path is bounded as an asynchronous input.
+     - The raw ``axi_rst_n`` forces the AXI4-Lite ready and valid outputs low
+       in combinational logic, a path bounded as an asynchronous input. The
+       core's ready and valid outputs are gated by the synchronised reset
+       instead (R17).
      - ``reset_core`` and ``reset_axi``: each reset asserted in mid-handshake
        on every interface.
    * - R10
@@ -118,3 +121,52 @@ finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
      - The split is 0.5% in the lane and 2.5% at the top, with the bump
        pitch and pad width behind the top's figure given in the plan.
      - ``signoff`` ir at both levels, and the sum of the two.
+   * - R14
+     - The last block of CTU 5, 16x16 at (48, 48), wins with vector
+       (-112, -48), a reference in CTU 4 in window half 0. With the first
+       write of a CTU held back only until the last result of such a block,
+       the first write of CTU 6, also to half 0, could overwrite the
+       reference before the block's prediction rows were read.
+     - serious
+     - None in the design. The interface specification already makes the
+       producers offer the first write of a CTU only after the last result
+       and the last prediction row pair of every block that may reference
+       the half it replaces, and the plan now states the same rule.
+     - ``review``: ``pred_ready`` held low across a CTU boundary.
+   * - R15
+     - The CTU index was the CTU count modulo 4 with no start given. Had the
+       count restarted at each picture, the first CTU after a 1920x1080
+       picture (510 CTUs) would have index 0, which half 0 still held for
+       CTU 508. Its first write would not clear the half, and its candidates
+       would be judged valid against CTU 508's samples.
+     - serious
+     - The interface specification counts the CTUs from the core reset,
+       whose first CTU has count 0, and never restarts the count, so the
+       next picture's first CTU has index 2. The design is unchanged.
+     - ``review``: candidates and writes across the end of a 510-CTU
+       picture.
+   * - R16
+     - A write and a map unit covered 16 columns. With 8x8 block A at (0, 0)
+       reconstructed, block B at (8, 0) with vector (-8, 0) references
+       exactly A, but A's columns could only be written together with B's,
+       so the reference was judged invalid until B itself was reconstructed.
+     - serious
+     - ``recon_strobe`` enables each 8-column half of a write, the lanes
+       write only the enabled banks (``bc_strobe``), and the map keeps units
+       of 8 columns by 2 rows, 512 bits. A write with no strobe bit set
+       changes nothing.
+     - ``review``: A and B above with A's half written alone, and writes
+       with one, two and no strobe bits.
+   * - R17
+     - ``cand_ready``, ``orig_ready``, ``recon_ready``, ``res_valid`` and
+       ``pred_valid`` were ANDed with the raw ``rst_n``. Since ``rst_n`` is
+       asynchronous, they could fall inside the setup and hold window of the
+       neighbours' registers, which could then see a transfer that the engine
+       did not take.
+     - serious
+     - They are ANDed with the synchronised core reset, a register, so they
+       fall only at a clock edge, one cycle before the reset clears the
+       logic behind them. A transfer accepted before the reset acts is
+       discarded by it. The AXI4-Lite outputs keep the raw gate (R9).
+     - ``reset_core`` and ``reset_min``: ``rst_n`` falling at several points
+       of the cycle in mid-handshake.
