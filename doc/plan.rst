@@ -198,7 +198,8 @@ edges. Gating them with the raw ``rst_n`` would let them fall at any time,
 inside the setup and hold window of the neighbours' registers. The AXI4-Lite
 ready and valid outputs keep the raw ``axi_rst_n`` gate, because the AXI
 master shares that reset and AXI requires ``BVALID`` and ``RVALID`` low
-during reset. Only that path is bounded as an asynchronous input.
+during reset. That path, from an asynchronous input to outputs, is bounded
+in the constraints, whereas ``rst_n`` reaches only its synchroniser.
 
 Scan is full scan in mode ``scan_shift``. Every lane has four chains. The
 top joins them into eight chains, chains 0 to 3 through lanes 0 to 3 and
