@@ -2,7 +2,9 @@ module ibc_return
   import ibc_pkg::*;
 (
   input  logic                            clk,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                            rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [LANES-1:0][45:0]          ret_cost,
   input  logic [LANES-1:0]                ret_pred_valid,
@@ -41,20 +43,27 @@ module ibc_return
     end
   end
 
-  // return register, with pass positions 0 to 3 of the returning half
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid <= '0;
-      prediction_valid <= 1'b0;
-    end else begin
-      return_valid <= {east_cost[45], east_cost[22], west_cost[45], west_cost[22]};
-      prediction_valid <= west_pred_valid || east_pred_valid;
-    end
-  end
+  // The return register takes the plain OR of the lanes and has no reset, because the lanes
+  // clear their outputs in reset and the trunk leaves no time for more logic.
+  logic [1:0][45:0] return_fields;
 
   always_ff @(posedge clk) begin
-    return_cost <= {east_cost[44:23], east_cost[21:0], west_cost[44:23], west_cost[21:0]};
+    return_fields <= {east_cost, west_cost};
+    prediction_valid <= west_pred_valid || east_pred_valid;
     prediction_data <= west_pred_data | east_pred_data;
   end
+
+  // crossing register, placed at the north end of the crossing over the lanes
+  logic [1:0][45:0] crossing_fields;
+
+  always_ff @(posedge clk) begin
+    crossing_fields <= return_fields;
+  end
+
+  // pass positions 0 to 3 of the returning half
+  assign return_valid = {crossing_fields[1][45], crossing_fields[1][22],
+                         crossing_fields[0][45], crossing_fields[0][22]};
+  assign return_cost = {crossing_fields[1][44:23], crossing_fields[1][21:0],
+                        crossing_fields[0][44:23], crossing_fields[0][21:0]};
 
 endmodule
