@@ -46,6 +46,24 @@ module ibc_registers
   localparam logic [9:0] ADDRESS_CANDIDATES = 10'd5;
   localparam logic [9:0] ADDRESS_WRITES = 10'd6;
 
+  // high part of a counter plus one, from the full flags of its lower nibbles
+  function automatic logic [27:0] high_increment(input logic [27:0] high,
+                                                 input logic [6:0] nibble_full);
+    logic [27:0] result;
+    logic carry;
+    for (int bit_index = 0; bit_index < 28; bit_index++) begin
+      carry = 1'b1;
+      for (int nibble = 0; nibble < bit_index / 4; nibble++) begin
+        carry = carry && nibble_full[nibble];
+      end
+      for (int lower = bit_index / 4 * 4; lower < bit_index; lower++) begin
+        carry = carry && high[lower];
+      end
+      result[bit_index] = high[bit_index] ^ carry;
+    end
+    return result;
+  endfunction
+
   // handshakes use the readies seen at the ports, so nothing is taken while axi_rst_n is low
   logic write_accept;
   logic read_accept;
@@ -103,11 +121,12 @@ module ibc_registers
   // status and counters in the core clock domain
   logic clear_request;
   logic clear_seen;
+  logic clear_pulse;
+  logic overrun_event;
   logic overrun;
+  logic busy_seen;
   logic [2:0] counted;
-  logic [31:0] blocks;
-  logic [31:0] candidates;
-  logic [31:0] writes;
+  logic [31:0] count [3];
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -117,31 +136,56 @@ module ibc_registers
     end
   end
 
-  // a clear request spans two core cycles and acts in the first, where a set wins
+  // Events and busy are registered first and counted one edge later, so that the handshakes
+  // stay out of the counters and the read mux starts from registers. A read therefore leaves
+  // out the events of the last core edge before it.
+  always_ff @(posedge clk) begin
+    counted <= {write_accepted, candidate_accepted, block_accepted};
+    overrun_event <= overrun_set;
+    busy_seen <= busy;
+  end
+
+  // a clear request spans two core cycles and acts in the first, on sets up to its own edge
+  assign clear_pulse = clear_request && !clear_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_seen <= 1'b0;
       overrun <= 1'b0;
     end else begin
       clear_seen <= clear_request;
-      overrun <= overrun_set || (overrun && !(clear_request && !clear_seen));
+      overrun <= (overrun_event || overrun) && !clear_pulse;
     end
   end
 
-  // events are counted one edge late, so that the handshakes stay out of the carry chains,
-  // and a read adds the event still in flight
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counted <= '0;
-      blocks <= '0;
-      candidates <= '0;
-      writes <= '0;
-    end else begin
-      counted <= {write_accepted, candidate_accepted, block_accepted};
-      blocks <= blocks + 32'(counted[0]);
-      candidates <= candidates + 32'(counted[1]);
-      writes <= writes + 32'(counted[2]);
+  // Each counter is a low nibble and a high part. The high part changes at most once in 16
+  // events, so the full flags of its nibbles, registered from it, are current whenever the low
+  // nibble wraps, and the increment stays a few levels deep.
+  for (genvar counter = 0; counter < 3; counter++) begin : g_counter
+    logic [31:0] value;
+    logic [6:0] nibble_full;
+    logic wrap;
+
+    assign wrap = counted[counter] && value[3:0] == 4'hF;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        value <= '0;
+        nibble_full <= '0;
+      end else begin
+        if (counted[counter]) begin
+          value[3:0] <= value[3:0] + 4'd1;
+        end
+        if (wrap) begin
+          value[31:4] <= high_increment(value[31:4], nibble_full);
+        end
+        for (int nibble = 0; nibble < 7; nibble++) begin
+          nibble_full[nibble] <= &value[4 * nibble + 4 +: 4];
+        end
+      end
     end
+
+    assign count[counter] = value;
   end
 
   // responses, where a read beside a write returns the written value
@@ -154,10 +198,10 @@ module ibc_registers
       ADDRESS_ID: read_value = {ID_CODE, REVISION, 4'd0, 4'(LANES)};
       ADDRESS_CTRL: read_value = {31'd0, enable_next};
       ADDRESS_LAMBDA: read_value = {22'd0, lambda_next};
-      ADDRESS_STATUS: read_value = {30'd0, overrun && !overrun_clear, busy};
-      ADDRESS_BLOCKS: read_value = blocks + 32'(counted[0]);
-      ADDRESS_CANDIDATES: read_value = candidates + 32'(counted[1]);
-      ADDRESS_WRITES: read_value = writes + 32'(counted[2]);
+      ADDRESS_STATUS: read_value = {30'd0, overrun && !overrun_clear, busy_seen};
+      ADDRESS_BLOCKS: read_value = count[0];
+      ADDRESS_CANDIDATES: read_value = count[1];
+      ADDRESS_WRITES: read_value = count[2];
       default: begin
         read_value = '0;
         read_error = 1'b1;
