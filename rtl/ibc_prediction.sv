@@ -85,7 +85,18 @@ module ibc_prediction
     pred_data <= row_head[255:0];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions start once a reset has been seen
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !end_delay[END_DELAY-1] || return_valid);
 
 endmodule
