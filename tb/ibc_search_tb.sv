@@ -19,6 +19,7 @@ module ibc_search_tb;
   logic recon_valid;
   logic recon_ready;
   logic [8:0] recon_addr;
+  logic [1:0] recon_strobe;
   logic [255:0] recon_data;
   logic res_valid;
   logic res_ready;
@@ -62,6 +63,7 @@ module ibc_search_tb;
     .recon_valid,
     .recon_ready,
     .recon_addr,
+    .recon_strobe,
     .recon_data,
     .res_valid,
     .res_ready,
@@ -107,12 +109,14 @@ module ibc_search_tb;
   localparam int COUNT_WRITES = 2;
   localparam int COUNT_OVERRUN = 3;
 
-  // a reset acts within its minimum low time, so reads in that time may still see the old state
-  localparam int CORE_SETTLE_CYCLES = 8;
+  // the register reset acts within 4 edges, so reads in that time may still see the old state
   localparam int AXI_SETTLE_CYCLES = 4;
 
   // readies rise within 4 cycles of a reset rising between edges, so an access offered then is accepted by the fifth edge
   localparam int READY_DEADLINE = 5;
+
+  // the core reset acts at the third edge that samples rst_n low, and the core leaves it at the third that samples it high
+  localparam int CORE_RESET_EDGE = 3;
 
   // clocks
   real period_ns;
@@ -165,6 +169,9 @@ module ibc_search_tb;
   int rready_percent;
   bit idle_noise;
   bit cand_pause;
+  bit strobe_mix;
+  int split_percent;
+  int empty_percent;
 
   // producer queues
   stimulus_block cand_blocks[$];
@@ -210,6 +217,7 @@ module ibc_search_tb;
   longint last_result_edge;
   longint last_pred_edge;
   int same_cycle_writes;
+  int strobe_writes [4];
   int valid_results;
   int invalid_results;
   int orient_wins [3];
@@ -222,8 +230,6 @@ module ibc_search_tb;
   bit [9:0] settle_lambda;
   int axi_settle_edges;
   int unsigned counter_value [4];
-  int unsigned counter_stale [4];
-  int core_settle_edges;
   int unsigned seen_value [4][6];
   int seen_count [4];
   int unsigned snapshot_value [4][6];
@@ -259,6 +265,15 @@ module ibc_search_tb;
   int core_epoch;
   longint core_release_edge;
   longint axi_release_edge;
+  int core_low_edges;
+  int core_high_edges;
+  bit core_held;
+  bit core_unknown;
+  bit [4:0] core_outputs_after;
+  bit core_outputs_sampled;
+  bit [4:0] discarded_kinds;
+  bit [10:0] discarded_writes[$];
+  int discard_checks;
 
   // counters as seen over one axi_clk cycle
   function automatic void seen_add(int index, int unsigned value);
@@ -284,9 +299,7 @@ module ibc_search_tb;
     for (int index = 0; index < 4; index++) begin
       if (axi_edge) seen_count[index] = 0;
       seen_add(index, counter_value[index]);
-      if (core_settle_edges > 0) seen_add(index, counter_stale[index]);
     end
-    if (core_settle_edges > 0) core_settle_edges--;
   endfunction
 
   function automatic string describe_read(int unsigned allowed [6], int count);
@@ -423,7 +436,7 @@ module ibc_search_tb;
       fail("reconstruction write accepted while the bench offered none");
       return;
     end
-    if (window.replaces(recon_addr)) begin
+    if (window.replaces(recon_addr, recon_strobe)) begin
       old = window.held[recon_addr[7]];
       foreach (flight[index]) begin
         if (flight[index].serial < write_queue[0].blocks_before && may_reference(flight[index], old)) begin
@@ -433,7 +446,8 @@ module ibc_search_tb;
       end
     end
     if (with_candidate) same_cycle_writes++;
-    window.write(recon_addr, recon_data);
+    strobe_writes[recon_strobe]++;
+    window.write(recon_addr, recon_strobe, recon_data);
     counter_value[COUNT_WRITES]++;
   endfunction
 
@@ -489,7 +503,8 @@ module ibc_search_tb;
     last = expected_pair_last.pop_front();
     serial = expected_pair_serial.pop_front();
     if (pred_data !== data) begin
-      fail($sformatf("block %0d prediction row pair differs: got %h, expected %h", serial, pred_data, data));
+      fail($sformatf("block %0d prediction row pair differs: got %h, expected %h%s", serial, pred_data, data,
+                     describe_block(serial, modelled[serial].winner() / 3)));
       return;
     end
     if (pred_last !== last) begin
@@ -500,13 +515,26 @@ module ibc_search_tb;
     settle(serial);
   endfunction
 
+  function automatic bit [4:0] core_outputs();
+    return {cand_ready, orig_ready, recon_ready, res_valid, pred_valid};
+  endfunction
+
   function automatic void core_edge();
     bit with_candidate;
-    if (!rst_n) begin
-      if (cand_ready || orig_ready || recon_ready || res_valid || pred_valid) begin
-        fail("core ready or valid output high while rst_n is low");
+    if (core_held) begin
+      if (core_outputs() != 0) begin
+        fail($sformatf("core ready or valid output high at edge %0d of the core reset: cand_ready orig_ready recon_ready res_valid pred_valid = %05b",
+                       rst_n ? core_high_edges : core_low_edges, core_outputs()));
       end
+      if (rst_n && core_high_edges == CORE_RESET_EDGE) core_held = 1'b0;
       return;
+    end
+    if (core_unknown) return;
+
+    // taken before the reset acts, and then discarded with the rest of the state
+    if (!rst_n) begin
+      discarded_kinds |= {cand_valid, orig_valid, recon_valid, res_ready, pred_ready} & core_outputs();
+      if (recon_valid && recon_ready) discarded_writes.push_back({recon_strobe, recon_addr});
     end
 
     // outputs hold until their transfer
@@ -697,12 +725,51 @@ module ibc_search_tb;
     read_seen = s_axi_arvalid && !s_axi_rvalid && !s_axi_arready;
   endfunction
 
+  // the core reset by edges that sample rst_n
+  function automatic void core_reset_edge();
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges == CORE_RESET_EDGE) begin
+        core_reset_effects();
+        core_held = 1'b1;
+        core_unknown = 1'b0;
+      end
+    end else if (core_held) begin
+      core_high_edges++;
+    end
+  endfunction
+
+  // core handshake outputs just after each rising edge, against their values just before the next
+  always @(posedge clk) begin
+    #(1ps);
+    core_outputs_after = core_outputs();
+    core_outputs_sampled = 1'b1;
+  end
+
+  // read into a variable first, because Verilator takes $realtime as $time inside the cast
+  function automatic int clock_phase_ps();
+    realtime now;
+    now = $realtime;
+    return int'((longint'(now * 1000.0) + period_ps - low_ps) % period_ps);
+  endfunction
+
+  always @(cand_ready, orig_ready, recon_ready, res_valid, pred_valid) begin
+    if (checking && clock_phase_ps() != 0) begin
+      fail($sformatf("core handshake output changed %0d ps after a rising edge of clk", clock_phase_ps()));
+    end
+  end
+
   always @(posedge clk) begin
     bit axi_rising;
     axi_rising = axi_clk;
     cycle++;
     if (checking) begin
       if (axi_rising) take_snapshot();
+      if (core_outputs_sampled && core_outputs() != core_outputs_after) begin
+        fail($sformatf("core handshake outputs changed between rising edges of clk, from %05b to %05b",
+                       core_outputs_after, core_outputs()));
+      end
+      core_reset_edge();
       core_edge();
       if (axi_rising) axi_edge();
       note_counters(axi_rising);
@@ -731,19 +798,22 @@ module ibc_search_tb;
     pred_waiting = 1'b0;
     window.reset_map();
     for (int index = 0; index < 4; index++) begin
-      if (core_settle_edges == 0) counter_stale[index] = counter_value[index];
       counter_value[index] = 0;
       seen_add(index, 0);
     end
-    core_settle_edges = CORE_SETTLE_CYCLES;
     core_flush = 1'b1;
   endfunction
 
   always @(negedge rst_n) begin
-    if (checking) core_reset_effects();
+    core_low_edges = 0;
+    discarded_writes.delete();
   end
 
-  always @(posedge rst_n) core_release_edge = cycle;
+  always @(posedge rst_n) begin
+    core_release_edge = cycle;
+    core_high_edges = 0;
+    if (checking && core_low_edges < CORE_RESET_EDGE) fail("bench: rst_n rose before the core reset acted");
+  end
 
   function automatic void axi_reset_effects();
     axi_epoch++;
@@ -773,8 +843,7 @@ module ibc_search_tb;
   // producers, driven between rising edges
   function automatic bit write_may_go(stimulus_write write);
     bit [1:0] old;
-    if (write.after_block >= 0 && !is_complete(write.after_block)) return 1'b0;
-    if (window.replaces(write.address)) begin
+    if (window.replaces(write.address, write.strobe)) begin
       old = window.held[write.address[7]];
       foreach (flight[index]) begin
         if (flight[index].serial < write.blocks_before && may_reference(flight[index], old)) return 1'b0;
@@ -788,7 +857,8 @@ module ibc_search_tb;
 
   function automatic bit block_may_start(stimulus_block block);
     if (cand_pause || axi_settle_edges > 0) return 1'b0;
-    if (recon_valid && window.replaces(recon_addr) && may_reference(block, window.held[recon_addr[7]])) begin
+    if (recon_valid && window.replaces(recon_addr, recon_strobe)
+        && may_reference(block, window.held[recon_addr[7]])) begin
       return 1'b0;
     end
     return 1'b1;
@@ -815,11 +885,13 @@ module ibc_search_tb;
     if (!recon_valid) begin
       if (idle_noise) begin
         recon_addr = source.next();
+        recon_strobe = source.next();
         recon_data = source.row_pair();
       end
       if (write_queue.size() > 0 && write_may_go(write_queue[0]) && !source.chance(write_gap)) begin
         recon_valid = 1'b1;
         recon_addr = write_queue[0].address;
+        recon_strobe = write_queue[0].strobe;
         recon_data = write_queue[0].data;
       end
     end
@@ -883,6 +955,9 @@ module ibc_search_tb;
     rready_percent = 100;
     idle_noise = 1'b1;
     cand_pause = 1'b0;
+    strobe_mix = 1'b0;
+    split_percent = 15;
+    empty_percent = 3;
     cand_position = 0;
     cand_fired = 1'b0;
     orig_fired = 1'b0;
@@ -906,6 +981,7 @@ module ibc_search_tb;
     last_result_edge = -1;
     last_pred_edge = -1;
     same_cycle_writes = 0;
+    for (int strobe = 0; strobe < 4; strobe++) strobe_writes[strobe] = 0;
     valid_results = 0;
     invalid_results = 0;
     for (int orient = 0; orient < 3; orient++) orient_wins[orient] = 0;
@@ -915,10 +991,8 @@ module ibc_search_tb;
     settle_enable = 1'b0;
     settle_lambda = LAMBDA_RESET;
     axi_settle_edges = 0;
-    core_settle_edges = 0;
     for (int index = 0; index < 4; index++) begin
       counter_value[index] = 0;
-      counter_stale[index] = 0;
       seen_count[index] = 1;
       snapshot_count[index] = 1;
       for (int entry = 0; entry < 6; entry++) begin
@@ -953,6 +1027,14 @@ module ibc_search_tb;
     core_epoch = 0;
     core_release_edge = 0;
     axi_release_edge = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_held = 1'b0;
+    core_unknown = 1'b0;
+    core_outputs_after = '0;
+    core_outputs_sampled = 1'b0;
+    discarded_kinds = '0;
+    discard_checks = 0;
 
     cand_valid = 1'b0;
     cand_data = '0;
@@ -960,6 +1042,7 @@ module ibc_search_tb;
     orig_data = '0;
     recon_valid = 1'b0;
     recon_addr = '0;
+    recon_strobe = '0;
     recon_data = '0;
     res_ready = 1'b0;
     pred_ready = 1'b0;
@@ -982,11 +1065,11 @@ module ibc_search_tb;
     axi_rst_n = 1'b0;
     #(100 * 1ps);
     checking = 1'b1;
-    core_reset_effects();
+    // the core's state is unknown until its reset acts
+    core_unknown = 1'b1;
+    core_low_edges = 0;
     axi_reset_effects();
     if (offer) begin
-      // offered from the first cycle, accepted once the resets end
-      queue_write(2'd0, 31, 3, source.row_pair());
       fork
         begin
           bit [31:0] data;
@@ -1005,7 +1088,16 @@ module ibc_search_tb;
         #((2 * axi_cycles * period_ps - 1) * 1ps);
         axi_rst_n = 1'b1;
       end
+      if (offer) begin
+        // offered once the reset has acted, accepted once it ends
+        wait_core_reset_acts();
+        queue_write(2'd0, 31, 3, source.row_pair());
+      end
     join
+  endtask
+
+  task automatic wait_core_reset_acts();
+    while (!core_held) @(negedge clk);
   endtask
 
   task automatic cycles(int count);
@@ -1086,9 +1178,9 @@ module ibc_search_tb;
   endfunction
 
   function automatic void queue_write(bit [1:0] ctu, int pair, int column, bit [255:0] data,
-                                      int after_block = -1);
+                                      bit [1:0] strobe = 2'b11);
     stimulus_write write;
-    write = new(ctu, pair, column, data, after_block, next_serial);
+    write = new(ctu, pair, column, strobe, data, next_serial);
     write_queue.push_back(write);
   endfunction
 
@@ -1096,16 +1188,32 @@ module ibc_search_tb;
   function automatic void queue_ctu(bit [1:0] ctu, int first_pair = 0, int last_pair = 31,
                                     int first_column = 0, int last_column = 3);
     int order[$];
+    bit [1:0] strobes[$];
     int pick;
     int unit;
     for (int pair = first_pair; pair <= last_pair; pair++) begin
-      for (int column = first_column; column <= last_column; column++) order.push_back(4 * pair + column);
+      for (int column = first_column; column <= last_column; column++) begin
+        if (strobe_mix && source.chance(split_percent)) begin
+          order.push_back(4 * pair + column);
+          strobes.push_back(2'b01);
+          order.push_back(4 * pair + column);
+          strobes.push_back(2'b10);
+        end else begin
+          order.push_back(4 * pair + column);
+          strobes.push_back(2'b11);
+        end
+        if (strobe_mix && source.chance(empty_percent)) begin
+          order.push_back(4 * pair + column);
+          strobes.push_back(2'b00);
+        end
+      end
     end
     while (order.size() > 0) begin
       pick = source.below(order.size());
       unit = order[pick];
+      queue_write(ctu, unit / 4, unit % 4, source.row_pair(), strobes[pick]);
       order.delete(pick);
-      queue_write(ctu, unit / 4, unit % 4, source.row_pair());
+      strobes.delete(pick);
     end
   endfunction
 
@@ -1415,6 +1523,8 @@ module ibc_search_tb;
     if (!engine_idle()) fail("output after the run had drained");
     $display("NOTE %0d cycles, %0d valid and %0d invalid results, winners plain %0d horizontal %0d vertical %0d, %0d writes in a candidate's cycle",
              cycle, valid_results, invalid_results, orient_wins[0], orient_wins[1], orient_wins[2], same_cycle_writes);
+    $display("NOTE writes by strobe: 11 %0d, 01 %0d, 10 %0d, 00 %0d", strobe_writes[3], strobe_writes[1], strobe_writes[2],
+             strobe_writes[0]);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1446,7 +1556,7 @@ module ibc_search_tb;
 
     // 8x8 block at (8, 0), original 10 against a reference of 7, vector (-8, 0), lambda 16
     scratch = new();
-    for (int pair = 0; pair < 4; pair++) scratch.write({2'd0, pair[4:0], 2'd0}, {32{8'd7}});
+    for (int pair = 0; pair < 4; pair++) scratch.write({2'd0, pair[4:0], 2'd0}, 2'b11, {32{8'd7}});
     candidate = '0;
     candidate.bx = 3'd1;
     candidate.ctu = 2'd0;
@@ -1465,11 +1575,32 @@ module ibc_search_tb;
         || scratch.reconstructed(2'd0, 1'b0, 0, 8)) begin
       fail("model: map of four written patches");
     end
-    scratch.write({2'd1, 5'd31, 2'd3}, '0);
-    scratch.write({2'd2, 5'd0, 2'd1}, '0);
+    scratch.write({2'd1, 5'd31, 2'd3}, 2'b11, '0);
+    scratch.write({2'd2, 5'd0, 2'd1}, 2'b11, '0);
     if (scratch.reconstructed(2'd0, 1'b0, 0, 0) || !scratch.reconstructed(2'd3, 1'b1, -48, 1)
         || scratch.reconstructed(2'd3, 1'b0, -48, 1) || !scratch.reconstructed(2'd1, 1'b0, 63, 63)) begin
       fail("model: map after a write of another CTU");
+    end
+
+    // strobes, one 8-column unit each
+    scratch = new();
+    scratch.write({2'd0, 5'd0, 2'd1}, 2'b01, {32{8'd3}});
+    if (!scratch.reconstructed(2'd0, 1'b0, 16, 0) || !scratch.reconstructed(2'd0, 1'b0, 23, 1)
+        || scratch.reconstructed(2'd0, 1'b0, 24, 0) || scratch.read(2'd0, 23, 1) != 3
+        || scratch.read(2'd0, 24, 0) != 0) begin
+      fail("model: write with strobe 01");
+    end
+    scratch.write({2'd0, 5'd0, 2'd1}, 2'b10, {32{8'd5}});
+    if (!scratch.reconstructed(2'd0, 1'b0, 31, 1) || scratch.read(2'd0, 16, 0) != 3
+        || scratch.read(2'd0, 31, 1) != 5) begin
+      fail("model: write with strobe 10 after one with 01");
+    end
+    if (scratch.replaces({2'd2, 5'd1, 2'd0}, 2'b00) || !scratch.replaces({2'd2, 5'd1, 2'd0}, 2'b10)) begin
+      fail("model: replacement by a write with and without strobes");
+    end
+    scratch.write({2'd2, 5'd0, 2'd1}, 2'b00, {32{8'd9}});
+    if (scratch.held[0] != 2'd0 || !scratch.reconstructed(2'd0, 1'b0, 20, 0) || scratch.read(2'd0, 20, 0) != 3) begin
+      fail("model: write with no strobe");
     end
   endtask
 
@@ -1478,51 +1609,88 @@ module ibc_search_tb;
   bit [1:0] offer_ctu;
   bit [4:0] axi_fall_outputs;
 
-  task automatic core_reset_now(int low_cycles, bit offer);
+  // rst_n low for low_cycles periods less 1 ps, plus late_ps; the rise never lands on a rising edge
+  task automatic core_reset_now(int low_cycles, bit offer, int late_ps = 0);
     stimulus_block block;
-    core_fall_outputs |= {cand_ready, orig_ready, recon_ready, res_valid, pred_valid};
+    int low_time;
+    low_time = low_cycles * period_ps - 1 + late_ps;
+    if ((clock_phase_ps() + low_time) % period_ps == 0) low_time++;
+    core_fall_outputs |= core_outputs();
     rst_n = 1'b0;
-    #(1ps);
-    if (cand_ready || orig_ready || recon_ready || res_valid || pred_valid) begin
-      fail("a core ready or valid output stayed high as rst_n fell");
-    end
-    if (offer) begin
-      // the map is clear now, so references to samples written before the reset are invalid
-      queue_write(offer_ctu, source.below(32), source.below(4), source.row_pair());
-      block = new(source.below(8), source.below(8), 1'b0, 1'b0, offer_ctu, 1'b0);
-      for (int index = 0; index < 8; index++) block.add_at(source.between(0, 56), source.between(0, 24));
-      block.random_original(source);
-      queue_block(block);
-    end
-    #((low_cycles * period_ps - 1) * 1ps);
-    rst_n = 1'b1;
+    fork
+      #(low_time * 1ps) rst_n = 1'b1;
+      if (offer) begin
+        // the map is clear now, so references to samples written before the reset are invalid
+        wait_core_reset_acts();
+        write_gap = 0;
+        cand_gap = 0;
+        queue_write(offer_ctu, source.below(32), source.below(4), source.row_pair());
+        block = new(source.below(8), source.below(8), 1'b0, 1'b0, offer_ctu, 1'b0);
+        for (int index = 0; index < 8; index++) block.add_at(source.between(0, 56), source.between(0, 24));
+        block.random_original(source);
+        queue_block(block);
+      end
+    join
     if (offer) expect_ready_after_reset(shadow_enable);
   endtask
 
-  // a write and a candidate offered across the end of rst_n are accepted within the deadline
+  // edge R1 samples rst_n high; a write offered across the rise is taken at R4, a candidate at R4 or R5
   task automatic expect_ready_after_reset(bit candidate);
     longint first_write;
     longint first_candidate;
     first_write = -1;
     first_candidate = -1;
-    repeat (READY_DEADLINE + 1) begin
+    repeat (CORE_RESET_EDGE + 3) begin
       @(negedge clk);
       if (first_write < 0 && last_write_edge > core_release_edge) first_write = last_write_edge;
       if (first_candidate < 0 && last_cand_edge > core_release_edge) first_candidate = last_cand_edge;
     end
-    if (first_write < 0 || first_write > core_release_edge + READY_DEADLINE) begin
-      fail("write offered across the end of rst_n not accepted within 4 cycles");
+    if (first_write != core_release_edge + CORE_RESET_EDGE + 1) begin
+      fail($sformatf("write offered across the end of rst_n taken at edge R%0d, expected R%0d",
+                     first_write < 0 ? -1 : first_write - core_release_edge, CORE_RESET_EDGE + 1));
     end
-    if (candidate && (first_candidate < 0 || first_candidate > core_release_edge + READY_DEADLINE)) begin
-      fail("candidate offered across the end of rst_n not accepted within 4 cycles");
+    if (candidate && (first_candidate < core_release_edge + CORE_RESET_EDGE + 1
+                      || first_candidate > core_release_edge + CORE_RESET_EDGE + 2)) begin
+      fail($sformatf("candidate offered across the end of rst_n taken at edge R%0d, expected R%0d or R%0d",
+                     first_candidate < 0 ? -1 : first_candidate - core_release_edge,
+                     CORE_RESET_EDGE + 1, CORE_RESET_EDGE + 2));
     end
   endtask
 
-  // rst_n falls tenths/10 of a period after a rising edge of clk
-  task automatic core_reset(int low_cycles, int tenths, bit offer);
+  // rst_n falls fall_ps after a rising edge of clk
+  task automatic core_reset(int low_cycles, int fall_ps, bit offer, int late_ps = 0);
     @(posedge clk);
-    #((period_ps * tenths / 10) * 1ps);
-    core_reset_now(low_cycles, offer);
+    #(fall_ps * 1ps);
+    core_reset_now(low_cycles, offer, late_ps);
+  endtask
+
+  // a write taken at edge 1 or 2 of the last core reset marks nothing: its unit is the one
+  // missing from an 8x8 reference whose other three row pairs are written after the reset
+  task automatic check_discarded_write();
+    write_address_t target;
+    bit [1:0] strobe;
+    int unit;
+    int top;
+    stimulus_block block;
+    if (discarded_writes.size() == 0) return;
+    target = discarded_writes[0][8:0];
+    strobe = discarded_writes[0][10:9];
+    if (strobe == 2'b00) return;
+    unit = 2 * target.column + (strobe[0] ? 0 : 1);
+    if (window.held[target.ctu[0]] == target.ctu && window.marked[target.ctu[0]][target.pair][unit]) return;
+    top = target.pair > 28 ? 28 : target.pair;
+    for (int pair = top; pair < top + 4; pair++) begin
+      if (pair != target.pair
+          && !(window.held[target.ctu[0]] == target.ctu && window.marked[target.ctu[0]][pair][unit])) begin
+        queue_write(target.ctu, pair, target.column, source.row_pair(), unit[0] ? 2'b10 : 2'b01);
+      end
+    end
+    wait_writes();
+    block = new(source.below(8), source.below(8), 1'b0, 1'b0, target.ctu, 1'b0);
+    block.add_at(8 * unit, 2 * top);
+    block.random_original(source);
+    queue_block(block);
+    discard_checks++;
   endtask
 
   task automatic axi_reset_now(int low_cycles, bit offer);
@@ -1829,12 +1997,229 @@ module ibc_search_tb;
     pred_ready_percent = 100;
   endtask
 
+  // the model's verdict on one candidate, against what the case was built for
+  function automatic void expect_validity(int serial, int index, bit plain, bit horizontal, bit vertical);
+    block_model block;
+    block = modelled[serial];
+    if (block.valid[index][0] != plain || block.valid[index][1] != horizontal || block.valid[index][2] != vertical) begin
+      fail($sformatf("bench: block %0d candidate %0d judged %0d%0d%0d by the model, the case expects %0d%0d%0d",
+                     serial, index, block.valid[index][0], block.valid[index][1], block.valid[index][2],
+                     plain, horizontal, vertical));
+    end
+  endfunction
+
+  // CTUs 4, 5 and 6 of the count; the first write of CTU 6 replaces CTU 4 in half 0
+  task automatic case_r14_first_write_after_prediction();
+    stimulus_block block;
+    bit [255:0] rows [8];
+    block_model model;
+    int serial;
+    $display("CASE R14 first write of CTU 6 held back until the last prediction row pair of a CTU 5 block reading CTU 4");
+    drain();
+    for (int pair = 0; pair < 8; pair++) begin
+      rows[pair] = source.row_pair();
+      queue_write(2'd0, pair, 0, rows[pair]);
+    end
+    queue_ctu(2'd0, 0, 7, 1, 3);
+    queue_ctu(2'd0, 8, 31);
+    queue_random_blocks(2'd0, 1'b1, 4, 80);
+    queue_ctu(2'd1);
+    queue_random_blocks(2'd1, 1'b1, 4, 80);
+    drain();
+
+    // last block of CTU 5, 16x16 at (48, 48), reading columns -64 to -49 and rows 0 to 15
+    pred_ready_percent = 0;
+    block = new(6, 6, 1'b1, 1'b1, 2'd1, 1'b1);
+    block.add(-112, -48);
+    for (int count = 0; count < 3; count++) add_random_candidate(block, 80);
+    copy_candidate(block, 0, ORIENT_PLAIN, 0);
+    queue_block(block);
+    serial = block.serial;
+    while (!results_left.exists(serial) || results_left[serial] > 0 || !costed[serial]) @(negedge clk);
+    if (pairs_left[serial] != 8) fail("bench: prediction row pairs taken while pred_ready was low");
+
+    queue_write(2'd2, 0, 0, source.row_pair());
+    repeat (60) begin
+      @(negedge clk);
+      if (recon_valid) fail("bench: the first write of CTU 6 offered before the prediction of the CTU 5 block");
+    end
+    if (!pred_valid) fail("no prediction row pair offered while pred_ready was held low");
+    pred_ready_percent = 100;
+    wait_complete(serial);
+    wait_writes();
+    if (last_write_edge <= complete_edge[serial]) fail("bench: the first write of CTU 6 taken before the last prediction row pair");
+
+    model = modelled[serial];
+    expect_validity(serial, 0, 1'b1, 1'b0, 1'b0);
+    if (model.winner() != 0) fail("bench: the CTU 4 reference did not win its block");
+    for (int pair = 0; pair < 8; pair++) begin
+      if (model.prediction(pair) != rows[pair]) fail($sformatf("bench: prediction row pair %0d is not CTU 4's samples", pair));
+    end
+
+    // the rest of CTU 6, with blocks reading CTU 5
+    queue_ctu(2'd2, 0, 0, 1, 3);
+    queue_ctu(2'd2, 1, 31);
+    queue_random_blocks(2'd2, 1'b1, 4, 80);
+    drain();
+  endtask
+
+  // CTU 7 of the count, index 3 in half 1
+  task automatic case_r16_write_strobes();
+    bit [1:0] ctu;
+    stimulus_block block;
+    $display("CASE R16 write strobes: block A at (0, 0) written with 01, block B at (8, 0) reading it");
+    drain();
+    ctu = 2'd3;
+    for (int pair = 0; pair < 4; pair++) queue_write(ctu, pair, 0, source.row_pair(), 2'b01);
+    wait_writes();
+    block = new(1, 0, 1'b0, 1'b0, ctu, 1'b0);
+    block.add(-8, 0);
+    block.add(-4, 0);
+    block.add(0, 0);
+    copy_candidate(block, 0, ORIENT_PLAIN, 2);
+    queue_block(block);
+    drain();
+    expect_validity(block.serial, 0, 1'b1, 1'b1, 1'b0);
+    expect_validity(block.serial, 1, 1'b0, 1'b0, 1'b0);
+    expect_validity(block.serial, 2, 1'b0, 1'b0, 1'b0);
+
+    $display("CASE R16 write strobes: block B's half-patches written with 10");
+    for (int pair = 0; pair < 4; pair++) queue_write(ctu, pair, 0, source.row_pair(), 2'b10);
+    wait_writes();
+    block = new(1, 0, 1'b0, 1'b0, ctu, 1'b0);
+    block.add(-4, 0);
+    block.add(-8, 0);
+    block.add(0, 0);
+    copy_candidate(block, 0, ORIENT_HORIZONTAL, 2);
+    queue_block(block);
+    block = new(2, 0, 1'b1, 1'b0, ctu, 1'b0);
+    block.add(-16, 0);
+    block.add(-12, 0);
+    copy_candidate(block, 0, ORIENT_PLAIN, 2);
+    queue_block(block);
+    drain();
+    expect_validity(block.serial - 1, 0, 1'b1, 1'b1, 1'b0);
+    expect_validity(block.serial, 0, 1'b1, 1'b1, 1'b0);
+    expect_validity(block.serial, 1, 1'b0, 1'b0, 1'b0);
+
+    // rows 16 to 23: columns 40 to 47 with 10, 48 to 63 with 11, 16 to 31 with 00
+    $display("CASE R16 write strobes: 10 alone, 11 and 00");
+    for (int pair = 8; pair < 12; pair++) begin
+      queue_write(ctu, pair, 2, source.row_pair(), 2'b10);
+      queue_write(ctu, pair, 3, source.row_pair(), 2'b11);
+      queue_write(ctu, pair, 1, source.row_pair(), 2'b00);
+    end
+    wait_writes();
+    block = new(4, 2, 1'b0, 1'b0, ctu, 1'b0);
+    block.add_at(40, 16);
+    block.add_at(32, 16);
+    block.add_at(36, 16);
+    block.add_at(44, 16);
+    block.add_at(48, 16);
+    block.add_at(56, 16);
+    block.add_at(16, 16);
+    block.add_at(24, 16);
+    copy_candidate(block, 3, ORIENT_PLAIN, 2);
+    queue_block(block);
+    drain();
+    for (int index = 0; index < 8; index++) begin
+      bit valid;
+      valid = index == 0 || index == 3 || index == 4 || index == 5;
+      expect_validity(block.serial, index, valid, valid, 1'b0);
+    end
+
+    // samples and map stay as they were, and the half keeps its CTU index
+    $display("CASE R16 write strobes: 00 over written samples, and 00 of the next CTU of the half");
+    for (int pair = 8; pair < 12; pair++) queue_write(ctu, pair, 3, source.row_pair(), 2'b00);
+    queue_write(ctu ^ 2'd2, 0, 0, source.row_pair(), 2'b00);
+    wait_writes();
+    if (window.held[1] != ctu) fail("bench: a write with no strobe moved the CTU index of half 1");
+    block = new(0, 3, 1'b1, 1'b0, ctu, 1'b0);
+    block.add_at(48, 16);
+    block.add_at(0, 0);
+    block.add_at(16, 16);
+    copy_candidate(block, 0, ORIENT_PLAIN, 0);
+    queue_block(block);
+    drain();
+    expect_validity(block.serial, 0, 1'b1, 1'b0, 1'b0);
+    expect_validity(block.serial, 1, 1'b1, 1'b0, 1'b1);
+    expect_validity(block.serial, 2, 1'b0, 1'b0, 1'b0);
+    if (modelled[block.serial].winner() != 0) fail("bench: the reference under the writes with no strobe did not win");
+  endtask
+
+  // a 1920x1080 picture is 30 CTUs by 17 rows; the count restarts at a core reset and nowhere else
+  task automatic case_r15_picture_boundary();
+    int area_x [4];
+    int area_y [4];
+    stimulus_block block;
+    bit [1:0] ctu;
+    bit left;
+    int unit;
+    int top;
+    $display("CASE R15 CTU index running through a picture of 510 CTUs");
+    drain();
+    core_reset(8, source.between(1, period_ps - 1), 1'b0);
+    for (int count = 0; count < 510; count++) begin
+      ctu = 2'(count);
+      left = count % 30 != 0;
+
+      // one 8x8 area for each CTU; CTU 508 writes the area that the next picture's first candidate reads
+      unit = count == 508 ? 2 : source.below(8);
+      top = count == 508 ? 0 : 4 * source.below(8);
+      area_x[ctu] = 8 * unit;
+      area_y[ctu] = 2 * top;
+      for (int pair = top; pair < top + 4; pair++) begin
+        queue_write(ctu, pair, unit / 2, source.row_pair(), unit % 2 == 0 ? 2'b01 : 2'b10);
+      end
+
+      // its own area, the left CTU's, and the area of the CTU two back, sent once the CTU is written
+      if (count % 8 == 7 || count % 30 == 0) begin
+        wait_writes();
+        block = new(source.below(8), source.below(8), 1'b0, 1'b0, ctu, left);
+        block.add_at(area_x[ctu], area_y[ctu]);
+        if (count > 0) block.add_at(area_x[ctu - 2'd1] - 64, area_y[ctu - 2'd1]);
+        if (count > 1) block.add_at(area_x[ctu ^ 2'd2], area_y[ctu ^ 2'd2]);
+        copy_candidate(block, source.below(block.count), ORIENT_PLAIN, 2);
+        queue_block(block);
+      end
+    end
+    drain();
+    if (window.held[0] != 2'd0 || !window.area_reconstructed(2'd0, 1'b0, 16, 0, 8, 8)) begin
+      fail("bench: CTU 508 does not hold the area that the next picture's first candidate reads");
+    end
+
+    // CTU 510 has index 2 and no left neighbour; its candidate reads columns 16 to 23 of rows 0 to 7
+    $display("CASE R15 first CTU of the next picture, before its writes and while other patches are written");
+    ctu = 2'(510);
+    for (int step = 0; step < 6; step++) begin
+      case (step)
+        1: queue_write(ctu, 0, 0, source.row_pair());
+        2: queue_write(ctu, 1, 1, source.row_pair(), 2'b10);
+        3: queue_write(ctu, 4, 1, source.row_pair());
+        4: queue_write(ctu, 2, 1, source.row_pair(), 2'b00);
+        5: for (int pair = 0; pair < 4; pair++) queue_write(ctu, pair, 1, source.row_pair(), 2'b01);
+        default: ;
+      endcase
+      wait_writes();
+      block = new(0, 0, 1'b0, 1'b0, ctu, 1'b0);
+      block.add(16, 0);
+      if (step == 5) copy_candidate(block, 0, ORIENT_HORIZONTAL, 2);
+      else block.random_original(source);
+      queue_block(block);
+      drain();
+      expect_validity(block.serial, 0, step == 5, step == 5, 1'b0);
+    end
+  endtask
+
   task automatic test_review();
     enable_engine();
     case_r5_stale_halves();
     case_r1_eight_row_blocks();
     case_r3_vertical_odd_rows();
     case_r4_last_pass_winner();
+    case_r14_first_write_after_prediction();
+    case_r16_write_strobes();
+    case_r15_picture_boundary();
   endtask
 
   task automatic test_writes();
@@ -1986,7 +2371,7 @@ module ibc_search_tb;
     enable_engine();
     set_lambda(40);
     for (int round = 0; round < 8; round++) begin
-      $display("CASE R9 core reset in mid-traffic, round %0d", round);
+      $display("CASE R17 core reset in mid-traffic, round %0d", round);
       queue_ctu(2'(round), 0, 15);
       wait_writes();
       offer_ctu = 2'(round);
@@ -2017,10 +2402,11 @@ module ibc_search_tb;
         end while (!(round == 0 ? cand_ready : round == 1 ? orig_ready : round == 2 ? recon_ready
                      : round == 3 ? res_valid : pred_valid) && waited < 2000);
         #((period_ps / 10 + 20 * round) * 1ps);
-        core_reset_now(8 + round % 3, 1'b1);
+        core_reset_now(8 + round % 3, 1'b1, source.below(period_ps));
       end else begin
-        core_reset(8 + round % 3, 1 + round % 4 + (round / 4) * 5, 1'b1);
+        core_reset(8 + round % 3, source.between(1, period_ps - 1), 1'b1, source.below(period_ps));
       end
+      check_discarded_write();
       rready_percent = 100;
       if (round % 2 == 1) begin
         while (!read_done) @(negedge clk);
@@ -2035,7 +2421,11 @@ module ibc_search_tb;
       read_counters();
     end
     $display("NOTE outputs high at the falls of rst_n: cand_ready orig_ready recon_ready res_valid pred_valid = %05b", core_fall_outputs);
+    $display("NOTE transfers at edges 1 and 2 of the core reset: candidate row-pair write result prediction = %05b, %0d discarded writes checked",
+             discarded_kinds, discard_checks);
     if (core_fall_outputs != 5'b11111) fail("rst_n never fell while one of the core's ready or valid outputs was high");
+    if (discarded_kinds[4:2] != 3'b111) fail("no candidate, row pair or write was taken at edge 1 or 2 of a core reset");
+    if (discard_checks == 0) fail("no write taken at edge 1 or 2 of a core reset was checked");
   endtask
 
   task automatic test_reset_axi();
@@ -2151,7 +2541,7 @@ module ibc_search_tb;
     drain();
     writes = 64;
 
-    $display("CASE core reset at its minimum around counter reads");
+    $display("CASE R17 core reset at its minimum around counter reads");
     for (int phase = 0; phase < 8; phase++) begin
       queue_random_blocks(2'd0, 1'b0, 2, 60);
       queue_write(2'd0, 16 + phase, 0, source.row_pair());
@@ -2172,13 +2562,15 @@ module ibc_search_tb;
       @(posedge clk);
       #((period_ps * 3 / 10) * 1ps);
       rst_n = 1'b0;
-      #(1ps);
-      queue_random_blocks(2'd0, 1'b0, 1, 50);
-      queue_write(2'd0, 24 + phase, 1, source.row_pair());
       fork
         begin
           #((8 * period_ps - 1) * 1ps);
           rst_n = 1'b1;
+        end
+        begin
+          wait_core_reset_acts();
+          queue_random_blocks(2'd0, 1'b0, 1, 50);
+          queue_write(2'd0, 24 + phase, 1, source.row_pair());
         end
         begin
           cycles(4 + phase);
@@ -2243,6 +2635,7 @@ module ibc_search_tb;
         end
         begin
           cycles(3);
+          wait_core_reset_acts();
           queue_write(2'd1, variant, 0, source.row_pair());
           axi_read(ADDRESS_ID, data);
         end
@@ -2580,6 +2973,7 @@ module ibc_search_tb;
     bit [1:0] ctu;
     bit left;
     stimulus_block block;
+    strobe_mix = 1'b1;
     enable_engine();
     set_lambda(source.below(1024));
     for (int step = 0; step < 8; step++) begin
@@ -2604,7 +2998,11 @@ module ibc_search_tb;
           1: set_lambda(source.below(1024));
           2: read_counters();
           3: axi_write(ADDRESS_STATUS, 32'h2);
-          4: if (source.chance(25)) core_reset(8 + source.below(4), source.chance(50) ? 2 : 8, 1'b0);
+          4: begin
+            if (source.chance(25)) begin
+              core_reset(8 + source.below(4), source.between(1, period_ps - 1), 1'b0, source.below(period_ps));
+            end
+          end
           default: cycles(source.below(60));
         endcase
       end

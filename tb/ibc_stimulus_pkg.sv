@@ -144,18 +144,18 @@ package ibc_stimulus_pkg;
   // one reconstruction write
   class stimulus_write;
     bit [8:0] address;
+    bit [1:0] strobe;
     bit [255:0] data;
-    int after_block;
     int blocks_before;
 
-    function new(bit [1:0] ctu, int pair, int column, bit [255:0] data, int after_block, int blocks_before);
+    function new(bit [1:0] ctu, int pair, int column, bit [1:0] strobe, bit [255:0] data, int blocks_before);
       write_address_t target;
       target.ctu = ctu;
       target.pair = pair[4:0];
       target.column = column[1:0];
       address = target;
+      this.strobe = strobe;
       this.data = data;
-      this.after_block = after_block;
       this.blocks_before = blocks_before;
     endfunction
   endclass
