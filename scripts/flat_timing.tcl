@@ -1,0 +1,183 @@
+# sta -no_init -exit scripts/flat_timing.tcl, one mode and one corner a session
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set lane_netlist $::env(FLAT_LANE_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set lane_spef $::env(FLAT_LANE_SPEF)
+set name "$mode $corner"
+set failures 0
+
+proc verdict {passed item text} {
+  puts "[expr {$passed ? "PASS" : "FAIL"}] flat_timing $item: $text"
+  if {!$passed} { incr ::failures }
+}
+
+proc finish {} {
+  puts "flat_timing $::name: $::failures failed"
+  exit [expr {$::failures > 0}]
+}
+
+# reports print a name with its brackets escaped or not, and get_pins takes them as a pattern
+proc exact_pin {name} {
+  set plain [string map {\\[ [ \\] ]} $name]
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $plain]]
+}
+
+foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef] {
+  if {![file exists $file]} {
+    verdict 0 "inputs $name" "$file not found"
+  }
+}
+if {$failures} { finish }
+file mkdir $reports
+
+# design
+source [file dirname [info script]]/../flow/common/kit.tcl
+foreach file [kit_liberty_files $corner] {
+  read_liberty $file
+}
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design ibc_search
+
+set missing {}
+set physical 0
+# A cell that no Liberty defines is linked as an empty module, so every instance but the lanes
+# must have a Liberty cell.
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] eq "ibc_lane" || [get_property $cell liberty_cell] ni {"" NULL}} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
+    incr physical
+  } else {
+    lappend missing [get_full_name $cell]
+  }
+}
+set lanes [get_cells -filter "ref_name == ibc_lane" *]
+verdict [expr {![llength $missing] && [llength $lanes] == 8}] "link $name" \
+  "[llength $lanes] lane netlists linked, [llength $missing] leaf cells without Liberty [lrange $missing 0 4]\
+  ($physical physical cells without Liberty aside)"
+
+# constraints, as signed off at each level
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc constraints/ibc_search.sdc
+set_propagated_clock [all_clocks]
+# The lanes' own SDC gives the macros 10% for their typical-only view; the top's SDC has no macro.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+# parasitics, the lane's once for each copy
+read_spef $top_spef
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $lane_spef
+}
+report_parasitic_annotation -report_unannotated > $reports/${mode}_${corner}_annotation.rpt
+set file [open $reports/${mode}_${corner}_annotation.rpt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set section ""
+set drivers [dict create unannotated {} partially {}]
+set unparsed {}
+foreach line $lines {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> kind]} {
+    set section [lindex $kind 0]
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+    dict lappend drivers $section $pin
+  } elseif {$section ne "partially" || ![regexp {^  \S+$} $line]} {
+    lappend unparsed $line
+  }
+}
+
+# a driver whose net has no load is not extracted
+set loaded 0
+foreach pin [lrange [dict get $drivers unannotated] 0 1999] {
+  set driver [exact_pin $pin]
+  if {![llength $driver] || [llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} { incr loaded }
+}
+set unannotated [llength [dict get $drivers unannotated]]
+if {$unannotated > 2000} { set loaded $unannotated }
+set partially [llength [dict get $drivers partially]]
+verdict [expr {$loaded == 0 && $partially == 0 && ![llength $unparsed]}] "parasitics $name" \
+  "[llength $lanes] lane copies read with -path; drivers unannotated $unannotated, of them with a load $loaded; partially unannotated $partially; unparsed lines [llength $unparsed]"
+
+# unclocked registers and unconstrained endpoints would hide paths
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $reports/${mode}_${corner}_check_setup.rpt
+verdict [expr {[file size $reports/${mode}_${corner}_check_setup.rpt] == 0}] "clocked $name" \
+  "check_setup [expr {[file size $reports/${mode}_${corner}_check_setup.rpt] ? "reports points" : "is clean"}]"
+
+# The reset synchronisers' first stages have only the set_max_delay from their reset port, which
+# check_setup counts as unconstrained, so endpoints fed by nothing else are set aside.
+check_setup -verbose -unconstrained_endpoints > $reports/${mode}_${corner}_unconstrained.rpt
+set file [open $reports/${mode}_${corner}_unconstrained.rpt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set reset_only 0
+set open_ends {}
+foreach line $lines {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+    lappend open_ends "unparsed '$line'"
+    continue
+  }
+  set pin [exact_pin $endpoint]
+  set sources {}
+  if {[llength $pin]} {
+    set sources [lsort -unique [lmap source [get_fanin -to $pin -startpoints_only -flat] {get_full_name $source}]]
+  }
+  if {[llength $sources] && [llength [lsearch -all -inline -not -regexp $sources {^(rst_n|axi_rst_n)$}]] == 0} {
+    incr reset_only
+  } else {
+    lappend open_ends $endpoint
+  }
+}
+verdict [expr {![llength $open_ends]}] "constrained $name" \
+  "[llength $open_ends] unconstrained endpoints [lrange $open_ends 0 4]\
+  ($reset_only fed by a reset port alone aside)"
+
+# slack: setup at the slow corner, hold at both
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_hold.rpt
+foreach {check side} {setup max hold min} {
+  set wns [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  set text [format "WNS %+.1f ps, TNS %.1f ps" $wns $tns]
+  if {$check eq "setup" && $corner ne "slow"} {
+    puts "flat_timing $check $name: $text, not judged at this corner"
+    continue
+  }
+  verdict [expr {$wns >= 0}] "$check $name" $text
+}
+
+# crossing registers: clock arrival at the capturing register against the launching one
+proc clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate lib_pin_name] in {CLK clk}} { return $candidate }
+  }
+  return ""
+}
+
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set skews {}
+  set unread 0
+  foreach end $ends {
+    set launch [clock_pin [get_property $end startpoint]]
+    set capture [clock_pin [$end pin]]
+    if {$launch eq "" || $capture eq ""} {
+      incr unread
+      continue
+    }
+    lappend skews [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+  }
+  if {![llength $skews] || $unread} {
+    verdict 0 "crossing $from to $to $name" "[llength $ends] paths, $unread without a register clock pin at an end"
+    continue
+  }
+  puts [format "flat_timing crossing %s to %s %s: %d endpoints, capture minus launch clock arrival %+.1f to %+.1f ps" \
+    $from $to $name [llength $skews] [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+}
+
+finish
