@@ -26,3 +26,25 @@ $(EARLY_SEARCH_NETLIST): $(EARLY_SEARCH_RTL) constraints/ibc_search.sdc flow/ibc
 
 early-ibc_search: $(EARLY_SEARCH_NETLIST)
 	$(SIGNOFF) run signoff/ibc_search.toml --early $< -j $(JOBS) --out build/signoff-early/ibc_search
+
+# whole sign-off: both levels to GDS, signoff run at each, then the project's own checks
+# Every item runs, whatever failed before it, and the target fails if any item failed. Only
+# SIGNOFF PASS counts as a pass of a level.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_ITEMS := lane-views signoff-ibc_lane search-final signoff-ibc_search \
+  scan-shift-lane scan-shift-top fourstate flat-timing port-clock lane-utilisation-check top-floorplan vt-mix ir-sum \
+  checks-bad
+
+.PHONY: signoff signoff-ibc_lane signoff-ibc_search
+
+signoff:
+	STEP_LOGS=$(SIGNOFF_LOGS) STEP_TAIL=0 scripts/ci.sh $(SIGNOFF_ITEMS)
+
+signoff-ibc_lane: lane-views
+signoff-ibc_search: search-final
+
+signoff-ibc_lane signoff-ibc_search: signoff-%:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$* > $(SIGNOFF_LOGS)/$*.run 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/$*.run; \
+	  [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_LOGS)/$*.run | grep -q '^SIGNOFF PASS'
