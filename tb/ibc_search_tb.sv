@@ -2426,6 +2426,47 @@ module ibc_search_tb;
     if (core_fall_outputs != 5'b11111) fail("rst_n never fell while one of the core's ready or valid outputs was high");
     if (discarded_kinds[4:2] != 3'b111) fail("no candidate, row pair or write was taken at edge 1 or 2 of a core reset");
     if (discard_checks == 0) fail("no write taken at edge 1 or 2 of a core reset was checked");
+
+    case_map_reset_units();
+  endtask
+
+  // CTUs 0 and 1 after a core reset are written but for one row pair in four, and each 8x8
+  // reference misses exactly one unit, so every unit that the reset clears decides a result
+  task automatic case_map_reset_units();
+    stimulus_block block;
+    int references[$];
+    int unit;
+    int top;
+    $display("CASE core reset clears every unit of both map halves");
+    for (int phase = 0; phase < 4; phase++) begin
+      drain();
+      core_reset(8, source.between(1, period_ps - 1), 1'b0, source.below(period_ps));
+      for (int half = 0; half < 2; half++) begin
+        for (int pair = 0; pair < 32; pair++) begin
+          if (pair % 4 == phase) continue;
+          for (int column = 0; column < 4; column++) queue_write(2'(half), pair, column, source.row_pair());
+        end
+      end
+      wait_writes();
+      for (int half = 0; half < 2; half++) begin
+        for (int pair = phase; pair < 32; pair += 4) begin
+          for (int column = 0; column < 8; column++) references.push_back(8 * pair + column);
+        end
+        while (references.size() > 0) begin
+          block = new(source.below(8), source.below(8), 1'b0, 1'b0, 2'(half), 1'b0);
+          for (int count = 0; count < 8 && references.size() > 0; count++) begin
+            unit = references.pop_front();
+            top = unit / 8 - source.below(4);
+            if (top < 0) top = 0;
+            if (top > 28) top = 28;
+            block.add_at(8 * (unit % 8), 2 * top, references.size() == 0 || count == 7);
+          end
+          block.random_original(source);
+          queue_block(block);
+        end
+      end
+      drain();
+    end
   endtask
 
   task automatic test_reset_axi();
