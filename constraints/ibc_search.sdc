@@ -58,8 +58,8 @@ set_output_delay {*}$outside -max 355 [get_ports orig_ready]
 set_output_delay {*}$outside -min 0 [get_ports orig_ready]
 
 # reconstruction writes
-set_input_delay {*}$outside -max 445 [get_ports {recon_valid recon_addr[*] recon_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {recon_valid recon_addr[*] recon_data[*]}]
+set_input_delay {*}$outside -max 445 [get_ports {recon_valid recon_addr[*] recon_strobe[*] recon_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {recon_valid recon_addr[*] recon_strobe[*] recon_data[*]}]
 set_output_delay {*}$outside -max 355 [get_ports recon_ready]
 set_output_delay {*}$outside -min 0 [get_ports recon_ready]
 
@@ -94,9 +94,9 @@ set_output_delay {*}$register_side -max 890 $axi_outputs
 set_output_delay {*}$register_side -min 0 $axi_outputs
 
 # asynchronous resets
-# rst_n changes at any time and is synchronized inside, and it also forces the
-# core's ready and valid outputs low combinationally, so its delay is bounded
-# to one core cycle from the port instead of being timed against clk
+# rst_n changes at any time and reaches only the first stage of its synchronizer,
+# so its delay is bounded to one core cycle from the port instead of being timed
+# against clk
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
 # no hold relation exists between the asynchronous rst_n and either clock
 set_false_path -hold -from [get_ports rst_n]

@@ -4,7 +4,10 @@
 SEARCH_BUILD := build/ibc_search
 SEARCH_LANE_VIEWS ?= build/ibc_lane/views
 # the lane's own sources stay out: it enters as a block
-SEARCH_RTL ?= rtl/ibc_pkg.sv $(filter-out rtl/ibc_pkg.sv rtl/ibc_lane%.sv rtl/ibc_sram_128x64.sv,$(sort $(wildcard rtl/*.sv)))
+# SEARCH_RTL_DIR=build/ibc_search/rtl synthesizes the committed RTL that search-rtl-head extracts.
+SEARCH_RTL_DIR ?= rtl
+SEARCH_RTL ?= $(SEARCH_RTL_DIR)/ibc_pkg.sv $(filter-out $(SEARCH_RTL_DIR)/ibc_pkg.sv $(SEARCH_RTL_DIR)/ibc_lane%.sv \
+  $(SEARCH_RTL_DIR)/ibc_sram_128x64.sv,$(sort $(wildcard $(SEARCH_RTL_DIR)/*.sv)))
 SEARCH_THREADS ?= 4
 SEARCH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SEARCH_ORFS := $(SEARCH_BUILD)/orfs
@@ -24,8 +27,15 @@ SEARCH_INPUTS_place := $(SEARCH_BUILD)/4_scan.odb flow/ibc_search/place.tcl flow
 SEARCH_INPUTS_groute := $(SEARCH_BUILD)/5_place.odb flow/ibc_search/groute.tcl flow/common/kit.tcl
 SEARCH_SETTINGS_synth := $(SEARCH_DONT_USE) $(SEARCH_RTL)
 
-.PHONY: search-synth search-floorplan search-pdn search-scan search-place search-groute \
+.PHONY: search-rtl-head search-synth search-floorplan search-pdn search-scan search-place search-groute \
   search-check search-early search-images search-always
+
+# the RTL committed at HEAD, without changes in the working tree
+search-rtl-head:
+	rm -rf $(SEARCH_BUILD)/rtl
+	mkdir -p $(SEARCH_BUILD)
+	git archive HEAD rtl | tar -x -C $(SEARCH_BUILD)
+	git rev-parse --short HEAD > $(SEARCH_BUILD)/rtl/commit.txt
 
 search-synth: $(SEARCH_BUILD)/1_synth.v
 search-floorplan: $(SEARCH_BUILD)/2_floorplan.odb
@@ -85,7 +95,7 @@ search-check-bad: $(SEARCH_BUILD)/5_place.odb
 	  openroad -no_init -no_splash -threads 1 -exit tests/cases/top_floorplan_bad.tcl > $(SEARCH_BUILD)/tests/bad.log 2>&1
 	! env CHECK_DB=$(abspath $(SEARCH_BUILD)/tests/bad.odb) openroad -no_init -no_splash -threads 1 -exit \
 	  scripts/check_top_floorplan.tcl > $(SEARCH_BUILD)/tests/check_bad.log 2>&1
-	for target in lane_gaps lane_orientation gap_rows pin_sides scan_chains; do \
+	for target in lane_gaps lane_orientation gap_rows pin_sides scan_chains register_bands; do \
 	  grep -q "^FAIL $$target:" $(SEARCH_BUILD)/tests/check_bad.log || { echo "bad case: $$target not reported"; exit 1; }; \
 	done
 	grep "^FAIL\|^floorplan check" $(SEARCH_BUILD)/tests/check_bad.log
@@ -95,5 +105,5 @@ SEARCH_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 search-images: $(SEARCH_BUILD)/reports/congestion.rpt flow/ibc_search/draw_top.py
 	mkdir -p $(SEARCH_BUILD)/images
-	$(SEARCH_PYTHON) flow/ibc_search/draw_top.py $(SEARCH_BUILD)/reports/cells.txt $< \
-	  $(SEARCH_BUILD)/images/place.png $(SEARCH_BUILD)/images/congestion.png
+	$(SEARCH_PYTHON) flow/ibc_search/draw_top.py $(SEARCH_BUILD)/reports/cells.txt $(SEARCH_BUILD)/images/place.png \
+	  $< $(SEARCH_BUILD)/images/congestion.png

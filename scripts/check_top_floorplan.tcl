@@ -87,17 +87,17 @@ judge gap_rows [expr {$lane_rows == 0}] "$lane_rows rows beside the lanes"
 
 set band_ok 1
 set band_text {}
-foreach {side rows} [list south $south_rows north $north_rows] {
+foreach {side rows low high} [list south $south_rows 11.5 12.5 north $north_rows 21.1 22.1] {
   if {![llength $rows]} {
     set band_ok 0
     lappend band_text "$side band has no rows"
     continue
   }
   set height [expr {[tcl::mathfunc::max {*}$rows] - [tcl::mathfunc::min {*}$rows]}]
-  if {$height < 11.5 || $height > 12.5} {
+  if {$height < $low || $height > $high} {
     set band_ok 0
   }
-  lappend band_text [format "%s %.2f um" $side $height]
+  lappend band_text [format "%s %.2f um (target %g to %g)" $side $height $low $high]
 }
 set south_edge [expr {[llength $south_rows] ? [tcl::mathfunc::min {*}$south_rows] : 0}]
 set north_edge [expr {[llength $north_rows] ? [tcl::mathfunc::max {*}$north_rows] : 0}]
@@ -105,7 +105,10 @@ if {$south_edge > 0.6 || $die_height - $north_edge > 0.6} {
   set band_ok 0
   lappend band_text "bands do not reach the die edges"
 }
-judge bands $band_ok "[join $band_text {, }], target 12 um"
+judge bands $band_ok [join $band_text {, }]
+
+set aspect [expr {$die_width / $die_height}]
+judge aspect_ratio [expr {$aspect >= 5.5 && $aspect <= 6.5}] [format "%.2f:1, target 5.5 to 6.5" $aspect]
 
 # every standard cell in a band
 set outside 0
@@ -124,6 +127,62 @@ foreach inst [$block getInsts] {
   }
 }
 judge cells_in_bands [expr {$outside == 0 && $unplaced == 0}] "$outside cells beside the lanes, $unplaced unplaced"
+
+# registers by band: the return registers that the lanes' ret_* pins feed, the prediction buffer
+# and the write buffer south, every other register north
+set return_registers [dict create]
+set pending {}
+foreach item $lanes {
+  foreach iterm [[lindex $item 1] getITerms] {
+    if {[string match ret_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      dict set return_registers [$inst getName] 1
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend pending [$pin getNet]
+      }
+    }
+  }
+}
+set south_patterns {u_prediction.* u_sequencer.u_write_buffer.*}
+set wrong_band {}
+set band_flops {south 0 north 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || ![$inst isPlaced]} continue
+  set name [$inst getName]
+  set wanted [expr {[dict exists $return_registers $name] ? "south" : "north"}]
+  foreach pattern $south_patterns {
+    if {[string match $pattern $name]} {
+      set wanted south
+    }
+  }
+  set y [um [[$inst getBBox] yMin]]
+  set side [expr {$y < $lane_bottom ? "south" : "north"}]
+  dict incr band_flops $side
+  if {$side ne $wanted} {
+    lappend wrong_band "$name in the $side band"
+  }
+}
+judge register_bands [expr {![llength $wrong_band] && [dict size $return_registers] >= 300}] \
+  "[dict size $return_registers] return registers, [dict get $band_flops south] south, [dict get $band_flops north] north, [llength $wrong_band] in the wrong band[expr {[llength $wrong_band] ? ": [join [lrange $wrong_band 0 4] {, }]" : ""}]"
 
 # pin sides
 proc side_of {bterm} {

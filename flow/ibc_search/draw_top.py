@@ -1,8 +1,8 @@
 """Draws the placed top and its global-route overflow as PNG files.
 
-Usage: draw_top.py CELLS CONGESTION PLACE_PNG CONGESTION_PNG
+Usage: draw_top.py CELLS PLACE_PNG [CONGESTION CONGESTION_PNG]
 
-CELLS is the outline list that groute.tcl writes, CONGESTION the router's congestion report.
+CELLS is the outline list that place.tcl writes, CONGESTION the router's congestion report.
 """
 import re
 import struct
@@ -60,7 +60,9 @@ def paint(image, box, colour, micron, height):
 
 
 def main():
-    cells_path, congestion_path, place_png, congestion_png = sys.argv[1:5]
+    if len(sys.argv) not in (3, 5):
+        raise SystemExit(__doc__)
+    cells_path, place_png = sys.argv[1:3]
     (die_x0, die_y0, die_x1, die_y1, micron), cells = read_cells(cells_path)
     width = int((die_x1 - die_x0) / micron / PIXEL_UM) + 1
     height = int((die_y1 - die_y0) / micron / PIXEL_UM) + 1
@@ -71,6 +73,10 @@ def main():
             if cell_kind == kind:
                 paint(layout, box, COLOURS[kind], micron, height)
     write_png(place_png, layout)
+    if len(sys.argv) == 3:
+        print(f"draw_top: {len(cells)} outlines")
+        return
+    congestion_path, congestion_png = sys.argv[3:5]
 
     # overflow of every congested gcell, summed over layers and directions
     overflow = numpy.zeros((height, width), dtype=numpy.float64)

@@ -46,31 +46,183 @@ if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
   error "floorplan: expected lanes 0 to 7, found [lsort -integer [dict keys $lanes]]"
 }
 
+# return trunks as OR chains
+# Synthesis maps the OR of each half's lanes to wide OR gates at the centre, so every lane's
+# output ran to the centre on its own and the south band carried up to three times the trunk.
+# Each return register's cone, when it holds only OR gates and buffers fed by lane pins, is
+# rebuilt as a chain of OR2 cells that takes in each lane at its pins, outermost lane first.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set lane_of [dict create]
+dict for {lane inst} $lanes {
+  dict set lane_of [$inst getName] $lane
+}
+set return_registers [dict create]
+dict for {lane inst} $lanes {
+  foreach iterm [$inst getITerms] {
+    if {![string match ret_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pending [list [$iterm getNet]]
+    set visited [dict create]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $visited [$net getId]]} continue
+      dict set visited [$net getId] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock]} continue
+        if {[[$cell getMaster] isSequential]} {
+          dict set return_registers [$cell getName] $cell
+        } elseif {[output_net $cell] ne "NULL"} {
+          lappend pending [output_net $cell]
+        }
+      }
+    }
+  }
+}
+
+set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+set chains 0
+set removed 0
+dict for {name register} $return_registers {
+  set d_net [[$register findITerm D] getNet]
+  set cone [dict create]
+  set leaves {}
+  set pending [list $d_net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      error "floorplan: [$net getName] in the cone of $name is not driven by a cell"
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} {
+      if {![dict exists $lane_of [$cell getName]] || ![string match ret_* [[$driver getMTerm] getName]]} {
+        error "floorplan: $name is fed by [$cell getName]/[[$driver getMTerm] getName]"
+      }
+      lappend leaves [list [dict get $lane_of [$cell getName]] $net]
+      continue
+    }
+    if {![regexp {^(OR[2-5]x|BUF|HB)} [[$cell getMaster] getName]]} {
+      error "floorplan: $name has [$cell getName] ([[$cell getMaster] getName]) in its return cone"
+    }
+    if {[dict exists $cone [$cell getName]]} continue
+    dict set cone [$cell getName] $cell
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  # a cone cell that also drives outside the cone keeps the cone as it is
+  set shared 0
+  dict for {cell_name cell} $cone {
+    foreach load [[output_net $cell] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $register && ![dict exists $cone [[$load getInst] getName]]} {
+        set shared 1
+      }
+    }
+  }
+  set lanes_in [lsort -unique [lmap leaf $leaves {lindex $leaf 0}]]
+  if {$shared || [llength $lanes_in] != [llength $leaves] || [llength $leaves] < 2} {
+    error "floorplan: the return cone of $name is shared or takes a lane twice"
+  }
+
+  [$register findITerm D] disconnect
+  dict for {cell_name cell} $cone {
+    set net [output_net $cell]
+    odb::dbInst_destroy $cell
+    if {$net ne "NULL" && $net ne $d_net} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+
+  set halves {}
+  foreach order [list {0 1 2 3} {7 6 5 4}] {
+    set chain_net ""
+    foreach lane $order {
+      foreach leaf $leaves {
+        if {[lindex $leaf 0] != $lane} continue
+        if {$chain_net eq ""} {
+          set chain_net [lindex $leaf 1]
+          continue
+        }
+        set gate [odb::dbInst_create $block $or_master return_or_${chains}_$lane]
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect [lindex $leaf 1]
+        set chain_net [odb::dbNet_create $block return_or_${chains}_$lane]
+        [$gate findITerm Y] connect $chain_net
+      }
+    }
+    if {$chain_net ne ""} {
+      lappend halves $chain_net
+    }
+  }
+  if {[llength $halves] == 2} {
+    set gate [odb::dbInst_create $block $or_master return_or_${chains}_centre]
+    [$gate findITerm A] connect [lindex $halves 0]
+    [$gate findITerm B] connect [lindex $halves 1]
+    [$gate findITerm Y] connect $d_net
+  } else {
+    # one half only: its chain ends on the register
+    set last [lindex $halves 0]
+    foreach iterm [$last getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $d_net
+      }
+    }
+    odb::dbNet_destroy $last
+  }
+  [$register findITerm D] connect $d_net
+  incr chains
+}
+puts "floorplan: $chains return registers fed by OR chains, $removed synthesized cells removed"
+
 # strip outline
 # Lanes stand on a 0.432 um grid (site and M4/M5 tracks) and the bands are whole rows, so the
 # gaps and the band above the lanes come out slightly larger than their nominal values. One row
 # height is left free at the north and south edges, so that the outer rails and their vias stay
 # inside the die.
+# The north band is 80 rows high because the broadcast trunk takes about 330 of its horizontal
+# tracks over the whole strip, and the logic that must stay north wires across its centre.
 set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
 set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set row_height 0.27
-set band_rows 45
-set band_height [expr {$band_rows * $row_height}]
+set south_rows 45
+set north_rows 80
+set south_height [expr {$south_rows * $row_height}]
+set north_height [expr {$north_rows * $row_height}]
 set gap 4.0
 set end_margin 1.08
 set lane_pitch [expr {0.432 * ceil(($lane_width + $gap) / 0.432 - 1e-6)}]
 set core_bottom $row_height
-set lane_bottom [expr {0.192 * ceil(($core_bottom + $band_height) / 0.192 - 1e-6)}]
+set lane_bottom [expr {0.192 * ceil(($core_bottom + $south_height) / 0.192 - 1e-6)}]
 set north_bottom [expr {$core_bottom + $row_height * ceil(($lane_bottom + $lane_height - $core_bottom) / $row_height - 1e-6)}]
-set core_top [expr {$north_bottom + $band_height}]
+set core_top [expr {$north_bottom + $north_height}]
 set die_height [expr {$core_top + $row_height}]
 set die_width [expr {0.432 * ceil((2 * $end_margin + 7 * $lane_pitch + $lane_width) / 0.432 - 1e-6)}]
 set first_lane [expr {0.432 * round(($die_width - 7 * $lane_pitch - $lane_width) / 2 / 0.432)}]
 puts [format "floorplan: lane %.3f x %.3f um, pitch %.3f um, gap %.3f um" \
   $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}]]
-puts [format "floorplan: strip %.3f x %.3f um (%.2f:1), bands %.2f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $band_height]
+puts [format "floorplan: strip %.3f x %.3f um (%.2f:1), bands %.2f um south and %.2f um north" \
+  $die_width $die_height [expr {$die_width / $die_height}] $south_height $north_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_bottom $die_width $core_top] -site asap7sc7p5t
@@ -86,7 +238,7 @@ dict for {lane inst} $lanes {
 # rows in the bands only
 foreach row [$block getRows] {
   set y [expr {[[$row getBBox] yMin] / double($micron)}]
-  if {$y >= $core_bottom + $band_height - 1e-3 && $y < $north_bottom - 1e-3} {
+  if {$y >= $core_bottom + $south_height - 1e-3 && $y < $north_bottom - 1e-3} {
     odb::dbRow_destroy $row
   }
 }
@@ -150,10 +302,12 @@ dict for {lane inst} $lanes {
   puts "floorplan: lane $lane fence holds $flops registers and [expr {[llength $cells] - $flops}] other cells"
 }
 
-# return network in the south band
-# The OR trees fed by the lanes' ret_* pins and the return registers that they end in are fenced
-# to the south band. The fence is exclusive, so every other cell of the top goes north.
-set cone [dict create]
+# south band: return network, prediction buffer and write buffer
+# The OR trees fed by the lanes' ret_* pins end in the return registers. The prediction buffer
+# and the write buffer join them by name, so that the prediction rows and the write data cross
+# the lanes once, at the centre. A logic cell in the fan-in of these registers joins the group
+# only if it drives nothing outside it. The fence is exclusive, so every other cell goes north.
+set south [dict create]
 set pending {}
 dict for {lane inst} $lanes {
   foreach iterm [$inst getITerms] {
@@ -172,8 +326,8 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [dict exists $cone [$inst getName]]} continue
-    dict set cone [$inst getName] $inst
+    if {[$master isBlock] || [dict exists $south [$inst getName]]} continue
+    dict set south [$inst getName] $inst
     if {[$master isSequential]} continue
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
@@ -182,23 +336,99 @@ while {[llength $pending]} {
     }
   }
 }
+set return_flops 0
+dict for {name inst} $south {
+  if {[[$inst getMaster] isSequential]} {
+    incr return_flops
+  }
+}
+if {$return_flops < 300} {
+  error "floorplan: the return network ends in $return_flops registers, expected at least 300"
+}
+
+set south_patterns {u_prediction.* u_sequencer.u_write_buffer.*}
+set buffer_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  foreach pattern $south_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      dict set south [$inst getName] $inst
+      incr buffer_flops
+      break
+    }
+  }
+}
+if {$buffer_flops < 1000} {
+  error "floorplan: $buffer_flops prediction and write buffer registers found, expected at least 1000"
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set fanin [dict create]
+set pending {}
+dict for {name inst} $south {
+  if {[[$inst getMaster] isSequential]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending]} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+    set name [$driver getName]
+    if {[dict exists $south $name] || [dict exists $fanin $name]} continue
+    dict set fanin $name $driver
+    lappend pending $driver
+  }
+}
+for {set changed 1} {$changed} {} {
+  set changed 0
+  dict for {name inst} $fanin {
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} {
+        set inside 0
+      }
+      foreach load [$net getITerms] {
+        set other [[$load getInst] getName]
+        if {[$load isInputSignal] && ![dict exists $south $other] && ![dict exists $fanin $other]} {
+          set inside 0
+        }
+      }
+    }
+    if {!$inside} {
+      dict unset fanin $name
+      set changed 1
+    }
+  }
+}
+set south [dict merge $south $fanin]
+
+set region [odb::dbRegion_create $block south_band]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region 0 [um $core_bottom] [um $die_width] [um [expr {$core_bottom + $south_height}]]
+set group [odb::dbGroup_create $region south_band]
 set flops 0
-dict for {name inst} $cone {
+dict for {name inst} $south {
+  $group addInst $inst
   if {[[$inst getMaster] isSequential]} {
     incr flops
   }
 }
-if {$flops < 300} {
-  error "floorplan: the return network ends in $flops registers, expected at least 300"
-}
-set region [odb::dbRegion_create $block return_network]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region 0 [um $core_bottom] [um $die_width] [um [expr {$core_bottom + $band_height}]]
-set group [odb::dbGroup_create $region return_network]
-dict for {name inst} $cone {
-  $group addInst $inst
-}
-puts "floorplan: south fence holds $flops return registers and [expr {[dict size $cone] - $flops}] other cells"
+puts "floorplan: south fence holds $return_flops return registers, $buffer_flops buffer registers and [expr {[dict size $south] - $flops}] other cells"
 
 source [file dirname [info script]]/pins.tcl
 

@@ -15,34 +15,3 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/groute_wns.rpt
 report_tns >> $reports/groute_wns.rpt
-
-# cell outlines for the pictures, drawn by draw_top.py
-set block [ord::get_db_block]
-set stream [open $reports/cells.txt w]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock]} {
-    set kind lane
-  } elseif {[string match TAP* $name]} {
-    set kind tap
-  } elseif {[$master isSequential]} {
-    set kind flop
-  } elseif {[regexp {^(BUF|HB|INV)} $name]} {
-    set kind buffer
-  } else {
-    set kind logic
-  }
-  set box [$inst getBBox]
-  puts $stream "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      puts $stream "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-  }
-}
-set die [$block getDieArea]
-puts $stream "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
-close $stream

@@ -12,6 +12,8 @@ set block [ord::get_db_block]
 set reports $::env(SEARCH_BUILD)/reports
 
 # global placement, pins again from the cells' positions, then the full run
+# The routability-driven mode is left off: it inflated the band cells by 167% and diverged
+# (GPL-0307), since the lanes leave it almost no white space to spread into.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 global_placement -skip_io -density 0.6
 source [file dirname [info script]]/pins.tcl
@@ -57,5 +59,36 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area
+
+# cell outlines for the pictures, drawn by draw_top.py
+set block [ord::get_db_block]
+set stream [open $reports/cells.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set kind lane
+  } elseif {[string match TAP* $name]} {
+    set kind tap
+  } elseif {[$master isSequential]} {
+    set kind flop
+  } elseif {[regexp {^(BUF|HB|INV)} $name]} {
+    set kind buffer
+  } else {
+    set kind logic
+  }
+  set box [$inst getBBox]
+  puts $stream "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $stream "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+set die [$block getDieArea]
+puts $stream "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
+close $stream
 
 write_db $::env(SEARCH_BUILD)/5_place.odb

@@ -1,5 +1,5 @@
-# Spoils a placed ibc_search database in five ways that the floorplan check must report:
-# lane_gaps, lane_orientation, gap_rows, pin_sides and scan_chains.
+# Spoils a placed ibc_search database in six ways that the floorplan check must report:
+# lane_gaps, lane_orientation, gap_rows, pin_sides, scan_chains and register_bands.
 read_db $::env(GOOD_DB)
 
 set block [ord::get_db_block]
@@ -47,6 +47,16 @@ odb::dbBox_create $bpin $layer $centre [expr {$top - $height}] [expr {$centre + 
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
+    break
+  }
+}
+
+# one prediction buffer register in the north band
+set die_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[string match u_prediction.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$die_top - 2 * $micron}]
     break
   }
 }
