@@ -22,6 +22,7 @@ $(addprefix function-,$(LEVELS)): function-%:
 
 include flow/lane.mk
 include flow/search.mk
+include flow/search_route.mk
 include flow/checks.mk
 include flow/signoff.mk
 
