@@ -307,7 +307,9 @@ completed. ``busy`` is set while a block's candidates, passes, results or
 prediction are in the engine. ``overrun`` is set when a block's eighth
 candidate has no ``last`` flag. The counters count in the ``clk`` domain, one
 for every event, wrap at 2^32 and are cleared by the core reset. A read
-returns their value in the ``axi_clk`` cycle of the read.
+returns the count of the events accepted before the last rising edge of
+``clk`` ahead of the read's acceptance. ``STATUS`` follows the engine one
+``clk`` cycle late.
 
 Reads and writes of an address outside 0x000 to 0x018 get ``SLVERR`` (2),
 with read data zero, and change nothing. Writes to read-only registers are

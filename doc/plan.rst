@@ -121,7 +121,9 @@ the half.
 The broadcast network has one register at the north centre and one trunk
 in each half outwards, with a tap register right above each lane's pins.
 Every lane therefore sees two stages. The return network ORs the registered
-outputs of each half's lanes on the way to one register at the centre.
+outputs of each half's lanes on the way to one register at the centre of the
+south band. A second register at the north end of the crossing over the
+lanes feeds the compare, so that the crossing has a cycle of its own.
 
 Latency
 ~~~~~~~
@@ -138,10 +140,11 @@ broadcast centre register (top input register)                7
 tap register above the lane                                   8
 lane input register                                           9
 lane output register, 11 stages later                         20
-return register at the top centre                             21
-orientation compare for candidate 0                           22
-result output register (``res_valid``)                        23
-result handshake                                              24
+return register at the south centre                           21
+crossing register at the north end of the crossing            22
+orientation compare for candidate 0                           23
+result output register (``res_valid``)                        24
+result handshake                                              25
 ============================================================= ====
 
 Slots 0 to 3 run on lanes that return in the first return cycle, so

@@ -310,13 +310,18 @@ module ibc_compare
   assign winner_none = decided && !winner_valid;
   assign winner_descriptor = {winner_orient, vector, geometry, lane_of_position[winner_position]};
 
-  // assertions start once a reset has been seen
+  // The checks start once the reset has been low at two edges in a row. A random start can give
+  // the synchronised reset a single low edge, which resets this unit but not the lanes, since they
+  // register the reset once more. The flags lose their only loads when synthesis removes the
+  // assertions, and their declared values keep them clear from a random start.
   /* verilator lint_off PROCASSINIT */
+  bit reset_low = 1'b0;
   bit reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
       reset_seen <= 1'b1;
     end
   end
