@@ -118,12 +118,13 @@ $(call lane_stamp,6_final,$(LANE_KEY_FINAL)): | $(call lane_stamp,8_route,$(LANE
 	  echo "6_final: the GDS stream reported the lines above"; rm -f $(LANE_BUILD)/6_final.gds; exit 1; fi
 	touch $@
 
-# timing views for the top, one corner a session, with the abstract, netlist and parasitics
+# timing views for the top, one corner a session (typical for the power and IR runs), with the
+# abstract, netlist and parasitics
 LANE_VIEWS := $(LANE_BUILD)/views
 
 $(call lane_stamp,views,$(LANE_KEY_VIEWS)): | $(call lane_stamp,6_final,$(LANE_KEY_FINAL))
 	rm -rf $(LANE_BUILD)/stamps/views.* $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  LANE_INPUT=$(LANE_BUILD)/6_final.odb LANE_SDC=$(LANE_SDC) LANE_SPEF=$(LANE_BUILD)/6_final.spef \
 	    LANE_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) \
 	    openroad -exit -no_init $(LANE_FLOW)/views.tcl > $(LANE_BUILD)/logs/views_$$corner.log 2>&1 \

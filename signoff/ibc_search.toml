@@ -24,10 +24,76 @@ model = ["model/fakeram7_128x64.sv"]
 name = "ibc_lane"
 lef = "build/ibc_lane/views/ibc_lane.lef"
 gds = "build/ibc_lane/6_final.gds"
-lib = { slow = "build/ibc_lane/views/ibc_lane_slow.lib", fast = "build/ibc_lane/views/ibc_lane_fast.lib" }
+lib = { slow = "build/ibc_lane/views/ibc_lane_slow.lib", fast = "build/ibc_lane/views/ibc_lane_fast.lib", typical = "build/ibc_lane/views/ibc_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# the functional budgets hold in scan shift too, since the constraints keep them in both modes
+[[timing.port]]
+name = "cand_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "orig_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "recon_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pred_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# drivers of the clock and reset inputs
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
