@@ -19,7 +19,7 @@ SEARCH_ROUTE_COMMON := flow/common/kit.tcl flow/ibc_lane/timing.tcl $(SEARCH_ROU
   $(SEARCH_LANE_VIEWS)/ibc_lane_slow.lib $(SEARCH_LANE_VIEWS)/ibc_lane_fast.lib
 
 # files, then settings
-search_digest = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
+search_digest = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 SEARCH_KEY_CTS := $(call search_digest,$(SEARCH_FLOW)/cts.tcl $(SEARCH_ROUTE_COMMON) $(SEARCH_BUILD)/5_place.odb,)
 SEARCH_KEY_GROUTE := $(call search_digest,$(SEARCH_FLOW)/groute_repair.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_CONGESTION_ITERATIONS))-$(SEARCH_KEY_CTS)
 SEARCH_KEY_ROUTE := $(call search_digest,$(SEARCH_FLOW)/route.tcl,$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_GROUTE)

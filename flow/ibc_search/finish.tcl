@@ -1,0 +1,40 @@
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../ibc_lane/timing.tcl
+
+read_db $::env(SEARCH_INPUT)
+set reports $::env(SEARCH_REPORTS)
+global_connect
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(SEARCH_DB)
+write_def $::env(SEARCH_DEF)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(SEARCH_NETLIST)
+
+# timing on extracted parasitics, one set of rules for both corners
+set ::clock_tree_built 1
+read_kit_liberty {slow fast}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
+}
+read_sdc $::env(SEARCH_SDC)
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(SEARCH_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SEARCH_SPEF)
+}
+report_corners final
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/6_final_setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/6_final_hold_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/6_final_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_clock_skew -digits 1
+report_design_area

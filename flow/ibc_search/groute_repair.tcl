@@ -1,0 +1,64 @@
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../ibc_lane/timing.tcl
+
+set ::clock_tree_built 1
+read_db $::env(SEARCH_INPUT)
+read_kit_liberty {slow fast}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
+}
+read_sdc $::env(SEARCH_SDC)
+source $kit_dir/setRC.tcl
+set reports $::env(SEARCH_REPORTS)
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+# As at placement, scan_en is free here so that the shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+
+# global route
+# Congestion is reported and the stage goes on, so that the first passes reach a layout.
+global_route -congestion_report_file $reports/7_groute_congestion.rpt \
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners routed
+
+# repair on the routes
+# Slew and capacitance keep 20% margin, because extraction has read long routes worse than the
+# global-route estimate.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+# Pin swapping changed the function of some registers in the lane, so it is left out here too.
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+# Hold keeps 20 ps, which covers the extraction's drift from the estimate and the 4 to 6 ps that
+# flat timing takes from paths into the lanes.
+repair_timing -hold -hold_margin 20
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repaired.rpt
+global_connect
+
+# antennas
+# The kit's technology LEF carries no antenna rules, so this check only confirms that none apply.
+check_antennas -report_file $reports/7_groute_antennas.rpt
+
+# reports in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_corners repaired
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/7_groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/7_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_groute_electrical.rpt
+report_design_area
+check_setup -verbose > $reports/7_groute_check_setup.rpt
+set stream [open $reports/7_groute_check_setup.rpt]
+puts "groute: check_setup lists [regexp -all -line {^  \S} [read $stream]] items"
+close $stream
+
+write_db $::env(SEARCH_DB)
