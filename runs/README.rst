@@ -18,6 +18,7 @@ lane  99a1a1a placement     +41.4    0.0                0                44.1% u
 lane  99a1a1a placement     +43.8    0.0                0                44.7% util     Lane placement, run 4 (+6.1 routed)
 lane  2918e7f placement     +38.7    0.0                0                43.2% util     Lane placement, run 5 (-3.6 routed)
 lane  898a1e6 GDS           +6.1              +6.7                   0   47.0% util     Lane to GDS, first pass
+lane  1f3b7ed GDS           +19.5    0.0      +5.1                   0   46.1% util     Lane to GDS, second pass (SIGNOFF PASS at 0d3079f)
 top   2918e7f synthesis                                                  2825 um2 cells Top synthesis
 top   44c9da6 placement     -399     -47.0              not finished                    Top placement, run 1
 top   44c9da6 placement     -465     -54.6              1,474,260                       Top placement, run 2
@@ -25,6 +26,7 @@ top   2918e7f placement     -503     -204.3             1,330,036               
 top   c558068 placement     -345     -117.1             1,925,031                       Top placement, run 4
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
-The top's runs used a stand-in abstract of the lane (see the top synthesis
-record). The lane's final-report figures come from the flow's own timing with
-both corners loaded. No whole ``signoff run`` has been made on either level.
+The top's runs up to run 5 used a stand-in abstract of the lane (see the top
+synthesis record). The lane's first-pass figures come from the flow's own
+timing with both corners loaded; the second pass's are the whole ``signoff
+run``'s, which gave SIGNOFF PASS for the lane at 0d3079f.

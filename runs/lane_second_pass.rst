@@ -75,3 +75,46 @@ against 45.5 to 46.5%), scan shift through the four chains of 965 flops
 
 Not run: DRC on the other 120 windows of the die, and flat timing with the
 top, which is not routed yet.
+
+Whole run after the fix
+-----------------------
+
+The whole lane run was repeated at 0d3079f, after the assertion fix and the
+recording of the figures (``signoff run signoff/ibc_lane.toml -j 6``). Its
+verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  grid         7 of 7 items passed, 23 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 48 s
+    PASS  lvs          7 of 7 items passed, 80 s
+    PASS  electrical   13 of 13 items passed, 83 s
+    PASS  parasitics   3 of 3 items passed, 84 s
+    PASS  slack        36 of 36 items passed, 85 s
+    PASS  corners      11 of 11 items passed, 85 s
+    PASS  crossings    2 of 2 items passed, 123 s
+    PASS  macros       7 of 7 items passed, 148 s
+    PASS  exceptions   3 of 3 items passed, 206 s
+    PASS  constrained  19 of 19 items passed, 206 s
+    PASS  clocks       10 of 10 items passed, 207 s
+    PASS  routing      6 of 6 items passed, 207 s
+    PASS  sdc          20 of 20 items passed, 207 s
+    PASS  rtl          6 of 6 items passed, 517 s
+    PASS  power        3 of 3 items passed, 542 s
+    PASS  coverage     3 of 3 items passed, 667 s
+    PASS  bench        15 of 15 items passed, 705 s
+    PASS  gatesim      24 of 24 items passed, 751 s
+    PASS  drc          3 of 3 items passed, 758 s
+    PASS  mutants      2 of 2 items passed, 779 s
+    PASS  ir           2 of 2 items passed, 784 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ibc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
