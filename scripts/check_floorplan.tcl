@@ -23,8 +23,8 @@ set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # utilisation
 # The routed lane must reach 46%. The placed lane has no clock tree, hold buffers or post-tree
-# repair yet. They add about 8% of the cell area in a lane that meets timing at placement, which
-# is 2 points here, so the placed lane is held between 43 and 45%.
+# repair yet. In the second routed lane they added 3.4 points (42.8% placed, 46.1% routed), so the
+# placed lane is held between 42 and 44%.
 set cell_area 0
 set tap_area 0
 set macro_area 0
@@ -49,8 +49,8 @@ set utilisation [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area
 set area_text [format "cells %.1f, taps %.1f, macros %.1f um2 over %.1f um2 of core" \
   [expr {$cell_area / $micron / $micron}] [expr {$tap_area / $micron / $micron}] \
   [expr {$macro_area / $micron / $micron}] [expr {$core_area / $micron / $micron}]]
-verdict [expr {$utilisation >= 43.0 && $utilisation <= 45.0}] utilisation \
-  [format "%.1f%% (placed window 43 to 45%%, routed target 46%%), %s" $utilisation $area_text]
+verdict [expr {$utilisation >= 42.0 && $utilisation <= 44.0}] utilisation \
+  [format "%.1f%% (placed window 42 to 44%%, routed target 46%%), %s" $utilisation $area_text]
 
 # threshold voltages
 set total [tcl::mathop::+ {*}[dict values $counts]]

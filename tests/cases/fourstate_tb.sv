@@ -20,6 +20,7 @@ module fourstate_tb;
   logic recon_valid = 1'b0;
   logic recon_ready;
   logic [8:0] recon_addr = 'x;
+  logic [1:0] recon_strobe = 'x;
   logic [255:0] recon_data = 'x;
   logic res_valid;
   logic res_ready = 1'b0;
@@ -63,6 +64,7 @@ module fourstate_tb;
     .recon_valid  (recon_valid),
     .recon_ready  (recon_ready),
     .recon_addr   (recon_addr),
+    .recon_strobe (recon_strobe),
     .recon_data   (recon_data),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
@@ -210,11 +212,13 @@ module fourstate_tb;
   task automatic recon_write(input logic [8:0] address);
     recon_valid = 1'b1;
     recon_addr = address;
+    recon_strobe = 2'b11;
     recon_data = {8{$urandom}};
     do @(posedge clk); while (recon_ready !== 1'b1);
     @(negedge clk);
     recon_valid = 1'b0;
     recon_addr = 'x;
+    recon_strobe = 'x;
     recon_data = 'x;
   endtask
 
