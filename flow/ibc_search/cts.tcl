@@ -24,9 +24,11 @@ set_wire_rc -clock -layer M5
 
 # clock trees
 # The lanes' clock pins form the builder's macro tree, which it balances against the register
-# tree with the insertion delay that the lane's view gives.
+# tree with the insertion delay that the lane's view gives. The trunks get no non-default rule:
+# with the double spacing on 134 nets the global router, short of tracks in the bands, dropped
+# the rule three nets at a time and began its overflow iterations again after each.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # constraints with the built tree
 # The SDC is read again, so that the clocks are propagated and the port budgets take their
@@ -192,9 +194,10 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 80
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 # Hold is repaired 10 ps past zero, which leaves room for the 4 to 6 ps that flat timing takes.
-# The scan chains pass between gated and free branches of the tree, and their shift paths alone
-# need thousands of hold buffers, more than the default cap of 20% of the instances.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# Setup is still missed on paths whose hold is missed too, and without -allow_setup_violations
+# the repair stopped at -28 ps at the fast corner. The cap on buffers is raised from 20% of the
+# instances, because the scan chains pass between gated and free branches of the tree.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
 
 detailed_placement
 check_placement -verbose
