@@ -38,6 +38,12 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# constant lane outputs
+# A cost is always even and below 2^20, so each lane ties bit 0 and bit 21 of both cost fields,
+# and its timing view has no arc to them. They are held at 0 so that the return registers that
+# take them are not left unconstrained.
+set_case_analysis 0 [get_pins {g_lane*/ret_cost[0] g_lane*/ret_cost[21] g_lane*/ret_cost[23] g_lane*/ret_cost[44]}]
+
 # port electrical environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
