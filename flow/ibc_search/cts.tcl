@@ -194,10 +194,11 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 80
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 # Hold is repaired 10 ps past zero, which leaves room for the 4 to 6 ps that flat timing takes.
-# Setup is still missed on paths whose hold is missed too, and without -allow_setup_violations
-# the repair stopped at -28 ps at the fast corner. The cap on buffers is raised from 20% of the
-# instances, because the scan chains pass between gated and free branches of the tree.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -allow_setup_violations
+# The cap on buffers is raised from 20% of the instances, because the scan chains pass between
+# gated and free branches of the tree. Setup violations are not allowed: the return registers
+# would take hold buffers for the nearest lanes behind the OR merge, in the farthest lanes' path
+# too, which took setup from -307 to -795 ps.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose

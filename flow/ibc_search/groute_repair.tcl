@@ -34,8 +34,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 # Hold keeps 20 ps, which covers the extraction's drift from the estimate and the 4 to 6 ps that
-# flat timing takes from paths into the lanes. As after the tree, hold repair may cost setup.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40 -allow_setup_violations
+# flat timing takes from paths into the lanes.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
