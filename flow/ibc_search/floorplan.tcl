@@ -200,27 +200,35 @@ puts "floorplan: $chains return registers fed by OR chains, $removed synthesized
 # height is left free at the north and south edges, so that the outer rails and their vias stay
 # inside the die.
 # The north band is 80 rows high because the broadcast trunk takes about 330 of its horizontal
-# tracks over the whole strip, and the logic that must stay north wires across its centre.
+# tracks over the whole strip, and the logic that must stay north wires across its centre. The
+# south band is 56 rows high because the prediction buffer, the write buffer and the ends of the
+# return trunk meet at its centre, under the crossings.
 set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
 set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set row_height 0.27
-set south_rows 45
+set south_rows 56
 set north_rows 80
 set south_height [expr {$south_rows * $row_height}]
 set north_height [expr {$north_rows * $row_height}]
 set gap 4.0
+# The write data, the prediction rows and the return fields cross between the bands at the
+# centre, and global route counts no M7 over a lane whose abstract blocks M6, so the gap between
+# lanes 3 and 4 is as wide as the 12 um limit allows on the 0.432 um grid.
+set centre_gap 12.0
 set end_margin 1.08
 set lane_pitch [expr {0.432 * ceil(($lane_width + $gap) / 0.432 - 1e-6)}]
+set centre_pitch [expr {0.432 * floor(($lane_width + $centre_gap) / 0.432 + 1e-6)}]
+set centre_extra [expr {$centre_pitch - $lane_pitch}]
 set core_bottom $row_height
 set lane_bottom [expr {0.192 * ceil(($core_bottom + $south_height) / 0.192 - 1e-6)}]
 set north_bottom [expr {$core_bottom + $row_height * ceil(($lane_bottom + $lane_height - $core_bottom) / $row_height - 1e-6)}]
 set core_top [expr {$north_bottom + $north_height}]
 set die_height [expr {$core_top + $row_height}]
-set die_width [expr {0.432 * ceil((2 * $end_margin + 7 * $lane_pitch + $lane_width) / 0.432 - 1e-6)}]
-set first_lane [expr {0.432 * round(($die_width - 7 * $lane_pitch - $lane_width) / 2 / 0.432)}]
-puts [format "floorplan: lane %.3f x %.3f um, pitch %.3f um, gap %.3f um" \
-  $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}]]
+set die_width [expr {0.432 * ceil((2 * $end_margin + 7 * $lane_pitch + $centre_extra + $lane_width) / 0.432 - 1e-6)}]
+set first_lane [expr {0.432 * round(($die_width - 7 * $lane_pitch - $centre_extra - $lane_width) / 2 / 0.432)}]
+puts [format "floorplan: lane %.3f x %.3f um, pitch %.3f um, gaps %.3f um and %.3f um at the centre" \
+  $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}] [expr {$centre_pitch - $lane_width}]]
 puts [format "floorplan: strip %.3f x %.3f um (%.2f:1), bands %.2f um south and %.2f um north" \
   $die_width $die_height [expr {$die_width / $die_height}] $south_height $north_height]
 
@@ -230,7 +238,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # lanes in one row, all in R0
 dict for {lane inst} $lanes {
-  set x [expr {$first_lane + $lane * $lane_pitch}]
+  set x [expr {$first_lane + $lane * $lane_pitch + ($lane >= 4 ? $centre_extra : 0)}]
   place_macro -macro_name [$inst getName] -location [list $x $lane_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }

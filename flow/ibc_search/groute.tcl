@@ -7,11 +7,18 @@ set_wire_rc -clock -layer M5
 set reports $::env(SEARCH_BUILD)/reports
 
 # global route of the placed top, signals on M2 to M7
-set_routing_layers -signal M2-M7 -clock M4-M7
+# With M7 as its top layer, the router takes M7 over a block whose abstract obstructs M6 as
+# blocked, and the lanes' does, so every crossing between the bands squeezed through the lane
+# gaps. M8 is therefore given to the router with no capacity at all, which leaves M7 over the
+# lanes open (with about half its tracks counted) and keeps every signal on M7 or below.
+set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 
 # timing on global-route parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/groute_wns.rpt
 report_tns >> $reports/groute_wns.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew input_pins} \
+  -digits 1 > $reports/groute_setup.rpt

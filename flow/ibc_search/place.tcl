@@ -15,9 +15,10 @@ set reports $::env(SEARCH_BUILD)/reports
 # The routability-driven mode is left off: it inflated the band cells by 167% and diverged
 # (GPL-0307), since the lanes leave it almost no white space to spread into.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-global_placement -skip_io -density 0.6
+# A density of 0.5 spreads the centre's logic, whose local wiring overflowed at 0.6.
+global_placement -skip_io -density 0.5
 source [file dirname [info script]]/pins.tcl
-global_placement -density 0.6 -timing_driven
+global_placement -density 0.5 -timing_driven
 
 # The fences have served once global placement has put the cells in their bands. Buffers added
 # later join no group and would be legalized out of an exclusive fence, and check_placement fails
@@ -39,6 +40,10 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 source [file dirname [info script]]/stitch.tcl
 
 # buffering and legal placement
+# The trunks run on M4 and M6 along the bands and on M5 and M7 across them. The platform's
+# average of 32 ohm/um is about twice their resistance, and repair under it strung repeaters
+# that setup repair then removed, so repair and the placed timing take M4 and M5.
+set_wire_rc -signal -layers {M4 M5}
 estimate_parasitics -placement
 buffer_ports
 # Repeaters stand at most 80 um apart on the trunks, since a longer ASAP7 span costs more than a
