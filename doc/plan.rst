@@ -254,13 +254,13 @@ therefore come to about 211,000 cells and seven to about 187,000, so
 ``LANES`` is 8, the value nearest the planned 207,000.
 
 The lane outline follows from that synthesis. The standard cells (3137 um2)
-grow by 289 um2 when the flip-flops become scan flip-flops, and by a further
-8% to routing, since the lane meets timing at placement. With 51 um2 of taps
-and 2889 um2 of macro outlines, 6640 um2 at 46% utilisation needs a core of
-14,435 um2. At the plan's height of 128 um this is a core of 112.8 x 128.0
-um and a die of 113.3 x 128.5 um, with one row of margin. The strip then
-comes to about 8 x 113.3 um of lanes, seven gaps and the two ends, by 128.5
-um of lanes and two 12 um bands.
+grow by 289 um2 when the flip-flops become scan flip-flops. The first
+outline took a further 8% of growth to routing, which gave a core of 112.8 x
+128.0 um, but the first routed lane grew 14.6% (clock tree, hold buffers at
+the macro inputs and setup repair) and came to 47.0%. The outline therefore
+takes the measured growth: the same cells over 46% need a core of 115.29 x
+127.98 um and a die of 115.83 x 128.52 um, with one row of margin, and that
+lane routed at 46.1% (run record "Lane to GDS, second pass").
 
 Lane pins
 ~~~~~~~~~
