@@ -5,7 +5,8 @@ The plan was examined before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show with a failing case. R14 to R17 were found in a second review
-of the plan, after design work had started. Every fault below was corrected
+of the plan, after design work had started. R18 is the review of the top's
+floorplan change that the first global routes of the top called for. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -170,3 +171,18 @@ column names the test or run that covers each finding. Bench cases are runs of `
        discarded by it. The AXI4-Lite outputs keep the raw gate (R9).
      - ``reset_core`` and ``reset_min``: ``rst_n`` falling at several points
        of the cycle in mid-handshake.
+   * - R18
+     - With the planned 12 um bands the top's global route overflowed by
+       1,924,913. The broadcast trunk took about 330 of the north band's
+       horizontal tracks and the rest of the top's logic wired at the same
+       centre. Synthesis merged each half's returns in wide OR gates at the
+       centre, so up to 824 nets crossed one cut of the south band against
+       a 303-bit trunk.
+     - serious
+     - The north band is 21.6 um and the south band 15.12 um, so the strip
+       is 966.4 x 166.1 um (5.82:1). The prediction and write buffers stand
+       in the south band. Each half's return is a chain of OR2 cells, one
+       at each lane's pins. The gaps between lanes stay under 12 um (11.61
+       um at the centre).
+     - Top global route, run record "Top bands, return chains and
+       crossings" (run 12: overflow 2,860, placed WNS +0.5 ps).

@@ -215,20 +215,24 @@ Floorplan
 ---------
 
 The block is a strip of about 6:1 between mode decision to the north and
-reconstruction to the south. The eight lanes stand in one row across the
-strip, all in the same orientation, with gaps of at most 12 um that hold no
-standard-cell rows. A 12 um band runs along the north edge and another along
-the south edge, and together they hold all of the top's logic.
+reconstruction to the south, 966.4 x 166.1 um (5.82:1). The eight lanes
+stand in one row across the strip, all in the same orientation, with gaps of
+at most 12 um that hold no standard-cell rows (4.27 um, and 11.61 um between
+lanes 3 and 4, where the crossings between the bands run). A 21.6 um band
+runs along the north edge and a 15.12 um band along the south edge, and
+together they hold all of the top's logic. The bands were first planned at
+12 um each, which did not route (review finding R18).
 
 The north band carries one broadcast trunk in each half, from the centre
 register outwards, and a tap register right above each lane's pins. The
-south band carries one return trunk in each half, OR-merging each lane's
-registered output on its way to the centre register. The candidate unit,
+south band carries one return trunk in each half, a chain of OR gates with
+one stage at each lane's pins, on its way to the return register at the
+centre. The prediction and write buffers sit beside it. The candidate unit,
 sequencer, compare and I/O registers sit at the north band's centre, under
 the north pins. Write data enter at the south edge centre, and results and
-prediction leave at the north edge centre. Both cross between the bands on
-M7 over lanes 3 and 4. The register file sits at the west end of the north
-band, next to the west pins.
+prediction leave at the north edge centre. They cross between the bands on
+M7 over lanes 3 and 4 and through the centre gap. The register file sits at
+the west end of the north band, next to the west pins.
 
 In each lane, the four even-row macros form a column on the west side and
 the four odd-row macros a column on the east side, both with their pins
@@ -277,7 +281,8 @@ Routing budget
 ~~~~~~~~~~~~~~
 
 A 12 um band has 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64
-nm pitch), 437 in all, with about 100 more usable on M2. The north trunk
+nm pitch), 437 in all, with about 100 more usable on M2, and the bands as
+built have 1.8 times (north) and 1.26 times (south) as many. The north trunk
 carries about 300 signals (256 data bits, the 12-bit command with its write
 strobes and the 38-bit setup field) and the south trunk about 303 (256
 prediction bits, its valid and the two 23-bit cost fields). That load, 65 to
