@@ -97,3 +97,33 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "axi_rst_n"
 driver = "BUFx2_ASAP7_75t_R"
+
+# scan ports: the tester's 2 ns each way in shift, a nominal 100 ps in functional mode where
+# scan_in is ignored and scan_out carries no data
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
