@@ -1,12 +1,16 @@
-include = "signoff/ibc_search.limits.toml"
+include = ["signoff/ibc_search.limits.toml", "signoff/ibc_search.bumps.toml"]
 design = "designs/ibc_search.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
+# the top's build folder; -D layout=FOLDER judges another run of the later stages
+[vars]
+layout = "build/ibc_search"
+
 [files]
 synth = "build/ibc_search/1_synth.v"
-odb = "build/ibc_search/6_final.odb"
-gds = "build/ibc_search/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
