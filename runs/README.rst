@@ -24,9 +24,15 @@ top   44c9da6 placement     -399     -47.0              not finished            
 top   44c9da6 placement     -465     -54.6              1,474,260                       Top placement, run 2
 top   2918e7f placement     -503     -204.3             1,330,036                       Top placement, run 3
 top   c558068 placement     -345     -117.1             1,925,031                       Top placement, run 4
+top   cc7e900 placement     +0.8     0.0                75,760           5246 um2 cells Top bands, run 7
+top   cc7e900 placement     +0.5     0.0                2,860            5273 um2 cells Top bands, run 12
+top   cc7e900 clock tree    -251.0   -55.1    -77.2                                    Top clock tree and global route
+top   cc7e900 global route  -978.3   -382.2   -268.5    18,817                         Top clock tree and global route
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
-synthesis record). The lane's first-pass figures come from the flow's own
+synthesis record), and from run 7 the lane's own views. "Top bands" is the
+record "Top bands, return chains and crossings"; the top's cell area there
+leaves out the eight lanes. The lane's first-pass figures come from the flow's own
 timing with both corners loaded; the second pass's are the whole ``signoff
 run``'s, which gave SIGNOFF PASS for the lane at 0d3079f.

@@ -12,37 +12,46 @@ macros, address generation, gather and SATD), placed eight times, and the top
 `ibc_search` (candidate unit, sequencer, broadcast and return networks, cost
 compare, output buffers and AXI4-Lite registers).
 
-![routed lane](runs/lane_route.png)
+![placed top](runs/top_bands_place.png)
 
-*The routed lane (run record "Lane clock tree and routing"): even-row macros
-west, odd-row macros east, pins facing the datapath between them.*
+*The placed top, run 12 of the run record "Top bands, return chains and
+crossings": the eight lanes (grey) in one row, the north band with the
+broadcast trunk, the tap registers and the top's logic at its centre, the
+south band with the return chains and the prediction and write buffers.
+Flops blue, logic green, buffers orange.*
 
-**Status: not signed off.** Both levels are placed at full size with
-`LANES` = 8. The lane is routed to GDS, and its first whole `signoff run`
-fails only on gate simulation, constant outputs, IR drop (0.526% against
-0.5%) and slew. The top misses timing at placement and is not routed. Open items
-stand in `signoff/pending`.
+**Status: not signed off.** Both levels are built at full size with
+`LANES` = 8. The lane is routed to GDS and its whole `signoff run` gives
+SIGNOFF PASS (commit 0d3079f, run record "Lane to GDS, second pass"). The
+top is placed on the lane's real views with setup met at placement, and has
+been taken through its clock tree and global route only: the tree clocks the
+top's registers about 1.0 ns late, timing after it is 251 ps short at SS,
+global route overflows by 18,817, and the repair after global route made no
+progress (run record "Top clock tree and global route, first pass"). The top
+has no detailed route, GDS or whole sign-off run yet. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 | target (specification) | result | run or check |
 |---|---|---|
-| core period 889 ps, setup at SS, lane | +6.1 ps (`signoff run`, slow corner) | "Lane clock tree and routing", RTL 898a1e6 |
-| hold at SS and FF, lane | +36.1 ps (SS), +6.7 ps (FF) (`signoff run`); 22 to 42 pins over the slew limit | same |
-| core period 889 ps, setup at SS, top | -345 ps at placement, on a stand-in lane abstract; **missed** | "Top placement", run 4 |
-| first original row pair to first result, at most 26 cycles | 24 | bench `latency`, RTL 694aea4 |
-| sustained workload, at most 40 cycles per block | 39 | bench `workload`, RTL 694aea4 |
-| about 207,000 cells | 8 x 22,578 (lane) + 19,971 (top) = about 200,600 | "Lane synthesis" (RTL 2918e7f, lane now 22,578), "Top synthesis" |
-| lane utilization 46% | 47.0% routed (43.2% placed); **missed by one point** | "Lane to GDS, first pass" |
-| top bands route (global route, no overflow) | overflow 1,924,913 at the north band's centre; **missed**, the 12 um bands do not route as planned | "Top global route", run 5 |
-| top channels at most 12 um | 4.158 um gaps | "Top floorplan and power grid" |
-| SLVT at most 28% per level | lane 8.9%, top 10.5% (placed) | `make vt-mix` |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | lane 0.526%, **missed**; top not run | "Lane clock tree and routing" |
-| DRC and LVS, lane | DRC clean, LVS pass (`signoff run`) | same |
-| bench coverage and mutants | 100% lines and branches, mutants 27 of 30 and 19 of 20 (control) | `make mutants-ibc_search` |
+| core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
+| hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
+| core period 889 ps, setup at SS, top | +0.5 ps at placement; -251 ps after the clock tree, -978 ps at global route; **missed** | "Top bands, return chains and crossings", run 12 (RTL cc7e900); "Top clock tree and global route, first pass" |
+| first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
+| sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
+| about 207,000 cells | 8 x 22,755 (lane) + 23,444 (top) = about 205,500 | lane `signoff run` (synth_cells, 0d3079f); top synthesis of run 12 |
+| lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
+| top global route without overflow | 2,860 at placement, 18,817 after the tree; **missed** (1,924,913 with the planned 12 um bands) | "Top bands, return chains and crossings", run 12; "Top clock tree and global route, first pass" |
+| top channels at most 12 um | 4.27 um gaps, 11.61 um at the centre | "Top bands, return chains and crossings", `make top-floorplan` |
+| SLVT at most 28% per level | lane 6.7% (routed), top 6.5% (placed) | `make vt-mix` |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | lane 0.423% (VDD), 0.417% (VSS); top not run | lane `signoff run` |
+| DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | same |
+| bench coverage and mutants | 100% lines and branches, mutants 29 of 30 and 20 of 20 (control) | lane `signoff run` |
 
-Figures that rest on the macro's typical-only Liberty view (every timing
-figure above) are estimates until sign-off applies its 10% derate.
+Every timing, power and IR figure rests on the macro's typical-only Liberty
+view, so all of them are estimates, although sign-off applies its 10%
+derate on the macro.
 
 ## Layout of the repository
 
@@ -72,12 +81,13 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane, the four-state run |
+| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, and the bad inputs of the SLVT, utilization and IR-sum checks |
 | `make function` | lock, design and bench at both levels |
-| `make lane-place-ci` | lane synthesis through global placement, with the floorplan checks |
-| `make search-place` | top synthesis through global placement |
-| `make checks` / `make checks-bad` | the project's own checks, and the bad inputs that each must reject |
+| `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
+| `make search-place`, `make search-groute` | top synthesis through placement and global route |
+| `make search-final` | the top's clock tree, routing, final database and GDS |
+| `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, then the project's checks; hours, outside CI |
 
 `build/` holds every stage's output. A stage reruns when the content of its
-inputs changes. `make signoff`, which rebuilds both levels to GDS and runs the
-whole sign-off, is not written yet.
+inputs changes.
