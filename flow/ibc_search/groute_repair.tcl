@@ -31,9 +31,10 @@ estimate_parasitics -global_routing
 report_corners routed
 
 # repair on the routes
-# Slew and capacitance keep 20% margin, because extraction has read long routes worse than the
-# global-route estimate.
-global_route -start_incremental
+# The repairs work on the first route's parasitics, and the whole route is run again after them.
+# With the bands congested, repair_design under incremental routing had not finished its first
+# pass after 45 minutes. Slew and capacitance keep 20% margin, because extraction has read long
+# routes worse than the global-route estimate.
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
@@ -43,8 +44,9 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repaired.rpt
 global_connect
+global_route -congestion_report_file $reports/7_groute_congestion_repaired.rpt \
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so this check only confirms that none apply.
