@@ -30,11 +30,13 @@ global_route -congestion_report_file $reports/7_groute_congestion.rpt \
 estimate_parasitics -global_routing
 report_corners routed
 
-# repair on the routes
-# The repairs work on the first route's parasitics, and the whole route is run again after them.
-# With the bands congested, repair_design under incremental routing had not finished its first
-# pass after 45 minutes. Slew and capacitance keep 20% margin, because extraction has read long
-# routes worse than the global-route estimate.
+# repair
+# The repairs work on placement parasitics, and the whole route is run again after them. With
+# routed parasitics every repeater sends its nets back to the router, and in the congested bands
+# repair_design had not finished its first pass after 45 minutes, with or without incremental
+# routing. Slew and capacitance keep 20% margin, because extraction has read long routes worse
+# than the estimates.
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
