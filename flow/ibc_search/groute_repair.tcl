@@ -31,11 +31,13 @@ estimate_parasitics -global_routing
 report_corners routed
 
 # repair
-# The repairs work on placement parasitics, and the whole route is run again after them. With
-# routed parasitics every repeater sends its nets back to the router, and in the congested bands
-# repair_design had not finished its first pass after 45 minutes, with or without incremental
-# routing. Slew and capacitance keep 20% margin, because extraction has read long routes worse
-# than the estimates.
+# The repairs work on placement parasitics, and only the nets that they change are routed again.
+# With routed parasitics every repeater sends its nets back to the router at once, and in the
+# congested bands repair_design had not finished its first pass after 45 minutes. A second full
+# route in place of the incremental one ended with 97,503 of overflow against the first's 18,817.
+# Slew and capacitance keep 20% margin, because extraction has read long routes worse than the
+# estimates.
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
@@ -46,9 +48,8 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repaired.rpt
 global_connect
-global_route -congestion_report_file $reports/7_groute_congestion_repaired.rpt \
-  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so this check only confirms that none apply.
