@@ -41,7 +41,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+# Buffer removal is left out because, inside the incremental route, removing the first buffer
+# crashed the router (segmentation fault in GlobalRouter::removeNet).
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 # Hold keeps 20 ps, which covers the extraction's drift from the estimate and the 4 to 6 ps that
 # flat timing takes from paths into the lanes.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
