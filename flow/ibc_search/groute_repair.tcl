@@ -23,35 +23,30 @@ unset_dont_use {HB*xp67_ASAP7*}
 # As at placement, scan_en is free here so that the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# repair ahead of the route
+# Repair on routed parasitics did not finish in the congested bands. With routed parasitics each
+# repeater sent its nets back to the router, and repair_design had not ended its first pass after
+# 45 minutes. On placement parasitics inside an incremental route, setup repair crashed the router
+# when it removed a buffer (GlobalRouter::removeNet), and without buffer removal the closing
+# incremental route ran for over 60 minutes. A second full route ended with 97,503 of overflow
+# against the first's 18,817. So the margins are taken here on placement parasitics and the top
+# is routed once, after them. Slew and capacitance keep 20% margin, because extraction has read
+# long routes worse than the estimates.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+# Pin swapping changed the function of some registers in the lane, so it is left out here too.
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+# Hold keeps 20 ps, which covers the extraction's drift from the estimate and the 4 to 6 ps that
+# flat timing takes from paths into the lanes.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+
 # global route
 # Congestion is reported and the stage goes on, so that the first passes reach a layout.
 global_route -congestion_report_file $reports/7_groute_congestion.rpt \
   -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
-estimate_parasitics -global_routing
-report_corners routed
-
-# repair
-# The repairs work on placement parasitics, and only the nets that they change are routed again.
-# With routed parasitics every repeater sends its nets back to the router at once, and in the
-# congested bands repair_design had not finished its first pass after 45 minutes. A second full
-# route in place of the incremental one ended with 97,503 of overflow against the first's 18,817.
-# Slew and capacitance keep 20% margin, because extraction has read long routes worse than the
-# estimates.
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-# Pin swapping changed the function of some registers in the lane, so it is left out here too.
-# Buffer removal is left out because, inside the incremental route, removing the first buffer
-# crashed the router (segmentation fault in GlobalRouter::removeNet).
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
-# Hold keeps 20 ps, which covers the extraction's drift from the estimate and the 4 to 6 ps that
-# flat timing takes from paths into the lanes.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
-
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repaired.rpt
-global_connect
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so this check only confirms that none apply.
@@ -60,7 +55,7 @@ check_antennas -report_file $reports/7_groute_antennas.rpt
 # reports in the functional mode
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
-report_corners repaired
+report_corners routed
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/7_groute_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
