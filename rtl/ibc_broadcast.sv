@@ -77,7 +77,9 @@ module ibc_broadcast
     logic tap_setup_valid;
     logic [SETUP_BITS-1:0] tap_setup;
 
-    always_ff @(posedge clk) begin
+    // Kept apart: synthesis would merge the eight equal registers into one, which then drives
+    // every lane across the strip.
+    (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         tap_command <= CMD_IDLE;
         tap_setup_valid <= 1'b0;

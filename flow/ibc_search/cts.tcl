@@ -14,7 +14,9 @@ set micron [$block getDbUnitsPerMicron]
 set reports $::env(SEARCH_REPORTS)
 file mkdir $reports
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+# The clock may take M4 too, so that its runs along the bands do not all land on M6 beside the
+# broadcast trunk.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The hold buffers are the kit's delay cells, which the pattern above would bar.
 unset_dont_use {HB*xp67_ASAP7*}
@@ -27,8 +29,11 @@ set_wire_rc -clock -layer M5
 # tree with the insertion delay that the lane's view gives. The trunks get no non-default rule:
 # with the double spacing on 134 nets the global router, short of tracks in the bands, dropped
 # the rule three nets at a time and began its overflow iterations again after each.
+# Levels are balanced across the clock gates: without that the gated branches ended up to 200 ps
+# after the free ones, which left 3,626 hold endpoints that hold repair could not mend without
+# breaking setup.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # constraints with the built tree
 # The SDC is read again, so that the clocks are propagated and the port budgets take their

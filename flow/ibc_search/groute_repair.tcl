@@ -14,11 +14,14 @@ set reports $::env(SEARCH_REPORTS)
 # With M7 as its top layer FastRoute takes M7 over a lane, which obstructs M6, as blocked, and
 # squeezes every crossing between the bands into the gaps. M8 with no capacity opens M7 over the
 # lanes and still keeps every signal on M7 or below, where detailed routing stays.
-set_routing_layers -signal M2-M8 -clock M5-M7
+set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
+
+# clock wires as the tree stage estimated them, on M5
+set_wire_rc -clock -layer M5
 
 # As at placement, scan_en is free here so that the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]

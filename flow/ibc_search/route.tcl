@@ -1,6 +1,6 @@
 read_db $::env(SEARCH_INPUT)
 set reports $::env(SEARCH_REPORTS)
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # fill
 # Decaps and fillers go in ahead of the router, which then keeps its wires clear of their shapes.

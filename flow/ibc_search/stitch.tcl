@@ -163,10 +163,22 @@ foreach chain {0 1 2 3 4 5 6 7} {
     }
     incr stitched
   }
+  # The RTL ties scan_out low through a buffer, which is reused as the chain's port buffer. Moving
+  # the port to the chain's net would leave that buffer on the port's own net, a second driver.
   set port [$block findBTerm scan_out\[$chain\]]
-  set old [$port getNet]
-  $port connect $net
-  drop_orphan_tie $old
+  set port_net [$port getNet]
+  set driver [driver_of $port_net]
+  if {$driver eq "" || [llength [$port_net getITerms]] != 1 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "stitch: scan_out\[$chain\] is not driven by one tie buffer"
+  }
+  set buffer [$driver getInst]
+  set tie [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  drop_orphan_tie $tie
+  [$buffer findITerm A] connect $net
+  set port_box [$port getBBox]
+  $buffer setLocation [expr {[$port_box xMax] + 2 * $micron}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
   puts "stitch: chain $chain holds [llength [dict get $members $chain]] top flops and lanes $first_lane to [expr {$first_lane + 3}]"
 }
 if {$stitched != [llength $core_flops] + [llength $register_flops]} {
