@@ -26,11 +26,11 @@ top   2918e7f placement     -503     -204.3             1,330,036               
 top   c558068 placement     -345     -117.1             1,925,031                       Top placement, run 4
 top   cc7e900 placement     +0.8     0.0                75,760           5246 um2 cells Top bands, run 7
 top   cc7e900 placement     +0.5     0.0                2,860            5273 um2 cells Top bands, run 12
-top   cc7e900 clock tree    -251.0   -55.1    -77.2                                    Top clock tree and global route
-top   cc7e900 global route  -978.3   -382.2   -268.5    18,817                         Top clock tree and global route
-top   087363b placement     +0.3     0.0                                         Top clock tree and global route, second pass
-top   087363b clock tree    -167.5   -39.9    -48.5                                    Top clock tree and global route, second pass
-top   087363b global route  -1320.0  -302.1   -261.6    108,483                        Top clock tree and global route, second pass
+top   cc7e900 clock tree    -251.0   -55.1    -77.2                                     Top clock tree and global route
+top   cc7e900 global route  -978.3   -382.2   -268.5    18,817                          Top clock tree and global route
+top   087363b placement     +0.3     0.0                                                Top clock tree and global route, second pass
+top   087363b clock tree    -167.5   -39.9    -48.5                                     Top clock tree and global route, second pass
+top   087363b global route  -1320.0  -302.1   -261.6    108,483                         Top clock tree and global route, second pass
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
