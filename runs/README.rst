@@ -31,6 +31,8 @@ top   cc7e900 global route  -978.3   -382.2   -268.5    18,817                  
 top   087363b placement     +0.3     0.0                                                Top clock tree and global route, second pass
 top   087363b clock tree    -167.5   -39.9    -48.5                                     Top clock tree and global route, second pass
 top   087363b global route  -1320.0  -302.1   -261.6    108,483                         Top clock tree and global route, second pass
+top   087363b clock tree    -167.4   -40.1    -48.5                                     Top clock tree and global route, second pass (third run)
+top   087363b global route  -1208.6  -284.3   -338.5    49,523                          Top clock tree and global route, second pass (third run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

@@ -68,17 +68,53 @@ The placement at density 0.35 met setup only to -139.8 ps at placement and
 took 348 hold buffers at the tree but 8,319 at the repair before global
 route, so it was stopped there.
 
+Scan chains in the order of the clock leaves
+--------------------------------------------
+
+A third run on the same placement put each run of directly joined scan
+flops in the order of their clock leaves after the tree, before repair (the
+tree stage's log: ``cts: 54 runs of scan flops put in the order of 1199
+clock leaves``). Buffered links, lanes and ports stay where they were, so
+every chain keeps its flops, its ends and its single change of clock.
+
+========================== ================ ================
+figure                     second pass      third run
+========================== ================ ================
+hold endpoints at the tree 3,803            1,821
+hold TNS at the tree (SS)  -147.9 ns        -67.0 ns
+hold buffers at the tree   5,231            2,378
+hold buffers before route  1                4,301
+overflow                   108,483          49,523
+of it on M6                43,980           26,264
+setup at global route (SS) -1,320.0 ps      -1,208.6 ps
+hold at global route (FF)  -261.6 ps        -338.5 ps
+========================== ================ ================
+
+The repair before global route now estimates the clock wires on M5 as the
+tree stage does, and with its 20 ps margin it added 4,301 hold buffers,
+where the second pass, on the platform's clock estimate, added one. Hold at
+global route is still far off, so the estimate on placement parasitics does
+not predict the routed clock. The overflow halved but stays over lane 4
+(``runs/top_tree_third_congestion.png``), most of it horizontal above the
+south band's centre, where the crossing nets leave the band and find no
+horizontal tracks over the lane.
+
+The free registers' clocks still spread from 893 to 1032 ps at SS, so a
+shift path between two leaves can miss hold by up to about 140 ps.
+
 Next
 ----
 
-Restitch each chain after the tree in the order of its clock leaves, so that
-only the steps between leaves need hold buffers. Spread the crossings over
-lanes 3 and 4, either by moving the south band's write and prediction
-buffers to straddle the centre or by finding why the router leaves M7 over
-lane 3 unused. Neither was tried in this pass.
+Place the write buffer, the prediction output registers and their
+counterparts in the north band bit by bit under the columns that the
+crossings take, spread over lanes 3 and 4, so that every crossing runs
+straight on M7 and needs no horizontal track over a lane. Build a tree with
+less skew between the free leaves, and repair hold on the routed clock
+rather than on the placement estimate. None of these was tried.
 
 Not run
 -------
 
 Detailed routing, fill, the final database, GDS, the top's whole
-``signoff run``, flat timing, the lane port-clock check and the IR sum.
+``signoff run``, flat timing, the lane port-clock check, the IR sum and the
+top's scan shift simulation on the restitched chains.

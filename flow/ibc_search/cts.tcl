@@ -186,6 +186,91 @@ puts "cts: $index buffers at the root of axi_clk"
 report_crossing balanced $pins
 report_lane_balance balanced
 
+# scan chains in the order of the clock leaves
+# The chains were stitched by location before the tree, so neighbours in a chain often hang on
+# different leaves, and each such shift path, with no logic in it, missed hold by the skew between
+# two leaves. Each run of flops that are joined QN to SI is put in the order of their leaf nets,
+# taken in the order in which each leaf first appears in the run, so that a chain changes leaf
+# about once for each leaf it visits. Buffered links, lanes and ports end a run and stay as they are.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_flop {iterm} {
+  if {$iterm eq "" || [[$iterm getMTerm] getName] ne "QN"} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# runs of flops, each with the pin that follows its last flop, from the chain's end backwards
+proc scan_runs {port} {
+  set net [$port getNet]
+  set runs {}
+  for {set guard 0} {$guard < 100000} {incr guard} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} break
+    if {[scan_flop $driver] eq ""} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set follower $input
+      set net [$input getNet]
+      continue
+    }
+    set run {}
+    while {[set flop [scan_flop $driver]] ne ""} {
+      set run [linsert $run 0 $flop]
+      set net [[$flop findITerm SI] getNet]
+      set driver [scan_driver $net]
+    }
+    lappend runs [list $run $follower]
+    set follower ""
+  }
+  return $runs
+}
+
+set scan_moves 0
+set scan_leaves 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  set follower ""
+  foreach entry [scan_runs $port] {
+    lassign $entry run follower
+    if {[llength $run] < 3 || $follower eq ""} continue
+    set first_net [[[lindex $run 0] findITerm SI] getNet]
+    set leaves {}
+    foreach flop $run {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [concat {*}[dict values $leaves]]
+    incr scan_leaves [dict size $leaves]
+    if {$order eq $run} continue
+    foreach flop $order {
+      [$flop findITerm SI] disconnect
+    }
+    $follower disconnect
+    set net $first_net
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    $follower connect $net
+    incr scan_moves
+  }
+}
+puts "cts: $scan_moves runs of scan flops put in the order of $scan_leaves clock leaves"
+
 # As at placement, scan_en is free here so that the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 

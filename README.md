@@ -24,11 +24,11 @@ Flops blue, logic green, buffers orange.*
 `LANES` = 8. The lane is routed to GDS and its whole `signoff run` gives
 SIGNOFF PASS (commit 0d3079f, run record "Lane to GDS, second pass"). The
 top is placed on the lane's real views with setup met at placement, and has
-been taken through its clock tree and global route only. In the second pass
-the tree's gated branches stand within the spread of the free registers, but
-hold repair of the scan shift paths added 5,231 buffers, global route
-overflows by 108,483 over lane 4, and setup at global route is 1,320 ps
-short at SS (run records "Top clock tree and global route", first and second
+been taken through its clock tree and global route only. In the latest run
+the tree's gated branches stand within the spread of the free registers and
+the scan chains are reordered by clock leaf after the tree, but global route
+overflows by 49,523 over lane 4 and setup at global route is 1,209 ps short
+at SS (run records "Top clock tree and global route", first and second
 pass). The top has no detailed route, GDS or whole sign-off run yet. Open
 items stand in `signoff/pending`.
 
@@ -38,12 +38,12 @@ items stand in `signoff/pending`.
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | +0.3 ps at placement; -167.5 ps after the clock tree, -1,320 ps at global route; **missed** | "Top clock tree and global route, second pass" (RTL 087363b) |
+| core period 889 ps, setup at SS, top | +0.3 ps at placement; -167.4 ps after the clock tree, -1,208.6 ps at global route; **missed** | "Top clock tree and global route, second pass" (RTL 087363b) |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 23,426 (top) = about 205,500 | lane `signoff run` (synth_cells, 0d3079f); top synthesis of "Top clock tree and global route, second pass" |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
-| top global route without overflow | 2,860 at placement (run 12), 18,817 after the first pass's tree, 108,483 after the second's; **missed** | "Top bands, return chains and crossings"; "Top clock tree and global route", first and second pass |
+| top global route without overflow | 2,860 at placement (run 12), 18,817 after the first pass's tree (hold unrepaired), 49,523 in the second pass with chains restitched by clock leaf; **missed** | "Top bands, return chains and crossings"; "Top clock tree and global route", first and second pass |
 | top channels at most 12 um | 4.27 um gaps, 11.61 um at the centre | "Top bands, return chains and crossings", `make top-floorplan` |
 | SLVT at most 28% per level | lane 6.7% (routed), top 6.5% (placed) | `make vt-mix` |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | lane 0.423% (VDD), 0.417% (VSS); top not run | lane `signoff run` |
