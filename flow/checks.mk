@@ -44,8 +44,6 @@ fourstate-bad:
 	$(call fourstate_bad_case,pred_valid_no_reset,ibc_prediction.sv,^X on pred_valid in)
 
 # scan shift through the stitched lane
-# It fails at present: the tie-off buffers of the RTL's scan_out stay in the placed lane on nets
-# named like the ports, so the written netlist drives every scan_out twice. The shift itself passes.
 scan-shift-lane:
 	scripts/scan_shift.sh $(CHECKS_LANE_DB) $(CHECKS_BUILD)/scan_lane 4 ibc_lane
 
