@@ -99,6 +99,19 @@ not predict the routed clock. The overflow halved but stays over lane 4
 south band's centre, where the crossing nets leave the band and find no
 horizontal tracks over the lane.
 
+``make scan-shift-top`` passes on the placed top (8 chains, 13,998 shifts,
+0 mismatches), but fails on the third run's tree database::
+
+    chain 1: 4657 flops, inversion 1, 13998 shifts, 4675 mismatches, first after shift 4657,  known before its last flop was loaded
+    chain 7: 4632 flops, inversion 0, 13998 shifts, 65 mismatches, first after shift 4639,  known before its last flop was loaded
+
+Chains 0, 4, 5 and 6 pass, and chains 2 and 3 fail like chain 1. The
+output is known before the chain is filled, so a value passes more than one
+flop in a shift. Whether the reorder joins the chain wrongly or the
+zero-delay simulation races through the built tree was not found, so the
+reorder stays under suspicion until a tree database without it has been
+simulated.
+
 The free registers' clocks still spread from 893 to 1032 ps at SS, so a
 shift path between two leaves can miss hold by up to about 140 ps.
 
