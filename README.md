@@ -26,7 +26,8 @@ SIGNOFF PASS (commit 0d3079f, run record "Lane to GDS, second pass"). The
 top is placed on the lane's real views with setup met at placement, and has
 been taken through its clock tree and global route only. In the latest run
 the tree's gated branches stand within the spread of the free registers and
-the scan chains are reordered by clock leaf after the tree, but global route
+the scan chains are reordered by clock leaf after the tree (the shift
+simulation fails on four chains of that database, cause not found), but global route
 overflows by 49,523 over lane 4 and setup at global route is 1,209 ps short
 at SS (run records "Top clock tree and global route", first and second
 pass). The top has no detailed route, GDS or whole sign-off run yet. Open
