@@ -4,8 +4,9 @@ CHECKS_BUILD := build/checks
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # CHECKS_RTL can point at a snapshot of the RTL
 CHECKS_RTL ?= rtl
-CHECKS_LANE_DB ?= $(firstword $(wildcard build/ibc_lane/6_final.odb) build/ibc_lane/5_place.odb)
-CHECKS_SEARCH_DB ?= $(firstword $(wildcard build/ibc_search/6_final.odb) build/ibc_search/5_place.odb)
+# The routed databases only: a check whose database is missing fails rather than read an earlier stage.
+CHECKS_LANE_DB ?= build/ibc_lane/6_final.odb
+CHECKS_SEARCH_DB ?= build/ibc_search/6_final.odb
 # netlists and parasitics as each level's whole signoff run wrote them
 CHECKS_LANE_SIGNOFF ?= build/signoff/ibc_lane
 CHECKS_SEARCH_SIGNOFF ?= build/signoff/ibc_search

@@ -332,6 +332,10 @@ def main():
     print(f"simulated: {len(needed)} of {len(instances)} cells, the fan-in of the scan paths")
 
     # simulation copy
+    # The cell models have no delays, so a flop on a clock leaf with more buffers (or behind a clock
+    # gate) would take its neighbour's new value within the same edge. Each scan flop's QN therefore
+    # reaches its net 50 ps after the edge, as a clock-to-output delay does, and the shift sees
+    # one flop a clock. Hold across leaves is left to static timing.
     with open(sim_netlist, "w") as file:
         file.write(header + ");")
         for statement in kept:
@@ -341,6 +345,13 @@ def main():
             if index in dropped or index not in needed:
                 continue
             statement = instance["statement"].replace(instance["master"], instance["model"], 1)
+            output = instance["pins"].get("QN")
+            if index in flops and output:
+                delayed = f"scan_shift_qn_{index}"
+                statement, count = re.subn(r"\.QN\s*\(\s*" + re.escape(output) + r"\s*\)", f".QN({delayed})", statement)
+                if count != 1:
+                    fail(f"netlist: QN of {instance['name']} not found in its statement")
+                file.write(f"\n wire {delayed};\n assign #0.05 {output} = {delayed};")
             file.write(statement + ";")
         file.write("\nendmodule\n")
     with open(plusargs, "w") as file:
