@@ -179,10 +179,13 @@ column names the test or run that covers each finding. Bench cases are runs of `
        centre, so up to 824 nets crossed one cut of the south band against
        a 303-bit trunk.
      - serious
-     - The north band is 21.6 um and the south band 15.12 um, so the strip
-       is 966.4 x 166.1 um (5.82:1). The prediction and write buffers stand
-       in the south band. Each half's return is a chain of OR2 cells, one
-       at each lane's pins. The gaps between lanes stay under 12 um (11.61
-       um at the centre).
-     - Top global route, run record "Top bands, return chains and
-       crossings" (run 12: overflow 2,860, placed WNS +0.5 ps).
+     - The north band is 25.92 um and the south band 21.6 um, so the strip
+       is 966.4 x 176.9 um (5.46:1, a miss against 6:1 that the floorplan
+       check reports). The prediction and write buffers stand in the south
+       band. Each half's return is a chain of OR2 cells, one at each lane's
+       pins. The gaps between lanes stay under 12 um (11.61 um at the
+       centre).
+     - Top global route, run records "Top bands, return chains and
+       crossings" (run 12: overflow 2,860 at placement) and "Top bands
+       raised and first route" (overflow 140 after the tree and hold
+       repair, against 49,523 with the 15.12 um south band).

@@ -215,13 +215,16 @@ Floorplan
 ---------
 
 The block is a strip of about 6:1 between mode decision to the north and
-reconstruction to the south, 966.4 x 166.1 um (5.82:1). The eight lanes
+reconstruction to the south, 966.4 x 176.9 um (5.46:1). The eight lanes
 stand in one row across the strip, all in the same orientation, with gaps of
 at most 12 um that hold no standard-cell rows (4.27 um, and 11.61 um between
-lanes 3 and 4, where the crossings between the bands run). A 21.6 um band
-runs along the north edge and a 15.12 um band along the south edge, and
-together they hold all of the top's logic. The bands were first planned at
-12 um each, which did not route (review finding R18).
+lanes 3 and 4, where the crossings between the bands run). A 25.92 um band
+(96 rows) runs along the north edge and a 21.6 um band (80 rows) along the
+south edge, and together they hold all of the top's logic. The bands were
+first planned at 12 um each, which did not route (review finding R18). The
+strip therefore stands at 5.46:1 rather than 6:1, which the floorplan check
+reports as a miss. Gaps of 5.56 um in place of 4.27 um would bring it to
+5.51:1.
 
 The north band carries one broadcast trunk in each half, from the centre
 register outwards, and a tap register right above each lane's pins. The
@@ -282,7 +285,7 @@ Routing budget
 
 A 12 um band has 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64
 nm pitch), 437 in all, with about 100 more usable on M2, and the bands as
-built have 1.8 times (north) and 1.26 times (south) as many. The north trunk
+built have 2.16 times (north) and 1.8 times (south) as many. The north trunk
 carries about 300 signals (256 data bits, the 12-bit command with its write
 strobes and the 38-bit setup field) and the south trunk about 303 (256
 prediction bits, its valid and the two 23-bit cost fields). That load, 65 to

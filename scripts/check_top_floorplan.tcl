@@ -87,7 +87,7 @@ judge gap_rows [expr {$lane_rows == 0}] "$lane_rows rows beside the lanes"
 
 set band_ok 1
 set band_text {}
-foreach {side rows low high} [list south $south_rows 14.6 15.6 north $north_rows 21.1 22.1] {
+foreach {side rows low high} [list south $south_rows 21.1 22.1 north $north_rows 25.4 26.4] {
   if {![llength $rows]} {
     set band_ok 0
     lappend band_text "$side band has no rows"

@@ -199,16 +199,18 @@ puts "floorplan: $chains return registers fed by OR chains, $removed synthesized
 # gaps and the band above the lanes come out slightly larger than their nominal values. One row
 # height is left free at the north and south edges, so that the outer rails and their vias stay
 # inside the die.
-# The north band is 80 rows high because the broadcast trunk takes about 330 of its horizontal
-# tracks over the whole strip, and the logic that must stay north wires across its centre. The
-# south band is 56 rows high because the prediction buffer, the write buffer and the ends of the
-# return trunk meet at its centre, under the crossings.
+# The north band is 96 rows high because the broadcast trunk takes about 330 of its horizontal
+# tracks over the whole strip, and the candidate unit, sequencer and compare wire across its
+# centre. At 80 rows global route overflowed there by 14,191 and spilled over lanes 3 and 4. The
+# south band is 80 rows high because the prediction buffer, the write buffer and the ends of the
+# return trunk meet at its centre, under the crossings. At 56 rows its centre filled to 94% once
+# the hold buffers were in, and the nets that found no track there ran over lane 4.
 set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
 set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set row_height 0.27
-set south_rows 56
-set north_rows 80
+set south_rows 80
+set north_rows 96
 set south_height [expr {$south_rows * $row_height}]
 set north_height [expr {$north_rows * $row_height}]
 set gap 4.0

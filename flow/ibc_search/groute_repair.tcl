@@ -39,9 +39,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-# Hold keeps 20 ps, which covers the extraction's drift from the estimate and the 4 to 6 ps that
-# flat timing takes from paths into the lanes.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+# Hold keeps the tree stage's 10 ps. A margin of 20 here put 4,301 more buffers into the bands,
+# mostly on scan shift paths, and the misses that routing leaves are mended on the routed top.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
