@@ -31,10 +31,36 @@ gds = "build/ibc_lane/6_final.gds"
 lib = { slow = "build/ibc_lane/views/ibc_lane_slow.lib", fast = "build/ibc_lane/views/ibc_lane_fast.lib", typical = "build/ibc_lane/views/ibc_lane_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ibc_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out and the lanes' scan_in low"
+
+# bits that the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["cand_data[27]", "cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "candidate bits 31:27 are reserved; registers are word addressed; no writable field lies above bit 9, so the upper write data and its strobes are unused"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[29]", "res_data[30]", "res_data[31]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "result bits 31:29 are zero; the only responses are OKAY (0) and SLVERR (2)"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+to = ["u_core_reset.first_stage", "u_register_reset.first_stage"]
+modes = ["func"]
+reason = "each port reset enters its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_registers.*"]
+modes = ["func"]
+reason = "the raw register reset forces the AXI4-Lite ready and valid outputs low, so that no access is taken during reset, and the register file's accept and response terms read those outputs; at release the ready and valid registers are still held by the synchronised reset, so the raw edge changes no register, and at assertion the domain's state is cleared by the synchronised reset that follows"
 
 # the functional budgets hold in scan shift too, since the constraints keep them in both modes
 [[timing.port]]

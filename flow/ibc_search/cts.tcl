@@ -248,24 +248,24 @@ foreach port [$block getBTerms] {
   foreach entry [scan_runs $port] {
     lassign $entry run follower
     if {[llength $run] < 3 || $follower eq ""} continue
+    # The run's last flop stays last: its QN net also carries its functional loads and the pin
+    # that follows the run, which may be a repeater of that logic rather than a scan-only cell.
     set first_net [[[lindex $run 0] findITerm SI] getNet]
     set leaves {}
-    foreach flop $run {
+    foreach flop [lrange $run 0 end-1] {
       dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set order [concat {*}[dict values $leaves]]
+    set order [concat {*}[dict values $leaves] [list [lindex $run end]]]
     incr scan_leaves [dict size $leaves]
     if {$order eq $run} continue
     foreach flop $order {
       [$flop findITerm SI] disconnect
     }
-    $follower disconnect
     set net $first_net
     foreach flop $order {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
     }
-    $follower connect $net
     incr scan_moves
   }
 }

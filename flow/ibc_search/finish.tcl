@@ -5,6 +5,19 @@ read_db $::env(SEARCH_INPUT)
 set reports $::env(SEARCH_REPORTS)
 global_connect
 
+# nets named after a cell
+# The floorplan's return chains gave each gate's output net the gate's own name. A Verilog netlist
+# cannot hold a wire and a cell of one name, so those nets take a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from the cells of the same name"
+
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(SEARCH_DB)
 write_def $::env(SEARCH_DEF)

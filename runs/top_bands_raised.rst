@@ -1,0 +1,120 @@
+Top bands raised and first route
+================================
+
+The third run of the second pass (run record "Top clock tree and global
+route, second pass") overflowed global route by 49,523, and its global-route
+timing was wrecked by detours. These runs find the cause, raise the bands,
+and take the top through detailed routing for the first time. Each variant
+ran from the netlist of 087363b through floorplan, power grid, scan,
+placement, the clock tree (``cts.tcl``) and global route with repair
+(``groute_repair.tcl``) in a folder of its own, with the thread count pinned
+(8 or 6). Timing is on placement or global-route parasitics with the macro's
+typical-only view, so every figure up to the route is an estimate.
+
+Cause
+-----
+
+A probe of the third run's global-route guides listed 1,009 nets with
+horizontal segments over the lanes, where no layer has horizontal tracks.
+Most were return-chain and repeater nets next to the south band's centre.
+Cell area per 20 um of the south band showed why::
+
+    S x 480 util 0.75 flop  278 hold  472 repeat  400
+    S x 500 util 0.94 flop  325 hold  831 repeat  446
+
+About 7,900 hold buffers stood in the bands, 5,100 of them on scan shift
+paths, most put in by the second hold repair before global route at a
+20 ps margin. Detailed placement packed them around the centre, and the
+clock buffers of the return registers were displaced with them. At global
+route the return registers' clock arrived at 1,142 ps at FF against about
+500 ps for their neighbours, which gave the -338.5 ps hold miss.
+
+Changes
+-------
+
+* The south band was raised from 56 to 80 rows (15.12 to 21.6 um).
+* The hold repair before global route keeps the tree stage's 10 ps margin
+  instead of 20 ps.
+* With the south band clean, the overflow moved to the north band's centre
+  (14,191, most of it on M6 at the band's lower edge over lanes 3 and 4),
+  so the north band was raised from 80 to 96 rows (21.6 to 25.92 um).
+
+========================== =========== =========== =========== ===========
+figure                     third run   south 72    south 80    south 80,
+                                                               north 96
+========================== =========== =========== =========== ===========
+strip (um)                 966 x 166   966 x 170   966 x 173   966 x 177
+aspect                     5.82:1      5.67:1      5.60:1      5.46:1
+placed setup (SS)          +0.3 ps     +0.2 ps     -24.8 ps    -3.2 ps
+setup after the tree (SS)  -167.4 ps   -266.1 ps   -285.4 ps   -199.5 ps
+hold after the tree (FF)   -48.5 ps    -53.6 ps    -58.4 ps    -46.0 ps
+hold buffers at the tree   2,378       4,172       3,947       248
+hold buffers before route  4,301       479         302         9
+overflow                   49,523      25,392      14,191      140
+of it on M6                26,264      14,073      8,416       36
+setup at global route (SS) -1,208.6 ps -1,110.4 ps -1,046.0 ps -267.1 ps
+hold at global route (FF)  -338.5 ps   -385.0 ps   -599.6 ps   -193.1 ps
+========================== =========== =========== =========== ===========
+
+With 96 and 80 rows the overflow fell to 140 and global routing took 8
+minutes. The worst setup paths at global route are the prediction outputs,
+whose registers stand in the south band and whose nets cross to the north
+pins (-267.1 ps, a 585 ps stage behind one repeater), and the AXI4-Lite
+inputs into the register file (-77.1 ps). The strip is now 5.46:1, short of
+the 5.5 to 6.5 that the floorplan check holds for the specification's 6:1.
+
+Scan shift simulation
+---------------------
+
+The shift simulation that failed on the third run's tree database was a
+race of the zero-delay cell models: a flop behind more tree buffers or a
+clock gate took its neighbour's new value in the same edge. Each scan flop's
+output now reaches its net 50 ps after the edge in the simulation copy. The
+third run's tree database then passes (8 chains, 13,998 shifts, 0
+mismatches), as do the lane's routed database and the three bad inputs of
+the lane's check.
+
+First route
+-----------
+
+The placement with 96 and 80 rows was routed by ``route.tcl`` (6 threads,
+at most 24 iterations) in 46 minutes. The router's violations by
+iteration were 18,463, 3,911, 2,884, 163 and 37, and 7 remained at the
+end, all at the north ends of the centre gap where the lanes' M6 supply
+pins meet the top's wiring. The final stage's own extraction read setup
+-283.9 ps at SS and hold -212.3 ps at SS and -203.9 ps at FF.
+
+The whole ``signoff run`` of that layout (``-D layout`` on its folder, 8
+threads) was the top's first. Besides the timing it found two faults of the
+flow:
+
+* The written netlist could not be read: the return chains' gates and their
+  output nets share names (``return_or_0_1``). The final stage now renames
+  those nets before anything is written.
+* ``equiv`` and ``rtl`` found 9 outputs and 19 registers whose logic had
+  changed, and every gate-level bench run failed. The reorder of the scan
+  chains by clock leaf in the tree stage had moved the pin that follows each
+  run of flops to the run's new last flop. Where that pin was a repeater of
+  the run's last flop's functional net (``wire22375`` behind
+  ``u_prediction.pred_data[8]``), the repeater took another flop's output:
+  ``pred_data[8]`` was then driven from ``u_prediction.u_rows.count[1]``.
+  The scan shift simulation could not see this, since the chains stayed
+  whole. The reorder now keeps each run's last flop last.
+
+Its other findings on this layout, which the next run has to answer:
+
+========================= ===================================================
+item                      finding
+========================= ===================================================
+setup, func, SS           -262.3 ps, 1,045 of 15,063 endpoints
+output setup, func, SS    -253.9 ps, ``pred_data`` from the south band
+hold, both modes, FF      -203.9 ps, 710 endpoints, worst into the return
+                          registers' scan inputs
+slew                      358 pins over 320 ps at SS, worst 1.146 ns on a
+                          repeater of the prediction outputs
+port skew, clk            276.5 ps against 44.45 ps, 90 of 918 port registers
+routing                   7 router markers, 3 supply shorts on M6 and V6 at
+                          the centre gap
+structure, crossings      unlisted reserved bits and reset crossings, listed
+                          since in the configuration
+========================= ===================================================
