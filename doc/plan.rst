@@ -269,6 +269,11 @@ takes the measured growth: the same cells over 46% need a core of 115.29 x
 127.98 um and a die of 115.83 x 128.52 um, with one row of margin, and that
 lane routed at 46.1% (run record "Lane to GDS, second pass").
 
+The outlines are fixed at RTL freeze (RTL of 087363b). The lane's die is
+115.83 x 128.52 um with a core of 115.29 x 127.98 um, which the routed lane
+fills to 46.1%. The top's die is 966.384 x 176.85 um, set by the eight
+lanes, the gaps and the two bands.
+
 Lane pins
 ~~~~~~~~~
 

@@ -33,6 +33,10 @@ top   087363b clock tree    -167.5   -39.9    -48.5                             
 top   087363b global route  -1320.0  -302.1   -261.6    108,483                         Top clock tree and global route, second pass
 top   087363b clock tree    -167.4   -40.1    -48.5                                     Top clock tree and global route, second pass (third run)
 top   087363b global route  -1208.6  -284.3   -338.5    49,523                          Top clock tree and global route, second pass (third run)
+top   087363b global route  -1110.4  -420.0   -385.0    25,392                          Top bands raised and first route (south 72)
+top   087363b global route  -1046.0  -601.6   -599.6    14,191                          Top bands raised and first route (south 80)
+top   087363b global route  -267.1   -53.3    -193.1    140              6043 um2 cells Top bands raised and first route
+top   087363b routed        -283.9   -73.1    -203.9                 7   6043 um2 cells Top bands raised and first route
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

@@ -254,17 +254,31 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Signal wires are read from a DEF of the database, since its wires have no shape list in Tcl.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $m7} {
-      incr high_wires
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $m7} {
+    lappend high_layers [$layer getName]
+  }
+}
+set def_path [file join [file dirname $::env(CHECK_DB)] check_top_floorplan_[pid].def]
+write_def $def_path
+set stream [open $def_path]
+set in_nets 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach layer $high_layers {
+      incr high_wires [regexp -all "(ROUTED|NEW) $layer " $line]
     }
   }
 }
+close $stream
+file delete $def_path
 judge signal_layers [expr {![llength $high_pins] && $high_wires == 0}] \
   "[llength $high_pins] pins and $high_wires wires above M7"
 
