@@ -52,7 +52,8 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      dict lappend straps $net [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+        [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
     }
   }
 }
@@ -62,10 +63,13 @@ for {set row 0} {$row < 8} {incr row} {
   set net [expr {$row % 2 ? "VSS" : "VDD"}]
   set shift [expr {$row % 2 ? 20.0 : 0.0}]
   for {set x [expr {$shift + 16.0}]} {$x + $pad_width / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    foreach strap [lsort -real -unique [dict get $straps $net]] {
-      if {abs($strap - $x) > $pad_width / 2} continue
+    foreach strap [lsort -real -index 0 -unique [dict get $straps $net]] {
+      lassign $strap strap_x strap_bottom strap_top
+      if {abs($strap_x - $x) > $pad_width / 2} continue
+      # a pad in the outer rows overhangs the strap's end, and its points beyond the end are dropped
       foreach dy {-6 -2 2 6} {
-        dict lappend sources $net [list M9 [format %.3f $strap] [format %.3f [expr {$y + $dy}]]]
+        if {$y + $dy < $strap_bottom || $y + $dy > $strap_top} continue
+        dict lappend sources $net [list M9 [format %.3f $strap_x] [format %.3f [expr {$y + $dy}]]]
       }
     }
   }
