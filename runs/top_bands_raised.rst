@@ -118,3 +118,75 @@ routing                   7 router markers, 3 supply shorts on M6 and V6 at
 structure, crossings      unlisted reserved bits and reset crossings, listed
                           since in the configuration
 ========================= ===================================================
+
+Second route and the top's sign-off
+-----------------------------------
+
+With the reorder fixed, ``make search-final`` (8 threads) took the same
+placement through the tree, global route (overflow 144, 10 hold buffers in
+the repair before it), detailed route (45 minutes, 4 router markers left)
+and the final stage to GDS. Its tree database proved equivalent to the
+synthesized netlist before the route was started. The whole ``signoff
+run`` of this layout (10 threads, ``--record``) gave:
+
+========================= ===================================================
+item                      result
+========================= ===================================================
+equiv, gatesim            pass (every bench run on the routed netlist)
+structure, crossings      pass with the reserved bits and reset crossings
+                          listed; the raw AXI4-Lite reset into the register
+                          file is listed as "other" and not verified
+setup, func, SS           -296.7 ps, 1,319 of 15,063 endpoints, worst
+                          ``recon_valid`` into the write buffer's clock gate
+output setup, func, SS    -325.4 ps, ``pred_valid`` from the south band
+hold, FF                  -218.1 ps, 927 endpoints, worst lane 2's
+                          ``ret_pred_data`` into the return registers
+slew                      293 pins over 320 ps at SS, worst 1.188 ns
+port skew, clk            292.1 ps against 44.45 ps, 249 of 923 registers
+lvs                       1 short of VSS to two signal nets
+IR (power and ir again,   VDD 1.094%, VSS 17.215%: the 1,596 cells over 2.5%
+bump points fixed)        all sit in the south band's top row, under the
+                          lanes
+========================= ===================================================
+
+The project's checks on the same layout:
+
+* ``make port-clock``: the return registers stand 98 to 206 ps after the
+  lanes at SS, and the lanes' clock pins spread over 92.3 ps. Their clock
+  leaves in the south band are long and slow, as the global route of the
+  80-row run already showed (a 610 ps leaf buffer at global route).
+* ``make flat-timing``: setup -371.6 ps and hold -229.0 ps at SS in the
+  functional mode. ``sta`` then ended with a segmentation fault, so the
+  check fails as a whole.
+* ``make top-floorplan``: every target but the aspect ratio (5.46:1).
+* ``make vt-mix``: SLVT 8.3% of the top's cells and 6.7% of the lane's.
+* ``make ir-sum``: VDD 0.423% + 1.094% = 1.517%, VSS 0.417% + 17.215% =
+  17.632%, against 3% per rail.
+
+The first whole run stopped at its IR check: the feed points of the outer
+bump rows lay beyond the ends of the M9 straps. The power grid stage now
+drops those points, its database is unchanged, and ``power`` and ``ir``
+were run again on their own.
+
+RTL freeze
+----------
+
+RTL freeze is declared at the RTL of 087363b. Nothing in these runs called
+for an RTL change: the routed top proves equivalent to it, and every bench
+run passes on the routed netlist. The outlines are stated in the plan.
+
+Next
+----
+
+* Rebuild the clock of the south band's registers: the return and
+  prediction registers are clocked about 200 ps late through long leaves,
+  which gives the hold misses at the return registers and much of the port
+  skew.
+* Strap the south band's top row to VSS: its rail is fed only along the row.
+* Place the prediction output registers near the north pins, or give their
+  crossing a repeater chain on M7, so that the output budget holds.
+* A timing ECO on the routed top (repair on extracted parasitics, then an
+  incremental route) was written but not yet run to its end.
+* Gaps of 5.56 um give 5.51:1. That floorplan reached global route with an
+  overflow of 120 (setup -372.6 ps and hold -58.7 ps there) and was not
+  routed.

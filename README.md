@@ -12,26 +12,26 @@ macros, address generation, gather and SATD), placed eight times, and the top
 `ibc_search` (candidate unit, sequencer, broadcast and return networks, cost
 compare, output buffers and AXI4-Lite registers).
 
-![placed top](runs/top_bands_place.png)
+![routed top](runs/top_route.png)
 
-*The placed top, run 12 of the run record "Top bands, return chains and
-crossings": the eight lanes (grey) in one row, the north band with the
-broadcast trunk, the tap registers and the top's logic at its centre, the
-south band with the return chains and the prediction and write buffers.
-Flops blue, logic green, buffers orange.*
+*The routed top (run record "Top bands raised and first route"): the eight
+lanes in one row, the north band with the broadcast trunk, the tap registers
+and the top's logic at its centre, the south band with the return chains and
+the prediction and write buffers, and the crossings on M7 over lanes 3 and 4.*
 
 **Status: not signed off.** Both levels are built at full size with
-`LANES` = 8. The lane is routed to GDS and its whole `signoff run` gives
-SIGNOFF PASS (commit 0d3079f, run record "Lane to GDS, second pass"). The
-top is placed on the lane's real views with setup met at placement, and has
-been taken through its clock tree and global route only. In the latest run
-the tree's gated branches stand within the spread of the free registers and
-the scan chains are reordered by clock leaf after the tree (the shift
-simulation fails on four chains of that database, cause not found), but global route
-overflows by 49,523 over lane 4 and setup at global route is 1,209 ps short
-at SS (run records "Top clock tree and global route", first and second
-pass). The top has no detailed route, GDS or whole sign-off run yet. Open
-items stand in `signoff/pending`.
+`LANES` = 8 and both reach GDS. The lane's whole `signoff run` gives SIGNOFF
+PASS, run again at 77687a2 with unchanged figures (run record "Lane to GDS,
+second pass"). The top was routed for the first time after its bands were
+raised to 96 and 80 rows, and its whole `signoff run` fails on timing, slew,
+port skew, one supply short and its outline's aspect (run record "Top bands
+raised and first route"). Open items stand in `signoff/pending`.
+
+**RTL freeze** is declared at the RTL of 087363b, with the outlines stated
+in the plan (lane 115.83 x 128.52 um, top 966.384 x 176.85 um). Bench,
+coverage, mutants, `equiv` and `rtl` pass on it, and the routed top proves
+equivalent to it. A later RTL change needs a reason from a report, the
+design review or a failing test.
 
 ## Targets and results
 
@@ -39,16 +39,21 @@ items stand in `signoff/pending`.
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | +0.3 ps at placement; -167.4 ps after the clock tree, -1,208.6 ps at global route; **missed** | "Top clock tree and global route, second pass" (RTL 087363b) |
+| core period 889 ps, setup at SS, top | -296.7 ps, 1,319 of 15,063 endpoints; outputs -325.4 ps (`signoff run`); **missed** | "Top bands raised and first route", layout of 77687a2 |
+| hold at SS and FF, top | -201.7 ps (SS), -218.1 ps (FF), worst into the return registers (`signoff run`); **missed** | same |
+| flat timing across the hierarchy | setup -371.6 ps, hold -229.0 ps at SS (functional mode); `sta` crashed on exit, so the check fails | `make flat-timing`, same layout |
+| skew at the lane ports, 44.45 ps window | return registers 98 to 206 ps after the lanes at SS; **missed** | `make port-clock`, same layout |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
-| about 207,000 cells | 8 x 22,755 (lane) + 23,426 (top) = about 205,500 | lane `signoff run` (synth_cells, 0d3079f); top synthesis of "Top clock tree and global route, second pass" |
+| about 207,000 cells | 8 x 22,755 (lane) + 23,418 (top) = about 205,500 | `signoff run` of each level (synth_cells) |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
-| top global route without overflow | 2,860 at placement (run 12), 18,817 after the first pass's tree (hold unrepaired), 49,523 in the second pass with chains restitched by clock leaf; **missed** | "Top bands, return chains and crossings"; "Top clock tree and global route", first and second pass |
-| top channels at most 12 um | 4.27 um gaps, 11.61 um at the centre | "Top bands, return chains and crossings", `make top-floorplan` |
-| SLVT at most 28% per level | lane 6.7% (routed), top 6.5% (placed) | `make vt-mix` |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | lane 0.423% (VDD), 0.417% (VSS); top not run | lane `signoff run` |
-| DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | same |
+| top global route without overflow | 144 after the tree and hold repair, 4 router markers after detailed routing | "Top bands raised and first route" |
+| strip of 6:1 | 966.384 x 176.85 um, 5.46:1; **missed** (the floorplan check holds 5.5 to 6.5) | "Top bands raised and first route", `make top-floorplan` |
+| top channels at most 12 um | 4.27 um gaps, 11.61 um at the centre | `make top-floorplan` on the routed top |
+| SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix` |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.094% = 1.517%; VSS 0.417% + 17.215% = 17.632%, **missed** (top row of the south band) | `signoff run` of each level, `make ir-sum` |
+| DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
+| DRC and LVS, top | LVS: 1 supply short at the centre gap, **missed**; DRC: see the record | "Top bands raised and first route" |
 | bench coverage and mutants | 100% lines and branches, mutants 29 of 30 and 20 of 20 (control) | lane `signoff run` |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
