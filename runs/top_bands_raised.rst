@@ -144,6 +144,8 @@ hold, FF                  -218.1 ps, 927 endpoints, worst lane 2's
 slew                      293 pins over 320 ps at SS, worst 1.188 ns
 port skew, clk            292.1 ps against 44.45 ps, 249 of 923 registers
 lvs                       1 short of VSS to two signal nets
+drc                       pass on the 350 windows drawn (38 minutes)
+levels, record, goals     pass; figures written to ``runs/signoff.csv``
 IR (power and ir again,   VDD 1.094%, VSS 17.215%: the 1,596 cells over 2.5%
 bump points fixed)        all sit in the south band's top row, under the
                           lanes
