@@ -162,6 +162,8 @@ The project's checks on the same layout:
   check fails as a whole.
 * ``make top-floorplan``: every target but the aspect ratio (5.46:1).
 * ``make vt-mix``: SLVT 8.3% of the top's cells and 6.7% of the lane's.
+* ``make scan-shift-top``: 8 chains of 4,596 to 4,692 flops through the
+  lanes, 14,100 shifts, 0 mismatches.
 * ``make ir-sum``: VDD 0.423% + 1.094% = 1.517%, VSS 0.417% + 17.215% =
   17.632%, against 3% per rail.
 

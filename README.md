@@ -53,6 +53,7 @@ design review or a failing test.
 | SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix` |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.094% = 1.517%; VSS 0.417% + 17.215% = 17.632%, **missed** (top row of the south band) | `signoff run` of each level, `make ir-sum` |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
+| scan shift through every chain, top | 8 chains, 14,100 shifts, 0 mismatches on the routed top | `make scan-shift-top`, "Top bands raised and first route" |
 | DRC and LVS, top | DRC passes on the 350 windows drawn; LVS: 1 supply short at the centre gap, **missed** | "Top bands raised and first route" |
 | bench coverage and mutants | 100% lines and branches, mutants 29 of 30 and 20 of 20 (control) | lane `signoff run` |
 
