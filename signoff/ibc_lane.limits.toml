@@ -20,3 +20,8 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze, from the 46% lane utilisation (115.83 x 128.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14900

@@ -92,3 +92,9 @@ max = 26
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 40
+
+# outline at RTL freeze: eight 115.83 um lanes with channels of at most 12 um,
+# in a 6:1 strip (at most 1013.6 x 168.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 171200
