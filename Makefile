@@ -33,7 +33,7 @@ mutants-ibc_search:
 early-ibc_lane: lane-place
 	$(SIGNOFF) run signoff/ibc_lane.toml --early build/ibc_lane/5_place.odb -j $(JOBS) --out build/signoff-early/ibc_lane
 
-CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search lane-place-ci early-ibc_lane \
+CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search mutant-proofs mutant-proofs-bad lane-place-ci early-ibc_lane \
   early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad
 
 ci:

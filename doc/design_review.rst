@@ -189,3 +189,76 @@ column names the test or run that covers each finding. Bench cases are runs of `
        crossings" (run 12: overflow 2,860 at placement) and "Top bands
        raised and first route" (overflow 140 after the tree and hold
        repair, against 49,523 with the 15.12 um south band).
+
+Surviving mutants
+-----------------
+
+The mutant checks were run at both levels on the RTL of the RTL freeze
+(``signoff run signoff/ibc_lane.toml --only mutants`` and ``signoff run
+signoff/ibc_search.toml --only coverage,mutants``, both with ``-j 2``). The
+lane's draw caught 29 of 30 and 20 of 20 control mutants, and the top's draw
+29 of 30 and 19 of 20, with 100% of lines and branches covered. The three
+survivors below change the logic of a lane in a way that no input of
+``ibc_search`` can show, because the top never sends the lane the sequence
+that would expose them. No bench case can therefore kill them, and each is
+answered by a proof instead. Each proof is an ``sby`` run of a harness in
+``tests/cases`` (``make mutant-proofs``), and ``make mutant-proofs-bad``
+shows each harness failing on a copy with a real fault. The rest of each
+argument, from the proved property to the lane's outputs, was made by
+reading the lane's RTL and is stated in the table.
+
+Signoff also set aside, without a proof, lane mutants 13 and 28 and the
+top's control mutant 107, which change only a macro's idle pins, a load of
+unused read data or a pin in scan mode. No test or proof was added for them.
+Survivors of lane draws before the RTL freeze are not recorded in the
+repository and were not examined again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 10 42
+
+   * - draw
+     - mutant
+     - answer
+     - test or proof
+   * - lane, all, 9
+     - ``rtl/ibc_lane_setup.sv:108``: ``setup_valid && slot_match`` stuck
+       at 1 for slot 2, so the held setup word is written into
+       ``next_slot[2]`` again in every cycle that has no setup word.
+     - proof
+     - ``setup_hold``: from a start with every register at zero, with any inputs of
+       ``ibc_broadcast`` and any pass position, the mutated and the original
+       ``ibc_lane_setup`` give the same ``slot_valid`` and geometry, and the
+       same vector, orientation and rate whenever ``slot_valid`` is set
+       (k-induction, depth 12). It holds because the tap register changes
+       ``bc_setup`` only with ``bc_setup_valid`` or a reset, so the rewrite
+       stores the value that the slot already holds. The harness copies the
+       lane's three north registers (``reset``, ``setup_valid``,
+       ``setup_word``). The lane reads a slot's vector, orientation and rate
+       only in a read step of a valid slot (``read_step`` gates the macro
+       enables and the cost capture), which was checked by reading
+       ``ibc_lane`` and ``ibc_lane_address``. The lane interface document
+       does not require ``bc_setup`` to hold between setup words, so a lane
+       bench that changed it would kill this mutant.
+   * - top, all, 30
+     - ``rtl/ibc_lane_setup.sv:162`` in lane 0: bit 4 of the rate taken from
+       ``next_slot`` in a ``start`` step stuck at 0.
+     - proof
+     - ``sequencer_steps``: with any inputs, no read step of
+       ``ibc_sequencer`` carries both ``start`` and ``end``
+       (k-induction, depth 12). The rate of a step reaches only the cost
+       stage, which captures it in the ``end`` step of a pass, so the rate
+       of a ``start`` step is never used (by reading ``ibc_lane``).
+   * - top, control, 99
+     - ``rtl/ibc_lane_satd.sv:129`` in lane 5: ``vertical_odd`` stuck at 0
+       in the enable of ``u_even_gate``, so the even-row magnitudes are
+       loaded in odd steps too.
+     - proof
+     - ``sequencer_steps``: every read step of an odd row pair follows,
+       since the last reset, a read step of the row pair before it in the
+       same pass, and every pass ends on an odd row pair. The extra load
+       happens in the edge at which the column sum takes the old value, and
+       the next odd step is preceded by an even step that loads the
+       registers again. That a lane takes the read steps of a pass whole,
+       in order and through a pipeline of fixed depth, was checked by
+       reading ``ibc_lane``, ``ibc_lane_setup`` and ``ibc_lane_satd``.

@@ -14,7 +14,7 @@ CHECKS_THREADS ?= 2
 
 .PHONY: checks checks-bad fourstate fourstate-bad scan-shift-lane scan-shift-bad scan-shift-top scan-shift-top-bad \
   vt-mix vt-mix-bad lane-utilisation-check lane-utilisation-bad top-floorplan flat-timing flat-timing-bad \
-  port-clock port-clock-bad ir-sum ir-sum-bad
+  port-clock port-clock-bad ir-sum ir-sum-bad mutant-proofs mutant-proofs-bad
 
 checks: fourstate scan-shift-lane scan-shift-top vt-mix lane-utilisation-check top-floorplan flat-timing port-clock \
   ir-sum
@@ -207,3 +207,40 @@ ir-sum-bad:
 	  tests/cases/ir_sum_top_within.json,$(CHECKS_BUILD)/ir_sum_bad/lane_over.log,^FAIL ir_sum VDD: lane 0.526%)
 	@$(call checks_expect_failure,$(CHECKS_PYTHON) scripts/ir_sum.py tests/cases/ir_sum_lane_first_pass.json \
 	  tests/cases/ir_sum_top_not_run.json,$(CHECKS_BUILD)/ir_sum_bad/not_run.log,^FAIL ir_sum ibc_search: .* has no drop figure)
+
+# proofs for the mutants that signoff leaves alive: each mutant changes nothing that the lanes use,
+# given what the top sends them
+CHECKS_PROOFS := $(CHECKS_BUILD)/mutant_proofs
+
+# copy of an RTL file, sed script, copy; the script must change the copy
+checks_sed_copy = sed -f $(2) rtl/$(1) > $(3) && ! cmp -s rtl/$(1) $(3)
+
+# sby file, folder; passes only on a full proof
+checks_sby = ( sby -f -d $(2)/$(basename $(notdir $(1))) $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1; \
+	grep -E 'summary|DONE' $(2)/$(basename $(notdir $(1))).log; \
+	grep -q 'DONE (PASS, rc=0)' $(2)/$(basename $(notdir $(1))).log )
+
+mutant-proofs:
+	rm -rf $(CHECKS_PROOFS)
+	mkdir -p $(CHECKS_PROOFS)
+	$(call checks_sed_copy,ibc_lane_setup.sv,tests/cases/setup_hold_slot2.sed,$(CHECKS_PROOFS)/ibc_lane_setup_mutant.sv)
+	cp rtl/ibc_sequencer.sv $(CHECKS_PROOFS)/
+	$(call checks_sby,tests/cases/setup_hold.sby,$(CHECKS_PROOFS))
+	$(call checks_sby,tests/cases/sequencer_steps.sby,$(CHECKS_PROOFS))
+
+# the same proofs on a slot-0 copy of the mutant, which overwrites live slots, and on a sequencer
+# whose 8-row passes end after three row pairs
+CHECKS_PROOFS_BAD := $(CHECKS_BUILD)/mutant_proofs_bad
+
+mutant-proofs-bad:
+	rm -rf $(CHECKS_PROOFS_BAD)
+	mkdir -p $(CHECKS_PROOFS_BAD)
+	$(call checks_sed_copy,ibc_lane_setup.sv,tests/cases/setup_hold_slot0.sed,$(CHECKS_PROOFS_BAD)/ibc_lane_setup_mutant.sv)
+	$(call checks_sed_copy,ibc_sequencer.sv,tests/cases/sequencer_steps_odd_pass.sed,$(CHECKS_PROOFS_BAD)/ibc_sequencer.sv)
+	for name in setup_hold sequencer_steps; do \
+	  sed 's#$(CHECKS_PROOFS)/#$(CHECKS_PROOFS_BAD)/#' tests/cases/$$name.sby > $(CHECKS_PROOFS_BAD)/$$name.sby; \
+	done
+	@$(call checks_expect_failure,$(call checks_sby,$(CHECKS_PROOFS_BAD)/setup_hold.sby,$(CHECKS_PROOFS_BAD)),\
+	  $(CHECKS_PROOFS_BAD)/setup_hold_run.log,summary: engine_0 .* returned FAIL for basecase)
+	@$(call checks_expect_failure,$(call checks_sby,$(CHECKS_PROOFS_BAD)/sequencer_steps.sby,$(CHECKS_PROOFS_BAD)),\
+	  $(CHECKS_PROOFS_BAD)/sequencer_steps_run.log,summary: engine_0 .* returned FAIL for basecase)

@@ -89,11 +89,12 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, and the bad inputs of the SLVT, utilization and IR-sum checks |
+| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants with the proofs for their survivors, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, and the bad inputs of the SLVT, utilization and IR-sum checks |
 | `make function` | lock, design and bench at both levels |
 | `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
 | `make search-final` | the top's clock tree, routing, final database and GDS |
+| `make mutant-proofs` / `make mutant-proofs-bad` | `sby` proofs that the mutants surviving the bench change nothing that the lanes use (design review, "Surviving mutants"), and the faulty copies that each proof must reject |
 | `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, then the project's checks; hours, outside CI |
 
