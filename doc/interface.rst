@@ -192,6 +192,9 @@ An orientation is valid when all of the following hold:
 3. Every sample of the reference has been reconstructed, as the map below
    records it at the acceptance of the candidate.
 4. A horizontal flip has ``vy = 0``, and a vertical flip has ``vx = 0``.
+5. ECO revision only: when the block's ``exclude_current`` is set, the
+   reference lies wholly in the CTU to the left, ``x0 + w <= 0`` (see "ECO
+   revision").
 
 The map records reconstruction in units of 8 columns by 2 rows, for two
 window halves of 64x64 samples, so 256 units for each half. Half ``k`` holds
@@ -215,7 +218,8 @@ costs and prediction, but still exactly one result for each candidate.
 Cost
 ----
 
-The cost of an orientation is ``SATD + lambda * rate``.
+The cost of an orientation is ``SATD + lambda * rate``. In the ECO
+revision, a flipped orientation costs more (see "ECO revision").
 
 With ``D(i, j) = O(i, j) - P(i, j)``, the difference between the original and
 the prediction, ``SATD`` is the sum, over the block's 4x4 sub-blocks, of the
@@ -293,7 +297,9 @@ the bytes written.
 address name             access reset        fields
 ======= ================ ====== ============ ====================================================
 0x000   ``ID``           RO     0x1BC0_0108  31:16 0x1BC0, 15:8 revision 1, 7:4 zero, 3:0 ``LANES``
+0x000   ``ID`` (ECO)     RO     0x1BC0_0208  31:16 0x1BC0, 15:8 revision 2, 7:4 zero, 3:0 ``LANES``
 0x004   ``CTRL``         RW     0x0000_0000  0 ``enable``; 31:1 reserved, read as zero
+0x004   ``CTRL`` (ECO)   RW     0x0000_0000  0 ``enable``, 1 ``exclude_current``; 31:2 reserved, read as zero
 0x008   ``LAMBDA``       RW     0x0000_0010  9:0 lambda; 31:10 reserved, read as zero
 0x00C   ``STATUS``       RO/W1C 0x0000_0000  0 ``busy`` (RO), 1 ``overrun`` (write 1 to clear)
 0x010   ``BLOCKS``       RO     0x0000_0000  blocks whose last candidate has been accepted
@@ -396,3 +402,55 @@ Scan
 every rising edge of ``clk`` and ``axi_clk``. Chain ``k`` ends at
 ``scan_out[k]``. In functional mode ``scan_en`` is held low, and ``scan_in``
 is ignored.
+
+ECO revision
+------------
+
+The ECO revision is the base revision with two functional changes, a price
+for the flip of an orientation and the rejection of references that overlap
+the block's own CTU. Everything not stated here is as in the base revision.
+``ID`` reads revision 2 (``0x1BC0_0208`` with eight lanes) in the ECO
+revision and revision 1 in the base.
+
+Flip rate
+~~~~~~~~~
+
+The flip of a horizontally or vertically flipped orientation is priced as
+one bin at half of lambda, rounded up. Such an orientation costs
+
+::
+
+    SATD + lambda * rate + ((lambda + 1) >> 1)
+
+where the last term is 0 to 512 for the 10-bit lambda. A plain orientation
+costs ``SATD + lambda * rate`` as in the base revision. Results, the
+choice of each candidate's orientation and the choice of the block's winner
+use these costs, with the same tie rules. A cost can therefore be odd in the
+ECO revision. Latency and throughput are those of the base revision.
+
+A cost from the ports stays below ``2^20``, since the flip term adds at most
+512. The lane's 22-bit cost saturates at ``2^22 - 1`` rather than wrap. Only
+a test of the lane's cost stage with forced operands can show this.
+
+Current-CTU rejection
+~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL`` bit 1, ``exclude_current``, sits in byte 0 with ``enable`` and is
+written when ``s_axi_wstrb[0]`` is set. When the block's ``exclude_current`` is 1, an orientation is valid only if
+it meets rules 1 to 4 of "Reference window" and its reference lies wholly in
+columns -64 to -1, which is ``x0 + w <= 0``. A reference whose last column
+is -1 (``x0 + w = 0``) is accepted, and one that reaches column 0 or beyond
+(``x0 + w >= 1``) is rejected, whatever its rows and orientation. Because
+columns -64 to -1 count as reconstructed only when ``left`` is set, a block
+with ``left`` clear has no valid orientation while the bit is set. When the
+bit is 0, validity is exactly the base rule.
+
+The block's ``exclude_current`` is the value of ``CTRL`` bit 1 before the
+rising edge of ``clk`` at which the block's first candidate is accepted, as
+for ``enable`` and lambda. It holds for every candidate and orientation of
+the block. A write of ``CTRL`` accepted at that edge or later is not seen by
+the block, and candidates already accepted are never judged again.
+
+``axi_rst_n`` clears ``CTRL`` bit 1 with the rest of ``CTRL``. ``rst_n``
+alone keeps it, as it keeps ``enable``. ``CTRL`` reads back bit 1 as
+written, and bits 31:2 stay reserved and read as zero.

@@ -167,7 +167,9 @@ A 4x4 Hadamard sub-block of differences bounded by 255 gives at most
 ``128 * 255 = 32,640``, and a 16x16 block has 16 sub-blocks, so SATD is
 below 522,241. The rate of a component in -128 to 127 is at most 17 bins,
 so ``lambda * rate`` is below ``1023 * 32 = 32,736``. A cost stays below
-2^20 and the 22-bit field needs no saturation.
+2^20 and the 22-bit field needs no saturation. The ECO revision adds at most
+512 for a flipped orientation, so its costs stay below 2^20 too, but its cost
+stage saturates at 2^22 - 1 all the same.
 
 Clocks, resets and test
 -----------------------
@@ -318,3 +320,54 @@ setup slack on the lane's final cost stage at the slow corner, carries
 lambda and the orientation's flip to that stage in every lane, and keeps the
 reference rectangle and the CTU parity at the candidate unit's validity
 check.
+
+ECO revision
+------------
+
+The ECO revision is the base design with the two changes that the interface
+specification describes in "ECO revision". The base RTL, model and testbench
+stay frozen, so that the base databases can still be rebuilt. The changes
+are patches in ``eco/``, which ``make`` applies to a copy of ``rtl/``,
+``model/`` and ``tb/`` under ``build/eco/tree``. Patches whose names start
+with ``lane_`` or ``top_`` change the RTL, and those that start with
+``bench_`` change the reference model and the testbench.
+
+=============== ====================================================================
+unit            change
+=============== ====================================================================
+lane cost stage third operand ``(lambda + 1) >> 1`` for a flipped slot in the final cost
+                adder (stage 10), from the lambda and flip already kept there, and
+                saturation at 2^22 - 1. No stage is added, so the lane's latency
+                and the schedule are unchanged.
+candidate unit  each block record keeps ``exclude_current`` with lambda, and the
+                validity check adds ``x0 + w <= 0`` when it is set
+register file   ``CTRL`` bit 1 read and written, ``ID`` revision 2
+=============== ====================================================================
+
+The base testbench must still pass on the base RTL. The patched testbench
+must pass on the patched RTL at both levels, and the base testbench must fail
+on it wherever costs or validity change, which shows that the new behaviour
+is exercised. The patched testbench adds these runs:
+
+================== ===============================================================
+run                cases
+================== ===============================================================
+``eco_flip``       horizontal and vertical flips won exactly at lambda 0, 1, 63 and
+                   1023, each beside a plain control, flips that lose to plain by
+                   the flip term alone (a tie at lambda 63), and the largest plain
+                   and flipped costs that a valid orientation can reach at lambda 1023
+``eco_exclude``    references with ``x0 + w`` of 0 and 1 and overlapping the current
+                   CTU, for 8- and 16-wide blocks, each with the bit set and clear,
+                   a block with ``left`` clear, and ``CTRL`` written while a block's
+                   candidates are in flight and at the edge of its first candidate
+``eco_registers``  ``CTRL`` bit 1 and ``ID`` read back after writes with each strobe,
+                   after ``rst_n`` alone and after ``axi_rst_n``
+``eco``            the three runs above in one
+================== ===============================================================
+
+The random runs of the patched testbench also change ``exclude_current``
+between blocks. Saturation of the cost cannot be reached from the ports, so
+it is shown by a test of the cost stage alone with forced operands
+(``make eco-cost-stage``), which must also fail on the base cost stage
+(``make eco-cost-stage-bad``).
+
