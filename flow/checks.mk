@@ -14,7 +14,8 @@ CHECKS_THREADS ?= 2
 
 .PHONY: checks checks-bad fourstate fourstate-bad scan-shift-lane scan-shift-bad scan-shift-top scan-shift-top-bad \
   vt-mix vt-mix-bad lane-utilisation-check lane-utilisation-bad top-floorplan flat-timing flat-timing-bad \
-  port-clock port-clock-bad ir-sum ir-sum-bad mutant-proofs mutant-proofs-bad
+  port-clock port-clock-bad ir-sum ir-sum-bad mutant-proofs mutant-proofs-bad eco-bench eco-bench-contrast \
+  eco-cost-stage eco-cost-stage-bad
 
 checks: fourstate scan-shift-lane scan-shift-top vt-mix lane-utilisation-check top-floorplan flat-timing port-clock \
   ir-sum
@@ -244,3 +245,35 @@ mutant-proofs-bad:
 	  $(CHECKS_PROOFS_BAD)/setup_hold_run.log,summary: engine_0 .* returned FAIL for basecase)
 	@$(call checks_expect_failure,$(call checks_sby,$(CHECKS_PROOFS_BAD)/sequencer_steps.sby,$(CHECKS_PROOFS_BAD)),\
 	  $(CHECKS_PROOFS_BAD)/sequencer_steps_run.log,summary: engine_0 .* returned FAIL for basecase)
+
+# ECO revision: the patched testbench on the patched tree, the base testbench against the patched RTL,
+# and the cost stage alone; the tree comes from eco-tree
+ECO_TREE ?= build/eco/tree
+CHECKS_ECO := $(CHECKS_BUILD)/eco
+ECO_BASE_RUNS := "+test=basic" "+test=review" "+test=writes" "+test=backpressure" "+test=reset_core" \
+  "+test=reset_axi" "+test=reset_min" "+test=registers" "+test=latency" "+test=workload" \
+  "+test=random +seed=1" "+test=random +seed=2"
+ECO_RUNS := "+test=eco_flip" "+test=eco_exclude" "+test=eco_registers" "+test=eco" $(ECO_BASE_RUNS)
+
+
+eco-bench: eco-tree
+	scripts/bench_tree.sh $(ECO_TREE) $(CHECKS_ECO)/bench $(ECO_RUNS)
+
+# every base run sees flipped costs or the new ID, so each must fail on the patched RTL
+eco-bench-contrast: eco-tree
+	rm -rf $(CHECKS_ECO)/contrast_tree
+	mkdir -p $(CHECKS_ECO)/contrast_tree
+	cp -r $(ECO_TREE)/rtl model tb $(CHECKS_ECO)/contrast_tree/
+	scripts/bench_tree.sh $(CHECKS_ECO)/contrast_tree $(CHECKS_ECO)/contrast $(ECO_BASE_RUNS) \
+	  > $(CHECKS_ECO)/contrast.log 2>&1 || true
+	cat $(CHECKS_ECO)/contrast.log
+	grep -q '^bench_tree: 0 passed, 12 failed$$' $(CHECKS_ECO)/contrast.log
+
+eco-cost-stage: eco-tree
+	scripts/cost_stage.sh $(ECO_TREE)/rtl $(CHECKS_ECO)/cost_stage
+
+# the base cost stage has neither the flip term nor saturation
+eco-cost-stage-bad:
+	mkdir -p $(CHECKS_ECO)
+	@$(call checks_expect_failure,scripts/cost_stage.sh rtl $(CHECKS_ECO)/cost_stage_bad,\
+	  $(CHECKS_ECO)/cost_stage_bad.log,^COST_STAGE FAIL total [0-9]+. flip 1)
