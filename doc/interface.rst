@@ -429,8 +429,7 @@ use these costs, with the same tie rules. A cost can therefore be odd in the
 ECO revision. Latency and throughput are those of the base revision.
 
 A cost from the ports stays below ``2^20``, since the flip term adds at most
-512. The lane's 22-bit cost saturates at ``2^22 - 1`` rather than wrap. Only
-a test of the lane's cost stage with forced operands can show this.
+512. The lane's 22-bit cost saturates at ``2^22 - 1`` rather than wrap.
 
 Current-CTU rejection
 ~~~~~~~~~~~~~~~~~~~~~

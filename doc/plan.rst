@@ -354,8 +354,9 @@ run                cases
 ================== ===============================================================
 ``eco_flip``       horizontal and vertical flips won exactly at lambda 0, 1, 63 and
                    1023, each beside a plain control, flips that lose to plain by
-                   the flip term alone (a tie at lambda 63), and the largest plain
-                   and flipped costs that a valid orientation can reach at lambda 1023
+                   the flip term alone (a tie at lambda 63), and the largest cost
+                   that a valid orientation can reach, 289,764 (SATD 16 x 64 x 255
+                   and 28 bins at lambda 1023)
 ``eco_exclude``    references with ``x0 + w`` of 0 and 1 and overlapping the current
                    CTU, for 8- and 16-wide blocks, each with the bit set and clear,
                    a block with ``left`` clear, and ``CTRL`` written while a block's
@@ -366,8 +367,12 @@ run                cases
 ================== ===============================================================
 
 The random runs of the patched testbench also change ``exclude_current``
-between blocks. Saturation of the cost cannot be reached from the ports, so
-it is shown by a test of the cost stage alone with forced operands
-(``make eco-cost-stage``), which must also fail on the base cost stage
-(``make eco-cost-stage-bad``).
+between blocks. Costs near the top of the field cannot be reached from the
+ports, so the cost stage is also tested alone (``make eco-cost-stage``),
+with every corner of its operands and with the product register forced to
+65,535. That test must fail on the base cost stage (``make
+eco-cost-stage-bad``). The stage's operands (a 20-bit SATD total, a 16-bit
+product and at most 512) sum to at most 1,114,622, below 2^21, so even
+forced operands cannot reach the saturation at 2^22 - 1. Only forcing the
+adder's own partial sums could show it.
 

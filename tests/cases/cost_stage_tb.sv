@@ -80,6 +80,32 @@ module cost_stage_tb;
           expected_cost(sum, flip, lambda, rate));
   endtask
 
+  // the product register forced to its largest value, which no 6-bit rate reaches
+  task automatic forced_pass(longint sum, bit flip, int lambda);
+    @(negedge clk);
+    capture = 1'b1;
+    capture_rate = 6'd63;
+    capture_lambda = 10'(lambda);
+    capture_flip = flip;
+    @(negedge clk);
+    capture = 1'b0;
+    context_load = 1'b1;
+    @(negedge clk);
+    context_load = 1'b0;
+    product_load = 1'b1;
+    @(negedge clk);
+    product_load = 1'b0;
+    force u_cost.rate_cost = 16'hFFFF;
+    total_end = 1'b1;
+    total = 20'(sum);
+    @(negedge clk);
+    total_end = 1'b0;
+    @(negedge clk);
+    judge($sformatf("total %0d, flip %0d, lambda %0d, product forced to 65535", sum, flip, lambda),
+          expected_cost(sum + 65535, flip, lambda, 0));
+    release u_cost.rate_cost;
+  endtask
+
   int lambdas [10] = '{0, 1, 2, 3, 62, 63, 64, 511, 512, 1023};
   int rates [5] = '{0, 1, 17, 28, 63};
   longint totals [12] = '{0, 1, 2, 32, 2046, 2047, 2048, 4095, 4096, 524287, 1048574, 1048575};
@@ -103,6 +129,13 @@ module cost_stage_tb;
           pass(totals[t], 1'b0, lambdas[l], rates[r]);
           pass(totals[t], 1'b1, lambdas[l], rates[r]);
         end
+      end
+    end
+
+    foreach (totals[t]) begin
+      foreach (lambdas[l]) begin
+        forced_pass(totals[t], 1'b0, lambdas[l]);
+        forced_pass(totals[t], 1'b1, lambdas[l]);
       end
     end
 
