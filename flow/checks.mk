@@ -139,6 +139,14 @@ flat_timing_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(6) \
 	FLAT_LANE_NETLIST=$(CHECKS_LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(5) \
 	timeout 3600 sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl > $(4) 2>&1
 
+# mode, corner, log, right after the session
+# A session passes only with exit status 0 and a clean summary, so a crash or a time-out fails even
+# after the summary is printed.
+flat_timing_judge = code=$$?; grep -E '^(PASS|FAIL|flat_timing) ' $(3); \
+	if [ $$code -gt 1 ]; then echo "FAIL flat_timing $(1) $(2): sta ended with status $$code, see $(3)"; false; \
+	elif [ $$code -ne 0 ] || ! grep -q "^flat_timing $(1) $(2): 0 failed$$" $(3); then \
+	  echo "FAIL flat_timing $(1) $(2), see $(3)"; false; fi
+
 flat-timing:
 	rm -rf $(CHECKS_FLAT)
 	mkdir -p $(CHECKS_FLAT)
@@ -146,22 +154,28 @@ flat-timing:
 	for mode in func scan_shift; do \
 	  for pair in $(CHECKS_CORNERS); do \
 	    corner=$${pair%:*}; kit=$${pair#*:}; log=$(CHECKS_FLAT)/$${mode}_$$corner.log; \
+	    start=$$(date +%s); \
 	    $(call flat_timing_run,$$mode,$$corner,$$kit,$$log,$(CHECKS_LANE_SIGNOFF)/parasitics/$$kit.spef,$(CHECKS_FLAT)/reports); \
-	    grep -E '^(PASS|FAIL|flat_timing) ' $$log; \
-	    grep -q "^flat_timing $$mode $$corner: 0 failed$$" $$log || { status=1; echo "FAIL flat_timing $$mode $$corner, see $$log"; }; \
+	    $(call flat_timing_judge,$$mode,$$corner,$$log) || status=1; \
+	    echo "flat_timing $$mode $$corner ran $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	done; \
 	exit $$status
 
+# case, lane parasitics, expected message
+flat_timing_bad_case = $(call checks_expect_failure,{ \
+	$(call flat_timing_run,func,slow,SS,$(CHECKS_FLAT)_bad/$(1).log,$(2),$(CHECKS_FLAT)_bad/$(1)); \
+	$(call flat_timing_judge,func,slow,$(CHECKS_FLAT)_bad/$(1).log); },$(CHECKS_FLAT)_bad/$(1).judge,$(3))
+
+# The crash case prints a clean summary before it crashes, so only the exit status can fail it.
 flat-timing-bad:
 	rm -rf $(CHECKS_FLAT)_bad
 	mkdir -p $(CHECKS_FLAT)_bad
 	$(CHECKS_PYTHON) tests/cases/flat_timing_heavy_lane.py $(CHECKS_LANE_SIGNOFF)/parasitics/SS.spef $(CHECKS_FLAT)_bad/heavy.spef
-	@if $(call flat_timing_run,func,slow,SS,$(CHECKS_FLAT)_bad/heavy.log,$(CHECKS_FLAT)_bad/heavy.spef,$(CHECKS_FLAT)_bad/reports); then \
-	  echo "not detected: $(CHECKS_FLAT)_bad/heavy.log"; exit 1; fi
-	@grep -E -q '^FAIL flat_timing setup func slow' $(CHECKS_FLAT)_bad/heavy.log \
-	  || { echo "failed without '^FAIL flat_timing setup func slow': $(CHECKS_FLAT)_bad/heavy.log"; exit 1; }
-	@echo "detected: ^FAIL flat_timing setup func slow"
+	@$(call flat_timing_bad_case,heavy,$(CHECKS_FLAT)_bad/heavy.spef,^FAIL flat_timing setup func slow)
+	@$(call checks_expect_failure,{ sta -no_init -no_splash -exit tests/cases/flat_timing_freed_path_end.tcl \
+	  > $(CHECKS_FLAT)_bad/crash.log 2>&1; $(call flat_timing_judge,func,slow,$(CHECKS_FLAT)_bad/crash.log); },\
+	$(CHECKS_FLAT)_bad/crash.judge,^FAIL flat_timing func slow: sta ended with status 139)
 
 # clock arrival at the lanes' clk pins, with the lane's own insertion delay from its view, against
 # the top's tap and return registers beside each lane

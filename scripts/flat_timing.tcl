@@ -19,6 +19,11 @@ proc finish {} {
   exit [expr {$::failures > 0}]
 }
 
+proc first_five {items} {
+  if {![llength $items]} { return "" }
+  return " ([join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}])"
+}
+
 # reports print a name with its brackets escaped or not, and get_pins takes them as a pattern
 proc exact_pin {name} {
   set plain [string map {\\[ [ \\] ]} $name]
@@ -155,7 +160,9 @@ foreach {check side} {setup max hold min} {
 }
 
 # crossing registers: clock arrival at the capturing register against the launching one
+# A path end is freed by the next query that updates arrivals, so its pins are read out first.
 proc clock_pin {pin} {
+  if {[string first / [get_full_name $pin]] < 0} { return port }
   foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $candidate lib_pin_name] in {CLK clk}} { return $candidate }
   }
@@ -163,25 +170,43 @@ proc clock_pin {pin} {
 }
 
 foreach {from to} {clk axi_clk axi_clk clk} {
-  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-    -group_path_count 100000 -endpoint_path_count 1]
-  set skews {}
-  set unread 0
-  foreach end $ends {
-    set launch [clock_pin [get_property $end startpoint]]
-    set capture [clock_pin [$end pin]]
-    if {$launch eq "" || $capture eq ""} {
-      incr unread
-      continue
-    }
-    lappend skews [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+  set paths {}
+  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths [list [get_property $end startpoint] [$end pin] [get_property $end slack]]
   }
-  if {![llength $skews] || $unread} {
-    verdict 0 "crossing $from to $to $name" "[llength $ends] paths, $unread without a register clock pin at an end"
+  set skews {}
+  set ports {}
+  set unread {}
+  foreach path $paths {
+    lassign $path startpoint endpoint slack
+    set launch [clock_pin $startpoint]
+    set capture [clock_pin $endpoint]
+    set text [format "%s to %s %+.1f ps" [get_full_name $startpoint] [get_full_name $endpoint] $slack]
+    if {$launch eq "" || $capture eq ""} {
+      lappend unread $text
+    } elseif {$launch eq "port" || $capture eq "port"} {
+      lappend ports $text
+    } else {
+      lappend skews [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+    }
+  }
+  # A path from or to a port has its clock arrival in the SDC's port delay, so it is listed with its
+  # slack, which the setup and hold results above already count.
+  foreach text $ports {
+    puts "flat_timing crossing $from to $to $name: port path $text"
+  }
+  set text "[llength $paths] paths, [llength $skews] between registers, [llength $ports] from or to a port,\
+    [llength $unread] with neither a clock pin nor a port at an end[first_five $unread]"
+  if {![llength $paths] || [llength $unread]} {
+    verdict 0 "crossing $from to $to $name" $text
     continue
   }
-  puts [format "flat_timing crossing %s to %s %s: %d endpoints, capture minus launch clock arrival %+.1f to %+.1f ps" \
-    $from $to $name [llength $skews] [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
+  if {[llength $skews]} {
+    append text [format ", capture minus launch clock arrival %+.1f to %+.1f ps" [tcl::mathfunc::min {*}$skews] \
+      [tcl::mathfunc::max {*}$skews]]
+  }
+  puts "flat_timing crossing $from to $to $name: $text"
 }
 
 finish
