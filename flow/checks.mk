@@ -173,6 +173,8 @@ flat-timing-bad:
 	mkdir -p $(CHECKS_FLAT)_bad
 	$(CHECKS_PYTHON) tests/cases/flat_timing_heavy_lane.py $(CHECKS_LANE_SIGNOFF)/parasitics/SS.spef $(CHECKS_FLAT)_bad/heavy.spef
 	@$(call flat_timing_bad_case,heavy,$(CHECKS_FLAT)_bad/heavy.spef,^FAIL flat_timing setup func slow)
+	$(CHECKS_PYTHON) tests/cases/flat_timing_dropped_net.py $(CHECKS_LANE_SIGNOFF)/parasitics/SS.spef $(CHECKS_FLAT)_bad/dropped.spef
+	@$(call flat_timing_bad_case,dropped,$(CHECKS_FLAT)_bad/dropped.spef,^FAIL flat_timing parasitics func slow: .*[^0-9]8 drivers unannotated)
 	@$(call checks_expect_failure,{ sta -no_init -no_splash -exit tests/cases/flat_timing_freed_path_end.tcl \
 	  > $(CHECKS_FLAT)_bad/crash.log 2>&1; $(call flat_timing_judge,func,slow,$(CHECKS_FLAT)_bad/crash.log); },\
 	$(CHECKS_FLAT)_bad/crash.judge,^FAIL flat_timing func slow: sta ended with status 139)

@@ -24,10 +24,33 @@ proc first_five {items} {
   return " ([join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}])"
 }
 
-# reports print a name with its brackets escaped or not, and get_pins takes them as a pattern
+# Reports print a name with its brackets escaped or not. get_pins takes them as a pattern, so they
+# are escaped there, and get_ports reads a bus bit only unescaped.
 proc exact_pin {name} {
   set plain [string map {\\[ [ \\] ]} $name]
+  if {[string first / $plain] < 0} {
+    return [get_ports -quiet $plain]
+  }
   return [get_pins -quiet [string map {[ \\[ ] \\]} $plain]]
+}
+
+proc read_annotation {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set section ""
+  set drivers [dict create unannotated {} partially {} unparsed {}]
+  foreach line $lines {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> kind]} {
+      set section [lindex $kind 0]
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+      dict lappend drivers $section $pin
+    } elseif {$section ne "partially" || ![regexp {^  \S+$} $line]} {
+      dict lappend drivers unparsed $line
+    }
+  }
+  return $drivers
 }
 
 foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef] {
@@ -78,34 +101,32 @@ read_spef $top_spef
 foreach lane $lanes {
   read_spef -path [get_full_name $lane] $lane_spef
 }
-report_parasitic_annotation -report_unannotated > $reports/${mode}_${corner}_annotation.rpt
-set file [open $reports/${mode}_${corner}_annotation.rpt]
-set lines [split [string trim [read $file]] \n]
-close $file
-set section ""
-set drivers [dict create unannotated {} partially {}]
-set unparsed {}
-foreach line $lines {
-  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> kind]} {
-    set section [lindex $kind 0]
-  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
-    dict lappend drivers $section $pin
-  } elseif {$section ne "partially" || ![regexp {^  \S+$} $line]} {
-    lappend unparsed $line
+set drivers [read_annotation $reports/${mode}_${corner}_annotation_spef.rpt]
+
+# The extraction writes no net for a driver without a load (unused top inputs, dangling lane outputs),
+# so each such driver gets a zero pi model, which times exactly what its missing wire would.
+set loadless {}
+set unannotated [dict get $drivers unannotated]
+if {[llength $unannotated] <= 2000} {
+  foreach driver_name $unannotated {
+    set driver [exact_pin $driver_name]
+    if {[llength $driver] == 1 && [llength [get_fanout -from $driver -flat -pin_levels 1]] == 1} {
+      lappend loadless $driver
+    }
   }
 }
-
-# a driver whose net has no load is not extracted
-set loaded 0
-foreach pin [lrange [dict get $drivers unannotated] 0 1999] {
-  set driver [exact_pin $pin]
-  if {![llength $driver] || [llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} { incr loaded }
+foreach driver $loadless {
+  sta::set_pi_model $driver 0 0 0
 }
-set unannotated [llength [dict get $drivers unannotated]]
-if {$unannotated > 2000} { set loaded $unannotated }
-set partially [llength [dict get $drivers partially]]
-verdict [expr {$loaded == 0 && $partially == 0 && ![llength $unparsed]}] "parasitics $name" \
-  "[llength $lanes] lane copies read with -path; drivers unannotated $unannotated, of them with a load $loaded; partially unannotated $partially; unparsed lines [llength $unparsed]"
+
+set drivers [read_annotation $reports/${mode}_${corner}_annotation.rpt]
+set unannotated [dict get $drivers unannotated]
+set partially [dict get $drivers partially]
+set unparsed [dict get $drivers unparsed]
+verdict [expr {![llength $unannotated] && ![llength $partially] && ![llength $unparsed]}] "parasitics $name" \
+  "[llength $lanes] lane copies read with -path, [llength $loadless] drivers without a load given zero parasitics,\
+  [llength $unannotated] drivers unannotated[first_five $unannotated], [llength $partially] partially\
+  unannotated[first_five $partially], [llength $unparsed] lines unparsed[first_five $unparsed]"
 
 # unclocked registers and unconstrained endpoints would hide paths
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $reports/${mode}_${corner}_check_setup.rpt
