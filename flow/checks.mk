@@ -172,7 +172,7 @@ flat-timing-bad:
 	rm -rf $(CHECKS_FLAT)_bad
 	mkdir -p $(CHECKS_FLAT)_bad
 	$(CHECKS_PYTHON) tests/cases/flat_timing_heavy_lane.py $(CHECKS_LANE_SIGNOFF)/parasitics/SS.spef $(CHECKS_FLAT)_bad/heavy.spef
-	@$(call flat_timing_bad_case,heavy,$(CHECKS_FLAT)_bad/heavy.spef,^FAIL flat_timing setup func slow)
+	@$(call flat_timing_bad_case,heavy,$(CHECKS_FLAT)_bad/heavy.spef,^FAIL flat_timing lanes setup func slow)
 	$(CHECKS_PYTHON) tests/cases/flat_timing_dropped_net.py $(CHECKS_LANE_SIGNOFF)/parasitics/SS.spef $(CHECKS_FLAT)_bad/dropped.spef
 	@$(call flat_timing_bad_case,dropped,$(CHECKS_FLAT)_bad/dropped.spef,^FAIL flat_timing parasitics func slow: .*[^0-9]8 drivers unannotated)
 	@$(call checks_expect_failure,{ sta -no_init -no_splash -exit tests/cases/flat_timing_freed_path_end.tcl \

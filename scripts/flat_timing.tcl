@@ -166,18 +166,78 @@ if {$mode eq "func"} {
   puts "flat_timing constrained $name: $text, not judged in this mode"
 }
 
+# failing endpoints, each counted once across path groups
+proc failing_endpoints {side args} {
+  set ends [dict create]
+  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 \
+    {*}$args] {
+    if {[get_property $end slack] < 0} {
+      dict set ends [get_full_name [$end pin]] 1
+    }
+  }
+  return [dict size $ends]
+}
+
 # slack: setup at the slow corner, hold at both
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_hold.rpt
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
-  set text [format "WNS %+.1f ps, TNS %.1f ps" $wns $tns]
+  set text [format "WNS %+.1f ps, TNS %.1f ps, %d failing endpoints" $wns $tns [failing_endpoints $side]]
   if {$check eq "setup" && $corner ne "slow"} {
     puts "flat_timing $check $name: $text, not judged at this corner"
     continue
   }
   verdict [expr {$wns >= 0}] "$check $name" $text
+}
+
+# lanes: paths that start and end inside one copy, and every endpoint inside the copies
+set lane_cells [dict create]
+foreach cell [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*" *]] {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane/} [get_full_name $cell] -> lane]} {
+    dict lappend lane_cells $lane $cell
+  }
+}
+set lane_ends [concat {*}[dict values $lane_cells]]
+foreach {check side} {setup max hold min} {
+  set worst ""
+  foreach lane [lsort -integer [dict keys $lane_cells]] {
+    set cells [dict get $lane_cells $lane]
+    set end [lindex [find_timing_paths -from $cells -to $cells -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$end eq ""} continue
+    set slack [get_property $end slack]
+    set endpoint [get_full_name [$end pin]]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $lane $endpoint]
+    }
+  }
+  if {$worst eq ""} {
+    verdict 0 "lanes $check $name" "no path inside any of the [dict size $lane_cells] lanes"
+    continue
+  }
+  lassign $worst slack lane endpoint
+  set cells [dict get $lane_cells $lane]
+  report_checks -from $cells -to $cells -path_delay $side -digits 1 > $reports/${mode}_${corner}_lane_$check.rpt
+  set failing 0
+  if {$slack < 0} {
+    foreach lane [dict keys $lane_cells] {
+      set cells [dict get $lane_cells $lane]
+      incr failing [failing_endpoints $side -from $cells -to $cells]
+    }
+  }
+  set text [format "worst inside a lane %+.1f ps at %s, %d failing endpoints in %d lanes" $slack $endpoint $failing \
+    [dict size $lane_cells]]
+  set end [lindex [find_timing_paths -to $lane_ends -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack] 0]
+  append text [format "; worst endpoint in a lane from any start %+.1f ps at %s from %s" [get_property $end slack] \
+    [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
+  if {$check eq "setup" && $corner ne "slow"} {
+    puts "flat_timing lanes $check $name: $text, not judged at this corner"
+    continue
+  }
+  verdict [expr {[dict size $lane_cells] == 8 && $slack >= 0}] "lanes $check $name" $text
 }
 
 # crossing registers: clock arrival at the capturing register against the launching one
