@@ -179,8 +179,8 @@ proc failing_endpoints {side args} {
 }
 
 # slack: setup at the slow corner, hold at both
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${mode}_${corner}_hold.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/${mode}_${corner}_hold.rpt
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
