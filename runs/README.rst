@@ -38,6 +38,7 @@ top   087363b global route  -1046.0  -601.6   -599.6    14,191                  
 top   087363b global route  -267.1   -53.3    -193.1    140              6043 um2 cells Top bands raised and first route
 top   087363b routed        -283.9   -73.1    -203.9                 7   6043 um2 cells Top bands raised and first route
 top   087363b GDS           -325.4   -89.5    -218.1    144          4   5935 um2 cells Top bands raised and first route (second route, signoff run)
+top   087363b GDS, flat     -371.6   -89.2    -229.0                                    Flat timing across the hierarchy
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
