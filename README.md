@@ -41,7 +41,7 @@ design review or a failing test.
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
 | core period 889 ps, setup at SS, top | -296.7 ps, 1,319 of 15,063 endpoints; outputs -325.4 ps (`signoff run`); **missed** | "Top bands raised and first route", layout of 77687a2 |
 | hold at SS and FF, top | -201.7 ps (SS), -218.1 ps (FF), worst into the return registers (`signoff run`); **missed** | same |
-| flat timing across the hierarchy | setup -371.6 ps, hold -229.0 ps at SS (functional mode); `sta` crashed on exit, so the check fails | `make flat-timing`, same layout |
+| flat timing across the hierarchy | setup -371.6 ps, hold -229.0 ps at SS (functional mode); no path inside a lane fails; **missed** | `make flat-timing`, same layout |
 | skew at the lane ports, 44.45 ps window | return registers 98 to 206 ps after the lanes at SS; **missed** | `make port-clock`, same layout |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
