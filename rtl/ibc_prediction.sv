@@ -1,8 +1,7 @@
 module ibc_prediction
   import ibc_pkg::*;
 #(
-  parameter int PREDICTION_DEPTH = 3,
-  parameter int PREDICTION_BITS = 2
+  parameter int PREDICTION_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,16 +31,18 @@ module ibc_prediction
     end
   end
 
-  // prediction buffer and output register
-  logic [PREDICTION_BITS:0] row_count;
+  // prediction buffer, one row short of PREDICTION_DEPTH, since the skid register holds the last
+  localparam int ROW_DEPTH = PREDICTION_DEPTH - 1;
+  localparam int ROW_BITS = $clog2(ROW_DEPTH);
+
+  logic [ROW_BITS:0] row_count;
   logic [256:0] row_head;
-  logic row_load;
-  logic output_clk;
+  logic row_pop;
 
   ibc_fifo #(
     .WIDTH       (257),
-    .DEPTH       (PREDICTION_DEPTH),
-    .POINTER_BITS(PREDICTION_BITS)
+    .DEPTH       (ROW_DEPTH),
+    .POINTER_BITS(ROW_BITS)
   ) u_rows (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -50,39 +51,59 @@ module ibc_prediction
     .push_data  ({end_delay[END_DELAY-1], return_data}),
     .push_second(1'b0),
     .second_data('0),
-    .pop        (row_load),
+    .pop        (row_pop),
     .head_data  (row_head),
     .count      (row_count)
   );
 
-  assign row_load = row_count != '0 && (!pred_valid || pred_ready);
+  // output stage
+  // The buffer pops whenever the skid register is empty, so that pred_ready reaches only this
+  // stage, and a popped row that the output register cannot take waits in the skid register.
+  // The output register's load depends on pred_ready, so it must not get a clock gate.
+  logic pred_skid_valid;
+  logic [256:0] pred_skid_row;
+  logic skid_clk;
+  logic output_load;
+  logic output_next;
+
+  assign row_pop = row_count != '0 && !pred_skid_valid;
+  assign output_load = !pred_valid || pred_ready;
+  assign output_next = pred_skid_valid || row_count != '0;
   assign prediction_freed = pred_valid && pred_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pred_valid <= 1'b0;
+      pred_skid_valid <= 1'b0;
     end else begin
-      pred_valid <= row_load || (pred_valid && !pred_ready);
+      pred_valid <= output_next || !output_load;
+      pred_skid_valid <= !output_load && (pred_skid_valid || row_pop);
     end
+  end
+
+  ibc_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (!pred_skid_valid),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    pred_skid_row <= row_head;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pred_last <= 1'b0;
-    end else if (row_load) begin
-      pred_last <= row_head[256];
+    end else if (output_load && output_next) begin
+      pred_last <= pred_skid_valid ? pred_skid_row[256] : row_head[256];
     end
   end
 
-  ibc_clock_gate u_output_gate (
-    .clk      (clk),
-    .enable   (row_load),
-    .scan_en  (scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    pred_data <= row_head[255:0];
+  always_ff @(posedge clk) begin
+    if (output_load && output_next) begin
+      pred_data <= pred_skid_valid ? pred_skid_row[255:0] : row_head[255:0];
+    end
   end
 
   // The checks start once the reset has been low at two edges in a row. A random start can give

@@ -353,8 +353,7 @@ module ibc_search
   logic pred_valid_register;
 
   ibc_prediction #(
-    .PREDICTION_DEPTH(PREDICTION_DEPTH),
-    .PREDICTION_BITS (PREDICTION_BITS)
+    .PREDICTION_DEPTH(PREDICTION_DEPTH)
   ) u_prediction (
     .clk             (clk),
     .rst_n           (core_rst_n),
