@@ -40,6 +40,7 @@
       "rtl/ibc_return.sv",
       "rtl/ibc_search.sv",
       "rtl/ibc_sequencer.sv",
+      "rtl/ibc_write_buffer.sv",
       "model/ibc_model_pkg.sv",
       "tb/ibc_stimulus_pkg.sv",
       "tb/ibc_search_tb.sv"

@@ -22,7 +22,8 @@
     "rtl/ibc_reset_sync.sv",
     "rtl/ibc_return.sv",
     "rtl/ibc_search.sv",
-    "rtl/ibc_sequencer.sv"
+    "rtl/ibc_sequencer.sv",
+    "rtl/ibc_write_buffer.sv"
   ],
   "inc": [],
   "clocks": [

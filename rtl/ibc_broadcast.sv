@@ -8,7 +8,7 @@ module ibc_broadcast
   input  logic [1:0]                       command,
   input  logic [7:0]                       command_address,
   input  logic [1:0]                       command_strobe,
-  input  logic                             read_accept,
+  input  logic                             read_slot,
   input  logic [255:0]                     orig_data,
   input  logic [255:0]                     alternate_data,
   input  logic                             setup_valid,
@@ -42,10 +42,13 @@ module ibc_broadcast
     end
   end
 
+  // The data are selected by orig_ready rather than by the handshake, so that orig_valid reaches
+  // no data register. A cycle with orig_ready high carries a read step or nothing, and the taps
+  // take no data without a command.
   always_ff @(posedge clk) begin
     centre_address <= command_address;
     centre_strobe <= command_strobe;
-    centre_data <= read_accept ? orig_data : alternate_data;
+    centre_data <= read_slot ? orig_data : alternate_data;
     centre_setup <= setup_word;
   end
 

@@ -16,8 +16,8 @@ module ibc_candidate
   input  logic [8:0]            map_address,
   input  logic [1:0]            map_strobe,
 
-  output logic                  candidate_accepted,
-  output logic                  block_accepted,
+  output logic                  candidate_taken,
+  output logic                  block_taken,
   output logic                  overrun,
   output logic                  blocks_held,
 
@@ -130,9 +130,10 @@ module ibc_candidate
     end
   end
 
-  assign candidate_accepted = accept;
-  assign block_accepted = accept && input_ends;
-  assign overrun = accept && index_next == 3'd7 && !cand_data[26];
+  // counter events from the input register, one edge after the handshake
+  assign candidate_taken = taken;
+  assign block_taken = taken && word_ends;
+  assign overrun = taken && index == 3'd7 && !word[26];
   assign blocks_held = held != '0;
 
   // validity against the map, one cycle after the input register

@@ -25,10 +25,10 @@ module ibc_registers
   output logic        read_ready,
   input  logic        read_open,
 
-  input  logic        candidate_accepted,
-  input  logic        block_accepted,
-  input  logic        write_accepted,
-  input  logic        overrun_set,
+  input  logic        candidate_taken,
+  input  logic        block_taken,
+  input  logic        write_taken,
+  input  logic        overrun_taken,
   input  logic        busy,
   output logic        enable,
   output logic [9:0]  lambda,
@@ -122,7 +122,6 @@ module ibc_registers
   logic clear_request;
   logic clear_seen;
   logic clear_pulse;
-  logic overrun_event;
   logic overrun;
   logic busy_seen;
   logic [2:0] counted;
@@ -136,12 +135,12 @@ module ibc_registers
     end
   end
 
-  // Events and busy are registered first and counted one edge later, so that the handshakes
-  // stay out of the counters and the read mux starts from registers. A read therefore leaves
-  // out the events of the last core edge before it.
+  // The events come from registers one edge after their handshakes, in the units that own the
+  // ports, and busy is registered here, so that the read mux starts from registers. A read
+  // therefore leaves out the events of the last core edge before it.
+  assign counted = {write_taken, candidate_taken, block_taken};
+
   always_ff @(posedge clk) begin
-    counted <= {write_accepted, candidate_accepted, block_accepted};
-    overrun_event <= overrun_set;
     busy_seen <= busy;
   end
 
@@ -154,7 +153,7 @@ module ibc_registers
       overrun <= 1'b0;
     end else begin
       clear_seen <= clear_request;
-      overrun <= (overrun_event || overrun) && !clear_pulse;
+      overrun <= (overrun_taken || overrun) && !clear_pulse;
     end
   end
 

@@ -95,9 +95,9 @@ module ibc_search
   logic enable;
   logic [9:0] lambda;
   logic phase;
-  logic candidate_accepted;
-  logic block_accepted;
-  logic write_accepted;
+  logic candidate_taken;
+  logic block_taken;
+  logic write_taken;
   logic overrun;
   logic busy;
 
@@ -124,10 +124,10 @@ module ibc_search
     .write_open        (s_axi_awready),
     .read_ready        (read_ready),
     .read_open         (s_axi_arready),
-    .candidate_accepted(candidate_accepted),
-    .block_accepted    (block_accepted),
-    .write_accepted    (write_accepted),
-    .overrun_set       (overrun),
+    .candidate_taken   (candidate_taken),
+    .block_taken       (block_taken),
+    .write_taken       (write_taken),
+    .overrun_taken     (overrun),
     .busy              (busy),
     .enable            (enable),
     .lambda            (lambda),
@@ -169,8 +169,8 @@ module ibc_search
     .map_update        (map_update),
     .map_address       (map_address),
     .map_strobe        (map_strobe),
-    .candidate_accepted(candidate_accepted),
-    .block_accepted    (block_accepted),
+    .candidate_taken   (candidate_taken),
+    .block_taken       (block_taken),
     .overrun           (overrun),
     .blocks_held       (blocks_held),
     .setup_valid       (setup_valid),
@@ -201,7 +201,6 @@ module ibc_search
   logic [1:0] command;
   logic [7:0] command_address;
   logic [1:0] command_strobe;
-  logic read_accept;
   logic [255:0] alternate_data;
   logic sequencer_busy;
 
@@ -223,7 +222,7 @@ module ibc_search
     .recon_addr       (recon_addr),
     .recon_strobe     (recon_strobe),
     .recon_data       (recon_data),
-    .write_accepted   (write_accepted),
+    .write_taken      (write_taken),
     .map_update       (map_update),
     .map_address      (map_address),
     .map_strobe       (map_strobe),
@@ -240,7 +239,6 @@ module ibc_search
     .command          (command),
     .command_address  (command_address),
     .command_strobe   (command_strobe),
-    .read_accept      (read_accept),
     .alternate_data   (alternate_data),
     .busy             (sequencer_busy)
   );
@@ -261,7 +259,7 @@ module ibc_search
     .command        (command),
     .command_address(command_address),
     .command_strobe (command_strobe),
-    .read_accept    (read_accept),
+    .read_slot      (orig_ready_register),
     .orig_data      (orig_data),
     .alternate_data (alternate_data),
     .setup_valid    (setup_valid),

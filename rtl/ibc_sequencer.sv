@@ -20,7 +20,7 @@ module ibc_sequencer
   input  logic [1:0]   recon_strobe,
   input  logic [255:0] recon_data,
 
-  output logic         write_accepted,
+  output logic         write_taken,
   output logic         map_update,
   output logic [8:0]   map_address,
   output logic [1:0]   map_strobe,
@@ -40,7 +40,6 @@ module ibc_sequencer
   output logic [1:0]   command,
   output logic [7:0]   command_address,
   output logic [1:0]   command_strobe,
-  output logic         read_accept,
   output logic [255:0] alternate_data,
   output logic         busy
 );
@@ -60,49 +59,48 @@ module ibc_sequencer
     return count;
   endfunction
 
-  // write buffer of one entry
-  logic write_accept;
-  logic write_pending;
+  // write port and buffer
+  // A staged write goes out in its own cycle unless orig_ready is high, since that cycle belongs
+  // to a row pair. It then waits in the buffer, and orig_ready falls for the next cycle, in
+  // which the held write goes out. Every term here comes from a register.
+  logic write_staged;
+  logic write_held;
+  logic write_held_next;
   logic write_issue;
-  logic [1:0] write_count;
-  logic [265:0] write_head;
+  logic [255:0] staged_data;
+  logic [265:0] held_word;
 
-  assign write_accept = recon_valid && recon_ready;
-  assign write_pending = write_count != 2'd0;
-  assign write_issue = write_pending && !read_accept;
-
-  ibc_fifo #(
-    .WIDTH       (266),
-    .DEPTH       (1),
-    .POINTER_BITS(1)
-  ) u_write_buffer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (write_accept),
-    .push_data  ({recon_strobe, recon_addr[7:0], recon_data}),
-    .push_second(1'b0),
-    .second_data('0),
-    .pop        (write_issue),
-    .head_data  (write_head),
-    .count      (write_count)
+  ibc_write_buffer u_write_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .recon_valid   (recon_valid),
+    .recon_ready   (recon_ready),
+    .recon_addr    (recon_addr),
+    .recon_strobe  (recon_strobe),
+    .recon_data    (recon_data),
+    .orig_ready    (orig_ready),
+    .staged        (write_staged),
+    .staged_address(map_address),
+    .staged_strobe (map_strobe),
+    .staged_data   (staged_data),
+    .held          (held_word)
   );
 
-  // the map sees a write after its handshake
+  assign write_held_next = write_staged && (orig_ready || write_held);
+  assign write_issue = write_held || (write_staged && !orig_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map_update <= 1'b0;
+      write_held <= 1'b0;
     end else begin
-      map_update <= write_accept;
+      write_held <= write_held_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    map_address <= recon_addr;
-    map_strobe <= recon_strobe;
-  end
-
-  assign write_accepted = write_accept;
+  // the map and the write counter see a write one edge after its handshake
+  assign map_update = write_staged;
+  assign write_taken = write_staged;
 
   // read passes
   logic block_active;
@@ -114,6 +112,7 @@ module ibc_sequencer
   logic read_end;
   logic block_end;
   logic block_start;
+  logic read_accept;
 
   assign read_accept = orig_valid && orig_ready;
   assign read_end = block_active && row == (tall ? 3'd7 : 3'd3);
@@ -188,7 +187,7 @@ module ibc_sequencer
   logic prediction_wanted_next;
 
   assign prediction_wanted = prediction_active && prediction_credits != '0;
-  assign prediction_issue = prediction_wanted && !write_pending;
+  assign prediction_issue = prediction_wanted && !write_issue;
   assign prediction_end = prediction_row == (descriptor[10] ? 3'd7 : 3'd3);
   assign winner_pop = !(prediction_active && !(prediction_issue && prediction_end))
                    && winner_count != '0;
@@ -253,7 +252,7 @@ module ibc_sequencer
   assign next_pass_ready = int'(result_credits) >= pass_results(pass + 2'd1, last_index);
 
   // writes come first, then prediction steps, then read steps
-  assign ready_after_accept = !write_pending && !prediction_wanted_next
+  assign ready_after_accept = !prediction_wanted_next
                            && (!read_end || (block_end ? start_ready : next_pass_ready));
   assign ready_without_accept = !prediction_wanted_next
                              && (row != 3'd0 || (block_active ? pass_ready : start_ready));
@@ -261,11 +260,8 @@ module ibc_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       orig_ready <= 1'b0;
-      recon_ready <= 1'b0;
     end else begin
-      orig_ready <= read_accept ? ready_after_accept : ready_without_accept;
-      recon_ready <= read_accept ? !(write_pending || write_accept) || !ready_after_accept
-                                 : !write_accept || !ready_without_accept;
+      orig_ready <= !write_held_next && (read_accept ? ready_after_accept : ready_without_accept);
     end
   end
 
@@ -277,8 +273,8 @@ module ibc_sequencer
       command_address = {1'b0, read_end, !block_active, pass, row};
     end else if (write_issue) begin
       command = CMD_WRITE;
-      command_address = write_head[263:256];
-      command_strobe = write_head[265:264];
+      command_address = write_held ? held_word[263:256] : map_address[7:0];
+      command_strobe = write_held ? held_word[265:264] : map_strobe;
     end else if (prediction_issue) begin
       command = CMD_PRED;
       command_address = {1'b0, prediction_end, 3'd0, prediction_row};
@@ -288,7 +284,8 @@ module ibc_sequencer
     end
   end
 
-  assign alternate_data = write_pending ? write_head[255:0] : {227'd0, descriptor};
+  assign alternate_data = write_held ? held_word[255:0]
+                        : write_staged ? staged_data : {227'd0, descriptor};
 
   assign busy = blocks_pending != '0
              || prediction_active
@@ -311,9 +308,12 @@ module ibc_sequencer
     end
   end
 
-  // a write accepted at edge t is issued before any read step accepted at t + 2 or later
+  // a held write goes out in the cycle after its handshake's, and a cycle with orig_ready high
+  // carries a read step or nothing, which lets orig_ready select the broadcast data
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !read_accept || 32'(write_count) <= 32'($past(write_accept)));
+    !write_held || !orig_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !orig_ready || command == CMD_READ || command == CMD_IDLE);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !read_accept || !prediction_wanted);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
