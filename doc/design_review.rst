@@ -6,7 +6,8 @@ and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show with a failing case. R14 to R17 were found in a second review
 of the plan, after design work had started. R18 is the review of the top's
-floorplan change that the first global routes of the top called for. Every fault below was corrected
+floorplan change that the first global routes of the top called for. R19 comes from the sign-off
+of the first routed top. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -189,3 +190,29 @@ column names the test or run that covers each finding. Bench cases are runs of `
        crossings" (run 12: overflow 2,860 at placement) and "Top bands
        raised and first route" (overflow 140 after the tree and hold
        repair, against 49,523 with the 15.12 um south band).
+   * - R19
+     - The whole ``signoff run`` of the routed top (layout of 77687a2)
+       failed setup by -296.7 ps at SS in the functional mode. The worst
+       path ran from ``recon_valid``, with 445 ps of the 889 ps period
+       outside, through ``recon_valid && recon_ready`` into the enable of
+       the write buffer's clock gate. ``pred_ready`` enabled the clock gate
+       of the prediction output register and moved the prediction buffer's
+       pointers, whose ``count[1]`` was the worst port register for clock
+       skew. ``cand_valid`` reached the counters at the west end of the
+       north band, and ``orig_valid`` the 256 broadcast data registers.
+     - serious
+     - No port reaches a clock gate's enable, and every port's first or
+       last register is ungated or gated by a register. The ``recon_*``
+       inputs go into plain registers in the write buffer. A write goes
+       from them to the broadcast register in the cycle after its
+       handshake, or, when ``orig_ready`` is high in that cycle, one cycle
+       later through a one-entry buffer gated by the staged flag. The
+       prediction output has a
+       skid register, so the prediction buffer pops without ``pred_ready``.
+       The counters take registered events, and the broadcast data are
+       selected by the register of ``orig_ready``. The placement of the
+       ``pred_*`` output registers in the south band is left to the
+       floorplan.
+     - Every bench case, with ``FIGURE first_cost_cycles`` 25 and
+       ``FIGURE cycles_per_block`` 39, coverage, mutants and the four-state
+       run. The timing waits for the next ``signoff run`` of a routed top.
