@@ -28,7 +28,7 @@ module sequencer_steps_check
 
   logic orig_ready;
   logic recon_ready;
-  logic write_accepted;
+  logic write_taken;
   logic map_update;
   logic [8:0] map_address;
   logic [1:0] map_strobe;
@@ -36,7 +36,6 @@ module sequencer_steps_check
   logic [1:0] command;
   logic [7:0] command_address;
   logic [1:0] command_strobe;
-  logic read_accept;
   logic [255:0] alternate_data;
   logic busy;
 
@@ -51,7 +50,7 @@ module sequencer_steps_check
     .recon_addr       (recon_addr),
     .recon_strobe     (recon_strobe),
     .recon_data       (256'd0),
-    .write_accepted   (write_accepted),
+    .write_taken      (write_taken),
     .map_update       (map_update),
     .map_address      (map_address),
     .map_strobe       (map_strobe),
@@ -68,7 +67,6 @@ module sequencer_steps_check
     .command          (command),
     .command_address  (command_address),
     .command_strobe   (command_strobe),
-    .read_accept      (read_accept),
     .alternate_data   (alternate_data),
     .busy             (busy)
   );

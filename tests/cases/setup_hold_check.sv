@@ -34,7 +34,7 @@ module setup_hold_check
     .command        (command),
     .command_address(command_address),
     .command_strobe (2'b00),
-    .read_accept    (1'b0),
+    .read_slot      (1'b0),
     .orig_data      (256'd0),
     .alternate_data (256'd0),
     .setup_valid    (setup_valid),
