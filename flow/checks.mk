@@ -288,8 +288,18 @@ eco-bench-contrast: eco-tree
 eco-cost-stage: eco-tree
 	scripts/cost_stage.sh $(ECO_TREE)/rtl $(CHECKS_ECO)/cost_stage
 
-# the base cost stage has neither the flip term nor saturation
-eco-cost-stage-bad:
-	mkdir -p $(CHECKS_ECO)
-	@$(call checks_expect_failure,scripts/cost_stage.sh rtl $(CHECKS_ECO)/cost_stage_bad,\
-	  $(CHECKS_ECO)/cost_stage_bad.log,^COST_STAGE FAIL total [0-9]+. flip 1)
+# copies of the patched cost stage without saturation and with the flip term rounded down; the
+# base cost stage cannot stand in, since the test forces registers that only the patched one has
+eco_cost_stage_bad_case = mkdir -p $(CHECKS_ECO)/cost_stage_$(1)/rtl; \
+	cp $(ECO_TREE)/rtl/ibc_pkg.sv $(CHECKS_ECO)/cost_stage_$(1)/rtl/; \
+	sed -f tests/cases/cost_stage_$(1).sed $(ECO_TREE)/rtl/ibc_lane_cost.sv > $(CHECKS_ECO)/cost_stage_$(1)/rtl/ibc_lane_cost.sv; \
+	! cmp -s $(ECO_TREE)/rtl/ibc_lane_cost.sv $(CHECKS_ECO)/cost_stage_$(1)/rtl/ibc_lane_cost.sv
+
+eco-cost-stage-bad: eco-tree
+	rm -rf $(CHECKS_ECO)/cost_stage_no_saturation $(CHECKS_ECO)/cost_stage_flip_floor
+	$(call eco_cost_stage_bad_case,no_saturation)
+	$(call eco_cost_stage_bad_case,flip_floor)
+	@$(call checks_expect_failure,scripts/cost_stage.sh $(CHECKS_ECO)/cost_stage_no_saturation/rtl \
+	  $(CHECKS_ECO)/cost_stage_no_saturation/run,$(CHECKS_ECO)/cost_stage_no_saturation.log,^COST_STAGE FAIL double carry beyond 2.22 - 1: field 0x400000)
+	@$(call checks_expect_failure,scripts/cost_stage.sh $(CHECKS_ECO)/cost_stage_flip_floor/rtl \
+	  $(CHECKS_ECO)/cost_stage_flip_floor/run,$(CHECKS_ECO)/cost_stage_flip_floor.log,^COST_STAGE FAIL total [0-9]+. flip 1. lambda 1.)

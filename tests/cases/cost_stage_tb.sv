@@ -106,6 +106,22 @@ module cost_stage_tb;
     release u_cost.rate_cost;
   endtask
 
+  // The final registers forced after a pass: valid, high sum, carried high sum, carry, low sum, and
+  // the double carry. A double carry on a carried high sum of 2047 overflows the field.
+  task automatic forced_field(string name, bit [10:0] high_carry, bit [10:0] low, longint expected);
+    @(negedge clk);
+    total_end = 1'b1;
+    total = '0;
+    @(negedge clk);
+    total_end = 1'b0;
+    force u_cost.cost_field = {1'b1, 11'd0, high_carry, 1'b0, low};
+    force u_cost.carry_double = 1'b1;
+    @(negedge clk);
+    judge(name, expected);
+    release u_cost.cost_field;
+    release u_cost.carry_double;
+  endtask
+
   int lambdas [10] = '{0, 1, 2, 3, 62, 63, 64, 511, 512, 1023};
   int rates [5] = '{0, 1, 17, 28, 63};
   longint totals [12] = '{0, 1, 2, 32, 2046, 2047, 2048, 4095, 4096, 524287, 1048574, 1048575};
@@ -138,6 +154,10 @@ module cost_stage_tb;
         forced_pass(totals[t], 1'b1, lambdas[l]);
       end
     end
+
+    forced_field("double carry to 2^22 - 1", 11'h7FE, 11'h7FF, COST_MAX);
+    forced_field("double carry beyond 2^22 - 1", 11'h7FF, 11'h000, COST_MAX);
+    forced_field("double carry beyond 2^22 - 1, low sum 2047", 11'h7FF, 11'h7FF, COST_MAX);
 
     // low sums around the carries out of bit 10, which the flip term can make double
     for (int index = 0; index < 4000; index++) begin
