@@ -1738,7 +1738,7 @@ module ibc_search_tb;
 
     $display("CASE window edges");
     for (int size = 0; size < 4; size++) begin
-      block = new(2, 2, size[0], size[1], 2'd0, 1'b1);
+      block = new(2, 2, size % 2 == 1, size >= 2, 2'd0, 1'b1);
       block.add_at(-64, block.y());
       block.add_at(64 - block.width(), block.y());
       block.add_at(block.x(), 0);
@@ -1754,13 +1754,13 @@ module ibc_search_tb;
 
     $display("CASE column wrap and column offsets");
     for (int size = 0; size < 4; size++) begin
-      block = new(4, 1, size[0], size[1], 2'd0, 1'b1);
+      block = new(4, 1, size % 2 == 1, size >= 2, 2'd0, 1'b1);
       for (int offset = 0; offset < 8; offset++) begin
         block.add_at(offset - block.width() + 1, offset < 5 ? block.y() : source.between(0, 64 - block.height()));
       end
       copy_candidate(block, source.below(5), ORIENT_HORIZONTAL, 3);
       queue_block(block);
-      block = new(1, 5, size[0], size[1], 2'd0, 1'b1);
+      block = new(1, 5, size % 2 == 1, size >= 2, 2'd0, 1'b1);
       for (int offset = 0; offset < 8; offset++) block.add_at(8 * source.below(6) + offset, block.y());
       copy_candidate(block, source.below(8), ORIENT_HORIZONTAL, 3);
       queue_block(block);
@@ -1807,7 +1807,7 @@ module ibc_search_tb;
     queue_ctu(2'd1, 0, 23, 0, 2);
     wait_writes();
     for (int size = 0; size < 4; size++) begin
-      block = new(source.below(4), source.below(4), size[0], size[1], 2'd1, 1'b1);
+      block = new(source.below(4), source.below(4), size % 2 == 1, size >= 2, 2'd1, 1'b1);
       for (int offset = 0; offset < 4; offset++) begin
         block.add_at(offset - block.width() + 1 + 2 * offset, block.y());
       end
@@ -1872,7 +1872,7 @@ module ibc_search_tb;
 
     // CTU 2 before its writes, its half still holding CTU 0
     for (int size = 0; size < 4; size++) begin
-      block = new(2, 2, size[0], size[1], 2'd2, 1'b1);
+      block = new(2, 2, size % 2 == 1, size >= 2, 2'd2, 1'b1);
       block.add_at(0, 0);
       block.add_at(16, 8);
       block.add_at(-32, 8);
@@ -1885,7 +1885,7 @@ module ibc_search_tb;
     queue_ctu(2'd2, 0, 15);
     wait_writes();
     for (int size = 0; size < 4; size++) begin
-      block = new(4, 4, size[0], size[1], 2'd2, 1'b1);
+      block = new(4, 4, size % 2 == 1, size >= 2, 2'd2, 1'b1);
       block.add_at(8, 0);
       block.add_at(8, 40);
       block.add_at(-20, 30);
@@ -1901,7 +1901,7 @@ module ibc_search_tb;
     // CTU 3 at a row start, before its writes
     for (int left = 0; left < 2; left++) begin
       for (int size = 0; size < 4; size++) begin
-        block = new(1, 3, size[0], size[1], 2'd3, left[0]);
+        block = new(1, 3, size % 2 == 1, size >= 2, 2'd3, left[0]);
         block.add_at(-32, 0);
         block.add_at(-40, block.y());
         block.add_at(8, 8);
@@ -1915,7 +1915,7 @@ module ibc_search_tb;
     wait_writes();
     for (int left = 0; left < 2; left++) begin
       for (int size = 0; size < 4; size++) begin
-        block = new(3, 3, size[0], size[1], 2'd3, left[0]);
+        block = new(3, 3, size % 2 == 1, size >= 2, 2'd3, left[0]);
         block.add_at(-32, 0);
         block.add_at(8, 8);
         block.add_at(-6, 20);
@@ -1968,7 +1968,7 @@ module ibc_search_tb;
     block.random_original(source);
     queue_block(block);
     for (int size = 0; size < 4; size++) begin
-      block = new(3, 3, size[0], size[1], 2'd3, 1'b1);
+      block = new(3, 3, size % 2 == 1, size >= 2, 2'd3, 1'b1);
       high = (39 - block.height()) / 2;
       for (int index = 0; index < 4; index++) block.add(0, 2 * source.between(-12, high) + 1);
       copy_candidate(block, source.below(4), ORIENT_VERTICAL, 3);
