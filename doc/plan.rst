@@ -367,12 +367,14 @@ run                cases
 ================== ===============================================================
 
 The random runs of the patched testbench also change ``exclude_current``
-between blocks. Costs near the top of the field cannot be reached from the
-ports, so the cost stage is also tested alone (``make eco-cost-stage``),
-with every corner of its operands and with the product register forced to
-65,535. That test must fail on the base cost stage (``make
-eco-cost-stage-bad``). The stage's operands (a 20-bit SATD total, a 16-bit
-product and at most 512) sum to at most 1,114,622, below 2^21, so even
-forced operands cannot reach the saturation at 2^22 - 1. Only forcing the
-adder's own partial sums could show it.
+between blocks. A design description holds at most twelve runs, so the ECO
+designs run ``eco`` in place of one of the base runs.
 
+Costs near the top of the field cannot be reached from the ports, so the
+cost stage is also tested alone (``make eco-cost-stage``), with every corner
+of its operands, with the product register forced to 65,535, and with its
+final registers forced past 2^22 - 1. The stage's operands (a 20-bit SATD
+total, a 16-bit product and at most 512) sum to at most 1,114,622, below
+2^21, so only forced partial sums reach the saturation. The test must fail on
+copies of the patched stage without saturation and with the flip term
+rounded down (``make eco-cost-stage-bad``).

@@ -95,6 +95,8 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
 | `make search-final` | the top's clock tree, routing, final database and GDS |
 | `make mutant-proofs` / `make mutant-proofs-bad` | `sby` proofs that the mutants surviving the bench change nothing that the lanes use (design review, "Surviving mutants"), and the faulty copies that each proof must reject |
+| `make eco-bench`, `make eco-bench-contrast` | the ECO revision's patched testbench on the patched tree (all runs must pass), and the base testbench on the patched RTL (every run must fail) |
+| `make eco-cost-stage` / `make eco-cost-stage-bad` | the patched lane cost stage alone, with forced operands and registers up to and past saturation, and the faulty copies that it must reject |
 | `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, then the project's checks; hours, outside CI |
 
