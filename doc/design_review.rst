@@ -220,23 +220,25 @@ column names the test or run that covers each finding. Bench cases are runs of `
 Surviving mutants
 -----------------
 
-The mutant checks were run at both levels on the RTL of the RTL freeze
-(``signoff run signoff/ibc_lane.toml --only mutants`` and ``signoff run
-signoff/ibc_search.toml --only coverage,mutants``, both with ``-j 2``). The
-lane's draw caught 29 of 30 and 20 of 20 control mutants, and the top's draw
-29 of 30 and 19 of 20, with 100% of lines and branches covered. The three
-survivors below change the logic of a lane in a way that no input of
-``ibc_search`` can show, because the top never sends the lane the sequence
-that would expose them. No bench case can therefore kill them, and each is
-answered by a proof instead. Each proof is an ``sby`` run of a harness in
+The mutant checks were run at both levels (``signoff run
+signoff/ibc_lane.toml --only mutants`` and ``signoff run
+signoff/ibc_search.toml --only coverage,mutants``, both with ``-j 2``), first
+on the RTL of the RTL freeze, and again on the RTL after the port register
+change of R19 with the testbench of ef2b83e. Both gave the same figures and
+survivors. The lane's draw caught 29 of 30 and 20 of 20 control mutants, and
+the top's draw 29 of 30 and 19 of 20, with 100% of lines and branches
+covered. The three survivors below change the logic of a lane in a way that
+no input of ``ibc_search`` can show, because the top never sends the lane the
+sequence that would expose them. No bench case can therefore kill them, and
+each is answered by a proof instead. Each proof is an ``sby`` run of a harness in
 ``tests/cases`` (``make mutant-proofs``), and ``make mutant-proofs-bad``
 shows each harness failing on a copy with a real fault. The rest of each
 argument, from the proved property to the lane's outputs, was made by
 reading the lane's RTL and is stated in the table.
 
 Signoff also set aside, without a proof, lane mutants 13 and 28 and the
-top's control mutant 107, which change only a macro's idle pins, a load of
-unused read data or a pin in scan mode. No test or proof was added for them.
+top's control mutant 109 (107 on the RTL of the freeze), which change only a
+macro's idle pins, a load of unused read data or a pin in scan mode. No test or proof was added for them.
 Survivors of lane draws before the RTL freeze are not recorded in the
 repository and were not examined again.
 
