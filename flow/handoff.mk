@@ -68,6 +68,18 @@ handoff_run = $(2) > $(1) 2>&1 || { tail -n 20 $(1); echo "handoff: failed, see 
 handoff_readback = $(call handoff_run,$(5),HANDOFF_LEVEL=$(1) HANDOFF_NETLIST=$(2) HANDOFF_READ_SDC=$(3) \
 	HANDOFF_LANE_VIEWS=$(4) sta -no_init -no_splash -threads 1 -exit $(HANDOFF_FLOW)/readback.tcl)
 
+# GDS, abstract, netlist, level, log: one top cell drawn to the outline, and a pin for every port
+handoff_check_views = $(call handoff_run,$(5),$(HANDOFF_PYTHON) $(HANDOFF_FLOW)/check_views.py $(1) $(2) $(3) $(4))
+
+# parasitics of one corner, of another: the same but for the date
+handoff_same_parasitics = cmp -s <(grep -v '^\*DATE' $(1)) <(grep -v '^\*DATE' $(2)) \
+	|| { echo "handoff: $(2) differs from $(1) beyond its date"; exit 1; }
+
+# constraints, mode: scan_en held as the mode wants it
+handoff_mode_case = value=$$(if [ $(2) = scan_shift ]; then echo 1; else echo 0; fi); \
+	grep -q -x "set_case_analysis $$value \[get_ports {scan_en}\]" $(1) \
+	  || { echo "handoff: $(1) does not hold scan_en at $$value"; exit 1; }
+
 ifdef HANDOFF_DB
 HANDOFF_LANE_LIBS := $(if $(HANDOFF_LANE_VIEWS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/ibc_lane_$(corner).lib))
 HANDOFF_INPUTS := $(HANDOFF_DB)/6_final.odb $(HANDOFF_DB)/6_final.gds $(HANDOFF_SDC) $(HANDOFF_LANE_LIBS)
@@ -93,25 +105,20 @@ $(HANDOFF_STAMP):
 	cp $(HANDOFF_DB)/6_final.gds $(HANDOFF_OUT)/$(HANDOFF_LEVEL).gds
 	@$(call handoff_run,$(HANDOFF_LOGS)/abstract.log,$(handoff_session) \
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_FLOW)/abstract.tcl)
-	@$(call handoff_run,$(HANDOFF_LOGS)/gds.log,$(HANDOFF_PYTHON) $(HANDOFF_FLOW)/gds_top.py \
-	  $(HANDOFF_OUT)/$(HANDOFF_LEVEL).gds $(HANDOFF_OUT)/$(HANDOFF_LEVEL).lef $(HANDOFF_LEVEL))
+	@$(call handoff_check_views,$(HANDOFF_OUT)/$(HANDOFF_LEVEL).gds,$(HANDOFF_OUT)/$(HANDOFF_LEVEL).lef,$(HANDOFF_NETLIST),$(HANDOFF_LEVEL),$(HANDOFF_LOGS)/views.log)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,$(HANDOFF_LOGS)/$$corner.log,$(handoff_session) HANDOFF_CORNER=$$corner \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_FLOW)/corner.tcl); \
 	done
 # every corner's extraction reads the same rules, so the parasitics may differ only in their date
 	@for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do \
-	  cmp -s <(grep -v '^\*DATE' $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_slow.spef) \
-	    <(grep -v '^\*DATE' $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$corner.spef) \
-	    || { echo "handoff: the $$corner parasitics differ from the slow ones"; exit 1; }; \
+	  $(call handoff_same_parasitics,$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_slow.spef,$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$corner.spef); \
 	done
 	@for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_run,$(HANDOFF_LOGS)/$$mode.log,$(handoff_session) HANDOFF_MODE=$$mode \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_FLOW)/mode.tcl); \
 	  $(call handoff_readback,$(HANDOFF_LEVEL),$(HANDOFF_NETLIST),$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc,$(HANDOFF_LANE_VIEWS),$(HANDOFF_LOGS)/readback_$$mode.log); \
-	  value=$$(if [ $$mode = scan_shift ]; then echo 1; else echo 0; fi); \
-	  grep -q -x "set_case_analysis $$value \[get_ports {scan_en}\]" $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc \
-	    || { echo "handoff: $$mode constraints do not hold scan_en at $$value"; exit 1; }; \
+	  $(call handoff_mode_case,$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc,$$mode); \
 	done
 	@$(call handoff_require,$(HANDOFF_VIEWS))
 	cd $(HANDOFF_OUT) && sha256sum $(notdir $(HANDOFF_VIEWS)) > views.sha256
@@ -125,11 +132,12 @@ handoff-views:
 	@echo "handoff-views: give HANDOFF_DB, HANDOFF_LEVEL and HANDOFF_OUT"; exit 1
 endif
 
-# bad inputs, each of which must stop its target with the expected message
+# bad inputs, each of which must stop its target or check with the expected message
 HANDOFF_BAD := build/handoff_bad
-# a constraint that names a port the netlist lacks
 HANDOFF_BAD_NETLIST := tests/cases/handoff_readback.v
+# names a port that the netlist lacks, and holds no scan_en
 HANDOFF_BAD_SDC := tests/cases/handoff_unmatched.sdc
+HANDOFF_BAD_LEF := tests/cases/handoff_short.lef
 
 # command, log, expected message
 handoff_expect_failure = if ( $(1) ) > $(2) 2>&1; then echo "not detected: $(2)"; exit 1; fi; \
@@ -147,6 +155,9 @@ handoff-bad:
 	for file in $(notdir $(call handoff_views,$(HANDOFF_BAD)/partial,ibc_lane)); do \
 	  echo x > $(HANDOFF_BAD)/partial/$$file; done
 	: > $(HANDOFF_BAD)/partial/ibc_lane_fast.lib
+	$(HANDOFF_PYTHON) tests/cases/handoff_stream.py $(HANDOFF_BAD)/lane.gds ibc_lane 10 10
+	printf '%s\n' '*DATE "one"' '*D_NET a 0.1' > $(HANDOFF_BAD)/slow.spef
+	printf '%s\n' '*DATE "two"' '*D_NET a 0.2' > $(HANDOFF_BAD)/fast.spef
 	@$(call handoff_expect_failure,$(call handoff_bad_views,missing),\
 	  $(HANDOFF_BAD)/missing.log,^handoff: $(HANDOFF_BAD)/missing/6_final.odb is missing or empty)
 	@$(call handoff_expect_failure,$(call handoff_bad_views,empty),\
@@ -157,5 +168,15 @@ handoff-bad:
 	  $(HANDOFF_BAD)/partial.log,^handoff: $(HANDOFF_BAD)/partial/ibc_lane_fast.lib is missing or empty)
 	@$(call handoff_expect_failure,$(call handoff_readback,ibc_lane,$(HANDOFF_BAD_NETLIST),$(HANDOFF_BAD_SDC),,$(HANDOFF_BAD)/readback.log),\
 	  $(HANDOFF_BAD)/unmatched.log,^Warning [0-9]+: .* not found)
+	@$(call handoff_expect_failure,$(call handoff_mode_case,$(HANDOFF_BAD_SDC),func),\
+	  $(HANDOFF_BAD)/mode.log,^handoff: .* does not hold scan_en at 0)
+	@$(call handoff_expect_failure,$(call handoff_same_parasitics,$(HANDOFF_BAD)/slow.spef,$(HANDOFF_BAD)/fast.spef),\
+	  $(HANDOFF_BAD)/parasitics.log,^handoff: .*fast.spef differs from .*slow.spef beyond its date)
+	@$(call handoff_expect_failure,$(call handoff_check_views,$(HANDOFF_BAD)/lane.gds,$(HANDOFF_BAD_LEF),$(HANDOFF_BAD_NETLIST),ibc_search,$(HANDOFF_BAD)/top_cell_run.log),\
+	  $(HANDOFF_BAD)/top_cell.log,top cells \[.ibc_lane.\]. expected ibc_search)
+	@$(call handoff_expect_failure,$(call handoff_check_views,$(HANDOFF_BAD)/lane.gds,$(HANDOFF_BAD_LEF),$(HANDOFF_BAD_NETLIST),ibc_lane,$(HANDOFF_BAD)/outline_run.log),\
+	  $(HANDOFF_BAD)/outline.log,10.000 x 10.000 um drawn. outline 12.0 x 10.0 um)
+	@$(call handoff_expect_failure,$(call handoff_check_views,$(HANDOFF_BAD)/lane.gds,$(HANDOFF_BAD_LEF),$(HANDOFF_BAD_NETLIST),ibc_lane,$(HANDOFF_BAD)/pins_run.log),\
+	  $(HANDOFF_BAD)/pins.log,no pin for port ret_cost)
 
 .DEFAULT_GOAL := $(handoff_default_goal)

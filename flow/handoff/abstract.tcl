@@ -9,23 +9,7 @@ if {[$block getName] ne $level} {
 
 write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
-# every port and the die's outline in the abstract
-set stream [open $out/$level.lef]
-set text [read $stream]
-close $stream
-set micron [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($micron)}]
-set height [expr {[$die dy] / double($micron)}]
-if {![regexp -line {^\s*SIZE (\S+) BY (\S+) ;} $text -> lef_width lef_height]
-    || abs($lef_width - $width) > 0.001 || abs($lef_height - $height) > 0.001} {
-  error "$level.lef: outline is not the die's $width x $height um"
-}
-set pins [regexp -all -line {^\s*PIN \S+} $text]
-if {$pins != [llength [$block getBTerms]]} {
-  error "$level.lef: $pins pins for [llength [$block getBTerms]] ports"
-}
-puts "abstract: $level, $width x $height um, $pins pins"
+# supply pins
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
   set layers {}
