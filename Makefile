@@ -13,6 +13,7 @@ help:
 	@echo "make function     signoff lock, design and bench at both levels"
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make signoff      both levels rebuilt to GDS, signoff run at each, and the project's checks"
+	@echo "make handoff      hand-off views of every routed level and revision, in build/handoff"
 
 # function checks on the RTL
 function: function-ibc_lane function-ibc_search
@@ -35,7 +36,7 @@ early-ibc_lane: lane-place
 	$(SIGNOFF) run signoff/ibc_lane.toml --early build/ibc_lane/5_place.odb -j $(JOBS) --out build/signoff-early/ibc_lane
 
 CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search lane-place-ci early-ibc_lane \
-  early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad
+  early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad handoff-bad
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

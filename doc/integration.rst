@@ -1,0 +1,340 @@
+Azulejo-IBC integration
+=======================
+
+``ibc_search`` is delivered to chip integration as one hard block, a strip
+that lies between mode decision to the north and reconstruction to the
+south. It contains eight copies of the hardened lane ``ibc_lane`` in one row,
+a band of logic along each long edge, and its own power mesh up to M9, which
+is fed from bumps over the whole block. The lanes are internal to the block
+and are not connected by the integrator. Ports, registers and reset
+behaviour are specified in the Azulejo-IBC interface document, and the
+floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
+
+Unless a table names another run, figures come from the current layout, the
+routed top of layout 77687a2 (run record "Top bands raised and first
+route", second route and its whole ``signoff run``), and from the hand-off
+views that ``make handoff`` wrote from its final database at 170f409. Every
+timing, power and IR figure is an estimate, for the reason given under
+Estimates below.
+
+Outline
+-------
+
+The block is placed unrotated, with its north edge facing mode decision.
+The lanes stand in one row between the two bands, all in orientation R0,
+with narrow gaps that hold no standard-cell rows. The floorplan is being
+changed to a strip of 6:1, so every figure that follows from the outline is
+kept in the table below, and only this table has to be updated with the next
+layout. All values are in um, with the origin at the block's lower-left
+corner.
+
+========================================= ========================================
+figure                                    routed top of layout 77687a2
+========================================= ========================================
+die                                       966.384 x 176.85 (aspect 5.46:1)
+south band                                80 rows of 0.27, y 0.27 to 21.87
+north band                                96 rows of 0.27, y 150.66 to 176.58
+lane outline                              115.83 x 128.52
+lane origins (x, at y 21.888)             1.296, 121.392, 241.488, 361.584,
+                                          489.024, 609.12, 729.216, 849.312
+gaps between lanes                        4.266, and 11.61 between lanes 3 and 4
+north pins (M5)                           x 413.05 to 553.31, 585 pins
+south pins (M5)                           x 450.97 to 515.39, 269 pins
+west pins (M4), AXI, clocks and resets    y 156.73 to 176.03, 110 pins
+west pins (M4), scan                      y 20.32 to 21.85, 17 pins
+bump rows                                 8, centred 22.106 apart from y 11.053
+bumps in a row                            24, at x 16 + 40k (VDD) and 36 + 40k
+                                          (VSS), k = 0 to 23
+========================================= ========================================
+
+The die and the pin extents are read from the final database, and the bump
+positions from the power grid stage's feed points of the same layout.
+
+Pins
+----
+
+The pins are placed by the top's floorplan stage. The data pins are
+centred on their edge, and each group of west pins stands beside the band
+whose logic uses it. Pins on the west edge are on M4, and pins on the north
+and south edges on M5.
+
+====== ===== =============================================================
+edge   layer ports
+====== ===== =============================================================
+north  M5    ``cand_*``, ``orig_*``, ``res_*``, ``pred_*``
+south  M5    ``recon_*``
+west   M4    ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
+             beside the north band
+west   M4    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, at the top of
+             the south band
+east         none
+====== ===== =============================================================
+
+Candidates, original rows, results and prediction therefore connect at the
+north edge, and reconstruction writes at the south edge. Register access,
+the two clocks, the two resets and the scan ports enter from the west.
+
+Each port is timed against a budget in the block's constraints, counted
+from the mean clock arrival at the block's registers. The budget is the time
+left to the neighbour, after the clock edge for an input and before the next
+edge for an output. The neighbours must meet these budgets with a
+``BUFx2_ASAP7_75t_R`` driving each input and at most 5 fF on each output,
+and must hold every signal for at least the clock edge itself (a minimum
+delay of 0).
+
+=============================================== ======= ========== ===========
+ports                                           clock   input (ps) output (ps)
+=============================================== ======= ========== ===========
+``cand_valid``, ``cand_data``                   clk     420
+``orig_valid``, ``orig_data``                   clk     400
+``recon_*`` inputs                              clk     445
+``res_ready``, ``pred_ready``                   clk     420
+``cand_ready``, ``orig_ready``, ``recon_ready`` clk                355
+``res_*`` and ``pred_*`` outputs                clk                355
+``s_axi_*``                                     axi_clk 890        890
+``scan_in``, ``scan_out`` in ``scan_shift``     clk     2000       2000
+``scan_in``, ``scan_out`` in ``func``           clk     100        100
+=============================================== ======= ========== ===========
+
+Clocks
+------
+
+``clk`` runs at 1.125 GHz (889 ps). ``axi_clk`` is ``clk`` divided by two
+outside the block, and its rising edges must arrive at the block's west
+pins aligned with rising edges of ``clk``. The crossings between the
+register file and the core are timed as synchronous paths, and inside the
+block the ``axi_clk`` tree is balanced to the ``clk`` tree at the crossing
+registers. A phase error between the two clocks at the pins therefore comes
+straight off the margin of those paths. In mode ``scan_shift`` both clocks
+run at 10 ns.
+
+The insertion delays below are the clock-tree arcs of the hand-off timing
+models, from the clock pin to the earliest and the latest register, for a
+rising edge. The top's figures include the lanes' own trees.
+
+======== ========= ================= ================= =================
+level    clock     slow (ps)         typical (ps)      fast (ps)
+======== ========= ================= ================= =================
+top      clk       839.2 to 1257.6   651.0 to 1005.5   534.8 to 864.5
+top      axi_clk   1039.9 to 1059.4  769.5 to 783.2    607.2 to 617.3
+lane     clk       204.6 to 252.4    153.9 to 191.1    124.5 to 156.1
+======== ========= ================= ================= =================
+
+The wide spread of ``clk`` at the top comes largely from the south band's
+return and prediction registers, which are clocked late through long leaves
+of the tree. The same layout misses its port skew at ``clk`` (292.1 ps
+against 44.45 ps in its ``signoff run``), so these insertion delays are
+expected to change with the next layout.
+
+Resets
+------
+
+Both resets are active low and asynchronous at their ports, and each is
+synchronised inside the block by two registers on the clock of its domain.
+The minimum low times are those of the Azulejo-IBC interface document,
+section Resets, which also gives the edges at which each reset acts.
+
+============== ============================
+reset          minimum low time
+============== ============================
+``rst_n``      8 ``clk`` cycles
+``axi_rst_n``  4 ``axi_clk`` cycles
+============== ============================
+
+``axi_rst_n`` also forces the AXI4-Lite ready and valid outputs low without
+waiting for a clock edge, since the chip's AXI master is taken to share that
+reset (Azulejo-IBC design plan, section Clocks, resets and test). The
+constraints bound each reset's path from its pin to one cycle of its clock
+(889 ps and 1778 ps) and check no hold on it.
+
+Scan
+----
+
+The block has eight scan chains, all shifted by ``scan_en`` on rising edges
+of ``clk`` and ``axi_clk``. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. Each lane has four chains of its own, and the top joins
+them so that chains 0 to 3 pass lanes 0 to 3 and chains 4 to 7 pass lanes 4
+to 7, with the top's own flip-flops spread over all eight. ASAP7's scan
+flip-flop has only an inverted output, so some chains invert the shifted
+data.
+
+========= ================= ================= ================ ============
+chain     top's flip-flops  lanes' flip-flops length           inverting
+========= ================= ================= ================ ============
+0 to 3    832 each          4 x 965           4,692 each       no
+4         736               4 x 965           4,596            no
+5 to 7    737 each          4 x 965           4,597 each       yes
+========= ================= ================= ================ ============
+
+The lengths were traced on the hand-off netlists by the chain tracer of the
+scan shift check. The shift simulation itself was not run again for them.
+It passed on the same layout (8 chains, 14,100 shifts, 0 mismatches,
+``make scan-shift-top`` in run record "Top bands raised and first
+route"). In functional mode
+``scan_en`` must be held low.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and is fed at bumps on its M9
+straps. The mesh covers the whole strip and reaches every lane through the
+lanes' M6 supply pins, which are joined to the M7 straps above them.
+
+======= ================================================================
+layer   supply wiring
+======= ================================================================
+M1, M2  rails along the rows of both bands
+M5, M6  straps in the bands at a 5.4 um pitch for each rail
+M7      0.544 um straps at a 5.4 um pitch for each rail, over the lanes too
+M8      1.6 um straps, horizontal, at an 8 um pitch for each rail, the two
+        rails 4 um apart
+M9      1.6 um straps, vertical, at an 8 um pitch for each rail, the two
+        rails 4 um apart
+======= ================================================================
+
+Bumps with 16 um pads stand in eight rows, which alternate between VDD and
+VSS with the bottom row on VDD. Along a row the bumps of one rail are 40 um
+apart, and the VSS rows are shifted by half that pitch. Each pad lies over
+two M9 straps of its own rail and feeds each of them at four points 4 um
+apart, or three in the outer rows, where the pad overhangs the straps' ends.
+This gives 96 bumps and 720 feed points for each rail. Their positions are
+in the outline table, and sign-off reads the feed points from the top's
+configuration.
+
+The static IR-drop limit is 3% of the supply on each rail, shared as 0.5%
+inside a lane and 2.5% from the bumps to the lanes' pins and the top's
+cells, since the drops of the two levels add (Azulejo-IBC design plan,
+section Power). The figures below are the levels' own ``signoff run``
+results, added by ``make ir-sum``. The top's drop is taken at the block's
+power of 535.8 mW, which counts each lane at its own run's 63.4 mW.
+
+====== ============= ============= ============ =========
+rail   lane (0.5%)   top (2.5%)    sum (3%)     result
+====== ============= ============= ============ =========
+VDD    0.423%        1.094%        1.517%       met
+VSS    0.417%        17.215%       17.632%      missed
+====== ============= ============= ============ =========
+
+The lane figures come from run record "Lane to GDS, second pass", and the
+top figures from the current layout. The VSS drop is concentrated in the
+south band's top row, under the lanes, whose rail is fed only along the row.
+
+The block's abstract shows its supply pins only where the mesh meets the
+die's edges (M1, M2, M6 and M8). The M9 straps, where the bumps land, are
+part of the abstract's obstruction, so the bump connection must be made to
+the positions above rather than to LEF pins.
+
+Routing layers
+--------------
+
+============== ============= ============================================
+level          signal layers supply
+============== ============= ============================================
+``ibc_lane``   M1 to M6      rails on M1 and M2, straps on M5 and M6, pins
+                             on M6
+``ibc_search`` M1 to M7      M7 straps, and M8 and M9 for supply only
+============== ============= ============================================
+
+The lane's signal pins are on M5 at its north and south edges and on M4 for
+its scan ports at its west and east edges. The block's abstract obstructs
+every layer from M1 to M9 over its whole outline, so no chip wiring crosses
+it.
+
+Views
+-----
+
+``make handoff`` writes the views of every level and revision whose routed
+database exists, into a folder of its own under ``build/handoff``.
+``make handoff-ibc_lane`` and ``make handoff-ibc_search`` do so for the base
+revision, and ``make handoff-ibc_lane_eco`` and ``make handoff-ibc_search_eco``
+for the ECO revision, whose databases are read from ``build/ibc_lane_eco``
+and ``build/ibc_search_eco``. The database folder of a revision is set by
+``HANDOFF_DB_<revision>``. A top's models are written with the models of its
+own lane revision, so ``handoff-ibc_search_eco`` first writes those of
+``ibc_lane_eco``. Each revision reads the checkout's constraints of its
+level unless ``HANDOFF_SDC_<revision>`` names others, which an ECO that
+changes a constraint must set.
+
+A folder is written again only when the content of one of its inputs
+changes: the final database and GDS, the constraints, the lane's models for
+a top, and the hand-off scripts. The target fails when the database, the GDS
+or any view is missing or empty, when a tool fails or prints an error or an
+unexpected warning, and when a check below fails. ``make handoff-bad`` shows
+each of those checks rejecting a bad input.
+
+======================================================= =========================================
+file (``LEVEL`` is ``ibc_lane`` or ``ibc_search``)      contents
+======================================================= =========================================
+``LEVEL.gds``                                           the final stage's GDS, copied
+``LEVEL.lef``                                           abstract from ``write_abstract_lef``,
+                                                        with the die's outline, every port, and
+                                                        the occupied layers as obstructions
+``LEVEL.v``                                             gate-level netlist without taps, fill
+                                                        and decaps
+``LEVEL_supply.v``                                      gate-level netlist of every cell, with
+                                                        supply pins
+``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``     timing model at each corner
+``LEVEL_slow.spef``, ``_fast.spef``, ``_typical.spef``  parasitics at each corner
+``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``            constraints of each mode
+``views.sha256``                                        checksum of each view
+``source.txt``                                          the database read, its checksum and the
+                                                        commit
+======================================================= =========================================
+
+The GDS must have exactly one top cell, the level, and its drawn extent
+must equal the abstract's outline. The abstract must hold every port of the
+database. The 64 ``fakeram7_128x64`` macros are empty cells in the GDS,
+since the platform ships no layout for them. The lanes' own GDS is merged
+into the top's.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD
+session of its own with that corner's Liberty alone, because a session with
+several corners gives the fast model the slow clock-to-output. The
+constraints are read without their driving cells, which the model would
+otherwise count into every arc from an input. On the top a ``BUFx2``
+driving ``clk`` added about 15 ps to its slow insertion delay. ``scan_en`` is
+left free, so that one model serves both modes. The constraints are read
+before the parasitics, because a load set after the parasitics are read is
+counted twice. Read the other way round, the lane's clock-to-output arcs
+came out about 35 ps longer at the slow corner. The lane's hand-off models
+are identical to those of ``make lane-views``, from which the top was built.
+The models' ``area`` is the area of the cells and macros inside, not the
+outline, which the abstract gives.
+
+The parasitics are extracted from the final database by OpenROAD's
+``extract_parasitics`` with the platform's extraction rules, the only set
+that ASAP7 ships. The three corners are therefore extracted with the same
+rules, and their SPEF files are identical except for the date line, which
+the target checks. Rules for a slow (maximum RC) and a fast (minimum RC)
+interconnect corner are missing, so wire resistance and capacitance do not
+vary between the corners, and only the cells' Liberty does.
+
+The constraints of each mode are written by ``write_sdc`` after the
+level's constraints have been read as sign-off reads them, with the mode
+set, the clock tree built and the routed parasitics of all three corners
+loaded. They therefore hold the mode's case analysis (``scan_en`` at 0 in
+``func`` and at 1 in ``scan_shift``, which the target checks), the
+derates, the exceptions, the driving cells and the loads. Each port budget
+counts from a register nearest the mean clock arrival at all three
+corners, where sign-off picks that register for each corner on its own.
+Each file is read back in ``sta`` with the plain netlist, and the target
+fails on any warning, a name that matches nothing included. Because every
+budget names a register's clock pin inside the block as its reference, these
+constraints can be read only with the netlist. A chip-level analysis that
+uses the timing model must state the port budgets in its own constraints.
+
+Estimates
+---------
+
+The SRAM macro ``fakeram7_128x64`` has a typical Liberty view only, which is
+used at every corner with a 10% derate on its cells. Every timing figure in
+this document and in the views (the timing models, the insertion delays,
+the clock arrivals that the constraints count from) and every power and IR
+figure rests on that view, and is an estimate. The power adds 3 mW for
+each macro, its power at the full read rate.
+
+The views also describe a layout that does not yet meet its targets. The
+current layout misses setup by 296.7 ps (outputs by 325.4 ps) at SS in
+``func``, hold by 218.1 ps at FF, its port skew, its aspect ratio and the
+VSS drop, and has one supply short in LVS (run record "Top bands raised and
+first route"). Its models carry those delays as they are.
