@@ -25,7 +25,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: handoff handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-handoff_found := $(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(HANDOFF_DB_$(revision))/6_final.odb),$(revision)))
+handoff_found := $(strip $(foreach revision,$(HANDOFF_REVISIONS),$(if $(wildcard $(HANDOFF_DB_$(revision))/6_final.odb),$(revision))))
 
 handoff: $(addprefix handoff-,$(handoff_found))
 	@test -n "$(handoff_found)" || { echo "handoff: no routed database in any of \
@@ -158,6 +158,9 @@ handoff-bad:
 	$(HANDOFF_PYTHON) tests/cases/handoff_stream.py $(HANDOFF_BAD)/lane.gds ibc_lane 10 10
 	printf '%s\n' '*DATE "one"' '*D_NET a 0.1' > $(HANDOFF_BAD)/slow.spef
 	printf '%s\n' '*DATE "two"' '*D_NET a 0.2' > $(HANDOFF_BAD)/fast.spef
+	@$(call handoff_expect_failure,$(MAKE) --no-print-directory handoff \
+	  $(foreach revision,$(HANDOFF_REVISIONS),HANDOFF_DB_$(revision)=$(HANDOFF_BAD)/missing),\
+	  $(HANDOFF_BAD)/none.log,^handoff: no routed database in any of)
 	@$(call handoff_expect_failure,$(call handoff_bad_views,missing),\
 	  $(HANDOFF_BAD)/missing.log,^handoff: $(HANDOFF_BAD)/missing/6_final.odb is missing or empty)
 	@$(call handoff_expect_failure,$(call handoff_bad_views,empty),\
