@@ -170,8 +170,16 @@ The lengths were traced on the hand-off netlists by the chain tracer of the
 scan shift check. The shift simulation itself was not run again for them.
 It passed on the same layout (8 chains, 14,100 shifts, 0 mismatches,
 ``make scan-shift-top`` in run record "Top bands raised and first
-route"). In functional mode
-``scan_en`` must be held low.
+route"). In functional mode ``scan_en`` must be held low.
+
+A change of ``scan_en`` is slow to spread through the block. Its net is
+buffered as one chain of about 60 buffers in series, each with some 50
+loads, and it reaches a lane's pin as late as 7.8 ns after the port at SS. No
+mode times a change of ``scan_en``, since each holds it constant, so
+sign-off does not judge this path. The hand-off models give ``scan_en`` a
+setup time to ``clk`` of 8.0 ns at slow, 6.4 ns at typical and 5.5 ns at
+fast, and the tester must leave at least that much between a change of
+``scan_en`` and the next rising edge of ``clk``.
 
 Power
 -----
