@@ -45,6 +45,7 @@ west pins (M4), scan                      y 20.32 to 21.85, 17 pins
 bump rows                                 8, centred 22.106 apart from y 11.053
 bumps in a row                            24, at x 16 + 40k (VDD) and 36 + 40k
                                           (VSS), k = 0 to 23
+bumps and feed points of each rail        96 and 720
 ========================================= ========================================
 
 The die and the pin extents are read from the final database, and the bump
@@ -205,9 +206,8 @@ VSS with the bottom row on VDD. Along a row the bumps of one rail are 40 um
 apart, and the VSS rows are shifted by half that pitch. Each pad lies over
 two M9 straps of its own rail and feeds each of them at four points 4 um
 apart, or three in the outer rows, where the pad overhangs the straps' ends.
-This gives 96 bumps and 720 feed points for each rail. Their positions are
-in the outline table, and sign-off reads the feed points from the top's
-configuration.
+The positions and counts are in the outline table, and sign-off reads the
+feed points from the top's configuration.
 
 The static IR-drop limit is 3% of the supply on each rail, shared as 0.5%
 inside a lane and 2.5% from the bumps to the lanes' pins and the top's
