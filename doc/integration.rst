@@ -13,7 +13,7 @@ floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 Unless a table names another run, figures come from the current layout, the
 routed top of layout 77687a2 (run record "Top bands raised and first
 route", second route and its whole ``signoff run``), and from the hand-off
-views that ``make handoff`` wrote from its final database at 170f409. Every
+views that ``make handoff`` wrote from its final database at 0893d49. Every
 timing, power and IR figure is an estimate, for the reason given under
 Estimates below.
 
