@@ -87,7 +87,7 @@ judge gap_rows [expr {$lane_rows == 0}] "$lane_rows rows beside the lanes"
 
 set band_ok 1
 set band_text {}
-foreach {side rows low high} [list south $south_rows 21.1 22.1 north $north_rows 25.4 26.4] {
+foreach {side rows low high} [list south $south_rows 13.2 13.8 north $north_rows 24.3 24.9] {
   if {![llength $rows]} {
     set band_ok 0
     lappend band_text "$side band has no rows"
@@ -128,8 +128,8 @@ foreach inst [$block getInsts] {
 }
 judge cells_in_bands [expr {$outside == 0 && $unplaced == 0}] "$outside cells beside the lanes, $unplaced unplaced"
 
-# registers by band: the return registers that the lanes' ret_* pins feed, the prediction buffer
-# and the write buffer south, every other register north
+# registers by band: the return registers that the lanes' ret_* pins feed and the write buffer
+# south, every other register north, the prediction buffer among them
 set return_registers [dict create]
 set pending {}
 foreach item $lanes {
@@ -161,7 +161,7 @@ while {[llength $pending]} {
     }
   }
 }
-set south_patterns {u_prediction.* u_sequencer.u_write_buffer.*}
+set south_patterns {u_sequencer.u_write_buffer.staged* u_sequencer.u_write_buffer.recon_ready*}
 set wrong_band {}
 set band_flops {south 0 north 0}
 foreach inst [$block getInsts] {

@@ -24,16 +24,181 @@ unset_dont_use {HB*xp67_ASAP7*}
 # The platform's clock wire estimate is 51 ohm/um, while the tree runs on M5 and up at 19 or less.
 set_wire_rc -clock -layer M5
 
-# clock trees
-# The lanes' clock pins form the builder's macro tree, which it balances against the register
-# tree with the insertion delay that the lane's view gives. The trunks get no non-default rule:
-# with the double spacing on 134 nets the global router, short of tracks in the bands, dropped
-# the rule three nets at a time and began its overflow iterations again after each.
-# Levels are balanced across the clock gates: without that the gated branches ended up to 200 ps
-# after the free ones, which left 3,626 hold endpoints that hold repair could not mend without
-# breaking setup.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+# clock tree of clk, designed from the floorplan
+# A trunk runs from the west clk port along the north band to the strip's centre, where a binary
+# tree of equal arms (256, 128 and 64 um) reaches one leaf buffer above each lane's clock pin. Each
+# leaf drives its lane and the roots of its column's register groups in both bands, so no register
+# hangs more than half a lane pitch from its leaf. Inside a group, every clock gate and one buffer
+# for the free registers form the branches, and the builder grows only these branches' trees.
+# Each branch is then delayed with buffers at its root until its registers, or the lane's registers
+# behind its clock pin, meet the latest branch at both corners.
+set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set branch_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set row_height 0.27
+
+proc um {value} {
+  return [expr {round($value * $::micron)}]
+}
+
+proc clock_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc drive {inst net} {
+  [$inst findITerm Y] connect $net
+}
+
+proc feed {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# the bands from the rows, the lanes by their lane_id order
+set row_ys [lsort -real -unique [lmap row [$block getRows] {expr {[[$row getBBox] yMin] / double($micron)}}]]
+set south_top 0
+set north_bottom 0
+foreach low [lrange $row_ys 0 end-1] high [lrange $row_ys 1 end] {
+  if {$high - $low > $north_bottom - $south_top} {
+    set south_top [expr {$low + $row_height}]
+    set north_bottom $high
+  }
+}
+set lane_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ibc_lane"} {
+    lappend lane_insts [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set lane_insts [lmap item [lsort -integer -index 0 $lane_insts] {lindex $item 1}]
+set pin_x {}
+foreach inst $lane_insts {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lappend pin_x [expr {$x / double($micron)}]
+}
+set lane_pitch [expr {([lindex $pin_x end] - [lindex $pin_x 0]) / 7.0}]
+# the tree runs above the tap registers' rows
+set tree_y [expr {$north_bottom + 16 * $row_height}]
+
+# sinks of clk by column and band
+set clk_net [[$block findBTerm clk] getNet]
+set groups [dict create]
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "ibc_lane"} continue
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($micron)}]
+  set column [expr {max(0, min(7, int(round(($x - [lindex $pin_x 0]) / $lane_pitch))))}]
+  set band [expr {$y / double($micron) < $south_top + 1.0 ? "south" : "north"}]
+  dict lappend groups "$band $column" $iterm
+}
+
+# trunk from the west port to the centre
+set centre [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2}]
+set port_net $clk_net
+set sinks [lmap iterm [$clk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set net $port_net
+set trunk_step 125.0
+set trunk_stops [expr {int(ceil($centre / $trunk_step))}]
+for {set stop 1} {$stop < $trunk_stops} {incr stop} {
+  set inst [clock_buffer clk_trunk_$stop $tree_buffer [expr {$stop * $centre / $trunk_stops}] $tree_y]
+  feed $inst $net
+  set net [clock_net clknet_trunk_$stop]
+  drive $inst $net
+}
+
+# binary tree from the centre to one leaf per lane
+set inst [clock_buffer clk_tree_centre $tree_buffer $centre $tree_y]
+feed $inst $net
+set level_nets [list [clock_net clknet_tree_centre]]
+drive $inst [lindex $level_nets 0]
+foreach {level span} {half 4 quarter 2 leaf 1} {
+  set next {}
+  for {set index 0} {$index < 8 / $span} {incr index} {
+    set lanes_in [lrange $pin_x [expr {$index * $span}] [expr {($index + 1) * $span - 1}]]
+    set x [expr {[tcl::mathop::+ {*}$lanes_in] / $span}]
+    set inst [clock_buffer clk_tree_${level}_$index $tree_buffer $x $tree_y]
+    feed $inst [lindex $level_nets [expr {$index / 2}]]
+    set net [clock_net clknet_tree_${level}_$index]
+    drive $inst $net
+    lappend next $net
+  }
+  set level_nets $next
+}
+
+# lanes, and the group roots of each column with their branches
+set branches {}
+foreach lane_inst $lane_insts column {0 1 2 3 4 5 6 7} {
+  set pin [$lane_inst findITerm clk]
+  $pin connect [lindex $level_nets $column]
+  lappend branches [list lane [$lane_inst getName]/clk [$lane_inst getName]]
+}
+set direct_count 0
+dict for {key iterms} $groups {
+  lassign $key band column
+  set gates {}
+  set flops {}
+  foreach iterm $iterms {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set root [clock_buffer clk_group_${band}_$column $tree_buffer \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $micron}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $micron}]]
+  feed $root [lindex $level_nets $column]
+  set root_net [clock_net clknet_group_${band}_$column]
+  drive $root $root_net
+  foreach iterm $gates {
+    $iterm connect $root_net
+    set gate [$iterm getInst]
+    lappend branches [list gate [$gate getName]/CLK [$gate getName]]
+  }
+  if {[llength $flops]} {
+    set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+    set direct [clock_buffer clk_free_${band}_$column $tree_buffer \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $micron}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $micron}]]
+    feed $direct $root_net
+    set direct_net [clock_net clknet_free_${band}_$column]
+    drive $direct $direct_net
+    foreach iterm $flops {
+      $iterm connect $direct_net
+    }
+    lappend branches [list free [$direct getName]/A [$direct getName]]
+    incr direct_count
+  }
+  puts "cts: group $band $column: [llength $gates] clock gates, [llength $flops] free registers"
+}
+puts "cts: trunk of [expr {$trunk_stops - 1}] buffers, tree of 15, [llength $branches] branches"
+detailed_placement
+
+# branch trees
+set branch_nets {}
+foreach branch $branches {
+  lassign $branch kind pin name
+  if {$kind eq "lane"} continue
+  set inst [$block findInst $name]
+  set output [expr {$kind eq "gate" ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  lappend branch_nets [[$output getNet] getName]
+}
+lappend branch_nets [[[$block findBTerm axi_clk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $branch_nets " "] -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # constraints with the built tree
 # The SDC is read again, so that the clocks are propagated and the port budgets take their
@@ -133,32 +298,163 @@ proc report_crossing {stage pins} {
 
 report_lane_balance tree
 
-# lanes against the top's registers
-# The builder balances the lanes' macro tree coarsely, and left their registers about 50 ps ahead
-# of the top's at the slow corner. Each lane's clock pin gets buffers of its own, one at a time,
-# until the offset averaged over the two corners is within half a buffer.
-set top_pins [top_clock_pins clk]
-set top_mean {}
-foreach corner {slow fast} {
-  dict set top_mean $corner [expr {[mean [lmap pin $top_pins {arrival $pin $corner}]] - [lane_insertion $corner]}]
+# registers behind a branch root, through the branch's clock buffers
+proc branch_sinks {inst kind} {
+  set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
+  set pending [list [$output getNet]]
+  set sinks {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential]} {
+        lappend sinks [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+      } else {
+        foreach pin [$load getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
 }
-proc lane_offset {pin} {
-  global top_mean
-  return [expr {([arrival $pin slow] - [dict get $top_mean slow] + [arrival $pin fast] - [dict get $top_mean fast]) / 2}]
-}
-set lane_buffers 0
-foreach {lane pin} $lanes {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  for {set index 0} {$index < 8} {incr index} {
-    if {[lane_offset $pin] > -8} break
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {$x / double($micron) + 0.5 * $index}] [expr {$y / double($micron) + 1.0}]] \
-      -buffer_name clkbuf_lane_delay_${lane_buffers} -net_name clknet_lane_delay_${lane_buffers}
-    estimate_parasitics -placement
-    incr lane_buffers
+
+set branch_pins [dict create]
+foreach branch $branches {
+  lassign $branch kind pin name
+  if {$kind eq "lane"} {
+    dict set branch_pins $pin [sta::find_pin $pin]
+  } else {
+    dict set branch_pins $pin [branch_sinks [$block findInst $name] $kind]
   }
 }
-puts "cts: $lane_buffers buffers at the lanes' clock pins"
+
+# mean arrival of a branch's registers, a lane's through its own insertion delay
+proc branch_arrival {branch corner} {
+  lassign $branch kind pin name
+  set arrivals [lmap sink [dict get $::branch_pins $pin] {arrival $sink $corner}]
+  if {$kind eq "lane"} {
+    return [expr {[mean $arrivals] + [lane_insertion $corner]}]
+  }
+  return [mean $arrivals]
+}
+
+# Buffers go in at each branch root in rounds. The first round adds 70% of what a buffer's
+# assumed delay says is missing, since a chain in front of a large clock pin runs slower than the
+# estimate and a buffer cannot be taken out again. Later rounds use the delay that each branch's
+# own buffers gave. The target is set once, from the latest branch before any delay, so that a
+# branch that went past it does not pull the others along.
+set pad_delay {slow 22.0 fast 11.0}
+set own_delay [dict create]
+set pads 0
+foreach round {1 2 3 4} {
+  set arrivals [dict create]
+  foreach corner {slow fast} {
+    foreach branch $branches {
+      dict set arrivals $corner [lindex $branch 1] [branch_arrival $branch $corner]
+    }
+  }
+  if {$round == 1} {
+    set target [dict create]
+    foreach corner {slow fast} {
+      dict set target $corner [tcl::mathfunc::max {*}[dict values [dict get $arrivals $corner]]]
+    }
+  } else {
+    # each delayed branch's own delay per buffer, from the round before
+    dict for {pin count} $added {
+      set step 0.0
+      foreach corner {slow fast} {
+        set step [expr {$step + ([dict get $arrivals $corner $pin] - [dict get $previous $corner $pin]) / $count}]
+      }
+      # a step far from the assumed one comes from a branch that barely moved, and is not used
+      set assumed [expr {[dict get $pad_delay slow] + [dict get $pad_delay fast]}]
+      if {$step > 0.8 * $assumed && $step < 2.0 * $assumed} {
+        dict set own_delay $pin $step
+      }
+    }
+  }
+  set stream [open $reports/6_cts_branches_$round.rpt w]
+  foreach branch $branches {
+    lassign $branch kind pin name
+    puts $stream [format "%-5s %8.1f %8.1f %s" $kind [dict get $arrivals slow $pin] [dict get $arrivals fast $pin] $pin]
+  }
+  close $stream
+  set share [expr {$round == 1 ? 0.7 : 1.0}]
+  set added [dict create]
+  foreach branch $branches {
+    lassign $branch kind pin name
+    set short 0.0
+    foreach corner {slow fast} {
+      set short [expr {$short + [dict get $target $corner] - [dict get $arrivals $corner $pin]}]
+    }
+    set step [expr {[dict exists $own_delay $pin] ? [dict get $own_delay $pin] : [dict get $pad_delay slow] + [dict get $pad_delay fast]}]
+    set count [expr {int(floor($share * $short / $step + 0.5))}]
+    if {$count <= 0} continue
+    lassign [[sta::sta_to_db_pin [sta::find_pin $pin]] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin $pin] \
+        -location [list [expr {$x / double($micron) + 0.5 * $index}] [expr {$y / double($micron) + 1.0}]] \
+        -buffer_name clkbuf_pad_$pads -net_name clknet_pad_$pads
+      incr pads
+    }
+    dict set added $pin $count
+  }
+  set previous $arrivals
+  estimate_parasitics -placement
+  puts [format "cts: round %d, %d branches delayed towards %.1f ps (slow) and %.1f ps (fast)" \
+    $round [dict size $added] [dict get $target slow] [dict get $target fast]]
+  if {![dict size $added]} break
+}
+puts "cts: $pads delay buffers at the branch roots"
+detailed_placement
+estimate_parasitics -placement
+
+# clock arrival by group
+proc report_groups {stage} {
+  set patterns {
+    taps u_broadcast.g_tap* return u_return.* prediction u_prediction.* "write buffer" u_sequencer.u_write_buffer.*
+    candidate u_candidate.* compare u_compare.* sequencer u_sequencer.* "register file" u_registers.*
+  }
+  set groups [dict create]
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[get_property $cell ref_name] eq "ibc_lane"} continue
+    set group other
+    foreach {label pattern} $patterns {
+      if {[string match $pattern $name]} {
+        set group $label
+        break
+      }
+    }
+    set pin [clock_pin $cell]
+    if {[llength $pin] == 1} {
+      dict lappend groups $group $pin
+    }
+  }
+  set lines [list [format "%-14s %6s %8s %8s %8s %8s %8s %8s" group count "SS mean" "SS min" "SS max" "FF mean" "FF min" "FF max"]]
+  set lane_values {}
+  foreach corner {slow fast} {
+    dict set lane_values $corner [lmap {lane pin} $::lanes {expr {[arrival $pin $corner] + [lane_insertion $corner]}}]
+  }
+  set rows [list lanes 8 [dict get $lane_values slow] [dict get $lane_values fast]]
+  dict for {group pins} $groups {
+    lappend rows $group [llength $pins] [lmap pin $pins {arrival $pin slow}] [lmap pin $pins {arrival $pin fast}]
+  }
+  foreach {group count slow fast} $rows {
+    lappend lines [format "%-14s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $group $count [mean $slow] \
+      [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [mean $fast] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+  }
+  set stream [open $::reports/6_cts_clock_groups_$stage.rpt w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts "cts: clock arrival by group ($stage), ps, lanes through their own insertion delay"
+  puts [join $lines \n]
+}
+report_groups tree
 
 # axi_clk against clk at the crossing registers
 # The register file's tree is short, and the core's starts at the same west edge but reaches the
@@ -299,6 +595,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_corners cts
 report_lane_balance cts
+report_groups cts
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/6_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \

@@ -195,44 +195,40 @@ dict for {name register} $return_registers {
 puts "floorplan: $chains return registers fed by OR chains, $removed synthesized cells removed"
 
 # strip outline
-# Lanes stand on a 0.432 um grid (site and M4/M5 tracks) and the bands are whole rows, so the
-# gaps and the band above the lanes come out slightly larger than their nominal values. One row
+# Lanes stand on a 0.432 um grid (site and M4/M5 tracks) and the bands are whole rows. Every gap
+# is as wide as the 12 um limit allows on that grid, which gives the strip its 6:1 length. One row
 # height is left free at the north and south edges, so that the outer rails and their vias stay
 # inside the die.
-# The north band is 96 rows high because the broadcast trunk takes about 330 of its horizontal
-# tracks over the whole strip, and the candidate unit, sequencer and compare wire across its
-# centre. At 80 rows global route overflowed there by 14,191 and spilled over lanes 3 and 4. The
-# south band is 80 rows high because the prediction buffer, the write buffer and the ends of the
-# return trunk meet at its centre, under the crossings. At 56 rows its centre filled to 94% once
-# the hold buffers were in, and the nets that found no track there ran over lane 4.
 set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
 set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set row_height 0.27
-set south_rows 80
-set north_rows 96
+# The bands share the 39.4 um that the 6:1 outline leaves beside the lanes. At global route after
+# placement, 92 rows north and 51 south overflowed by 3,366; 84 and 59 by 41,754, and 80 and 63
+# by 171,704, all at the north band's centre, where the candidate unit, sequencer, compare and
+# prediction output sit under the pins and the broadcast trunk leaves in both directions.
+set south_rows 51
+set north_rows 92
 set south_height [expr {$south_rows * $row_height}]
 set north_height [expr {$north_rows * $row_height}]
-set gap 4.0
-# The write data, the prediction rows and the return fields cross between the bands at the
-# centre, and global route counts no M7 over a lane whose abstract blocks M6, so the gap between
-# lanes 3 and 4 is as wide as the 12 um limit allows on the 0.432 um grid.
-set centre_gap 12.0
+set gap 12.0
 set end_margin 1.08
-set lane_pitch [expr {0.432 * ceil(($lane_width + $gap) / 0.432 - 1e-6)}]
-set centre_pitch [expr {0.432 * floor(($lane_width + $centre_gap) / 0.432 + 1e-6)}]
-set centre_extra [expr {$centre_pitch - $lane_pitch}]
+set lane_pitch [expr {0.432 * floor(($lane_width + $gap) / 0.432 + 1e-6)}]
+# The south band's top rail lies right under the lanes. With the lanes 18 nm above it, pdngen ended
+# the M5 VSS straps at the rail below, and the top row drew its VSS current along 960 um of M2
+# (17% drop). A clearance of 0.3 um lets the straps reach that rail.
+set rail_clearance 0.3
 set core_bottom $row_height
-set lane_bottom [expr {0.192 * ceil(($core_bottom + $south_height) / 0.192 - 1e-6)}]
+set lane_bottom [expr {0.192 * ceil(($core_bottom + $south_height + $rail_clearance) / 0.192 - 1e-6)}]
 set north_bottom [expr {$core_bottom + $row_height * ceil(($lane_bottom + $lane_height - $core_bottom) / $row_height - 1e-6)}]
 set core_top [expr {$north_bottom + $north_height}]
 set die_height [expr {$core_top + $row_height}]
-set die_width [expr {0.432 * ceil((2 * $end_margin + 7 * $lane_pitch + $centre_extra + $lane_width) / 0.432 - 1e-6)}]
-set first_lane [expr {0.432 * round(($die_width - 7 * $lane_pitch - $centre_extra - $lane_width) / 2 / 0.432)}]
-puts [format "floorplan: lane %.3f x %.3f um, pitch %.3f um, gaps %.3f um and %.3f um at the centre" \
-  $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}] [expr {$centre_pitch - $lane_width}]]
-puts [format "floorplan: strip %.3f x %.3f um (%.2f:1), bands %.2f um south and %.2f um north" \
-  $die_width $die_height [expr {$die_width / $die_height}] $south_height $north_height]
+set die_width [expr {0.432 * ceil((2 * $end_margin + 7 * $lane_pitch + $lane_width) / 0.432 - 1e-6)}]
+set first_lane [expr {0.432 * round(($die_width - 7 * $lane_pitch - $lane_width) / 2 / 0.432)}]
+puts [format "floorplan: lane %.3f x %.3f um, pitch %.3f um, gaps %.3f um" \
+  $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}]]
+puts [format "floorplan: strip %.3f x %.3f um (%.2f:1, %.0f um2), bands %.2f um south and %.2f um north" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $south_height $north_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_bottom $die_width $core_top] -site asap7sc7p5t
@@ -240,9 +236,21 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # lanes in one row, all in R0
 dict for {lane inst} $lanes {
-  set x [expr {$first_lane + $lane * $lane_pitch + ($lane >= 4 ? $centre_extra : 0)}]
+  set x [expr {$first_lane + $lane * $lane_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $lane_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
+}
+
+# M6 keep-outs beside the lanes
+# The lanes' M6 supply straps run to their side edges. A top signal on M6 in a gap, where the
+# wiring turns at the ends of the crossings, touched them and shorted VSS twice at the centre gap.
+# A 0.4 um strip of M6 beside each side edge of every lane is blocked.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+dict for {lane inst} $lanes {
+  set box [$inst getBBox]
+  foreach {left right} [list [expr {[$box xMin] - [um 0.4]}] [$box xMin] [$box xMax] [expr {[$box xMax] + [um 0.4]}]] {
+    odb::dbObstruction_create $block $m6 $left [$box yMin] $right [$box yMax]
+  }
 }
 
 # rows in the bands only
@@ -312,11 +320,13 @@ dict for {lane inst} $lanes {
   puts "floorplan: lane $lane fence holds $flops registers and [expr {[llength $cells] - $flops}] other cells"
 }
 
-# south band: return network, prediction buffer and write buffer
-# The OR trees fed by the lanes' ret_* pins end in the return registers. The prediction buffer
-# and the write buffer join them by name, so that the prediction rows and the write data cross
-# the lanes once, at the centre. A logic cell in the fan-in of these registers joins the group
-# only if it drives nothing outside it. The fence is exclusive, so every other cell goes north.
+# south band: return network and write buffer
+# The OR trees fed by the lanes' ret_* pins end in the return registers. The write buffer joins
+# them by name, so that the write data cross the lanes once, at the centre, from a register. The
+# prediction buffer stays north under its pins: the return registers feed it across the centre in
+# a cycle of their own, and its output registers drive the north pins directly. A logic cell in
+# the fan-in of these registers joins the group only if it drives nothing outside it. The fence is
+# exclusive, so every other cell goes north.
 set south [dict create]
 set pending {}
 dict for {lane inst} $lanes {
@@ -356,7 +366,7 @@ if {$return_flops < 300} {
   error "floorplan: the return network ends in $return_flops registers, expected at least 300"
 }
 
-set south_patterns {u_prediction.* u_sequencer.u_write_buffer.*}
+set south_patterns {u_sequencer.u_write_buffer.staged* u_sequencer.u_write_buffer.recon_ready*}
 set buffer_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -369,8 +379,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$buffer_flops < 1000} {
-  error "floorplan: $buffer_flops prediction and write buffer registers found, expected at least 1000"
+if {$buffer_flops < 256} {
+  error "floorplan: $buffer_flops write buffer registers found, expected at least 256"
 }
 
 proc driver_inst {net} {

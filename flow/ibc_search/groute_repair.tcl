@@ -15,7 +15,9 @@ set reports $::env(SEARCH_REPORTS)
 # squeezes every crossing between the bands into the gaps. M8 with no capacity opens M7 over the
 # lanes and still keeps every signal on M7 or below, where detailed routing stays.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+# M7 carries only the crossings between the bands, over the lanes, and keeps all its tracks.
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}

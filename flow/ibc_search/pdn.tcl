@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # mesh over the whole strip
-# M9 pairs stand 8 um apart with VDD centred on multiples of 8 um and VSS 4 um further, so
-# that every bump column of either rail has three straps of its own rail under its pad.
+# M9 pairs stand 8 um apart, VSS 4 um east of VDD, so that every 16 um bump pad of either rail
+# lies over two straps of its own rail.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 7.2

@@ -15,7 +15,8 @@ set reports $::env(SEARCH_BUILD)/reports
 # The routability-driven mode is left off: it inflated the band cells by 167% and diverged
 # (GPL-0307), since the lanes leave it almost no white space to spread into.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-# A density of 0.5 spreads the centre's logic, whose local wiring overflowed at 0.6.
+# A density of 0.5 spreads the centre's logic, whose local wiring overflowed at 0.6. At 0.35 the
+# centre spread wider and its nets grew longer, and global route overflowed by 42,348 against 27,172.
 global_placement -skip_io -density 0.5
 source [file dirname [info script]]/pins.tcl
 global_placement -density 0.5 -timing_driven
