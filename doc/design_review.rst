@@ -7,7 +7,8 @@ cases through it and recomputed its budgets, and reported only faults that
 they could show with a failing case. R14 to R17 were found in a second review
 of the plan, after design work had started. R18 is the review of the top's
 floorplan change that the first global routes of the top called for. R19 comes from the sign-off
-of the first routed top. Every fault below was corrected
+of the first routed top, and R20 is the review of the 6:1 floorplan and the designed clock tree
+that followed it. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -216,6 +217,26 @@ column names the test or run that covers each finding. Bench cases are runs of `
      - Every bench case, with ``FIGURE first_cost_cycles`` 25 and
        ``FIGURE cycles_per_block`` 39, coverage, mutants and the four-state
        run. The timing waits for the next ``signoff run`` of a routed top.
+   * - R20
+     - The routed top of 77687a2 stood at 5.46:1 against the 6:1 strip, and
+       its builder-made clock tree clocked the return registers 98 to 206 ps
+       after the lanes at SS, which gave the hold misses at the return
+       registers (-218.1 ps at FF) and a port skew of 292.1 ps against
+       44.45 ps. With the 6:1 outline, 80 rows north and 63 south overflowed
+       global route by 171,704 at the north band's centre, and with the
+       port registers of R19 the write hold register in the south band sent
+       both copies of the write data north (27,172 with 92 and 51 rows).
+     - serious
+     - The strip is 1010.448 x 168.21 um with 11.61 um gaps and bands of 92
+       and 51 rows. Only the write port's registers and the return network
+       stay south; the write hold register and the prediction buffer stand
+       north. The ``clk`` tree is a trunk from the west port and a binary
+       tree of equal arms to a leaf above each lane, with every branch root
+       delayed to the latest branch at both corners, the lanes counted
+       through their own insertion delay.
+     - ``make search-check`` (aspect 6.01:1), global route after placement
+       (overflow 3,366), the clock arrival table by group and ``make
+       port-clock`` on the routed top, run record "Top strip at 6:1".
 
 Surviving mutants
 -----------------

@@ -191,6 +191,21 @@ uncertainty 8 ps in every mode. Timing is signed off at SS (0.63 V, 100 C)
 for setup and hold and at FF for hold, with 5% OCV and 10% on the macros,
 whose only view is typical.
 
+The ``clk`` tree of the top is built from the floorplan rather than by the
+tree builder alone. A trunk of buffers runs from the west ``clk`` port along
+the north band to the strip's centre. From there a binary tree with arms of
+256, 128 and 64 um, all in the north band, reaches one leaf buffer above each
+lane's clock pin. Each leaf drives its lane and the group roots of its
+column, one in each band. Under a group root, every clock gate and one
+buffer for the group's ungated registers are the branches, and only the
+branches' trees are left to the builder. Each branch is then delayed by
+buffers at its root until its registers, or for a lane the lane's registers
+behind its own insertion delay (252 ps at SS and 125 ps at FF in its timing
+view), meet the latest branch at both corners. A lane's registers and the
+tap and return registers on either side of its ports are therefore clocked
+within a few tens of ps of each other, which the lane's port budgets and
+the port skew window of 44.45 ps need.
+
 Each domain has its own active-low reset, asynchronous at the port and
 synchronised inside by ``ibc_reset_sync``. Flip-flops use synchronous reset,
 and only control state is reset, because ASAP7's scan flip-flops have no
@@ -216,28 +231,41 @@ stage.
 Floorplan
 ---------
 
-The block is a strip of about 6:1 between mode decision to the north and
-reconstruction to the south, 966.4 x 176.9 um (5.46:1). The eight lanes
-stand in one row across the strip, all in the same orientation, with gaps of
-at most 12 um that hold no standard-cell rows (4.27 um, and 11.61 um between
-lanes 3 and 4, where the crossings between the bands run). A 25.92 um band
-(96 rows) runs along the north edge and a 21.6 um band (80 rows) along the
-south edge, and together they hold all of the top's logic. The bands were
-first planned at 12 um each, which did not route (review finding R18). The
-strip therefore stands at 5.46:1 rather than 6:1, which the floorplan check
-reports as a miss. Gaps of 5.56 um in place of 4.27 um would bring it to
-5.51:1.
+The block is a 6:1 strip between mode decision to the north and
+reconstruction to the south, 1010.448 x 168.21 um (6.01:1, 169,967 um2).
+The eight lanes stand in one row across the strip, all in the same
+orientation, with gaps of 11.61 um, the widest that the 12 um limit allows
+on the 0.432 um lane grid. The gaps hold no standard-cell rows. A 24.84 um
+band (92 rows) runs along the north edge and a 13.77 um band (51 rows) along
+the south edge, and together they hold all of the top's logic. The lanes
+stand 0.3 um above the south band's top row, so that the band's M5 straps
+reach that row's rail.
 
 The north band carries one broadcast trunk in each half, from the centre
 register outwards, and a tap register right above each lane's pins. The
 south band carries one return trunk in each half, a chain of OR gates with
 one stage at each lane's pins, on its way to the return register at the
-centre. The prediction and write buffers sit beside it. The candidate unit,
-sequencer, compare and I/O registers sit at the north band's centre, under
-the north pins. Write data enter at the south edge centre, and results and
-prediction leave at the north edge centre. They cross between the bands on
-M7 over lanes 3 and 4 and through the centre gap. The register file sits at
-the west end of the north band, next to the west pins.
+centre, and beside it the registers of the reconstruction write port. The
+candidate unit, sequencer, compare, write hold register, prediction buffer
+and output registers sit at the north band's centre, under the north pins.
+Write data enter at the south edge centre, and results and prediction leave
+at the north edge centre. Between the bands they cross from register to
+register, on M7 over lanes 3 and 4 and through the centre gap: about 266
+write bits north from the port registers, and about 303 prediction and cost
+bits north from the return registers. The register file sits at the west
+end of the north band, next to the west pins. A 0.4 um strip of M6 beside
+each side edge of every lane is kept free, because the lanes' M6 supply
+straps run to those edges.
+
+The band heights follow from global route, since the bands' cells fill only
+a tenth of their rows away from the centre. The 6:1 outline leaves 39.4 um
+beside the lanes. Global route after placement (run record "Top strip at
+6:1") overflowed by 171,704 with 80 rows north and 63 south, by 41,754 with
+84 and 59, and by 3,366 with 92 and 51, always at the north band's centre,
+where the centre logic's own wiring meets the start of both trunks. With
+the write hold register in the south band beside the port registers, both
+copies of the write data crossed to the north, and 92 and 51 rows
+overflowed by 27,172 at the south centre and over lane 4.
 
 In each lane, the four even-row macros form a column on the west side and
 the four odd-row macros a column on the east side, both with their pins
@@ -273,8 +301,9 @@ lane routed at 46.1% (run record "Lane to GDS, second pass").
 
 The outlines are fixed at RTL freeze (RTL of 087363b). The lane's die is
 115.83 x 128.52 um with a core of 115.29 x 127.98 um, which the routed lane
-fills to 46.1%. The top's die is 966.384 x 176.85 um, set by the eight
-lanes, the gaps and the two bands.
+fills to 46.1%. The top's die was 966.384 x 176.85 um at RTL freeze and is
+1010.448 x 168.21 um at 6:1 (run record "Top strip at 6:1"), set by the
+eight lanes, the gaps and the two bands.
 
 Lane pins
 ~~~~~~~~~
@@ -292,7 +321,7 @@ Routing budget
 
 A 12 um band has 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64
 nm pitch), 437 in all, with about 100 more usable on M2, and the bands as
-built have 2.16 times (north) and 1.8 times (south) as many. The north trunk
+built have 2.07 times (north) and 1.15 times (south) as many. The north trunk
 carries about 300 signals (256 data bits, the 12-bit command with its write
 strobes and the 38-bit setup field) and the south trunk about 303 (256
 prediction bits, its valid and the two 23-bit cost fields). That load, 65 to
