@@ -25,6 +25,7 @@ include flow/search.mk
 include flow/search_route.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # coverage and mutants draw over every module, the lanes' included
 mutants-ibc_search:
