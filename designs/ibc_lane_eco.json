@@ -40,6 +40,7 @@
       "build/eco/tree/rtl/ibc_return.sv",
       "build/eco/tree/rtl/ibc_search.sv",
       "build/eco/tree/rtl/ibc_sequencer.sv",
+      "build/eco/tree/rtl/ibc_write_buffer.sv",
       "build/eco/tree/model/ibc_model_pkg.sv",
       "build/eco/tree/tb/ibc_stimulus_pkg.sv",
       "build/eco/tree/tb/ibc_search_tb.sv"

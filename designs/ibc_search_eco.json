@@ -22,7 +22,8 @@
     "build/eco/tree/rtl/ibc_reset_sync.sv",
     "build/eco/tree/rtl/ibc_return.sv",
     "build/eco/tree/rtl/ibc_search.sv",
-    "build/eco/tree/rtl/ibc_sequencer.sv"
+    "build/eco/tree/rtl/ibc_sequencer.sv",
+    "build/eco/tree/rtl/ibc_write_buffer.sv"
   ],
   "inc": [],
   "clocks": [

@@ -15,7 +15,7 @@ candidate unit at block start like lambda, rejects references that reach column 
 --- a/rtl/ibc_registers.sv
 +++ b/rtl/ibc_registers.sv
 @@ -31,6 +31,7 @@
-   input  logic        overrun_set,
+   input  logic        overrun_taken,
    input  logic        busy,
    output logic        enable,
 +  output logic        exclude_current,
@@ -50,7 +50,7 @@ candidate unit at block start like lambda, rejects references that reach column 
        lambda <= lambda_next;
        phase <= !phase;
      end
-@@ -196,7 +201,7 @@
+@@ -195,7 +200,7 @@
      read_error = 1'b0;
      case (read_address)
        ADDRESS_ID: read_value = {ID_CODE, REVISION, 4'd0, 4'(LANES)};
@@ -85,7 +85,7 @@ candidate unit at block start like lambda, rejects references that reach column 
    end
  
    // index of the candidate in the input register, and of the one after it
-@@ -151,6 +154,23 @@
+@@ -152,6 +155,23 @@
      end
    end
  
@@ -109,7 +109,7 @@ candidate unit at block start like lambda, rejects references that reach column 
    ibc_map u_map (
      .clk              (clk),
      .rst_n            (rst_n),
-@@ -207,7 +227,7 @@
+@@ -208,7 +228,7 @@
        record_last_index[fill_block] <= index;
      end
      if (checked) begin
@@ -127,9 +127,9 @@ candidate unit at block start like lambda, rejects references that reach column 
 +  logic exclude_current;
    logic [9:0] lambda;
    logic phase;
-   logic candidate_accepted;
+   logic candidate_taken;
 @@ -130,6 +131,7 @@
-     .overrun_set       (overrun),
+     .overrun_taken     (overrun),
      .busy              (busy),
      .enable            (enable),
 +    .exclude_current   (exclude_current),

@@ -49,20 +49,24 @@ ECO_LANE_CHANGED := u_cost.cost_field[[][0-9][]]* u_cost.cost_field[[]1[01][]]* 
   u_cost.ret_cost[[]1[1-9][]]* u_cost.ret_cost[[]2[01][]]* u_cost.ret_cost[[]3[4-9][]]* u_cost.ret_cost[[]4[0-4][]]*
 # new registers of a new bus or alone take the clock leaf and chain of a register beside the final add
 ECO_LANE_NEIGHBOURS := u_cost.flip_cost=u_cost.cost_field u_cost.carry_double=u_cost.cost_field:11
-# the bench's patches leave the lane's synthesis alone
-ECO_RTL_PATCHES := $(filter-out eco/bench_%,$(ECO_PATCHES))
+# The stage follows the patched lane RTL, read in a second make once the tree is built, so that
+# patches of the top or the bench alone leave it be.
+ECO_LANE_RTL := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(filter rtl/%,$(LANE_RTL)))
 ECO_LANE_LEFS := $(foreach vt,L R SL,$(LANE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LANE_KIT)/lef/fakeram7_128x64.lef
 ECO_KEY_LANE := $(call eco_digest,$(LANE_FLOW)/eco.tcl $(LANE_FLOW)/eco_patch.py $(LANE_FLOW)/route.tcl $(LANE_FLOW)/finish.tcl \
-  $(LANE_FLOW)/frozen.tcl $(LANE_COMMON) $(LANE_FLOW)/timing.tcl $(LANE_FLOW)/config.mk $(ECO_RTL_PATCHES) $(LANE_RTL),$(ECO_LANE_CHANGED) \
-  $(ECO_LANE_NEIGHBOURS) $(ECO_THREADS))-$(LANE_KEY_FINAL)
+  $(LANE_FLOW)/frozen.tcl $(LANE_COMMON) $(LANE_FLOW)/timing.tcl $(LANE_FLOW)/config.mk \
+  $(wildcard $(ECO_LANE_RTL)),$(ECO_LANE_CHANGED) $(ECO_LANE_NEIGHBOURS) $(ECO_THREADS))-$(LANE_KEY_FINAL)
 
-.PHONY: lane-eco scan-shift-lane-eco
+.PHONY: lane-eco eco-lane-stage scan-shift-lane-eco
 
 ECO_LANE_STAMP := $(ECO_LANE)/stamps/eco.$(shell echo $(ECO_KEY_LANE) | sha256sum | cut -c1-16)
 
-lane-eco: $(ECO_LANE_STAMP)
+lane-eco: eco-lane-synth
+	$(MAKE) eco-lane-stage
 
-$(ECO_LANE_STAMP): | $(call lane_stamp,6_final,$(LANE_KEY_FINAL)) eco-lane-synth
+eco-lane-stage: $(ECO_LANE_STAMP)
+
+$(ECO_LANE_STAMP): | $(call lane_stamp,6_final,$(LANE_KEY_FINAL))
 	rm -rf $(ECO_LANE)
 	mkdir -p $(ECO_LANE)/stamps $(ECO_LANE)/logs $(ECO_LANE)/reports
 	$(or $(PYTHON_EXE),python3) $(LANE_FLOW)/eco_patch.py $(ECO_LANE_SYNTH)/1_synth.v $(LANE_BUILD)/1_synth.v \
