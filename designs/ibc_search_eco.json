@@ -72,7 +72,7 @@
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=eco"
     ]
   },
   "spec": "doc/interface.rst",

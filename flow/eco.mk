@@ -30,6 +30,15 @@ $(ECO_BUILD)/stamps/tree.$(ECO_KEY_TREE):
 	done
 	touch $@
 
+# The top patch as made before the top's I/O registers changed must stop the tree.
+.PHONY: eco-tree-bad
+
+eco-tree-bad:
+	rm -rf $(ECO_BUILD)/bad
+	@$(call lane_expect_failure,$(MAKE) eco-tree ECO_BUILD=$(ECO_BUILD)/bad ECO_PATCHES=tests/cases/eco_stale_top.patch,\
+	  $(ECO_BUILD)/bad.log,does not apply cleanly)
+	test ! -e $(ECO_BUILD)/bad/tree
+
 # the lane's synthesis of the patched RTL, with the lane flow's settings
 ECO_LANE_SYNTH := $(ECO_BUILD)/ibc_lane
 ECO_THREADS ?= 3
