@@ -1,6 +1,6 @@
 # ECO revision: the frozen sources with every eco/*.patch applied, its lane synthesis and the
 # lane's ECO stage on the routed base database
-# Stamps follow the digests of the patches and of the files they apply to, as in flow/lane.mk.
+# Stamps follow the digests of the patches and of the files they apply to.
 
 eco_default_goal := $(.DEFAULT_GOAL)
 
