@@ -94,15 +94,33 @@ macros and the 68,239 supply shapes unchanged (``make lane-eco-frozen-bad``
 shows it finding a moved macro and a lost strap). ``make scan-shift-lane-eco``
 passed on the four chains (971, 973, 969 and 965 flops, 0 mismatches).
 
-The whole ``signoff run signoff/ibc_lane_eco.toml -j 3`` was started on this
-layout with the patched testbench in the tree (c2954a4). By the time this
-record was written it had passed placement, grid, size, structure, frozen,
-design, LVS, equivalence, crossings, routing, macros, parasitics,
-electrical, slack (36 of 36 items), corners, and found lock (no shared
-lock on this machine) and antenna (no rules in the kit) not applicable.
-Bench, gate-level simulation, coverage, mutants, RTL match, power, IR, DRC,
-clocks, the constraint checks and the record had not finished, so the run has
-no verdict here.
+The whole ``signoff run signoff/ibc_lane_eco.toml -j 3`` on this layout, with
+the patched testbench in the tree (c2954a4), ended in SIGNOFF FAIL after 57
+minutes. Its 28 other checks passed, and lock (no shared lock on this
+machine), antenna (no rules in the kit), rebuilt, levels and faults had
+nothing to judge. The one failure is the record::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ibc_lane_eco: run once with --record, and commit it
+
+========================================= =====================================
+figure (``signoff run``)                  ECO lane
+========================================= =====================================
+setup slack at SS, functional             +25.3 ps
+hold slack at FF, functional              +5.7 ps
+clock skew                                30.8 ps
+bench                                     15 of 15 items, 39 cycles per block
+coverage                                  100% lines, 99.2% branches
+mutants                                   29 of 30, control 20 of 20
+gate-level runs                           24 of 24
+power (workload)                          63.4 mW
+static IR drop                            0.424%
+DRC                                       0 on the 36 of 156 windows drawn
+synthesis cells, registers                22,807, 3,878
+========================================= =====================================
+
+The surviving mutant is number 9, ``setup_valid && slot_match`` stuck at 1
+in ``ibc_lane_setup``, which the patch does not touch.
 
 The base testbench on the patched RTL, before the bench patches joined the
 tree (56b8ac2), failed all 12 runs, each on a flipped orientation's cost
@@ -112,6 +130,9 @@ higher by ``(lambda + 1) >> 1`` or, in ``reset_min`` and ``registers``, on
 Open points
 -----------
 
+- The record check fails until a whole run with ``--record`` writes the
+  ECO lane's rows into ``runs/signoff.csv``. That run (about an hour here)
+  was not made.
 - The final cost stage keeps 91.9 ps against the 90 ps asked, a margin of
   1.9 ps in the flow's own timing.
 - Every net is routed again (20,110), so the ECO is not a metal-only change,
