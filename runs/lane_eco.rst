@@ -122,6 +122,10 @@ synthesis cells, registers                22,807, 3,878
 The surviving mutant is number 9, ``setup_valid && slot_match`` stuck at 1
 in ``ibc_lane_setup``, which the patch does not touch.
 
+At the top, ``signoff run signoff/ibc_search_eco.toml --only
+lock,design,bench`` on the same tree passed design and bench (16 of 16
+items, 39 cycles per block). The top has no ECO layout.
+
 The base testbench on the patched RTL, before the bench patches joined the
 tree (56b8ac2), failed all 12 runs, each on a flipped orientation's cost
 higher by ``(lambda + 1) >> 1`` or, in ``reset_min`` and ``registers``, on
