@@ -3,7 +3,7 @@
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
-JOBS ?= 4
+JOBS ?= 8
 
 LEVELS := ibc_lane ibc_search
 
@@ -19,6 +19,12 @@ help:
 function: function-ibc_lane function-ibc_search
 
 $(addprefix function-,$(LEVELS)): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff-function/$*
+
+# the ECO revision's function checks, on the patched copy of the tree
+ECO_LEVELS := ibc_lane_eco ibc_search_eco
+
+$(addprefix function-,$(ECO_LEVELS)): function-%: eco-tree
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff-function/$*
 
 include flow/lane.mk
@@ -37,7 +43,8 @@ early-ibc_lane: lane-place
 	$(SIGNOFF) run signoff/ibc_lane.toml --early build/ibc_lane/5_place.odb -j $(JOBS) --out build/signoff-early/ibc_lane
 
 CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search mutant-proofs mutant-proofs-bad lane-place-ci early-ibc_lane \
-  early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad handoff-bad
+  early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad handoff-bad \
+  function-ibc_search_eco eco-cost-stage eco-cost-stage-bad
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)
