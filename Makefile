@@ -21,12 +21,6 @@ function: function-ibc_lane function-ibc_search
 $(addprefix function-,$(LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff-function/$*
 
-# the ECO revision's function checks, on the patched copy of the tree
-ECO_LEVELS := ibc_lane_eco ibc_search_eco
-
-$(addprefix function-,$(ECO_LEVELS)): function-%: eco-tree
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff-function/$*
-
 include flow/lane.mk
 include flow/search.mk
 include flow/search_route.mk
