@@ -245,14 +245,15 @@ The north band carries one broadcast trunk in each half, from the centre
 register outwards, and a tap register right above each lane's pins. The
 south band carries one return trunk in each half, a chain of OR gates with
 one stage at each lane's pins, on its way to the return register at the
-centre, and beside it the registers of the reconstruction write port. The
-candidate unit, sequencer, compare, write hold register, prediction buffer
-and output registers sit at the north band's centre, under the north pins.
+centre, and beside it the prediction buffer's rows and the registers of the
+reconstruction write port. The candidate unit, sequencer, compare, write
+hold register and the prediction skid and output registers sit at the north
+band's centre, under the north pins.
 Write data enter at the south edge centre, and results and prediction leave
 at the north edge centre. Between the bands they cross from register to
 register, on M7 over lanes 3 and 4 and through the centre gap: about 266
 write bits north from the port registers, and about 303 prediction and cost
-bits north from the return registers. The register file sits at the west
+bits north from the prediction rows and the return registers. The register file sits at the west
 end of the north band, next to the west pins. A 0.4 um strip of M6 beside
 each side edge of every lane is kept free, because the lanes' M6 supply
 straps run to those edges.
@@ -265,7 +266,11 @@ beside the lanes. Global route after placement (run record "Top strip at
 where the centre logic's own wiring meets the start of both trunks. With
 the write hold register in the south band beside the port registers, both
 copies of the write data crossed to the north, and 92 and 51 rows
-overflowed by 27,172 at the south centre and over lane 4.
+overflowed by 27,172 at the south centre and over lane 4. After the clock
+tree, global route of 92 and 51 rows overflowed by 8,704 with the prediction
+rows south, most of it over lanes 3 and 4, where every crossing between the
+bands lands within 60 um of the centre. The 6:1 strip does not route yet,
+and its crossings are to be spread along the strip.
 
 In each lane, the four even-row macros form a column on the west side and
 the four odd-row macros a column on the east side, both with their pins

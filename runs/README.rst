@@ -39,6 +39,11 @@ top   087363b global route  -1046.0  -601.6   -599.6    14,191                  
 top   087363b global route  -267.1   -53.3    -193.1    140              6043 um2 cells Top bands raised and first route
 top   087363b routed        -283.9   -73.1    -203.9                 7   6043 um2 cells Top bands raised and first route
 top   087363b GDS           -325.4   -89.5    -218.1    144          4   5935 um2 cells Top bands raised and first route (second route, signoff run)
+top   dc8b0ef placement     -20.4    0.0                3,366            6.01:1         Top strip at 6:1 (variant H)
+top   dc8b0ef clock tree    -43.8    -0.4     -28.3                                     Top strip at 6:1 (prediction buffer north)
+top   dc8b0ef global route  -1012.7  -509.3   -353.3    14,094                          Top strip at 6:1 (prediction buffer north)
+top   dc8b0ef clock tree    -99.3    -2.3     -29.2                                     Top strip at 6:1 (prediction rows south)
+top   dc8b0ef global route  -842.2   -222.1   -253.5    8,704                           Top strip at 6:1 (prediction rows south)
 top   087363b GDS, flat     -371.6   -89.2    -229.0                                    Flat timing across the hierarchy
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 

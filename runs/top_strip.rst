@@ -63,31 +63,33 @@ the branches under the group roots, one for each clock gate and one for the
 ungated registers. Each branch root then takes buffers, in three rounds,
 until its registers meet the latest branch at both corners, a lane counted
 through the insertion delay of its view (252.4 ps at SS, 124.5 ps at FF).
-On the placement of variant H, with the RTL of R19, the stage gave:
+On the placement of variant H with the prediction rows in the south band
+(the last change below), with the RTL of R19, the stage gave:
 
 =========== ====== ======= ======= ======= ======= ======= =======
 group       count  SS mean SS min  SS max  FF mean FF min  FF max
 =========== ====== ======= ======= ======= ======= ======= =======
-lanes       8      1064.0  1052.5  1076.5  590.3   584.2   596.3
-taps        2448   1064.6  1045.8  1085.5  602.8   588.0   622.6
-candidate   1030   1070.8  1047.6  1083.6  601.1   591.7   604.9
-compare     368    1070.3  1063.2  1082.3  595.7   590.7   604.3
-prediction  1043   1060.1  1037.7  1126.7  596.2   582.2   651.5
-return      435    1063.0  1049.6  1078.7  606.2   597.6   611.9
-sequencer   184    1085.6  1067.7  1092.5  604.1   599.7   606.2
-write port  535    1070.2  1050.6  1101.5  607.3   591.9   623.6
-registers   168    1064.9  1049.0  1094.3  585.3   563.5   604.1
+lanes       8      1085.7  1072.6  1093.8  600.4   594.4   604.4
+taps        2448   1088.2  1071.1  1102.5  608.0   599.7   615.9
+candidate   1030   1091.2  1066.1  1097.2  610.2   601.3   618.2
+compare     368    1101.2  1090.0  1109.9  610.3   607.5   613.0
+prediction  1043   1094.4  1082.8  1111.0  615.9   603.4   634.0
+return      435    1084.0  1076.4  1093.9  616.9   607.0   625.4
+sequencer   184    1099.8  1091.4  1108.8  610.4   607.9   613.5
+write port  535    1087.0  1077.2  1111.2  627.1   617.0   649.6
+registers   168    1085.3  1066.3  1117.3  596.1   575.5   612.3
 =========== ====== ======= ======= ======= ======= ======= =======
 
 Clock arrival in ps at the registers' clock pins after the tree and its
-repair (``reports/6_cts_clock_groups_cts.rpt``). "Registers" is the register
-file on ``axi_clk``, balanced to ``clk`` by 39 buffers at its root. On the
-routed top of 77687a2 the return registers stood 98 to 206 ps after the
-lanes; here every group's mean lies within 22 ps of the lanes'. After the
-tree and its repair, setup was -43.8 ps (``scan_out`` ports) and hold
--28.3 ps at FF (``res_ready`` into the result register), against -199.5 ps
-and -46.0 ps with the builder's tree on the bands of the routed top, and
-hold repair put in 1 buffer against 248.
+repair, on placement parasitics (``reports/6_cts_clock_groups_cts.rpt``).
+"Registers" is the register file on ``axi_clk``, balanced to ``clk`` by
+buffers at its root. The 50 branch roots took 397 delay buffers in three
+rounds. On the routed top of 77687a2 the return registers stood 98 to
+206 ps after the lanes; here every group's mean lies within 16 ps of the
+lanes' at SS and 27 ps at FF. After the tree and its repair, setup was
+-99.3 ps and hold -29.2 ps (SS) and -24.0 ps (FF), against -199.5 ps and
+-46.0 ps with the builder's tree on the bands of the routed top, and hold
+repair put in 3 buffers against 248.
 
 Global route after the tree
 ---------------------------
@@ -102,3 +104,48 @@ densest part of the strip. Its rows now stand in the south band beside the
 return registers, with the read multiplexer, which the floorplan adds to the
 band as logic fed only from it (947 cells), so that one row crosses to the
 skid and output registers under the north pins.
+
+With the rows south, global route after the tree overflowed by 8,704 (674
+at the north band's centre, 6,935 over lanes 3 and 4 and the centre gap,
+429 at the south band's centre), and its parasitics gave setup -842.2 ps
+and hold -253.5 ps at FF. The hold misses are the write port's inputs,
+whose registers' clock arrived at 1,147.7 ps at FF against 838.6 ps at the
+port's reference: the clock nets to the south band cross the lanes at the
+centre too, and detoured there (``clknet_tree_centre`` is among the nets in
+the overflow). This run was stopped before detailed routing as well.
+
+=============================== =========== =========== ===========
+figure                          77687a2     whole       prediction
+                                (5.46:1)    buffer      rows south
+                                            north
+=============================== =========== =========== ===========
+strip (um)                      966 x 177   1010 x 168  1010 x 168
+overflow at placement           2,860       3,366       not run
+setup after the tree (SS)       -199.5 ps   -43.8 ps    -99.3 ps
+hold after the tree (FF)        -46.0 ps    -28.3 ps    -24.0 ps
+hold buffers at the tree        248         1           3
+overflow after the tree         140         14,094      8,704
+setup at global route (SS)      -267.1 ps   -1,012.7 ps -842.2 ps
+hold at global route (FF)       -193.1 ps   -353.3 ps   -253.5 ps
+=============================== =========== =========== ===========
+
+The first column is the run of record "Top bands raised and first route"
+with its own tree. Not run: detailed routing, the final stage and sign-off
+of the 6:1 strip, so the routed top of 77687a2 remains the last one signed.
+
+Cause and next step
+-------------------
+
+Every crossing between the bands, about 266 write bits, 257 prediction bits,
+46 cost bits and the clock nets to the south groups, lands on M7 over the
+west part of lane 4 and in the centre gap, because the write port, the
+return register and the prediction rows in the south band and the
+broadcast register, the compare and the skid and output registers in the
+north band all stand within 60 um of the centre. M7 there has no track left,
+so nets turn on M4 and M6 over the lanes, where no horizontal track is
+free. The 39.4 um of the 6:1 outline leaves the bands no room to absorb
+that. Spreading the crossings along the strip (the write data over lane 3,
+the prediction rows over lane 4 and the costs beside them, each with its
+south and north registers stacked under it), and giving the clock to the
+south band its own route down a gap away from the centre, is the next
+change to judge at global route.

@@ -320,13 +320,15 @@ dict for {lane inst} $lanes {
   puts "floorplan: lane $lane fence holds $flops registers and [expr {[llength $cells] - $flops}] other cells"
 }
 
-# south band: return network and write buffer
-# The OR trees fed by the lanes' ret_* pins end in the return registers. The write buffer joins
-# them by name, so that the write data cross the lanes once, at the centre, from a register. The
-# prediction buffer stays north under its pins: the return registers feed it across the centre in
-# a cycle of their own, and its output registers drive the north pins directly. A logic cell in
-# the fan-in of these registers joins the group only if it drives nothing outside it. The fence is
-# exclusive, so every other cell goes north.
+# south band: return network, prediction buffer and write port
+# The OR trees fed by the lanes' ret_* pins end in the return registers, and the prediction
+# buffer's rows stand beside them. The write port's registers stand at the south pins. These join
+# by name, so that one word of write data and one prediction row cross the lanes, at the centre,
+# from a register. The prediction buffer's skid and output registers and the write hold register
+# stay north, since they feed the north pins and the broadcast register. At 92 rows north with
+# the whole prediction buffer there, global route after the tree overflowed by 14,094 at the north
+# band's centre. A logic cell in the fan-in of these registers joins the group only if it drives
+# nothing outside it. The fence is exclusive, so every other cell goes north.
 set south [dict create]
 set pending {}
 dict for {lane inst} $lanes {
@@ -366,7 +368,7 @@ if {$return_flops < 300} {
   error "floorplan: the return network ends in $return_flops registers, expected at least 300"
 }
 
-set south_patterns {u_sequencer.u_write_buffer.staged* u_sequencer.u_write_buffer.recon_ready*}
+set south_patterns {u_prediction.u_rows.* u_sequencer.u_write_buffer.staged* u_sequencer.u_write_buffer.recon_ready*}
 set buffer_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -379,8 +381,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$buffer_flops < 256} {
-  error "floorplan: $buffer_flops write buffer registers found, expected at least 256"
+if {$buffer_flops < 768} {
+  error "floorplan: $buffer_flops prediction and write buffer registers found, expected at least 768"
 }
 
 proc driver_inst {net} {
@@ -436,6 +438,38 @@ for {set changed 1} {$changed} {} {
   }
 }
 set south [dict merge $south $fanin]
+
+# Logic fed only from the band, such as the prediction buffer's read multiplexer, joins it too, so
+# that one word per row crosses to the north rather than every entry.
+proc inputs_from {inst group} {
+  set any 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} continue
+    if {![dict exists $group [$driver getName]]} {
+      return 0
+    }
+    set any 1
+  }
+  return $any
+}
+
+set fanout_cells 0
+for {set changed 1} {$changed} {} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $south [$inst getName]]} continue
+    if {[string match TAPCELL* [$master getName]]} continue
+    if {[inputs_from $inst $south]} {
+      dict set south [$inst getName] $inst
+      incr fanout_cells
+      set changed 1
+    }
+  }
+}
+puts "floorplan: $fanout_cells cells fed only from the south band join it"
 
 set region [odb::dbRegion_create $block south_band]
 $region setRegionType EXCLUSIVE
