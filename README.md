@@ -14,24 +14,36 @@ compare, output buffers and AXI4-Lite registers).
 
 ![routed top](runs/top_route.png)
 
-*The routed top (run record "Top bands raised and first route"): the eight
-lanes in one row, the north band with the broadcast trunk, the tap registers
-and the top's logic at its centre, the south band with the return chains and
-the prediction and write buffers, and the crossings on M7 over lanes 3 and 4.*
+*The routed top of 77687a2 (run record "Top bands raised and first route"):
+the eight lanes in one row, the north band with the broadcast trunk, the
+tap registers and the top's logic at its centre, the south band with the
+return chains and the prediction and write buffers, and the crossings on M7
+over lanes 3 and 4. It is the last routed and signed top; the 6:1 strip
+that replaces it (run record "Top strip at 6:1", picture
+`runs/top_strip_congestion.png`) reaches global route only.*
 
 **Status: not signed off.** Both levels are built at full size with
-`LANES` = 8 and both reach GDS. The lane's whole `signoff run` gives SIGNOFF
-PASS, run again at 77687a2 with unchanged figures (run record "Lane to GDS,
-second pass"). The top was routed for the first time after its bands were
-raised to 96 and 80 rows, and its whole `signoff run` fails on timing, slew,
-port skew, one supply short and its outline's aspect (run record "Top bands
-raised and first route"). Open items stand in `signoff/pending`.
+`LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
+"Lane to GDS, second pass"). The top's last routed layout (77687a2, 5.46:1)
+fails its whole `signoff run` on timing, slew, port skew, one supply short,
+its IR drop and its aspect (run record "Top bands raised and first route").
+Its successor is a 6:1 strip of 1010.448 x 168.21 um with a clock tree
+designed from the floorplan, whose register groups meet the lanes within
+16 ps at SS after the tree; it meets every floorplan target when placed, but
+its global route after the tree still overflows by 8,704 where the crossings
+between the bands meet over lane 4, so it has not been routed (run record
+"Top strip at 6:1"). The ECO revision's lane is built on the routed base
+lane with 0.43% of its instances added or moved, proves equivalent to its
+patched RTL, and passes every check of its whole `signoff run` but `record`
+(run record "Lane flip-rate ECO"); the top's ECO stage is not written yet.
+Open items stand in `signoff/pending`.
 
-**RTL freeze** is declared at the RTL of 087363b, with the outlines stated
-in the plan (lane 115.83 x 128.52 um, top 966.384 x 176.85 um). Bench,
-coverage, mutants, `equiv` and `rtl` pass on it, and the routed top proves
-equivalent to it. A later RTL change needs a reason from a report, the
-design review or a failing test.
+**RTL freeze** was declared at the RTL of 087363b, with the outlines stated
+in the plan. The RTL changed once since, for the port registers of design
+review R19 (dc8b0ef), whose reason is the routed top's sign-off report.
+Bench, coverage, mutants and the four-state run pass on it; no layout of it
+has been routed yet. The ECO revision's RTL and bench changes are patches in
+`eco/` that `make eco-tree` applies to a copy of the tree.
 
 ## Targets and results
 
@@ -43,19 +55,25 @@ design review or a failing test.
 | hold at SS and FF, top | -201.7 ps (SS), -218.1 ps (FF), worst into the return registers (`signoff run`); **missed** | same |
 | flat timing across the hierarchy | setup -371.6 ps, hold -229.0 ps at SS (functional mode); no path inside a lane fails; **missed** | `make flat-timing`, same layout |
 | skew at the lane ports, 44.45 ps window | return registers 98 to 206 ps after the lanes at SS; **missed** | `make port-clock`, same layout |
+| clock tree of the 6:1 strip (not routed) | every register group's mean within 16 ps (SS) and 27 ps (FF) of the lanes' registers after the tree, on placement parasitics | "Top strip at 6:1", `reports/6_cts_clock_groups_cts.rpt` |
+| top global route without overflow, 6:1 strip | 8,704 after the tree; **missed**, not routed | "Top strip at 6:1" |
+| lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
+| lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
+| lane ECO sign-off | every check passes but `record` (no figures recorded yet); setup +25.3 ps, hold +5.7 ps at FF, equiv and frozen pass | same |
+| top ECO | RTL patch, bench and function checks pass (16 of 16 runs); no ECO stage on a routed top yet; **open** | `make function-ibc_search_eco` |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
-| about 207,000 cells | 8 x 22,755 (lane) + 23,418 (top) = about 205,500 | `signoff run` of each level (synth_cells) |
+| about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | 144 after the tree and hold repair, 4 router markers after detailed routing | "Top bands raised and first route" |
-| strip of 6:1 | 966.384 x 176.85 um, 5.46:1; **missed** (the floorplan check holds 5.5 to 6.5) | "Top bands raised and first route", `make top-floorplan` |
-| top channels at most 12 um | 4.27 um gaps, 11.61 um at the centre | `make top-floorplan` on the routed top |
+| strip of 6:1 | 1010.448 x 168.21 um, 6.01:1, 169,967 um2, on the placed top (every floorplan target met); the routed top is still 966.384 x 176.85 um, 5.46:1, **missed** | `make search-check` at 041ed8e, "Top strip at 6:1"; `make top-floorplan` on the routed top |
+| top channels at most 12 um | 11.61 um gaps on the placed 6:1 strip; 4.27 um and 11.61 um on the routed top | `make search-check`, `make top-floorplan` |
 | SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix` |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.094% = 1.517%; VSS 0.417% + 17.215% = 17.632%, **missed** (top row of the south band) | `signoff run` of each level, `make ir-sum` |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains, 14,100 shifts, 0 mismatches on the routed top | `make scan-shift-top`, "Top bands raised and first route" |
 | DRC and LVS, top | DRC passes on the 350 windows drawn; LVS: 1 supply short at the centre gap, **missed** | "Top bands raised and first route" |
-| bench coverage and mutants | 100% lines and branches, mutants 29 of 30 and 20 of 20 (control) | lane `signoff run` |
+| bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
 view, so all of them are estimates, although sign-off applies its 10%
@@ -73,7 +91,8 @@ derate on the macro.
 | `scripts/` | the project's own checks and the CI runner |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | plan, interface, lane interface and design review (reStructuredText) |
+| `doc/` | plan, interface (both revisions), lane interface, integration notes and design review (reStructuredText) |
+| `eco/` | the ECO revision's RTL, model and testbench changes as patches to a copy of the tree |
 | `runs/` | run records and pictures |
 | `tests/cases/` | inputs of the project's own tests, bad inputs included |
 
@@ -89,7 +108,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants with the proofs for their survivors, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, and the bad inputs of the SLVT, utilization and IR-sum checks |
+| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants with the proofs for their survivors, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, the bad inputs of the SLVT, utilization, IR-sum and hand-off checks, and the ECO top's design and bench checks with the cost stage test |
 | `make function` | lock, design and bench at both levels |
 | `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
@@ -98,7 +117,12 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make eco-bench`, `make eco-bench-contrast` | the ECO revision's patched testbench on the patched tree (all runs must pass), and the base testbench on the patched RTL (every run must fail) |
 | `make eco-cost-stage` / `make eco-cost-stage-bad` | the patched lane cost stage alone, with forced operands and registers up to and past saturation, and the faulty copies that it must reject |
 | `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, then the project's checks; hours, outside CI |
+| `make eco-tree` | the ECO revision's tree: a copy of `rtl/`, `model/`, `tb/` and `tests/` with every patch of `eco/` applied |
+| `make lane-eco` | the lane's ECO stage on the routed base lane: the patched cones copied into the database, placed, repaired and routed, with the ECO database, netlist, parasitics and GDS |
+| `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
+| `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
+| `make handoff-bad` | the bad inputs that the hand-off targets must reject |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the ECO top's function checks and the hand-off views; hours, outside CI |
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes.
