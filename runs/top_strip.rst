@@ -149,3 +149,9 @@ the prediction rows over lane 4 and the costs beside them, each with its
 south and north registers stacked under it), and giving the clock to the
 south band its own route down a gap away from the centre, is the next
 change to judge at global route.
+
+The placed strip and the overflow of its global route after the tree are
+drawn in ``runs/top_strip_place.png`` and ``runs/top_strip_congestion.png``.
+The nets in that overflow are mostly repeated segments of 60 to 70 um in the
+north band's lowest rows between x = 500 and 570 um, pushed down over lane 4
+where the band has no horizontal track left.
