@@ -235,8 +235,10 @@ column names the test or run that covers each finding. Bench cases are runs of `
        delayed to the latest branch at both corners, the lanes counted
        through their own insertion delay.
      - ``make search-check`` (aspect 6.01:1), global route after placement
-       (overflow 3,366), the clock arrival table by group and ``make
-       port-clock`` on the routed top, run record "Top strip at 6:1".
+       (overflow 3,366) and after the tree (8,704, not yet routable), and
+       the clock arrival table by group, run record "Top strip at 6:1".
+       ``make port-clock`` and the sign-off port skew wait for a routed
+       strip.
 
 Surviving mutants
 -----------------

@@ -150,6 +150,12 @@ south and north registers stacked under it), and giving the clock to the
 south band its own route down a gap away from the centre, is the next
 change to judge at global route.
 
+North and south pins spread to twice their pitch (0.48 um), so that the
+port registers under them spread along the band, gave 9,869 of overflow
+after the tree with setup -247.1 ps and hold -236.4 ps at FF on its
+parasitics. The detours were shorter, but the overflow was no smaller, and
+the pins stay at 0.24 um.
+
 The placed strip and the overflow of its global route after the tree are
 drawn in ``runs/top_strip_place.png`` and ``runs/top_strip_congestion.png``.
 The nets in that overflow are mostly repeated segments of 60 to 70 um in the
