@@ -125,4 +125,5 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the ECO top's function checks and the hand-off views; hours, outside CI |
 
 `build/` holds every stage's output. A stage reruns when the content of its
-inputs changes.
+inputs changes. `make ci` from a fresh clone with an empty `HOME` (`.ci/run`)
+took 24 minutes at d4a3f70, with all 17 of its steps passing.
