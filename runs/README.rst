@@ -19,7 +19,7 @@ lane  99a1a1a placement     +43.8    0.0                0                44.7% u
 lane  2918e7f placement     +38.7    0.0                0                43.2% util     Lane placement, run 5 (-3.6 routed)
 lane  898a1e6 GDS           +6.1              +6.7                   0   47.0% util     Lane to GDS, first pass
 lane  1f3b7ed GDS           +19.5    0.0      +5.1                   0   46.1% util     Lane to GDS, second pass (SIGNOFF PASS at 0d3079f)
-lane  c2954a4 ECO, GDS      +25.3    0.0      +5.7                   0   46.3% util     Lane flip-rate ECO (signoff run: record missing)
+lane  c2954a4 ECO, GDS      +25.3    0.0      +5.7                   0   46.3% util     Lane flip-rate ECO (SIGNOFF PASS on the second whole run)
 top   2918e7f synthesis                                                  2825 um2 cells Top synthesis
 top   44c9da6 placement     -399     -47.0              not finished                    Top placement, run 1
 top   44c9da6 placement     -465     -54.6              1,474,260                       Top placement, run 2

@@ -13,6 +13,20 @@ ibc_lane,setup_slack_ns,0.019543
 ibc_lane,synth_cells,22755
 ibc_lane,timed_endpoints,17236
 ibc_lane,wire_length_um,160789
+ibc_lane_eco,bench_cycles_per_block,39
+ibc_lane_eco,bench_first_cost_cycles,25
+ibc_lane_eco,cell_area_um2,3894.49
+ibc_lane_eco,core_area_um2,14754.8
+ibc_lane_eco,die_area_um2,14886.5
+ibc_lane_eco,excepted_endpoints,0
+ibc_lane_eco,exceptions,1
+ibc_lane_eco,hold_slack_ns,0.005711
+ibc_lane_eco,period_ns,0.889
+ibc_lane_eco,power_mw,63.4313
+ibc_lane_eco,setup_slack_ns,0.025296
+ibc_lane_eco,synth_cells,22807
+ibc_lane_eco,timed_endpoints,17316
+ibc_lane_eco,wire_length_um,167267
 ibc_search,bench_cycles_per_block,39
 ibc_search,bench_first_cost_cycles,25
 ibc_search,cell_area_um2,5934.8

@@ -34,8 +34,8 @@ its global route after the tree still overflows by 8,704 where the crossings
 between the bands meet over lane 4, so it has not been routed (run record
 "Top strip at 6:1"). The ECO revision's lane is built on the routed base
 lane with 0.43% of its instances added or moved, proves equivalent to its
-patched RTL, and passes every check of its whole `signoff run` but `record`
-(run record "Lane flip-rate ECO"); the top's ECO stage is not written yet.
+patched RTL, and its whole `signoff run` gives SIGNOFF PASS (run record
+"Lane flip-rate ECO"); the top's ECO stage is not written yet.
 Open items stand in `signoff/pending`.
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
@@ -59,7 +59,7 @@ has been routed yet. The ECO revision's RTL and bench changes are patches in
 | top global route without overflow, 6:1 strip | 8,704 after the tree; **missed**, not routed | "Top strip at 6:1" |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
-| lane ECO sign-off | every check passes but `record` (no figures recorded yet); setup +25.3 ps, hold +5.7 ps at FF, equiv and frozen pass | same |
+| lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
 | top ECO | RTL patch, bench and function checks pass (16 of 16 runs); no ECO stage on a routed top yet; **open** | `make function-ibc_search_eco` |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
