@@ -45,6 +45,7 @@ top   dc8b0ef global route  -1012.7  -509.3   -353.3    14,094                  
 top   dc8b0ef clock tree    -99.3    -2.3     -29.2                                     Top strip at 6:1 (prediction rows south)
 top   dc8b0ef global route  -842.2   -222.1   -253.5    8,704                           Top strip at 6:1 (prediction rows south)
 top   dc8b0ef global route  -247.1   -75.4    -236.4    9,869                           Top strip at 6:1 (pins at 0.48 um)
+top   dc8b0ef global route  -1448.1  -660.0   -269.6    47,836                          Top strip at 6:1 (south pins 64 um west)
 top   087363b GDS, flat     -371.6   -89.2    -229.0                                    Flat timing across the hierarchy
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 

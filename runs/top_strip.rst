@@ -154,7 +154,12 @@ North and south pins spread to twice their pitch (0.48 um), so that the
 port registers under them spread along the band, gave 9,869 of overflow
 after the tree with setup -247.1 ps and hold -236.4 ps at FF on its
 parasitics. The detours were shorter, but the overflow was no smaller, and
-the pins stay at 0.24 um.
+the pins stay at 0.24 um. The south pins moved 64 um west, so that the
+write data would cross over lane 3 and the prediction rows over lane 4,
+gave 47,836 after the tree (setup -1,448.1 ps): the write data then ran
+along the north band's lowest rows to the broadcast register at the centre,
+through the same cut. Spreading the crossings therefore needs the north
+registers that they feed to move with them, not the pins alone.
 
 The placed strip and the overflow of its global route after the tree are
 drawn in ``runs/top_strip_place.png`` and ``runs/top_strip_congestion.png``.
