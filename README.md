@@ -126,4 +126,4 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` from a fresh clone with an empty `HOME` (`.ci/run`)
-took 24 minutes at d4a3f70, with all 17 of its steps passing.
+took 25 minutes at b9611f1, with all 17 of its steps passing.
