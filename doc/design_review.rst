@@ -7,8 +7,8 @@ cases through it and recomputed its budgets, and reported only faults that
 they could show with a failing case. R14 to R17 were found in a second review
 of the plan, after design work had started. R18 is the review of the top's
 floorplan change that the first global routes of the top called for. R19 comes from the sign-off
-of the first routed top, and R20 is the review of the 6:1 floorplan and the designed clock tree
-that followed it. Every fault below was corrected
+of the first routed top, R20 is the review of the 6:1 floorplan and the designed clock tree
+that followed it, and R21 that of the fences in its north band. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -239,6 +239,22 @@ column names the test or run that covers each finding. Bench cases are runs of `
        the clock arrival table by group, run record "Top strip at 6:1".
        ``make port-clock`` and the sign-off port skew wait for a routed
        strip.
+   * - R21
+     - On the 6:1 strip of R20, global route after the tree overflowed by
+       8,704 at the north band's centre and over lanes 3 and 4. Of the 925
+       nets across the band at 520 um, 468 belonged to the candidate unit's
+       map and validity check, which the write address from the south pins
+       had pulled to the centre, beside the broadcast register, the write
+       hold register, the prediction output and the compare.
+     - serious
+     - The candidate unit is fenced over lanes 2 and 3 in the band's upper
+       rows. The broadcast and write hold registers are fenced west of the
+       centre under the ``orig_*`` pins, with the ``recon_*`` pins under
+       them on the south edge, and the prediction output east of the centre
+       under the ``pred_*`` pins. ``cand_*`` and ``res_*`` stand west of
+       ``orig_*``.
+     - Global route after the tree (1,422, not yet zero), and detailed
+       routing of that database, run record "Top north band fences".
 
 Surviving mutants
 -----------------

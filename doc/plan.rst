@@ -246,14 +246,17 @@ register outwards, and a tap register right above each lane's pins. The
 south band carries one return trunk in each half, a chain of OR gates with
 one stage at each lane's pins, on its way to the return register at the
 centre, and beside it the prediction buffer's rows and the registers of the
-reconstruction write port. The candidate unit, sequencer, compare, write
-hold register and the prediction skid and output registers sit at the north
-band's centre, under the north pins.
-Write data enter at the south edge centre, and results and prediction leave
-at the north edge centre. Between the bands they cross from register to
-register, on M7 over lanes 3 and 4 and through the centre gap: about 266
-write bits north from the port registers, and about 303 prediction and cost
-bits north from the prediction rows and the return registers. The register file sits at the west
+reconstruction write port. In the north band, the units that meet a wide
+bus are fenced over that bus's pins. The broadcast register and the write
+hold register stand in the 64 um west of the centre, under the ``orig_*``
+pins, and the ``recon_*`` pins lie under them on the south edge, so that the
+266 write bits cross straight north over lane 3. The prediction skid and
+output registers stand in the 70 um east of the centre, under the ``pred_*``
+pins, so that the 257 prediction bits cross over the centre gap and lane 4.
+The candidate unit stands over lanes 2 and 3 in the band's upper 46 rows,
+with the ``cand_*`` and ``res_*`` pins west of ``orig_*``, and the sequencer
+and compare are placed freely around it. Between the bands the buses cross
+from register to register on M7. The fences serve global placement only. The register file sits at the west
 end of the north band, next to the west pins. A 0.4 um strip of M6 beside
 each side edge of every lane is kept free, because the lanes' M6 supply
 straps run to those edges.
@@ -269,8 +272,10 @@ copies of the write data crossed to the north, and 92 and 51 rows
 overflowed by 27,172 at the south centre and over lane 4. After the clock
 tree, global route of 92 and 51 rows overflowed by 8,704 with the prediction
 rows south, most of it over lanes 3 and 4, where every crossing between the
-bands lands within 60 um of the centre. The 6:1 strip does not route yet,
-and its crossings are to be spread along the strip.
+bands lands within 60 um of the centre. Of the 925 nets across the north
+band there, 468 belonged to the candidate unit's map and validity check.
+With the fences above, 466 nets cross that cut, and global route after the
+tree overflowed by 1,422 (run record "Top north band fences").
 
 In each lane, the four even-row macros form a column on the west side and
 the four odd-row macros a column on the east side, both with their pins

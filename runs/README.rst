@@ -47,6 +47,16 @@ top   dc8b0ef global route  -842.2   -222.1   -253.5    8,704                   
 top   dc8b0ef global route  -247.1   -75.4    -236.4    9,869                           Top strip at 6:1 (pins at 0.48 um)
 top   dc8b0ef global route  -1448.1  -660.0   -269.6    47,836                          Top strip at 6:1 (south pins 64 um west)
 top   087363b GDS, flat     -371.6   -89.2    -229.0                                    Flat timing across the hierarchy
+top   dc8b0ef placement     -0.1     0.0                                  6.01:1         Top north band fences (variant R)
+top   dc8b0ef clock tree    -91.3    -13.6    -55.9                                     Top north band fences (variant R)
+top   dc8b0ef global route  -576.7   -148.6   -153.9    1,422                           Top north band fences (variant R)
+top   dc8b0ef clock tree    -342.8   -59.6    -18.9                                     Top north band fences (variant N)
+top   dc8b0ef global route  -5427.1  -3362.8  -1553.3   661,022                         Top north band fences (variant N)
+top   dc8b0ef clock tree    -1388.1  -1145.5  -76.2                                     Top north band fences (variant P)
+top   dc8b0ef clock tree    -547.3   -570.8   -42.8                                     Top north band fences (variant T)
+top   dc8b0ef clock tree    -97.9    -31.3    -59.8                                     Top north band fences (variant U)
+top   dc8b0ef global route  -600.1   -200.5   -177.3    1,658                           Top north band fences (variant U)
+top   dc8b0ef placement     -344.5   -64.5                                              Top north band fences (variant W)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

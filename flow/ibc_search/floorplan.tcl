@@ -394,53 +394,6 @@ proc driver_inst {net} {
   return ""
 }
 
-set fanin [dict create]
-set pending {}
-dict for {name inst} $south {
-  if {[[$inst getMaster] isSequential]} {
-    lappend pending $inst
-  }
-}
-while {[llength $pending]} {
-  set inst [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
-    set driver [driver_inst [$iterm getNet]]
-    if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
-    set name [$driver getName]
-    if {[dict exists $south $name] || [dict exists $fanin $name]} continue
-    dict set fanin $name $driver
-    lappend pending $driver
-  }
-}
-for {set changed 1} {$changed} {} {
-  set changed 0
-  dict for {name inst} $fanin {
-    set inside 1
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[llength [$net getBTerms]]} {
-        set inside 0
-      }
-      foreach load [$net getITerms] {
-        set other [[$load getInst] getName]
-        if {[$load isInputSignal] && ![dict exists $south $other] && ![dict exists $fanin $other]} {
-          set inside 0
-        }
-      }
-    }
-    if {!$inside} {
-      dict unset fanin $name
-      set changed 1
-    }
-  }
-}
-set south [dict merge $south $fanin]
-
-# Logic fed only from the band, such as the prediction buffer's read multiplexer, joins it too, so
-# that one word per row crosses to the north rather than every entry.
 proc inputs_from {inst group} {
   set any 0
   foreach iterm [$inst getITerms] {
@@ -455,21 +408,78 @@ proc inputs_from {inst group} {
   return $any
 }
 
-set fanout_cells 0
-for {set changed 1} {$changed} {} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [dict exists $south [$inst getName]]} continue
-    if {[string match TAPCELL* [$master getName]]} continue
-    if {[inputs_from $inst $south]} {
-      dict set south [$inst getName] $inst
-      incr fanout_cells
-      set changed 1
+# A group takes the logic in its registers' fan-in that drives nothing outside it, then the logic
+# fed only from the group, such as the prediction buffer's read multiplexer, so that one word per
+# row leaves the group rather than every entry. Cells in another group stay where they are.
+proc group_closure {members taken} {
+  set fanin [dict create]
+  set pending {}
+  dict for {name inst} $members {
+    if {[[$inst getMaster] isSequential]} {
+      lappend pending $inst
     }
   }
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
+      set driver [driver_inst [$iterm getNet]]
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+      set name [$driver getName]
+      if {[dict exists $members $name] || [dict exists $fanin $name] || [dict exists $taken $name]} continue
+      dict set fanin $name $driver
+      lappend pending $driver
+    }
+  }
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    dict for {name inst} $fanin {
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          set other [[$load getInst] getName]
+          if {[$load isInputSignal] && ![dict exists $members $other] && ![dict exists $fanin $other]} {
+            set inside 0
+          }
+        }
+      }
+      if {!$inside} {
+        dict unset fanin $name
+        set changed 1
+      }
+    }
+  }
+  set members [dict merge $members $fanin]
+
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      set name [$inst getName]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $members $name] || [dict exists $taken $name]} continue
+      if {[string match TAPCELL* [$master getName]]} continue
+      if {[inputs_from $inst $members]} {
+        dict set members $name $inst
+        set changed 1
+      }
+    }
+  }
+  return $members
 }
-puts "floorplan: $fanout_cells cells fed only from the south band join it"
+
+set taken [dict create]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set taken [$inst getName] $inst
+  }
+}
+set south [group_closure $south $taken]
 
 set region [odb::dbRegion_create $block south_band]
 $region setRegionType EXCLUSIVE
@@ -483,6 +493,50 @@ dict for {name inst} $south {
   }
 }
 puts "floorplan: south fence holds $return_flops return registers, $buffer_flops buffer registers and [expr {[dict size $south] - $flops}] other cells"
+
+# fences in the north band
+# Each unit that meets a wide bus stands over that bus's pins and crossing: the broadcast register
+# and the write hold register over lane 3's east end, under the orig_* pins and above the recon_*
+# pins, and the prediction output over the centre gap and lane 4, under the pred_* pins. The
+# candidate unit, whose map and validity check made about 450 of the 925 nets across the north
+# band's centre, stands over lanes 2 and 3 in the band's upper rows. A fence on the compare as well
+# left the sequencer no room near the centre, and the placer put it at the east end of the strip.
+proc fence {name patterns left right bottom top} {
+  global block taken micron
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [dict exists $taken [$inst getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        break
+      }
+    }
+  }
+  set flops [dict size $members]
+  set members [group_closure $members $taken]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [um $left] [um $bottom] [um $right] [um $top]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  dict for {inst_name inst} $members {
+    $group addInst $inst
+    dict set taken $inst_name $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  }
+  puts [format "floorplan: %s fence holds %d registers and %d other cells, %.0f um2 in %.0f um2" $name \
+    $flops [expr {[dict size $members] - $flops}] $area [expr {($right - $left) * ($top - $bottom)}]]
+}
+
+set centre [expr {$die_width / 2}]
+set above_taps [expr {$north_bottom + $fence_height}]
+set upper_rows [expr {$core_top - 46 * $row_height}]
+fence candidate_unit {u_candidate.*} [expr {$centre - 255}] [expr {$centre - 64}] $upper_rows $core_top
+fence broadcast {u_broadcast.centre_* u_sequencer.u_write_buffer.held*} [expr {$centre - 64}] $centre $above_taps $core_top
+fence prediction_output {u_prediction.pred_* u_prediction.end_delay*} $centre [expr {$centre + 70}] $above_taps $core_top
 
 source [file dirname [info script]]/pins.tcl
 

@@ -16,7 +16,7 @@ proc bus_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-set north_pins [bus_names {cand_* orig_* res_* pred_*}]
+set original_pins [bus_names {orig_*}]
 set south_pins [bus_names {recon_*}]
 set west_pins [bus_names {s_axi_* clk axi_clk rst_n axi_rst_n}]
 set scan_pins [bus_names {scan_*}]
@@ -36,12 +36,14 @@ foreach low [lrange $row_ys 0 end-1] high [lrange $row_ys 1 end] {
   }
 }
 set centre [expr {$die_width / 2}]
-set north_span [expr {0.24 * [llength $north_pins]}]
-set south_span [expr {0.24 * [llength $south_pins]}]
-set_io_pin_constraint -pin_names $north_pins \
-  -region top:[expr {$centre - $north_span / 2}]-[expr {$centre + $north_span / 2}]
-set_io_pin_constraint -pin_names $south_pins \
-  -region bottom:[expr {$centre - $south_span / 2}]-[expr {$centre + $south_span / 2}]
+# original rows and write data over the broadcast fence, predictions over their own, candidates
+# and results west of them, over the candidate unit
+set original_left [expr {$centre - 0.24 * [llength $original_pins] - 1}]
+set_io_pin_constraint -pin_names [bus_names {cand_*}] -region top:[expr {$original_left - 16}]-$original_left
+set_io_pin_constraint -pin_names [bus_names {res_*}] -region top:[expr {$original_left - 32}]-[expr {$original_left - 16}]
+set_io_pin_constraint -pin_names $original_pins -region top:$original_left-$centre
+set_io_pin_constraint -pin_names [bus_names {pred_*}] -region top:$centre-[expr {$centre + 68}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$centre - 0.24 * [llength $south_pins] - 1}]-$centre
 set_io_pin_constraint -pin_names $west_pins -region left:$north_bottom-$die_height
 set_io_pin_constraint -pin_names $scan_pins -region left:0-$south_top
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
