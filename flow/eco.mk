@@ -121,6 +121,40 @@ $(ECO_LANE_STAMP): | $(call lane_stamp,6_final,$(LANE_KEY_FINAL))
 	  echo "eco: the GDS stream reported the lines above"; rm -f $(ECO_LANE)/6_final.gds; exit 1; fi
 	touch $@
 
+# timing views of the ECO lane for the ECO top, written as the base lane's
+ECO_LANE_VIEWS := $(ECO_LANE)/views
+ECO_KEY_LANE_VIEWS := $(call eco_digest,$(LANE_FLOW)/views.tcl $(LANE_COMMON),)-$(ECO_KEY_LANE)
+ECO_LANE_VIEWS_STAMP := $(ECO_LANE)/stamps/views.$(shell echo $(ECO_KEY_LANE_VIEWS) | sha256sum | cut -c1-16)
+
+.PHONY: lane-eco-views eco-lane-views
+
+lane-eco-views: lane-eco
+	$(MAKE) eco-lane-views
+
+eco-lane-views: $(ECO_LANE_VIEWS_STAMP)
+
+$(ECO_LANE_VIEWS_STAMP): | $(ECO_LANE_STAMP)
+	rm -rf $(ECO_LANE)/stamps/views.* $(ECO_LANE_VIEWS)
+	for corner in slow fast typical; do \
+	  LANE_INPUT=$(ECO_LANE)/6_final.odb LANE_SDC=$(LANE_SDC) LANE_SPEF=$(ECO_LANE)/6_final.spef \
+	    LANE_CORNER=$$corner LANE_VIEWS=$(ECO_LANE_VIEWS) \
+	    openroad -exit -no_init -threads 1 $(LANE_FLOW)/views.tcl > $(ECO_LANE)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_LANE)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_LANE)/6_final.v $(ECO_LANE_VIEWS)/ibc_lane.v
+	cp $(ECO_LANE)/6_final.spef $(ECO_LANE_VIEWS)/ibc_lane.spef
+	touch $@
+
+# the top's synthesis of the patched RTL, with the top flow's settings and the ECO lane's views
+ECO_SEARCH_SYNTH := $(ECO_BUILD)/ibc_search
+ECO_SEARCH_THREADS ?= 4
+
+.PHONY: search-eco-synth
+
+search-eco-synth: eco-tree lane-eco-views
+	$(MAKE) search-synth SEARCH_BUILD=$(ECO_SEARCH_SYNTH) SEARCH_RTL_DIR=$(ECO_TREE)/rtl \
+	  SEARCH_LANE_VIEWS=$(ECO_LANE_VIEWS) SEARCH_THREADS=$(ECO_SEARCH_THREADS)
+
 # The ECO stage's comparison of macros and supply wiring finds a moved macro and a lost strap.
 ECO_TESTS := $(ECO_BUILD)/tests
 
