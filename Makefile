@@ -38,7 +38,7 @@ early-ibc_lane: lane-place
 
 CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search mutant-proofs mutant-proofs-bad lane-place-ci early-ibc_lane \
   early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad handoff-bad \
-  function-ibc_search_eco eco-cost-stage eco-cost-stage-bad
+  function-ibc_search_eco eco-cost-stage eco-cost-stage-bad search-eco-patch-bad
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

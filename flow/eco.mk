@@ -155,6 +155,129 @@ search-eco-synth: eco-tree lane-eco-views
 	$(MAKE) search-synth SEARCH_BUILD=$(ECO_SEARCH_SYNTH) SEARCH_RTL_DIR=$(ECO_TREE)/rtl \
 	  SEARCH_LANE_VIEWS=$(ECO_LANE_VIEWS) SEARCH_THREADS=$(ECO_SEARCH_THREADS)
 
+# the top's ECO stage on the routed base top
+# Registers whose next state the top patch changes; those that the base lacks are found by name.
+ECO_SEARCH := build/ibc_search_eco
+ECO_SEARCH_CHANGED := u_candidate.record_slot_valid* u_registers.s_axi_rdata[[]1[]]* u_registers.s_axi_rdata[[][89][]]*
+# each new register takes the clock leaf and chain of a register on its own clock that loads the same unit
+ECO_SEARCH_NEIGHBOURS := u_registers.exclude_current=u_registers.enable u_candidate.word_exclude=u_candidate.word_lambda[0] \
+  u_candidate.block_exclude=u_candidate.block_geometry[10] u_candidate.reject_current=u_candidate.checked_index[0]
+ECO_SEARCH_VIEWS := $(ECO_LANE_VIEWS)/ibc_lane.lef $(ECO_LANE_VIEWS)/ibc_lane_slow.lib $(ECO_LANE_VIEWS)/ibc_lane_fast.lib
+ECO_SEARCH_LEFS := $(foreach vt,L R SL,$(SEARCH_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ECO_LANE_VIEWS)/ibc_lane.lef
+# cell functions for matching the patch against the base's gates
+ECO_SEARCH_LIBERTY := $(foreach vt,L R SL,$(foreach group,AO OA SIMPLE,$(SEARCH_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(SEARCH_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz)
+ECO_SEARCH_GDS_LEFS := $(filter-out $(SEARCH_LANE_VIEWS)/ibc_lane.lef,$(SEARCH_LEFS)) $(ECO_LANE_VIEWS)/ibc_lane.lef
+ECO_SEARCH_GDS := $(filter-out $(SEARCH_LANE_GDS),$(SEARCH_GDS)) $(ECO_LANE)/6_final.gds
+# The stage waits for the routed base top. A base database built elsewhere can stand in for the
+# stamp, as ECO_SEARCH_BASE=build/ibc_search/6_final.odb.
+ECO_SEARCH_BASE ?= $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
+# The stage follows the top's synthesis of the patched RTL, read in a second make once it is built.
+ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/eco_patch.py $(LANE_FLOW)/eco_patch.py \
+  $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
+  $(SEARCH_ROUTE_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\
+  $(ECO_SEARCH_CHANGED) $(ECO_SEARCH_NEIGHBOURS) $(ECO_SEARCH_THREADS) $(SEARCH_CONGESTION_ITERATIONS) \
+  $(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_FINAL)
+
+.PHONY: search-eco eco-search-stage search-eco-frozen-bad search-eco-patch-bad scan-shift-search-eco
+
+ECO_SEARCH_STAMP := $(ECO_SEARCH)/stamps/eco.$(shell echo $(ECO_KEY_SEARCH) | sha256sum | cut -c1-16)
+
+search-eco: search-eco-synth
+	$(MAKE) eco-search-stage
+
+eco-search-stage: $(ECO_SEARCH_STAMP)
+
+$(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
+	rm -rf $(ECO_SEARCH)
+	mkdir -p $(ECO_SEARCH)/stamps $(ECO_SEARCH)/logs $(ECO_SEARCH)/reports
+	@echo "eco: started $$(date -u +%H:%M:%S)"
+	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_patch.py $(ECO_SEARCH_SYNTH)/1_synth.v $(SEARCH_BUILD)/1_synth.v \
+	  $(SEARCH_BUILD)/6_final.v $(ECO_SEARCH)/patch.tcl '$(subst $(space),' ',$(strip $(ECO_SEARCH_CHANGED)))' \
+	  -- $(ECO_SEARCH_LEFS) -- $(ECO_SEARCH_LIBERTY) \
+	  > $(ECO_SEARCH)/logs/patch.log 2>&1 || { cat $(ECO_SEARCH)/logs/patch.log; exit 1; }
+	cat $(ECO_SEARCH)/logs/patch.log
+	SEARCH_INPUT=$(SEARCH_BUILD)/6_final.odb SEARCH_BASE_SPEF=$(SEARCH_BUILD)/6_final.spef SEARCH_SDC=$(SEARCH_ROUTE_SDC) \
+	  LANE_VIEWS=$(ECO_LANE_VIEWS) ECO_PATCH=$(ECO_SEARCH)/patch.tcl ECO_NEIGHBOURS='$(ECO_SEARCH_NEIGHBOURS)' \
+	  SEARCH_CONGESTION_ITERATIONS=$(SEARCH_CONGESTION_ITERATIONS) \
+	  SEARCH_REPORTS=$(ECO_SEARCH)/reports SEARCH_DB=$(ECO_SEARCH)/7_eco.odb \
+	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/eco.tcl > $(ECO_SEARCH)/logs/7_eco.log 2>&1 \
+	  || { tail -n 20 $(ECO_SEARCH)/logs/7_eco.log; exit 1; }
+	grep -E '^(eco|base|patched|repaired)' $(ECO_SEARCH)/logs/7_eco.log | grep -v ' joins '
+	@echo "eco: patched and repaired $$(date -u +%H:%M:%S)"
+	SEARCH_INPUT=$(ECO_SEARCH)/7_eco.odb SEARCH_DB=$(ECO_SEARCH)/8_route.odb SEARCH_REPORTS=$(ECO_SEARCH)/reports \
+	  SEARCH_ROUTE_ITERATIONS=$(SEARCH_ROUTE_ITERATIONS) \
+	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/route.tcl > $(ECO_SEARCH)/logs/8_route.log 2>&1 \
+	  || { tail -n 20 $(ECO_SEARCH)/logs/8_route.log; exit 1; }
+	grep -E '^route:' $(ECO_SEARCH)/logs/8_route.log
+	@echo "eco: routed $$(date -u +%H:%M:%S)"
+	SEARCH_INPUT=$(ECO_SEARCH)/8_route.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(ECO_LANE_VIEWS) \
+	  SEARCH_DB=$(ECO_SEARCH)/6_final.odb SEARCH_DEF=$(ECO_SEARCH)/6_final.def \
+	  SEARCH_NETLIST=$(ECO_SEARCH)/6_final.v SEARCH_SPEF=$(ECO_SEARCH)/6_final.spef SEARCH_REPORTS=$(ECO_SEARCH)/reports \
+	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/finish.tcl > $(ECO_SEARCH)/logs/6_final.log 2>&1 \
+	  || { tail -n 20 $(ECO_SEARCH)/logs/6_final.log; rm -f $(ECO_SEARCH)/6_final.odb; exit 1; }
+	@for log in 7_eco 6_final; do \
+	  if grep -E '$(SEARCH_UNMATCHED)' $(ECO_SEARCH)/logs/$$log.log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
+	    echo "$$log: a constraint matches nothing"; rm -f $(ECO_SEARCH)/6_final.odb; exit 1; fi; \
+	done
+	grep -E '^final' $(ECO_SEARCH)/logs/6_final.log
+	@echo "eco: final $$(date -u +%H:%M:%S)"
+	for database in base final; do \
+	  CHECK_DB=$$( [ $$database = base ] && echo $(SEARCH_BUILD) || echo $(ECO_SEARCH) )/6_final.odb \
+	  CHECK_OUT=$(ECO_SEARCH)/frozen_$$database.txt openroad -exit -no_init -threads 1 $(SEARCH_FLOW)/frozen.tcl \
+	    > $(ECO_SEARCH)/logs/frozen_$$database.log 2>&1 || { tail -n 5 $(ECO_SEARCH)/logs/frozen_$$database.log; exit 1; }; \
+	done
+	cmp $(ECO_SEARCH)/frozen_base.txt $(ECO_SEARCH)/frozen_final.txt \
+	  || { echo "eco: lanes, pins, clock tree or supply wiring differ from the base"; rm -f $(ECO_SEARCH)/6_final.odb; exit 1; }
+	tail -n 1 $(ECO_SEARCH)/logs/frozen_final.log
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SEARCH_KIT)/KLayout/asap7.lyt \
+	  --output $(ECO_SEARCH)/klayout.lyt --lef-files $(ECO_SEARCH_GDS_LEFS) --reference-dir $(ECO_SEARCH) \
+	  > $(ECO_SEARCH)/logs/6_final_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ibc_search -rd in_def=$(ECO_SEARCH)/6_final.def \
+	  -rd in_files="$(ECO_SEARCH_GDS)" -rd seal_file= -rd out_file=$(ECO_SEARCH)/6_final.gds \
+	  -rd tech_file=$(ECO_SEARCH)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  >> $(ECO_SEARCH)/logs/6_final_gds.log 2>&1 || { tail -n 20 $(ECO_SEARCH)/logs/6_final_gds.log; exit 1; }
+	@if grep -E -i '^\[?(error|warning)' $(ECO_SEARCH)/logs/6_final_gds.log | grep -v -E '$(SEARCH_GDS_EXPECTED)'; then \
+	  echo "eco: the GDS stream reported the lines above"; rm -f $(ECO_SEARCH)/6_final.gds; exit 1; fi
+	@echo "eco: done $$(date -u +%H:%M:%S)"
+	touch $@
+
+# The top's comparison finds a moved lane, a moved pin, a moved clock buffer and a lost strap.
+search-eco-frozen-bad: | $(ECO_SEARCH_BASE)
+	mkdir -p $(ECO_TESTS)
+	for change in none macro pin clock strap; do \
+	  CHECK_DB=$(SEARCH_BUILD)/6_final.odb CHECK_CHANGE=$$change CHECK_OUT=$(ECO_TESTS)/search_frozen_$$change.txt \
+	    openroad -exit -no_init -threads 1 $(SEARCH_FLOW)/frozen.tcl > $(ECO_TESTS)/search_frozen_$$change.log 2>&1 \
+	    || { tail -n 5 $(ECO_TESTS)/search_frozen_$$change.log; exit 1; }; \
+	done
+	@for change in macro pin clock strap; do \
+	  if cmp -s $(ECO_TESTS)/search_frozen_none.txt $(ECO_TESTS)/search_frozen_$$change.txt; then \
+	    echo "not detected: $$change"; exit 1; fi; \
+	  echo "detected: $$change"; \
+	done
+
+# The patch extraction must copy a gate that random patterns cannot tell from a base gate: the
+# proof refuses the first candidate (2 proofs) and takes the AND below it from the base.
+search-eco-patch-bad:
+	mkdir -p $(ECO_TESTS)
+	$(or $(PYTHON_EXE),python3) tests/cases/eco_patch_rare.py $(ECO_TESTS)/rare_base.v $(ECO_TESTS)/rare_eco.v
+	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_patch.py $(ECO_TESTS)/rare_eco.v $(ECO_TESTS)/rare_base.v \
+	  $(ECO_TESTS)/rare_base.v $(ECO_TESTS)/rare_patch.tcl 't$$*' \
+	  -- $(foreach vt,L R SL,$(SEARCH_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) -- $(ECO_SEARCH_LIBERTY) \
+	  > $(ECO_TESTS)/rare_patch.log 2>&1 || { cat $(ECO_TESTS)/rare_patch.log; exit 1; }
+	cat $(ECO_TESTS)/rare_patch.log
+	@grep -q '^eco_patch: .* 1 cells, .* (1 of them base gates proved equal in 2 proofs)' $(ECO_TESTS)/rare_patch.log \
+	  || { echo "not detected: the rare difference"; exit 1; }
+	@grep -q 'AND2x2_ASAP7_75t_R {A eco_all_2 B eco_xq Y eco_next}' $(ECO_TESTS)/rare_patch.tcl \
+	  && grep -q '{eco_all_2 register {_14_} Y}' $(ECO_TESTS)/rare_patch.tcl \
+	  || { echo "not detected: the rare difference"; exit 1; }
+	@echo "detected: a next state that random patterns miss is copied, and the equal AND is taken from the base"
+
+# scan shift through the eight chains of the ECO top, each through four ECO lanes
+scan-shift-search-eco: search-eco
+	SCAN_SHIFT_TIMEOUT=5400 scripts/scan_shift.sh $(ECO_SEARCH)/6_final.odb $(CHECKS_BUILD)/scan_search_eco 8 ibc_search \
+	  $(ECO_LANE_VIEWS)/ibc_lane.v 4
+
 # The ECO stage's comparison of macros and supply wiring finds a moved macro and a lost strap.
 ECO_TESTS := $(ECO_BUILD)/tests
 

@@ -1,0 +1,457 @@
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../ibc_lane/timing.tcl
+
+set ::clock_tree_built 1
+read_db $::env(SEARCH_INPUT)
+read_kit_liberty {slow fast}
+foreach corner {slow fast} {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
+}
+read_sdc $::env(SEARCH_SDC)
+source $kit_dir/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SEARCH_BASE_SPEF)
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(SEARCH_REPORTS)
+
+proc physical {inst} {
+  return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+}
+
+# worst setup slack at SS and hold slack at FF into the patch's registers
+proc patch_slack {stage pins} {
+  set line "eco: patch registers $stage"
+  foreach {side corner} {max slow min fast} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -to $pins -sort_by_slack]
+    set slack none
+    if {[llength $paths] > 0} {
+      set slack [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    append line ", [dict get {max setup min hold} $side] $corner $slack ps"
+  }
+  puts $line
+}
+
+# base figures
+set base_count 0
+set base_logic 0
+array set base_place {}
+array set base_master {}
+foreach inst [$block getInsts] {
+  incr base_count
+  if {![physical $inst]} {
+    incr base_logic
+    set base_place([$inst getName]) [$inst getLocation]
+    set base_master([$inst getName]) [[$inst getMaster] getName]
+  }
+}
+report_corners base
+check_setup -verbose > $reports/eco_base_check_setup.rpt
+
+source $::env(ECO_PATCH)
+
+# data pins of the patch's registers that the database holds
+proc patch_pins {} {
+  global eco_targets
+  set pins {}
+  foreach target $eco_targets {
+    lassign $target kind name
+    if {$kind eq "register" && [[ord::get_db_block] findInst $name] ne "NULL"} {
+      lappend pins {*}[get_pins $name/D]
+    }
+  }
+  return $pins
+}
+
+patch_slack base [patch_pins]
+report_checks -path_delay max -scenes slow -to [patch_pins] -group_path_count 5 -format end \
+  > $reports/eco_base_patch.rpt
+
+remove_fillers
+
+# patch cells, nets and the new registers
+foreach name $eco_nets {
+  set net($name) [odb::dbNet_create $block $name]
+}
+foreach leaf $eco_leaves {
+  lassign $leaf key kind name pin
+  if {$kind eq "port"} {
+    set net($key) [[$block findBTerm $name] getNet]
+  } else {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: register or lane $name is not in the database"
+    }
+    set net($key) [[$inst findITerm $pin] getNet]
+  }
+}
+
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  foreach {pin key} $pins {
+    [$inst findITerm $pin] connect $net($key)
+  }
+  lappend added $inst
+}
+
+# A new register takes the clock leaf and scan enable of the register that ECO_NEIGHBOURS names
+# for it (NEW=OLD, names without the mapping suffix), and enters the scan chain right ahead of it.
+# The neighbour must be on the new register's clock.
+proc plain_name {name} {
+  return [string map {\\ {}} [lindex [split $name {$}] 0]]
+}
+
+array set register_named {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    set register_named([plain_name [$inst getName]]) $inst
+  }
+}
+set neighbour_of [dict create]
+foreach pair $::env(ECO_NEIGHBOURS) {
+  lassign [split $pair =] new old
+  dict set neighbour_of $new $old
+}
+
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master d_key qn_key
+  set plain [plain_name $name]
+  set bus [regsub {\[[0-9]+\]$} $plain {}]
+  if {[dict exists $neighbour_of $plain]} {
+    set old [dict get $neighbour_of $plain]
+  } elseif {[dict exists $neighbour_of $bus]} {
+    set old [dict get $neighbour_of $bus]
+  } else {
+    error "eco: ECO_NEIGHBOURS names no neighbour for $plain"
+  }
+  if {![info exists register_named($old)]} {
+    error "eco: neighbour $old of $plain is not a register of the database"
+  }
+  set neighbour $register_named($old)
+  set inst [odb::dbInst_create $block [$neighbour getMaster] $name]
+  [$inst findITerm D] connect $net($d_key)
+  [$inst findITerm QN] connect $net($qn_key)
+  [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  set chain [[$neighbour findITerm SI] getNet]
+  [$neighbour findITerm SI] disconnect
+  [$inst findITerm SI] connect $chain
+  [$neighbour findITerm SI] connect $net($qn_key)
+  lassign [$neighbour getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  lappend new_registers $inst
+  puts "eco: [$inst getName] joins [[[$neighbour findITerm CLK] getNet] getName] ahead of [$neighbour getName]"
+}
+
+# targets take the patch's nets
+set old_nets {}
+foreach target $eco_targets {
+  lassign $target kind name key
+  if {$kind eq "register"} {
+    set iterm [[$block findInst $name] findITerm D]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net($key)
+  } else {
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net($key)
+  }
+  if {$old ne "NULL" && $old ne $net($key)} {
+    lappend old_nets [$old getName]
+  }
+}
+set rewired_nets $old_nets
+
+# gates of the old cones that drive nothing any more
+set removed {}
+while {[llength $old_nets] > 0} {
+  set old [$block findNet [lindex $old_nets 0]]
+  set old_nets [lrange $old_nets 1 end]
+  if {$old eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set driver NULL
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$old getBTerms]] > 0} {
+    continue
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $old
+    continue
+  }
+  if {[is_register $driver] || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $old} {
+      set live 1
+    }
+  }
+  if {$live} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getNet] getName]
+      lappend rewired_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old
+  set old_nets [concat $old_nets $inputs]
+}
+global_connect
+puts "eco: [llength $added] cells added, [llength $removed] removed"
+
+# placement of the patch beside its pins, every other cell locked
+proc pin_centre {inst placed_name} {
+  upvar $placed_name placed
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [info exists placed([$other_inst getName])]} {
+        lassign [$other_inst getLocation] x y
+        if {[[$other_inst getMaster] isBlock]} {
+          lassign [[$other getBBox] ll] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+array set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set placed([$inst getName]) 1
+  }
+}
+set waiting {}
+foreach inst $added {
+  if {[lsearch -exact $new_registers $inst] < 0} {
+    lappend waiting $inst
+  }
+}
+while {[llength $waiting] > 0} {
+  set next {}
+  foreach inst $waiting {
+    set centre [pin_centre $inst placed]
+    if {$centre eq {}} {
+      lappend next $inst
+    } else {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+      set placed([$inst getName]) 1
+    }
+  }
+  if {[llength $next] == [llength $waiting]} {
+    error "eco: [llength $next] patch cells reach no placed cell"
+  }
+  set waiting $next
+}
+
+proc lock_except {movable_name} {
+  upvar $movable_name movable
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+array set movable {}
+foreach inst $added {
+  set movable([$inst getName]) 1
+}
+set locked [lock_except movable]
+detailed_placement
+unlock $locked
+
+# The detailed router takes every net again in its first pass, even where the base's wires are
+# kept, and wires left from the base stopped the lane's ECO route on a pin beside a new cell
+# (DRT-1231). So every signal wire goes, and the global router runs on the patched placement with
+# the top's own layer settings.
+foreach signal [$block getNets] {
+  if {[$signal getSigType] in {SIGNAL CLOCK} && [$signal getWire] ne "NULL"} {
+    odb::dbWire_destroy [$signal getWire]
+  }
+}
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+global_route -congestion_report_file $reports/eco_congestion.rpt \
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners patched
+patch_slack patched [patch_pins]
+
+# repair on the routes
+# Only patch cells and nets that touch them may change. The base misses timing elsewhere, and
+# repair there would move and resize far more than the 2% that an ECO may touch, so every other
+# cell and net is marked dont_touch for the repair. Buffer removal stays off, since it crashed the
+# router inside an incremental route of the top before.
+array set patch_net {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set signal [$iterm getNet]
+    if {$signal ne "NULL" && [$signal getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ni {CLK SE}} {
+      set patch_net([$signal getName]) 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![info exists movable([$inst getName])]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach signal [$block getNets] {
+  if {![info exists patch_net([$signal getName])]} {
+    $signal setDoNotTouch 1
+  }
+}
+
+global_route -start_incremental
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7*}
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach signal [$block getNets] {
+  $signal setDoNotTouch 0
+}
+
+# repair cells and resized cells move, the rest stay locked
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[physical $inst]} {
+    continue
+  }
+  if {![info exists base_master($name)] || $base_master($name) ne [[$inst getMaster] getName]} {
+    set movable($name) 1
+  }
+}
+set locked [lock_except movable]
+detailed_placement
+unlock $locked
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_repaired.rpt \
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
+global_connect
+
+# counts against the base
+set added_count 0
+set moved_count 0
+set removed_count 0
+set resized_count 0
+array set present {}
+foreach inst [$block getInsts] {
+  if {[physical $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  set present($name) 1
+  if {![info exists base_place($name)]} {
+    incr added_count
+  } else {
+    if {$base_place($name) ne [$inst getLocation]} {
+      incr moved_count
+    }
+    if {$base_master($name) ne [[$inst getMaster] getName]} {
+      incr resized_count
+    }
+  }
+}
+foreach name [array names base_place] {
+  if {![info exists present($name)]} {
+    incr removed_count
+  }
+}
+set changed [expr {$added_count + $moved_count}]
+puts [format "eco: %d added, %d moved, %d resized, %d removed; added or moved %d of %d instances (%.2f%%), %d of %d logic instances (%.2f%%)" \
+  $added_count $moved_count $resized_count $removed_count $changed $base_count [expr {100.0 * $changed / $base_count}] \
+  $changed $base_logic [expr {100.0 * $changed / $base_logic}]]
+if {$changed > 0.02 * $base_count} {
+  error "eco: more than 2% of the instances added or moved"
+}
+
+# reports on the routes, in the functional mode
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_corners repaired
+patch_slack repaired [patch_pins]
+report_checks -path_delay max -scenes slow -to [patch_pins] -group_path_count 5 -format end \
+  > $reports/eco_repaired_patch.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_repaired_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_repaired_hold.rpt
+
+# The base leaves both reset inputs without input delay and the first stage of the core reset
+# unconstrained, so the patched top must add nothing to the base's list rather than have none.
+check_setup -verbose > $reports/eco_check_setup.rpt
+set stream [open $reports/eco_base_check_setup.rpt]
+set base_lines [split [read $stream] \n]
+close $stream
+set stream [open $reports/eco_check_setup.rpt]
+set lines [split [read $stream] \n]
+close $stream
+foreach line $lines {
+  if {[lsearch -exact $base_lines $line] < 0} {
+    error "eco: check_setup reports what the base does not, in $reports/eco_check_setup.rpt: $line"
+  }
+}
+
+write_db $::env(SEARCH_DB)
