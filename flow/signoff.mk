@@ -33,9 +33,10 @@ early-ibc_search: $(EARLY_SEARCH_NETLIST)
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_ITEMS := lane-views signoff-ibc_lane search-final signoff-ibc_search \
   scan-shift-lane scan-shift-top fourstate flat-timing port-clock lane-utilisation-check top-floorplan vt-mix ir-sum \
-  checks-bad lane-eco signoff-ibc_lane_eco scan-shift-lane-eco function-ibc_search_eco handoff
+  checks-bad lane-eco signoff-ibc_lane_eco scan-shift-lane-eco function-ibc_search_eco \
+  search-eco search-eco-frozen-bad signoff-ibc_search_eco scan-shift-search-eco handoff
 
-.PHONY: signoff signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco
+.PHONY: signoff signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco signoff-ibc_search_eco
 
 signoff:
 	STEP_LOGS=$(SIGNOFF_LOGS) STEP_TAIL=0 scripts/ci.sh $(SIGNOFF_ITEMS)
@@ -44,8 +45,9 @@ signoff-ibc_lane: lane-views
 signoff-ibc_search: search-final
 
 signoff-ibc_lane_eco: lane-eco
+signoff-ibc_search_eco: search-eco
 
-signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco: signoff-%:
+signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco signoff-ibc_search_eco: signoff-%:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$* > $(SIGNOFF_LOGS)/$*.run 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/$*.run; \

@@ -3,7 +3,9 @@ design = "designs/ibc_search_eco.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
-# The ECO top has no layout yet, so only the function checks can run on this configuration.
+# The ECO is built on the routed base top by make search-eco. Its four new registers join existing
+# clock leaves and scan chains, and the cones of the changed registers are rebuilt beside them.
+# -D layout=FOLDER judges another run of the stage.
 [vars]
 layout = "build/ibc_search_eco"
 
@@ -15,7 +17,7 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/ibc_search/6_final.odb"
 keep = ["pins", "pin_order", "outline", "ports"]
-reason = "the top's pins, outline and ports face the chip; its ECO stage is to hold macros, lanes, supply grid and clock tree as in the base"
+reason = "the top's pins, outline and ports face the chip; lane places, pin shapes, clock tree cells and supply grid are held by the ECO stage's own comparison, and the clock tree is left out here because the new registers are new sinks"
 
 [[mode]]
 name = "func"
