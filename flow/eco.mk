@@ -174,12 +174,13 @@ ECO_SEARCH_GDS := $(filter-out $(SEARCH_LANE_GDS),$(SEARCH_GDS)) $(ECO_LANE)/6_f
 ECO_SEARCH_BASE ?= $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 # The stage follows the top's synthesis of the patched RTL, read in a second make once it is built.
 ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/eco_patch.py $(LANE_FLOW)/eco_patch.py \
-  $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
+  $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl $(SEARCH_FLOW)/instances.tcl \
+  $(SEARCH_FLOW)/eco_count.py flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
   $(SEARCH_ROUTE_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\
   $(ECO_SEARCH_CHANGED) $(ECO_SEARCH_NEIGHBOURS) $(ECO_SEARCH_THREADS) $(SEARCH_CONGESTION_ITERATIONS) \
   $(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_FINAL)
 
-.PHONY: search-eco eco-search-stage search-eco-frozen-bad search-eco-patch-bad scan-shift-search-eco
+.PHONY: search-eco eco-search-stage search-eco-frozen-bad search-eco-count-bad search-eco-patch-bad scan-shift-search-eco
 
 ECO_SEARCH_STAMP := $(ECO_SEARCH)/stamps/eco.$(shell echo $(ECO_KEY_SEARCH) | sha256sum | cut -c1-16)
 
@@ -230,6 +231,13 @@ $(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
 	cmp $(ECO_SEARCH)/frozen_base.txt $(ECO_SEARCH)/frozen_final.txt \
 	  || { echo "eco: lanes, pins, clock tree or supply wiring differ from the base"; rm -f $(ECO_SEARCH)/6_final.odb; exit 1; }
 	tail -n 1 $(ECO_SEARCH)/logs/frozen_final.log
+	for database in base final; do \
+	  CHECK_DB=$$( [ $$database = base ] && echo $(SEARCH_BUILD) || echo $(ECO_SEARCH) )/6_final.odb \
+	  CHECK_OUT=$(ECO_SEARCH)/instances_$$database.txt openroad -exit -no_init -threads 1 $(SEARCH_FLOW)/instances.tcl \
+	    > $(ECO_SEARCH)/logs/instances_$$database.log 2>&1 || { tail -n 5 $(ECO_SEARCH)/logs/instances_$$database.log; exit 1; }; \
+	done
+	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_count.py $(ECO_SEARCH)/instances_base.txt $(ECO_SEARCH)/instances_final.txt \
+	  || { rm -f $(ECO_SEARCH)/6_final.odb; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SEARCH_KIT)/KLayout/asap7.lyt \
 	  --output $(ECO_SEARCH)/klayout.lyt --lef-files $(ECO_SEARCH_GDS_LEFS) --reference-dir $(ECO_SEARCH) \
 	  > $(ECO_SEARCH)/logs/6_final_gds.log 2>&1
@@ -255,6 +263,17 @@ search-eco-frozen-bad: | $(ECO_SEARCH_BASE)
 	    echo "not detected: $$change"; exit 1; fi; \
 	  echo "detected: $$change"; \
 	done
+
+# The count of the final database against the base stops a copy with every fifth logic instance moved.
+search-eco-count-bad: | $(ECO_SEARCH_BASE)
+	mkdir -p $(ECO_TESTS)
+	CHECK_DB=$(SEARCH_BUILD)/6_final.odb CHECK_OUT=$(ECO_TESTS)/instances_base.txt \
+	  openroad -exit -no_init -threads 1 $(SEARCH_FLOW)/instances.tcl > $(ECO_TESTS)/instances_base.log 2>&1 \
+	  || { tail -n 5 $(ECO_TESTS)/instances_base.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) tests/cases/eco_count_moved.py $(ECO_TESTS)/instances_base.txt $(ECO_TESTS)/instances_moved.txt
+	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_count.py $(ECO_TESTS)/instances_base.txt $(ECO_TESTS)/instances_base.txt
+	@$(call lane_expect_failure,$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_count.py $(ECO_TESTS)/instances_base.txt \
+	  $(ECO_TESTS)/instances_moved.txt,$(ECO_TESTS)/count_moved.log,more than 2% of the instances added or moved)
 
 # The patch extraction must copy a gate that random patterns cannot tell from a base gate: the
 # proof refuses the first candidate (2 proofs) and takes the AND below it from the base.

@@ -34,7 +34,7 @@ SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_ITEMS := lane-views signoff-ibc_lane search-final signoff-ibc_search \
   scan-shift-lane scan-shift-top fourstate flat-timing port-clock lane-utilisation-check top-floorplan vt-mix ir-sum \
   checks-bad lane-eco signoff-ibc_lane_eco scan-shift-lane-eco function-ibc_search_eco \
-  search-eco search-eco-frozen-bad signoff-ibc_search_eco scan-shift-search-eco handoff
+  search-eco search-eco-frozen-bad search-eco-count-bad signoff-ibc_search_eco scan-shift-search-eco handoff
 
 .PHONY: signoff signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco signoff-ibc_search_eco
 

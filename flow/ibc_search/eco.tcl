@@ -122,6 +122,7 @@ foreach pair $::env(ECO_NEIGHBOURS) {
 }
 
 set new_registers {}
+set neighbours {}
 foreach register $eco_registers {
   lassign $register name master d_key qn_key
   set plain [plain_name $name]
@@ -151,6 +152,7 @@ foreach register $eco_registers {
   $inst setPlacementStatus PLACED
   lappend added $inst
   lappend new_registers $inst
+  lappend neighbours $neighbour
   puts "eco: [$inst getName] joins [[[$neighbour findITerm CLK] getNet] getName] ahead of [$neighbour getName]"
 }
 
@@ -314,28 +316,23 @@ unlock $locked
 
 # The detailed router takes every net again in its first pass, even where the base's wires are
 # kept, and wires left from the base stopped the lane's ECO route on a pin beside a new cell
-# (DRT-1231). So every signal wire goes, and the global router runs on the patched placement with
-# the top's own layer settings.
+# (DRT-1231). So every signal wire goes, and the top is routed again after the repair.
 foreach signal [$block getNets] {
   if {[$signal getSigType] in {SIGNAL CLOCK} && [$signal getWire] ne "NULL"} {
     odb::dbWire_destroy [$signal getWire]
   }
 }
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
-global_route -congestion_report_file $reports/eco_congestion.rpt \
-  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_corners patched
 patch_slack patched [patch_pins]
 
-# repair on the routes
+# repair on placement parasitics
 # Only patch cells and nets that touch them may change. The base misses timing elsewhere, and
 # repair there would move and resize far more than the 2% that an ECO may touch, so every other
-# cell and net is marked dont_touch for the repair. Buffer removal stays off, since it crashed the
-# router inside an incremental route of the top before.
+# cell and net is marked dont_touch for the repair. As in the top's route stage the repair runs on
+# placement parasitics ahead of one global route, because inside an incremental route every
+# repeater sent its nets back to the router (repair_design had not finished its first net after
+# 10 minutes here).
 array set patch_net {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -356,14 +353,35 @@ foreach signal [$block getNets] {
   }
 }
 
-global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# Hold repair puts its buffer on the endpoint's own net and stops with an error when that net is
+# dont_touch (RSZ-3009), so it sees only the patch's endpoints: the data pins of its registers and
+# the scan inputs of the new registers and their neighbours. Every other hold check is set false
+# for the repair alone.
+set patch_ends {}
+foreach pin [patch_pins] {
+  dict set patch_ends [get_full_name $pin] 1
+}
+foreach inst [concat $new_registers $neighbours] {
+  dict set patch_ends [get_full_name [get_pins [$inst getName]/SI]] 1
+}
+set other_ends {}
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells g_lane*] -filter "direction == input"]] {
+  if {![dict exists $patch_ends [get_full_name $pin]]} {
+    lappend other_ends $pin
+  }
+}
+set_false_path -hold -to $other_ends
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -to $other_ends
+unset_path_exceptions -hold -to [all_outputs]
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -386,9 +404,15 @@ set locked [lock_except movable]
 detailed_placement
 unlock $locked
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_repaired.rpt \
-  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
 global_connect
+
+# global route with the top's own layer settings
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+global_route -congestion_report_file $reports/eco_congestion.rpt \
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
 
 # counts against the base
 set added_count 0
