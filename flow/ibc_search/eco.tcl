@@ -361,13 +361,11 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # Hold repair puts its buffer on the endpoint's own net and stops with an error when that net is
-# dont_touch (RSZ-3009), so it sees only the patch's endpoints: the data pins of its registers and
-# the scan inputs of the new registers and their neighbours. Every other hold check is set false
-# for the repair alone.
+# dont_touch (RSZ-3009), so it sees only the shift paths that the ECO makes, into the scan inputs
+# of the new registers and their neighbours. Every other hold check is set false for the repair
+# alone. On the data pins of the patch's registers it put a 234 ps hold buffer into their worst
+# setup path, and their hold misses are the base's own.
 set patch_ends {}
-foreach pin [patch_pins] {
-  dict set patch_ends [get_full_name $pin] 1
-}
 foreach inst [concat $new_registers $neighbours] {
   dict set patch_ends [get_full_name [get_pins [$inst getName]/SI]] 1
 }
