@@ -47,6 +47,7 @@ top   dc8b0ef global route  -842.2   -222.1   -253.5    8,704                   
 top   dc8b0ef global route  -247.1   -75.4    -236.4    9,869                           Top strip at 6:1 (pins at 0.48 um)
 top   dc8b0ef global route  -1448.1  -660.0   -269.6    47,836                          Top strip at 6:1 (south pins 64 um west)
 top   087363b GDS, flat     -371.6   -89.2    -229.0                                    Flat timing across the hierarchy
+top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
@@ -54,4 +55,7 @@ synthesis record), and from run 7 the lane's own views. "Top bands" is the
 record "Top bands, return chains and crossings"; the top's cell area there
 leaves out the eight lanes. The lane's first-pass figures come from the flow's own
 timing with both corners loaded; the second pass's are the whole ``signoff
-run``'s, which gave SIGNOFF PASS for the lane at 0d3079f.
+run``'s, which gave SIGNOFF PASS for the lane at 0d3079f. The top's ECO row
+is a development run of ``make search-eco`` on the routed top of 77687a2,
+with the top patch made for that RTL, and its figures are the final stage's
+own timing on extracted parasitics (hold at FF).

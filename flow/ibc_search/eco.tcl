@@ -364,7 +364,7 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 # dont_touch (RSZ-3009), so it sees only the shift paths that the ECO makes, into the scan inputs
 # of the new registers and their neighbours. Every other hold check is set false for the repair
 # alone. On the data pins of the patch's registers it put a 234 ps hold buffer into their worst
-# setup path, and their hold misses are the base's own.
+# setup path, so hold into those pins is reported here and not repaired.
 set patch_ends {}
 foreach inst [concat $new_registers $neighbours] {
   dict set patch_ends [get_full_name [get_pins [$inst getName]/SI]] 1
