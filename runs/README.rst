@@ -57,6 +57,7 @@ top   dc8b0ef clock tree    -547.3   -570.8   -42.8                             
 top   dc8b0ef clock tree    -97.9    -31.3    -59.8                                     Top north band fences (variant U)
 top   dc8b0ef global route  -600.1   -200.5   -177.3    1,658                           Top north band fences (variant U)
 top   dc8b0ef placement     -344.5   -64.5                                              Top north band fences (variant W)
+top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
@@ -64,4 +65,7 @@ synthesis record), and from run 7 the lane's own views. "Top bands" is the
 record "Top bands, return chains and crossings"; the top's cell area there
 leaves out the eight lanes. The lane's first-pass figures come from the flow's own
 timing with both corners loaded; the second pass's are the whole ``signoff
-run``'s, which gave SIGNOFF PASS for the lane at 0d3079f.
+run``'s, which gave SIGNOFF PASS for the lane at 0d3079f. The top's ECO row
+is a development run of ``make search-eco`` on the routed top of 77687a2,
+with the top patch made for that RTL, and its figures are the final stage's
+own timing on extracted parasitics (hold at FF).
