@@ -57,6 +57,11 @@ top   dc8b0ef clock tree    -547.3   -570.8   -42.8                             
 top   dc8b0ef clock tree    -97.9    -31.3    -59.8                                     Top north band fences (variant U)
 top   dc8b0ef global route  -600.1   -200.5   -177.3    1,658                           Top north band fences (variant U)
 top   dc8b0ef placement     -344.5   -64.5                                              Top north band fences (variant W)
+top   dc8b0ef placement     +1.1     0.0                                  6.01:1         Top north band fences (variant X)
+top   dc8b0ef clock tree    -20.3    -0.1     -50.9                                     Top north band fences (variant X)
+top   dc8b0ef global route  -689.6   -95.8    -276.6    118                             Top north band fences (variant X)
+top   dc8b0ef clock tree    -19.7    -0.1     -49.6                                     Top north band fences (variant Y)
+top   dc8b0ef global route  -515.1   -34.3    -119.5    136                             Top north band fences (variant Y)
 top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 

@@ -83,25 +83,55 @@ U       R with repeaters every 70 um on the clock   overflow 1,658 after the tre
                                                     110 ps, 100 ps more insertion delay
 W       R with the prediction rows north            setup -344.5 ps at placement: the compare
                                                     was pushed east of the prediction fence
+X       R with the return's crossing registers in   floorplan check passes (R left 52 of them in
+        the prediction fence                        the south band), setup +1.1 ps at placement,
+                                                    -20.3 ps after the tree, overflow 118
+Y       X with the south clock roots of columns 3   overflow 136 after the tree, setup -515.1 ps,
+        and 4 under the next gap outwards           hold -119.5 ps at FF at global route
 ======= =========================================== ================================================
 
-Variant R is the floorplan of this record.
+Variant Y is the floorplan and tree of this record.
 
-================================ =========== ===========
-figure                           dc8b0ef     R
+================================ =========== =========== =========== ===========
+figure                           dc8b0ef     R           X           Y
                                  (no fence)
-================================ =========== ===========
+================================ =========== =========== =========== ===========
 nets across the centre (520 um)  925         466
-setup after the tree (SS)        -99.3 ps    -91.3 ps
-hold after the tree (SS / FF)    -29.2 ps /  -55.9 ps /
-                                 -24.0 ps    -44.3 ps
-overflow after the tree          8,704       1,422
-setup at global route (SS)       -842.2 ps   -576.7 ps
-hold at global route (FF)        -253.5 ps   -153.9 ps
-================================ =========== ===========
+setup after the tree (SS)        -99.3 ps    -91.3 ps    -20.3 ps    -19.7 ps
+hold after the tree (SS)         -29.2 ps    -55.9 ps    -50.9 ps    -49.6 ps
+hold after the tree (FF)         -24.0 ps    -44.3 ps    -44.7 ps    -44.0 ps
+overflow after the tree          8,704       1,422       118         136
+setup at global route (SS)       -842.2 ps   -576.7 ps   -689.6 ps   -515.1 ps
+hold at global route (FF)        -253.5 ps   -153.9 ps   -276.6 ps   -119.5 ps
+================================ =========== =========== =========== ===========
+
+Return crossing and south clock
+-------------------------------
+
+In R the placer left 52 of the return's crossing registers
+(``u_return.return_cost``), which the RTL places at the north end of the cost
+fields' crossing, in the south band, so the crossing fell inside the path to
+the compare, and the floorplan check failed on them. In the prediction fence
+(variant X) they pull the compare to about 600 um, and global route after the
+tree overflowed by 118. Its worst paths then ran from the south band, whose
+column 4 root took its clock 330 ps after the leaf above lane 4
+(``clknet_tree_leaf_4`` carried 75.6 fF of wire, for 139 um of straight
+crossing), because global route took it round the crossing buses. The south
+roots of columns 3 and 4 now stand under the gaps west of lane 3 and east of
+lane 4 (variant Y), where no bus crosses, and hold at global route came to
+-119.5 ps at FF against -276.6 ps.
 
 What is left
 ------------
+
+On Y, the worst setup paths at global route (-515.1 ps) run from the
+prediction rows to the prediction output registers. Their launch clock is
+still 245 ps late, 175 ps of it on the crossing from the leaf above lane 4,
+and their data crossing is routed round the buses: ``net13462``, 132 um
+straight from the south band to the north band at 554.6 um, has guides on
+M2 to M6 only, through the south band to the gap east of lane 4 and back,
+and gives 827 ps at SS. Global route does not put these crossings on M7 over
+the lane. The figures below are from R.
 
 Of R's 1,422, 427 stand in the south band between 480 and 520 um, where the
 return registers, the prediction rows and their read multiplexer, the ends

@@ -158,8 +158,17 @@ dict for {key iterms} $groups {
   }
   set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $micron}]
+  # The write and prediction buses cross over lanes 3 and 4, and global route sent the clock of
+  # the south band's centre columns round them (330 ps late at SS on column 4). Those two roots
+  # stand under the next gap outwards, so that their clock crosses where no bus does.
+  if {$band eq "south" && $column in {3 4}} {
+    set inner [lindex $lane_insts [expr {$column == 3 ? 2 : 4}]]
+    set outer [lindex $lane_insts [expr {$column == 3 ? 3 : 5}]]
+    set root_x [expr {([[$inner getBBox] xMax] + [[$outer getBBox] xMin]) / 2.0 / $micron}]
+  }
   set root [clock_buffer clk_group_${band}_$column $tree_buffer \
-    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $micron}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $micron}]]
+    $root_x [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $micron}]]
   feed $root [lindex $level_nets $column]
   set root_net [clock_net clknet_group_${band}_$column]
   drive $root $root_net

@@ -497,7 +497,8 @@ puts "floorplan: south fence holds $return_flops return registers, $buffer_flops
 # fences in the north band
 # Each unit that meets a wide bus stands over that bus's pins and crossing: the broadcast register
 # and the write hold register over lane 3's east end, under the orig_* pins and above the recon_*
-# pins, and the prediction output over the centre gap and lane 4, under the pred_* pins. The
+# pins, and the prediction output over the centre gap and lane 4, under the pred_* pins, with the
+# return's crossing registers at the north end of the cost fields' crossing. The
 # candidate unit, whose map and validity check made about 450 of the 925 nets across the north
 # band's centre, stands over lanes 2 and 3 in the band's upper rows. A fence on the compare as well
 # left the sequencer no room near the centre, and the placer put it at the east end of the strip.
@@ -536,7 +537,7 @@ set above_taps [expr {$north_bottom + $fence_height}]
 set upper_rows [expr {$core_top - 46 * $row_height}]
 fence candidate_unit {u_candidate.*} [expr {$centre - 255}] [expr {$centre - 64}] $upper_rows $core_top
 fence broadcast {u_broadcast.centre_* u_sequencer.u_write_buffer.held*} [expr {$centre - 64}] $centre $above_taps $core_top
-fence prediction_output {u_prediction.pred_* u_prediction.end_delay*} $centre [expr {$centre + 70}] $above_taps $core_top
+fence prediction_output {u_prediction.pred_* u_prediction.end_delay* u_return.return_cost* u_return.return_valid*} $centre [expr {$centre + 70}] $above_taps $core_top
 
 source [file dirname [info script]]/pins.tcl
 
