@@ -196,7 +196,9 @@ tree builder alone. A trunk of buffers runs from the west ``clk`` port along
 the north band to the strip's centre. From there a binary tree with arms of
 256, 128 and 64 um, all in the north band, reaches one leaf buffer above each
 lane's clock pin. Each leaf drives its lane and the group roots of its
-column, one in each band. Under a group root, every clock gate and one
+column, one in each band. The south roots of columns 3 and 4 stand under
+the gaps west of lane 3 and east of lane 4, so that their clock crosses to
+the south band clear of the write and prediction buses. Under a group root, every clock gate and one
 buffer for the group's ungated registers are the branches, and only the
 branches' trees are left to the builder. Each branch is then delayed by
 buffers at its root until its registers, or for a lane the lane's registers
