@@ -64,9 +64,10 @@ SEARCH_KIT := $(FLOW_HOME)/platforms/asap7
 SEARCH_LEFS := $(SEARCH_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(SEARCH_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SEARCH_LANE_VIEWS)/ibc_lane.lef
 SEARCH_GDS := $(foreach vt,L R SL,$(SEARCH_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SEARCH_LANE_GDS)
-# The lanes' macros ship no GDS and stay empty cells, and the DEF's 1 nm unit is read exactly into
-# the technology's 0.25 nm grid. Any other warning stops the stage.
-SEARCH_GDS_EXPECTED := LEF Cell .fakeram7_128x64. ignored|DEF UNITS does not match reader DBU
+# The lanes' macros ship no GDS and stay empty cells, the DEF's 1 nm unit is read exactly into the
+# technology's 0.25 nm grid, and the M6 keep-outs beside the lanes are routing blockages with no
+# mask layer. Any other warning stops the stage.
+SEARCH_GDS_EXPECTED := LEF Cell .fakeram7_128x64. ignored|DEF UNITS does not match reader DBU|No mapping for layer .M6., purpose .BLK.
 
 $(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
 	rm -f $(SEARCH_BUILD)/stamps/6_final.* $(SEARCH_BUILD)/6_final.*

@@ -62,6 +62,7 @@ top   dc8b0ef clock tree    -20.3    -0.1     -50.9                             
 top   dc8b0ef global route  -689.6   -95.8    -276.6    118                             Top north band fences (variant X)
 top   dc8b0ef clock tree    -19.7    -0.1     -49.6                                     Top north band fences (variant Y)
 top   dc8b0ef global route  -515.1   -34.3    -119.5    136                             Top north band fences (variant Y)
+top   dc8b0ef routed        -363.3   -44.8    -182.7    136          114 124953 um2     Top north band fences (variant Y)
 top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 

@@ -131,7 +131,38 @@ and their data crossing is routed round the buses: ``net13462``, 132 um
 straight from the south band to the north band at 554.6 um, has guides on
 M2 to M6 only, through the south band to the gap east of lane 4 and back,
 and gives 827 ps at SS. Global route does not put these crossings on M7 over
-the lane. The figures below are from R.
+the lane.
+
+Routed top
+----------
+
+Variant Y was routed (``route.tcl``, 8 threads, 74 minutes) and finished by
+``make search-final``. The router's markers fell from 20,182 after the first
+pass to 3,684, 294 and 115 after the last, against 23,405, 5,982 and 541
+(stopped) on R. Its picture is ``runs/top_route.png``.
+
+================================ ===========
+figure                           Y
+================================ ===========
+router markers                   114
+setup (SS), final stage          -363.3 ps
+hold (SS / FF), final stage      -130.3 ps / -182.7 ps
+cell area with the lanes         124,953 um2 (74%)
+================================ ===========
+
+The final stage's timing is the flow's own, on its extracted parasitics with
+one set of rules for both corners. Of the 114 markers, 87 are M5 spacing
+between a broadcast net and VDD at y = 143.03 um, 0.11 um above the lanes'
+north edge, spread along the whole strip: the north band's M5 straps end
+there, on the band's bottom rail, and the wires down to the lanes' pins pass
+their ends. The north band's bottom row stands 0.18 um above the lanes, the
+rounding of the lanes' top edge up to the row grid, against the 0.3 um
+clearance that the south band keeps for its straps. The other 27 are one crossing net
+(``net16530``) routed down the centre gap and against lane 3's east edge at
+y = 123.5 um.
+
+Global route of variant R
+-------------------------
 
 Of R's 1,422, 427 stand in the south band between 480 and 520 um, where the
 return registers, the prediction rows and their read multiplexer, the ends

@@ -14,35 +14,40 @@ compare, output buffers and AXI4-Lite registers).
 
 ![routed top](runs/top_route.png)
 
-*The routed top of 77687a2 (run record "Top bands raised and first route"):
-the eight lanes in one row, the north band with the broadcast trunk, the
-tap registers and the top's logic at its centre, the south band with the
-return chains and the prediction and write buffers, and the crossings on M7
-over lanes 3 and 4. It is the last routed and signed top; the 6:1 strip
-that replaces it (run record "Top strip at 6:1", picture
-`runs/top_strip_congestion.png`) reaches global route only.*
+*The routed 6:1 top (run record "Top north band fences", variant Y, scripts
+of 5516594): the eight lanes in one row, the north band with the broadcast
+trunk, the tap registers and the fenced candidate unit, broadcast and
+prediction output, the south band with the return chains, the prediction
+rows and the write port, and the crossings on M7 over lanes 3 and 4. The
+router left 114 markers, so it is not signed off.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
 "Lane to GDS, second pass"). The top's last routed layout (77687a2, 5.46:1)
 fails its whole `signoff run` on timing, slew, port skew, one supply short,
 its IR drop and its aspect (run record "Top bands raised and first route").
-Its successor is a 6:1 strip of 1010.448 x 168.21 um with a clock tree
-designed from the floorplan, whose register groups meet the lanes within
-16 ps at SS after the tree; it meets every floorplan target when placed, but
-its global route after the tree still overflows by 8,704 where the crossings
-between the bands meet over lane 4, so it has not been routed (run record
-"Top strip at 6:1"). The ECO revision's lane is built on the routed base
+Its successor, the 6:1 strip of 1010.448 x 168.21 um with a clock tree
+designed from the floorplan, now routes: with the candidate unit, the
+broadcast register and the prediction output fenced over their buses' pins,
+global route after the tree overflowed by 136 (8,704 before), and detailed
+routing left 114 markers, 87 of them M5 spacing where the north band's
+straps end just above the lanes' pins (run record "Top north band fences").
+Its flow timing on extracted parasitics is -363.3 ps setup at SS and
+-182.7 ps hold at FF, with the prediction crossing detoured round the other
+buses and its clock still late at the south band's centre. The ECO revision's lane is built on the routed base
 lane with 0.43% of its instances added or moved, proves equivalent to its
 patched RTL, and its whole `signoff run` gives SIGNOFF PASS (run record
-"Lane flip-rate ECO"); the top's ECO stage is not written yet.
+"Lane flip-rate ECO"). The top's ECO stage (`make search-eco`) is written
+and ran once on the routed top of 77687a2 with the patch made for that RTL
+(194 of 204,893 instances added, equivalence proved; run record "Top ECO,
+development run"), but not yet on the 6:1 top.
 Open items stand in `signoff/pending`.
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
 in the plan. The RTL changed once since, for the port registers of design
 review R19 (dc8b0ef), whose reason is the routed top's sign-off report.
-Bench, coverage, mutants and the four-state run pass on it; no layout of it
-has been routed yet. The ECO revision's RTL and bench changes are patches in
+Bench, coverage, mutants and the four-state run pass on it, and the 6:1
+top above is its first routed layout. The ECO revision's RTL and bench changes are patches in
 `eco/` that `make eco-tree` applies to a copy of the tree.
 
 ## Targets and results
@@ -56,17 +61,17 @@ has been routed yet. The ECO revision's RTL and bench changes are patches in
 | flat timing across the hierarchy | setup -371.6 ps, hold -229.0 ps at SS (functional mode); no path inside a lane fails; **missed** | `make flat-timing`, same layout |
 | skew at the lane ports, 44.45 ps window | return registers 98 to 206 ps after the lanes at SS; **missed** | `make port-clock`, same layout |
 | clock tree of the 6:1 strip (not routed) | every register group's mean within 16 ps (SS) and 27 ps (FF) of the lanes' registers after the tree, on placement parasitics | "Top strip at 6:1", `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | 8,704 after the tree; **missed**, not routed | "Top strip at 6:1" |
+| top global route without overflow, 6:1 strip | 136 after the tree (8,704 before the fences); routed with 114 router markers, **missed** | "Top north band fences", variant Y, 5516594 |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO | RTL patch, bench and function checks pass (16 of 16 runs); no ECO stage on a routed top yet; **open** | `make function-ibc_search_eco` |
+| top ECO | RTL patch, bench and function checks pass (16 of 16 runs); ECO stage ran on the routed top of 77687a2 only (194 instances added, 0.09%, equiv passes); **open** on the 6:1 top | `make function-ibc_search_eco`, "Top ECO, development run" |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | 144 after the tree and hold repair, 4 router markers after detailed routing | "Top bands raised and first route" |
-| strip of 6:1 | 1010.448 x 168.21 um, 6.01:1, 169,967 um2, on the placed top (every floorplan target met); the routed top is still 966.384 x 176.85 um, 5.46:1, **missed** | `make search-check` at 041ed8e, "Top strip at 6:1"; `make top-floorplan` on the routed top |
+| strip of 6:1 | 1010.448 x 168.21 um, 6.01:1, 169,967 um2, on the placed and on the routed top (every floorplan target met) | `make search-check` and `make top-floorplan` on the layout of 5516594, "Top north band fences" |
 | top channels at most 12 um | 11.61 um gaps on the placed 6:1 strip; 4.27 um and 11.61 um on the routed top | `make search-check`, `make top-floorplan` |
 | SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix` |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.094% = 1.517%; VSS 0.417% + 17.215% = 17.632%, **missed** (top row of the south band) | `signoff run` of each level, `make ir-sum` |
