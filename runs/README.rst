@@ -63,6 +63,7 @@ top   dc8b0ef global route  -689.6   -95.8    -276.6    118                     
 top   dc8b0ef clock tree    -19.7    -0.1     -49.6                                     Top north band fences (variant Y)
 top   dc8b0ef global route  -515.1   -34.3    -119.5    136                             Top north band fences (variant Y)
 top   dc8b0ef routed        -363.3   -44.8    -182.7    136          114 124953 um2     Top north band fences (variant Y)
+top   dc8b0ef GDS           -363.3   -65.4    -150.5    136          116 5768 um2 cells Top north band fences (signoff run, layout and timing)
 top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 

@@ -56,11 +56,11 @@ top above is its first routed layout. The ECO revision's RTL and bench changes a
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -296.7 ps, 1,319 of 15,063 endpoints; outputs -325.4 ps (`signoff run`); **missed** | "Top bands raised and first route", layout of 77687a2 |
-| hold at SS and FF, top | -201.7 ps (SS), -218.1 ps (FF), worst into the return registers (`signoff run`); **missed** | same |
-| flat timing across the hierarchy | setup -371.6 ps, hold -229.0 ps at SS (functional mode); no path inside a lane fails; **missed** | `make flat-timing`, same layout |
-| skew at the lane ports, 44.45 ps window | return registers 98 to 206 ps after the lanes at SS; **missed** | `make port-clock`, same layout |
-| clock tree of the 6:1 strip (not routed) | every register group's mean within 16 ps (SS) and 27 ps (FF) of the lanes' registers after the tree, on placement parasitics | "Top strip at 6:1", `reports/6_cts_clock_groups_cts.rpt` |
+| core period 889 ps, setup at SS, top | -363.3 ps, 1,274 of 15,560 endpoints; outputs -55.9 ps (`signoff run --only layout,timing,...`); **missed** | "Top north band fences", layout of 5516594 |
+| hold at SS and FF, top | -126.6 ps (SS), -150.5 ps (FF), worst the return register into the prediction rows; **missed** | same |
+| flat timing across the hierarchy | setup -363.3 ps, hold -126.6 ps (SS) and -177.2 ps (FF), functional mode; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
+| skew at the lane ports, 44.45 ps window | return registers 100 to 153 ps after the lanes at SS, port skew 127.6 ps; **missed** | `make port-clock` and `signoff run`, same layout |
+| clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps (SS) and 27 ps (FF) of the lanes' registers after the tree, on placement parasitics | "Top strip at 6:1", `reports/6_cts_clock_groups_cts.rpt` |
 | top global route without overflow, 6:1 strip | 136 after the tree (8,704 before the fences); routed with 114 router markers, **missed** | "Top north band fences", variant Y, 5516594 |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
@@ -70,14 +70,14 @@ top above is its first routed layout. The ECO revision's RTL and bench changes a
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
-| top global route without overflow | 144 after the tree and hold repair, 4 router markers after detailed routing | "Top bands raised and first route" |
+| top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
 | strip of 6:1 | 1010.448 x 168.21 um, 6.01:1, 169,967 um2, on the placed and on the routed top (every floorplan target met) | `make search-check` and `make top-floorplan` on the layout of 5516594, "Top north band fences" |
-| top channels at most 12 um | 11.61 um gaps on the placed 6:1 strip; 4.27 um and 11.61 um on the routed top | `make search-check`, `make top-floorplan` |
-| SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix` |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.094% = 1.517%; VSS 0.417% + 17.215% = 17.632%, **missed** (top row of the south band) | `signoff run` of each level, `make ir-sum` |
+| top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan` on the layout of 5516594 |
+| SLVT at most 28% per level | lane 6.7%, top 5.9% (both routed, top of 5516594) | `make vt-mix` |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.578% | `signoff run --only power,ir` of the 6:1 top and `make ir-sum`, "Top north band fences", layout of 5516594 |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains, 14,100 shifts, 0 mismatches on the routed top | `make scan-shift-top`, "Top bands raised and first route" |
-| DRC and LVS, top | DRC passes on the 350 windows drawn; LVS: 1 supply short at the centre gap, **missed** | "Top bands raised and first route" |
+| scan shift through every chain, top | 8 chains, 14,100 shifts, 0 mismatches on the routed top of 77687a2; not run on the 6:1 top | `make scan-shift-top`, "Top bands raised and first route" |
+| DRC and LVS, top | 116 rule findings in the routed database (88 M5 spacing at the north strap ends, 5 shorts of crossing nets in the centre gap); LVS: 1 short; DRC deck not run on the 6:1 top; **missed** | "Top north band fences", layout of 5516594 |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
