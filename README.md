@@ -127,8 +127,9 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the ECO top's function checks and the hand-off views; hours, outside CI |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views; hours, outside CI; not yet run through |
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` from a fresh clone with an empty `HOME` (`.ci/run`)
-took 25 minutes at b9611f1, with all 17 of its steps passing.
+took 26 minutes at da3b0bf, with all 18 of its steps passing, above the
+20 minutes aimed at.
