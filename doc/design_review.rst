@@ -8,7 +8,8 @@ they could show with a failing case. R14 to R17 were found in a second review
 of the plan, after design work had started. R18 is the review of the top's
 floorplan change that the first global routes of the top called for. R19 comes from the sign-off
 of the first routed top, R20 is the review of the 6:1 floorplan and the designed clock tree
-that followed it, and R21 that of the fences in its north band. Every fault below was corrected
+that followed it, R21 that of the fences in its north band, and R22 that of the clearance,
+clock crossing and global route settings that the first routed 6:1 strip called for. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -255,6 +256,26 @@ column names the test or run that covers each finding. Bench cases are runs of `
        ``orig_*``.
      - Global route after the tree (1,422, not yet zero), and detailed
        routing of that database, run record "Top north band fences".
+   * - R22
+     - On the routed strip of R21, the north band's lowest row stood
+       0.18 um above the lanes, so its M5 straps ended 0.11 um above the
+       lanes' broadcast pins, and the wires into those pins broke M5
+       spacing 88 times. The crossing to the south band's clock groups hung
+       on the leaf of its column with that lane and the north group, and
+       reached the south roots 140 ps late with 420 ps of slew, which gave
+       the hold misses at the write port and most of the port skew. Global
+       route sent prediction crossings that the repair had sized for a
+       straight wire round the other buses (83 fF behind a BUFx3, 864 ps on
+       one wire).
+     - serious
+     - The north band keeps the south band's 0.3 um clearance from the
+       lanes (strip 1010.448 x 168.48 um, 6.00:1). The crossing to each
+       south group has a buffer of its own at the leaves' level, fed from
+       the quarter above the gap. Global route weighs wire resistance in
+       its choice of layer, and the top is repaired on the global route's
+       parasitics and routed globally once more before detailed routing.
+     - Global route of variants Z to Z5 and detailed routing, run
+       record "Top crossings and the south clock".
 
 Surviving mutants
 -----------------

@@ -195,10 +195,12 @@ The ``clk`` tree of the top is built from the floorplan rather than by the
 tree builder alone. A trunk of buffers runs from the west ``clk`` port along
 the north band to the strip's centre. From there a binary tree with arms of
 256, 128 and 64 um, all in the north band, reaches one leaf buffer above each
-lane's clock pin. Each leaf drives its lane and the group roots of its
-column, one in each band. The south roots of columns 3 and 4 stand under
-the gaps west of lane 3 and east of lane 4, so that their clock crosses to
-the south band clear of the write and prediction buses. Under a group root, every clock gate and one
+lane's clock pin. Each leaf drives its lane and its column's group root in
+the north band. A group in the south band has a crossing buffer of its own
+at the leaves' level, fed from the quarter buffer above the nearest gap,
+which drives the crossing alone. The south roots of columns 3 and 4 stand
+under the gaps west of lane 3 and east of lane 4, so that their clock
+crosses to the south band clear of the write and prediction buses. Under a group root, every clock gate and one
 buffer for the group's ungated registers are the branches, and only the
 branches' trees are left to the builder. Each branch is then delayed by
 buffers at its root until its registers, or for a lane the lane's registers
@@ -234,14 +236,16 @@ Floorplan
 ---------
 
 The block is a 6:1 strip between mode decision to the north and
-reconstruction to the south, 1010.448 x 168.21 um (6.01:1, 169,967 um2).
+reconstruction to the south, 1010.448 x 168.48 um (6.00:1, 170,240 um2).
 The eight lanes stand in one row across the strip, all in the same
 orientation, with gaps of 11.61 um, the widest that the 12 um limit allows
 on the 0.432 um lane grid. The gaps hold no standard-cell rows. A 24.84 um
 band (92 rows) runs along the north edge and a 13.77 um band (51 rows) along
 the south edge, and together they hold all of the top's logic. The lanes
 stand 0.3 um above the south band's top row, so that the band's M5 straps
-reach that row's rail.
+reach that row's rail, and the north band's lowest row stands at least
+0.3 um above the lanes, so that its M5 straps end clear of the wires into
+the lanes' broadcast pins.
 
 The north band carries one broadcast trunk in each half, from the centre
 register outwards, and a tap register right above each lane's pins. The
@@ -314,8 +318,9 @@ lane routed at 46.1% (run record "Lane to GDS, second pass").
 The outlines are fixed at RTL freeze (RTL of 087363b). The lane's die is
 115.83 x 128.52 um with a core of 115.29 x 127.98 um, which the routed lane
 fills to 46.1%. The top's die was 966.384 x 176.85 um at RTL freeze and is
-1010.448 x 168.21 um at 6:1 (run record "Top strip at 6:1"), set by the
-eight lanes, the gaps and the two bands.
+1010.448 x 168.48 um at 6:1 (run records "Top strip at 6:1" and "Top
+crossings and the south clock"), set by the eight lanes, the gaps, the two
+bands and their clearances from the lanes.
 
 Lane pins
 ~~~~~~~~~

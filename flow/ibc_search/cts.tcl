@@ -135,6 +135,7 @@ foreach {level span} {half 4 quarter 2 leaf 1} {
     lappend next $net
   }
   set level_nets $next
+  dict set tree_nets $level $next
 }
 
 # lanes, and the group roots of each column with their branches
@@ -167,9 +168,19 @@ dict for {key iterms} $groups {
     set outer [lindex $lane_insts [expr {$column == 3 ? 3 : 5}]]
     set root_x [expr {([[$inner getBBox] xMax] + [[$outer getBBox] xMin]) / 2.0 / $micron}]
   }
+  set feed_net [lindex $level_nets $column]
+  # The crossing to the south band hung on the leaf with its lane and the north group, and
+  # reached the south root 140 ps late with 420 ps of slew at global route. A buffer of its own at
+  # the leaves' level, fed by the quarter above the gap, drives the crossing alone.
+  if {$band eq "south"} {
+    set cross [clock_buffer clk_cross_$column $tree_buffer $root_x [expr {$north_bottom + 13 * $row_height}]]
+    feed $cross [lindex [dict get $tree_nets quarter] [expr {$column / 2}]]
+    set feed_net [clock_net clknet_cross_$column]
+    drive $cross $feed_net
+  }
   set root [clock_buffer clk_group_${band}_$column $tree_buffer \
     $root_x [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $micron}]]
-  feed $root [lindex $level_nets $column]
+  feed $root $feed_net
   set root_net [clock_net clknet_group_${band}_$column]
   drive $root $root_net
   foreach iterm $gates {

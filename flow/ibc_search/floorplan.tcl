@@ -217,10 +217,12 @@ set lane_pitch [expr {0.432 * floor(($lane_width + $gap) / 0.432 + 1e-6)}]
 # The south band's top rail lies right under the lanes. With the lanes 18 nm above it, pdngen ended
 # the M5 VSS straps at the rail below, and the top row drew its VSS current along 960 um of M2
 # (17% drop). A clearance of 0.3 um lets the straps reach that rail.
+# The north band keeps the same clearance above the lanes. At 0.18 um its M5 straps ended 0.11 um
+# above the lanes' broadcast pins, and the wires into those pins broke M5 spacing 88 times.
 set rail_clearance 0.3
 set core_bottom $row_height
 set lane_bottom [expr {0.192 * ceil(($core_bottom + $south_height + $rail_clearance) / 0.192 - 1e-6)}]
-set north_bottom [expr {$core_bottom + $row_height * ceil(($lane_bottom + $lane_height - $core_bottom) / $row_height - 1e-6)}]
+set north_bottom [expr {$core_bottom + $row_height * ceil(($lane_bottom + $lane_height + $rail_clearance - $core_bottom) / $row_height - 1e-6)}]
 set core_top [expr {$north_bottom + $north_height}]
 set die_height [expr {$core_top + $row_height}]
 set die_width [expr {0.432 * ceil((2 * $end_margin + 7 * $lane_pitch + $lane_width) / 0.432 - 1e-6)}]

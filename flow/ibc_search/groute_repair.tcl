@@ -50,8 +50,11 @@ global_connect
 
 # global route
 # Congestion is reported and the stage goes on, so that the first passes reach a layout.
+# The router weighs wire resistance in its choice of layer. Without it, prediction crossings that
+# the repair had sized for a straight wire went round the other buses on M3 and M5 (83 fF behind a
+# BUFx3, 864 ps on one wire), and setup at global route was -334.8 ps against -148.0 ps with it.
 global_route -congestion_report_file $reports/7_groute_congestion.rpt \
-  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -resistance_aware -verbose
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so this check only confirms that none apply.
