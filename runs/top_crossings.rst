@@ -79,13 +79,14 @@ variant Z, north clearance                       -364.9    -110.3   158
 variant Z2, and the crossing buffer              -334.8    -79.4    165
 Y, centre gaps' M2 to M6 cut by 80%              -449.4    -139.9   108
 Y, repair on global route, full route again      -383.4    -142.8   733
-Y, repair inside an incremental route            stopped after 15 minutes
+Y, repair inside an incremental route            stopped
 Z2, 10% of nets routed first by criticality      -334.8    -79.4    165
 Z3, router weighs resistance                     -148.0    -23.2    158
 Z3, repair on global route, full route again     -72.9     -29.1
 ================================================ ========= ======== ========
 
-Cutting the gaps' capacity moved about 175 more crossings onto M7 over the
+The repair inside an incremental route was stopped after 15 minutes in its
+first pass. Cutting the gaps' capacity moved about 175 more crossings onto M7 over the
 lanes but left the worst paths where they were. The critical-nets option of
 the router changed nothing. With ``-resistance_aware`` the router puts long
 nets on the low-resistance upper layers, and the crossings no longer take
