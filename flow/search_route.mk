@@ -22,8 +22,7 @@ SEARCH_ROUTE_COMMON := flow/common/kit.tcl flow/ibc_lane/timing.tcl $(SEARCH_ROU
 search_digest = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 SEARCH_KEY_CTS := $(call search_digest,$(SEARCH_FLOW)/cts.tcl $(SEARCH_ROUTE_COMMON) $(SEARCH_BUILD)/5_place.odb,)
 SEARCH_KEY_GROUTE := $(call search_digest,$(SEARCH_FLOW)/groute_repair.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_CONGESTION_ITERATIONS))-$(SEARCH_KEY_CTS)
-SEARCH_KEY_REROUTE := $(call search_digest,$(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_CONGESTION_ITERATIONS))-$(SEARCH_KEY_GROUTE)
-SEARCH_KEY_ROUTE := $(call search_digest,$(SEARCH_FLOW)/route.tcl,$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_REROUTE)
+SEARCH_KEY_ROUTE := $(call search_digest,$(SEARCH_FLOW)/route.tcl,$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_GROUTE)
 SEARCH_KEY_FINAL := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON) \
   $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ROUTE)
 
@@ -57,8 +56,7 @@ endef
 
 $(eval $(call search_route_stage,6_cts,CTS,$(SEARCH_BUILD)/5_place.odb,$(SEARCH_BUILD)/5_place.odb,cts.tcl))
 $(eval $(call search_route_stage,7_groute,GROUTE,$(SEARCH_BUILD)/6_cts.odb,$(call search_stamp,6_cts,$(SEARCH_KEY_CTS)),groute_repair.tcl))
-$(eval $(call search_route_stage,7_reroute,REROUTE,$(SEARCH_BUILD)/7_groute.odb,$(call search_stamp,7_groute,$(SEARCH_KEY_GROUTE)),reroute.tcl))
-$(eval $(call search_route_stage,8_route,ROUTE,$(SEARCH_BUILD)/7_reroute.odb,$(call search_stamp,7_reroute,$(SEARCH_KEY_REROUTE)),route.tcl))
+$(eval $(call search_route_stage,8_route,ROUTE,$(SEARCH_BUILD)/7_groute.odb,$(call search_stamp,7_groute,$(SEARCH_KEY_GROUTE)),route.tcl))
 
 # final database, DEF, netlist and parasitics, then the GDS streamed by KLayout with the lanes'
 # own GDS merged in; the LEF paths of the generated technology count from the DEF's folder

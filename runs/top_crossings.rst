@@ -96,9 +96,7 @@ in a session of its own, followed by a second global route, took setup to
 changed went back to the router, and the repair did not finish its first
 pass.
 
-The global route stage therefore routes with ``-resistance_aware``, and a
-new stage (``7_reroute``) repairs on the global route's parasitics and
-routes again before detailed routing.
+The global route stage therefore routes with ``-resistance_aware``.
 
 Second global route
 -------------------
@@ -121,3 +119,27 @@ ran crossings sideways over lane 4 on M6, where the lane leaves no track.
 For example ``net27808``, from a buffer at (529.4, 13.9) to one at
 (547.4, 146.5), climbs M7 over lane 4 to 53 um, crosses west on M6 to the
 gap, and goes on north in the gap on M5 and M3.
+
+Both databases were routed in detail with the route stage, Z5 with 10
+threads and Z3 with 5:
+
+=========================== ====== ====== ====== ====== ====== ====== =======
+router markers by iteration 0      1      3      10     19     24     at end
+=========================== ====== ====== ====== ====== ====== ====== =======
+Y (run before)              20,182 3,684  294    165    153    114    114
+Z5, after a second route    23,270 5,424  1,007  657    308
+Z3                          20,812 3,968  341    99     48     46     46
+=========================== ====== ====== ====== ====== ====== ====== =======
+
+Z5 was stopped after its 20th iteration at 308 markers, since its
+overflow at the centre gap left the router no room. The second global
+route stage was taken out again, and Z3 is the routed base. Its timing on
+the flow's own extraction (``finish.tcl``, one rule set for both corners):
+
+=========================== ================ ================
+routed top                  Y                Z3
+=========================== ================ ================
+setup SS, functional        -363.3 ps        -130.9 ps
+hold SS / FF                -130.3 / -182.7  -6.1 / -29.6
+router markers              114              46
+=========================== ================ ================
