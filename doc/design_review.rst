@@ -272,9 +272,8 @@ column names the test or run that covers each finding. Bench cases are runs of `
        lanes (strip 1010.448 x 168.48 um, 6.00:1). The crossing to each
        south group has a buffer of its own at the leaves' level, fed from
        the quarter above the gap. Global route weighs wire resistance in
-       its choice of layer, and the top is repaired on the global route's
-       parasitics and routed globally once more before detailed routing.
-     - Global route of variants Z to Z5 and detailed routing, run
+       its choice of layer, so that long crossings stay on M7.
+     - Global route of variants Z to Z5 and detailed routing of Z3, run
        record "Top crossings and the south clock".
 
 Surviving mutants
