@@ -23,8 +23,10 @@ search_digest = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c
 SEARCH_KEY_CTS := $(call search_digest,$(SEARCH_FLOW)/cts.tcl $(SEARCH_ROUTE_COMMON) $(SEARCH_BUILD)/5_place.odb,)
 SEARCH_KEY_GROUTE := $(call search_digest,$(SEARCH_FLOW)/groute_repair.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_CONGESTION_ITERATIONS))-$(SEARCH_KEY_CTS)
 SEARCH_KEY_ROUTE := $(call search_digest,$(SEARCH_FLOW)/route.tcl,$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_GROUTE)
+SEARCH_KEY_EXTRACT := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ROUTE)
+SEARCH_KEY_ECO := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_EXTRACT)
 SEARCH_KEY_FINAL := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON) \
-  $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ROUTE)
+  $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ECO)
 
 # OpenSTA only warns when a constraint names an object that does not exist. STA-1111, an arc of the
 # fast Liberty that the slow one lacks, reads alike in sessions with both corners and is no constraint.
@@ -33,10 +35,11 @@ SEARCH_NOT_CONSTRAINT := ^\[WARNING STA-1111\]
 
 search_stamp = $(SEARCH_BUILD)/stamps/$(1).$(shell echo $(2) | sha256sum | cut -c1-16)
 
-.PHONY: search-cts search-route search-final search-picture
+.PHONY: search-cts search-route search-eco-timing search-final search-picture
 
 search-cts: $(call search_stamp,6_cts,$(SEARCH_KEY_CTS))
 search-route: $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
+search-eco-timing: $(call search_stamp,9_eco,$(SEARCH_KEY_ECO))
 search-final: $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 
 # stage name, key, input database, stamp of the stage before, script
@@ -58,6 +61,31 @@ $(eval $(call search_route_stage,6_cts,CTS,$(SEARCH_BUILD)/5_place.odb,$(SEARCH_
 $(eval $(call search_route_stage,7_groute,GROUTE,$(SEARCH_BUILD)/6_cts.odb,$(call search_stamp,6_cts,$(SEARCH_KEY_CTS)),groute_repair.tcl))
 $(eval $(call search_route_stage,8_route,ROUTE,$(SEARCH_BUILD)/7_groute.odb,$(call search_stamp,7_groute,$(SEARCH_KEY_GROUTE)),route.tcl))
 
+# The timing ECO repairs the routed top on its own extracted parasitics, so the routed database is
+# extracted once ahead of it.
+$(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT)): | $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
+	rm -f $(SEARCH_BUILD)/stamps/8_extract.* $(SEARCH_BUILD)/8_extract.*
+	mkdir -p $(SEARCH_BUILD)/reports/8_extract
+	SEARCH_INPUT=$(SEARCH_BUILD)/8_route.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	  SEARCH_DB=$(SEARCH_BUILD)/8_extract.odb SEARCH_DEF=$(SEARCH_BUILD)/8_extract.def \
+	  SEARCH_NETLIST=$(SEARCH_BUILD)/8_extract.v SEARCH_SPEF=$(SEARCH_BUILD)/8_extract.spef \
+	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports/8_extract \
+	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/finish.tcl > $(SEARCH_BUILD)/logs/8_extract.log 2>&1 \
+	  || { tail -n 20 $(SEARCH_BUILD)/logs/8_extract.log; exit 1; }
+	touch $@
+
+$(call search_stamp,9_eco,$(SEARCH_KEY_ECO)): | $(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT))
+	rm -f $(SEARCH_BUILD)/stamps/9_eco.* $(SEARCH_BUILD)/9_eco.odb
+	SEARCH_INPUT=$(SEARCH_BUILD)/8_extract.odb SEARCH_SPEF=$(SEARCH_BUILD)/8_extract.spef SEARCH_DB=$(SEARCH_BUILD)/9_eco.odb \
+	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	  SEARCH_ROUTE_ITERATIONS=$(SEARCH_ROUTE_ITERATIONS) \
+	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/eco_timing.tcl > $(SEARCH_BUILD)/logs/9_eco.log 2>&1 \
+	  || { tail -n 20 $(SEARCH_BUILD)/logs/9_eco.log; exit 1; }
+	@if grep -E '$(SEARCH_UNMATCHED)' $(SEARCH_BUILD)/logs/9_eco.log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
+	  echo "9_eco: a constraint matches nothing"; exit 1; fi
+	grep -E '^eco:' $(SEARCH_BUILD)/logs/9_eco.log
+	touch $@
+
 # final database, DEF, netlist and parasitics, then the GDS streamed by KLayout with the lanes'
 # own GDS merged in; the LEF paths of the generated technology count from the DEF's folder
 SEARCH_KIT := $(FLOW_HOME)/platforms/asap7
@@ -69,9 +97,9 @@ SEARCH_GDS := $(foreach vt,L R SL,$(SEARCH_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a
 # mask layer. Any other warning stops the stage.
 SEARCH_GDS_EXPECTED := LEF Cell .fakeram7_128x64. ignored|DEF UNITS does not match reader DBU|No mapping for layer .M6., purpose .BLK.
 
-$(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
+$(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,9_eco,$(SEARCH_KEY_ECO))
 	rm -f $(SEARCH_BUILD)/stamps/6_final.* $(SEARCH_BUILD)/6_final.*
-	SEARCH_INPUT=$(SEARCH_BUILD)/8_route.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	SEARCH_INPUT=$(SEARCH_BUILD)/9_eco.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
 	  SEARCH_DB=$(SEARCH_BUILD)/6_final.odb SEARCH_DEF=$(SEARCH_BUILD)/6_final.def \
 	  SEARCH_NETLIST=$(SEARCH_BUILD)/6_final.v SEARCH_SPEF=$(SEARCH_BUILD)/6_final.spef \
 	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports \

@@ -64,6 +64,15 @@ top   dc8b0ef clock tree    -19.7    -0.1     -49.6                             
 top   dc8b0ef global route  -515.1   -34.3    -119.5    136                             Top north band fences (variant Y)
 top   dc8b0ef routed        -363.3   -44.8    -182.7    136          114 124953 um2     Top north band fences (variant Y)
 top   dc8b0ef GDS           -363.3   -65.4    -150.5    136          116 5768 um2 cells Top north band fences (signoff run, layout and timing)
+top   dc8b0ef global route  -364.9   -26.5    -110.3    158                             Top crossings and the south clock (Z)
+top   dc8b0ef clock tree    -23.1    -0.0     -16.9                                     Top crossings and the south clock (Z2)
+top   dc8b0ef global route  -334.8   -28.9    -79.4     165                             Top crossings and the south clock (Z2)
+top   dc8b0ef global route  -148.0   -15.8    -23.2     158                             Top crossings and the south clock (Z3)
+top   dc8b0ef global route  -72.9    -1.8     -29.1     1,020                           Top crossings and the south clock (Z5, stopped at 308 markers)
+top   dc8b0ef routed        -130.9   -11.4    -29.6     158          46  124878 um2     Top crossings and the south clock (Z3)
+top   dc8b0ef GDS           -130.9   -12.1    -25.1     158          54  5693 um2 cells Top crossings and the south clock (signoff run, Z3)
+top   dc8b0ef timing ECO    -64.9    -3.8     -38.6     456          95  124984 um2     Top crossings and the south clock (flow timing)
+top   dc8b0ef ECO, GDS      -56.4    -4.3     -25.3     456          115 5798 um2 cells Top crossings and the south clock (signoff run)
 top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 

@@ -29,16 +29,16 @@ ibc_lane_eco,timed_endpoints,17316
 ibc_lane_eco,wire_length_um,167267
 ibc_search,bench_cycles_per_block,39
 ibc_search,bench_first_cost_cycles,25
-ibc_search,cell_area_um2,5934.8
-ibc_search,core_area_um2,170383
-ibc_search,die_area_um2,170905
+ibc_search,cell_area_um2,5797.85
+ibc_search,core_area_um2,169695
+ibc_search,die_area_um2,170240
 ibc_search,excepted_endpoints,220
 ibc_search,exceptions,7
-ibc_search,hold_slack_ns,-0.218071
+ibc_search,hold_slack_ns,-0.025273
 ibc_search,max_delays_ns,2.667
 ibc_search,period_ns,0.889
-ibc_search,power_mw,535.846
-ibc_search,setup_slack_ns,-0.325425
+ibc_search,power_mw,537.051
+ibc_search,setup_slack_ns,-0.056447
 ibc_search,synth_cells,23418
-ibc_search,timed_endpoints,30802
-ibc_search,wire_length_um,1.00339e+06
+ibc_search,timed_endpoints,31796
+ibc_search,wire_length_um,1.07175e+06

@@ -143,3 +143,124 @@ setup SS, functional        -363.3 ps        -130.9 ps
 hold SS / FF                -130.3 / -182.7  -6.1 / -29.6
 router markers              114              46
 =========================== ================ ================
+
+Sign-off of the routed base
+---------------------------
+
+The routed Z3 top was extracted by ``finish.tcl`` (the chain's
+``8_extract`` stage), streamed to GDS, and judged with ``signoff run
+signoff/ibc_search.toml --only layout,timing,lvs,equiv,structure,crossings
+-D layout=FOLDER`` ahead of the timing ECO below. The bench was not part of
+the run, DRC was not run, and power and IR came from the same run.
+
+================================ =============== ===============
+figure                           Y               Z3
+================================ =============== ===============
+setup (SS, functional)           -363.3 ps       -130.9 ps
+outputs (SS)                     -55.9 ps        -58.2 ps
+hold (SS / FF)                   -126.6 / -150.5 -3.4 / -25.1
+port skew on ``clk`` (SS)        127.6 ps        32.0 ps
+slew over 320 ps (SS)            668 pins        661 pins
+IR drop (top, worst rail)        1.161%          1.161%
+LVS shorts                       1               2
+routing rule findings            116             54
+================================ =============== ===============
+
+The port skew now passes, and with it the ``clocks`` group. The worst
+setup path is the core reset's register at the centre to the tap register
+of lane 7 at the east end (``u_core_reset.rst_n`` to
+``u_broadcast.g_tap[7].tap_setup_valid``), and 462 endpoints miss. The
+worst hold paths at FF go from the register file's lambda into the
+candidate unit, and from ``orig_valid`` into the sequencer. The slew
+misses are still on crossings between the bands (worst ``wire25065/A``,
+1.221 ns).
+
+All 54 rule findings and both LVS shorts lie at the west edge of lane 4
+(x = 511.0 to 513.5 um), at y = 20.9 and 107.3 um: crossing nets run on M6
+into the lane's outline, where its M6 supply straps are, and on M4 and M5
+against its edge. The M6 keep-out beside each lane covers only the 0.4 um
+outside its edge. Global route had put its overflow there too, on M6 over
+lane 4 where the lane leaves no track.
+
+``make port-clock`` on this layout: lanes 0 to 5 pass at both corners;
+the return registers stand 53.2 and 56.6 ps after lanes 6 and 7 at SS
+(window 44.45 ps), whose clock pins are the earliest, and the lanes' clock
+pins spread over 48.1 ps at SS and 33.7 ps at FF (72.5 and 58.3 ps on Y).
+``make flat-timing``: setup -136.4 ps (SS), hold -45.8 ps (SS) and
+-57.5 ps (FF) in the functional mode, -6.3 and -25.1 ps in scan shift,
+with no failing path inside a lane.
+
+Timing ECO on the routed top
+----------------------------
+
+The new stage ``9_eco`` (``eco_timing.tcl``, between ``8_extract`` and
+``6_final`` in ``make search-final``) repairs the routed top on the
+parasitics that ``8_extract`` extracted, and routes it again. The nets that
+the repair changes are estimated from their pins, and every other net keeps
+its extracted values. Cells that the repair leaves alone are locked through
+legalisation.
+
+The first attempt left the old wires in place during the new global route,
+which counted them as used tracks: 2,168 congested cells against 127 at the
+route stage, and 32,998 markers after the router's first iteration. It was
+stopped, and the stage now removes every signal wire before its global
+route. The run with 10 threads:
+
+================================ =============== ===============
+figure                           before the ECO  after the ECO
+================================ =============== ===============
+flow setup (SS)                  -130.9 ps       -64.9 ps
+flow hold (SS / FF)              -6.1 / -29.6    -2.9 / -38.6
+global route overflow            158             456
+router markers                   46              95
+================================ =============== ===============
+
+After the repair and before the route, setup stood at +0.4 ps and hold at
+-1.0 ps (SS) and -29.6 ps (FF). The repair added 754 cells, moved 137 and
+resized 282 of 39,868.
+
+``signoff run signoff/ibc_search.toml --only
+layout,timing,lvs,equiv,structure,crossings --record`` on the final layout
+(bench, DRC and the rest not run):
+
+================================ =============== ===============
+figure                           Z3, no ECO      Z3 with the ECO
+================================ =============== ===============
+setup (SS, functional)           -130.9 ps       -56.4 ps
+outputs (SS)                     -58.2 ps        -44.2 ps
+hold (SS / FF)                   -3.4 / -25.1    +0.3 / -25.3
+endpoints missing setup / hold   462 / 110       260 / 65
+port skew on ``clk`` (SS)        32.0 ps         39.0 ps
+slew over 320 ps (SS)            661 pins        463 pins
+LVS shorts                       2               1
+routing rule findings            54              115
+================================ =============== ===============
+
+The repair met setup on the extracted parasitics, but the second route
+went its own way: global route counted 456 of overflow around the same
+centre gap, and a part of the repaired timing was lost. The worst setup
+path now runs inside the compare (``u_compare.carry[15]`` to
+``u_compare.vector_index[2]``), and the worst hold at FF is the write
+port's input ``recon_data[130]`` into ``staged_data[130]``, whose hold
+repair would take setup on the same path below zero. Every routing finding
+again lies at the west edge of lane 4, between x = 511.0 and 519 um, where
+crossing nets run on M6 inside the lane's outline against its supply
+straps and on M4 and M5 against its edge.
+
+Not done: the router does not keep the wires of unchanged nets here (the
+top is routed again whole), so this stage is not an incremental ECO in the
+strict sense. The next floorplan change is an M4 to M6 keep-out along the
+inside of each lane's side edges, where the lanes' straps and pins are, so
+that crossings can no longer be routed there.
+
+Project checks on the layout after the ECO: ``make port-clock`` passes lanes
+0 to 5, with the return registers 51.7 and 53.2 ps after lanes 6 and 7 at
+SS and the lanes' clock pins spread over 45.8 ps at SS and 36.8 ps at FF.
+``make flat-timing`` gives setup -82.9 ps (SS), hold -25.5 ps (SS) and
+-55.0 ps (FF) in the functional mode and -27.7 ps (FF) in scan shift, with
+no failing path inside a lane. Flat timing reads the write port's and the
+return's paths 20 to 30 ps worse at FF than the top's own run, since it
+times the lanes' clock trees and ports from their netlists. ``make
+top-floorplan``, ``make vt-mix`` (top SLVT 6.5%) and ``make ir-sum``
+(VDD 1.499%, VSS 1.578%) pass. ``make scan-shift-top`` passed on the
+layout before the ECO (8 chains, 14,289 shifts each, no mismatch).

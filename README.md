@@ -14,33 +14,33 @@ compare, output buffers and AXI4-Lite registers).
 
 ![routed top](runs/top_route.png)
 
-*The routed 6:1 top (run record "Top north band fences", variant Y, scripts
-of 5516594): the eight lanes in one row, the north band with the broadcast
-trunk, the tap registers and the fenced candidate unit, broadcast and
-prediction output, the south band with the return chains, the prediction
-rows and the write port, and the crossings on M7 over lanes 3 and 4. The
-router left 114 markers, so it is not signed off.*
+*The routed 6:1 top after its timing ECO (run record "Top crossings and the
+south clock", variant Z3): the eight lanes in one row, the north band with
+the broadcast trunk, the tap registers and the fenced candidate unit,
+broadcast and prediction output, the south band with the return chains,
+the prediction rows and the write port, and the crossings on M7 over lanes
+3 and 4. The router left 95 markers, so it is not signed off.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
-"Lane to GDS, second pass"). The top's last routed layout (77687a2, 5.46:1)
-fails its whole `signoff run` on timing, slew, port skew, one supply short,
-its IR drop and its aspect (run record "Top bands raised and first route").
-Its successor, the 6:1 strip of 1010.448 x 168.21 um with a clock tree
-designed from the floorplan, now routes: with the candidate unit, the
-broadcast register and the prediction output fenced over their buses' pins,
-global route after the tree overflowed by 136 (8,704 before), and detailed
-routing left 114 markers, 87 of them M5 spacing where the north band's
-straps end just above the lanes' pins (run record "Top north band fences").
-Its flow timing on extracted parasitics is -363.3 ps setup at SS and
--182.7 ps hold at FF, with the prediction crossing detoured round the other
-buses and its clock still late at the south band's centre. The ECO revision's lane is built on the routed base
-lane with 0.43% of its instances added or moved, proves equivalent to its
-patched RTL, and its whole `signoff run` gives SIGNOFF PASS (run record
-"Lane flip-rate ECO"). The top's ECO stage (`make search-eco`) is written
-and ran once on the routed top of 77687a2 with the patch made for that RTL
-(194 of 204,893 instances added, equivalence proved; run record "Top ECO,
-development run"), but not yet on the 6:1 top.
+"Lane to GDS, second pass"). The top is a 6:1 strip of 1010.448 x
+168.48 um with a clock tree designed from the floorplan. Its north band now
+keeps 0.3 um of clearance from the lanes, each south clock group has a
+crossing buffer of its own, and global route weighs wire resistance, which
+took the routed top's setup from -363.3 to -130.9 ps and its hold at FF from
+-150.5 to -25.1 ps, brought the port skew within its window (32.0 ps), and
+left 46 router markers (114 before). A timing ECO stage then repairs the
+routed top on its extracted parasitics and routes it again: sign-off setup
+is -56.4 ps at SS and hold -25.3 ps at FF with +0.3 ps at SS, and the second
+route leaves 95 markers and 115 rule findings, all at the west edge of
+lane 4 where crossings run into the lane's outline (run record "Top
+crossings and the south clock"). The ECO revision's lane is built on the
+routed base lane with 0.43% of its instances added or moved, proves
+equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
+PASS (run record "Lane flip-rate ECO"). The top's ECO stage (`make
+search-eco`) is written and ran once on the routed top of 77687a2 with the
+patch made for that RTL (194 of 204,893 instances added, equivalence
+proved; run record "Top ECO, development run"), but not yet on the 6:1 top.
 Open items stand in `signoff/pending`.
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
@@ -56,12 +56,12 @@ top above is its first routed layout. The ECO revision's RTL and bench changes a
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -363.3 ps, 1,274 of 15,560 endpoints; outputs -55.9 ps (`signoff run --only layout,timing,...`); **missed** | "Top north band fences", layout of 5516594 |
-| hold at SS and FF, top | -126.6 ps (SS), -150.5 ps (FF), worst the return register into the prediction rows; **missed** | same |
-| flat timing across the hierarchy | setup -363.3 ps, hold -126.6 ps (SS) and -177.2 ps (FF), functional mode; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
-| skew at the lane ports, 44.45 ps window | return registers 100 to 153 ps after the lanes at SS, port skew 127.6 ps; **missed** | `make port-clock` and `signoff run`, same layout |
-| clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps (SS) and 27 ps (FF) of the lanes' registers after the tree, on placement parasitics | "Top strip at 6:1", `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | 136 after the tree (8,704 before the fences); routed with 114 router markers, **missed** | "Top north band fences", variant Y, 5516594 |
+| core period 889 ps, setup at SS, top | -56.4 ps, 260 of 15,560 endpoints; outputs -44.2 ps (`signoff run --only layout,timing,...`); **missed** | "Top crossings and the south clock", layout after the timing ECO |
+| hold at SS and FF, top | +0.3 ps (SS), -25.3 ps (FF), worst the write port's `recon_data[130]` into its register; **missed** at FF | same |
+| flat timing across the hierarchy | setup -82.9 ps, hold -25.5 ps (SS) and -55.0 ps (FF) in the functional mode, -27.7 ps (FF) in scan shift; no path inside a lane fails; **missed** | `make flat-timing`, layout after the timing ECO, "Top crossings and the south clock" |
+| skew at the lane ports, 44.45 ps window | sign-off port skew 39.0 ps (passes); `make port-clock`: lanes 0 to 5 pass, the return registers 51.7 and 53.2 ps after lanes 6 and 7 at SS; **missed** | `make port-clock` and `signoff run`, same layout |
+| clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
+| top global route without overflow, 6:1 strip | 158 after the tree; routed with 46 router markers, 95 after the timing ECO; **missed** | "Top crossings and the south clock", variant Z3 |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
@@ -71,13 +71,13 @@ top above is its first routed layout. The ECO revision's RTL and bench changes a
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
-| strip of 6:1 | 1010.448 x 168.21 um, 6.01:1, 169,967 um2, on the placed and on the routed top (every floorplan target met) | `make search-check` and `make top-floorplan` on the layout of 5516594, "Top north band fences" |
-| top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan` on the layout of 5516594 |
-| SLVT at most 28% per level | lane 6.7%, top 5.9% (both routed, top of 5516594) | `make vt-mix` |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.578% | `signoff run --only power,ir` of the 6:1 top and `make ir-sum`, "Top north band fences", layout of 5516594 |
+| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan` on the layout after the timing ECO, "Top crossings and the south clock" |
+| top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
+| SLVT at most 28% per level | lane 6.7%, top 6.5% (both routed) | `make vt-mix` on the layout after the timing ECO |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.578% | `signoff run` of the 6:1 top and `make ir-sum`, "Top crossings and the south clock" |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains, 14,100 shifts, 0 mismatches on the routed top of 77687a2; not run on the 6:1 top | `make scan-shift-top`, "Top bands raised and first route" |
-| DRC and LVS, top | 116 rule findings in the routed database (88 M5 spacing at the north strap ends, 5 shorts of crossing nets in the centre gap); LVS: 1 short; DRC deck not run on the 6:1 top; **missed** | "Top north band fences", layout of 5516594 |
+| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before its timing ECO | `make scan-shift-top`, "Top crossings and the south clock" |
+| DRC and LVS, top | 115 rule findings and 19 shorts in the routed database, all at the west edge of lane 4; LVS: 1 short; DRC deck not run on the 6:1 top; **missed** | "Top crossings and the south clock", layout after the timing ECO |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
@@ -117,7 +117,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function` | lock, design and bench at both levels |
 | `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
-| `make search-final` | the top's clock tree, routing, final database and GDS |
+| `make search-final` | the top's clock tree, routing, timing ECO on the extracted parasitics, final database and GDS (`make search-eco-timing` stops after the ECO) |
 | `make mutant-proofs` / `make mutant-proofs-bad` | `sby` proofs that the mutants surviving the bench change nothing that the lanes use (design review, "Surviving mutants"), and the faulty copies that each proof must reject |
 | `make eco-bench`, `make eco-bench-contrast` | the ECO revision's patched testbench on the patched tree (all runs must pass), and the base testbench on the patched RTL (every run must fail) |
 | `make eco-cost-stage` / `make eco-cost-stage-bad` | the patched lane cost stage alone, with forced operands and registers up to and past saturation, and the faulty copies that it must reject |
@@ -131,5 +131,5 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` from a fresh clone with an empty `HOME` (`.ci/run`)
-took 26 minutes at da3b0bf, with all 18 of its steps passing, above the
+took 25 minutes at 28f11fb, with all 18 of its steps passing, above the
 20 minutes aimed at.
