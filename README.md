@@ -47,7 +47,7 @@ Open items stand in `signoff/pending`.
 in the plan. The RTL changed once since, for the port registers of design
 review R19 (dc8b0ef), whose reason is the routed top's sign-off report.
 Bench, coverage, mutants and the four-state run pass on it, and the 6:1
-top above is its first routed layout. The ECO revision's RTL and bench changes are patches in
+top above is routed from it. The ECO revision's RTL and bench changes are patches in
 `eco/` that `make eco-tree` applies to a copy of the tree.
 
 ## Targets and results
