@@ -263,4 +263,5 @@ return's paths 20 to 30 ps worse at FF than the top's own run, since it
 times the lanes' clock trees and ports from their netlists. ``make
 top-floorplan``, ``make vt-mix`` (top SLVT 6.5%) and ``make ir-sum``
 (VDD 1.499%, VSS 1.578%) pass. ``make scan-shift-top`` passed on the
-layout before the ECO (8 chains, 14,289 shifts each, no mismatch).
+layouts before and after the ECO (8 chains, 14,289 shifts each, no
+mismatch).

@@ -76,7 +76,7 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | SLVT at most 28% per level | lane 6.7%, top 6.5% (both routed) | `make vt-mix` on the layout after the timing ECO |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.578% | `signoff run` of the 6:1 top and `make ir-sum`, "Top crossings and the south clock" |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before its timing ECO | `make scan-shift-top`, "Top crossings and the south clock" |
+| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before and after its timing ECO | `make scan-shift-top`, "Top crossings and the south clock" |
 | DRC and LVS, top | 115 rule findings and 19 shorts in the routed database, all at the west edge of lane 4; LVS: 1 short; DRC deck not run on the 6:1 top; **missed** | "Top crossings and the south clock", layout after the timing ECO |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
