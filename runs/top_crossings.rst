@@ -249,9 +249,7 @@ straps and on M4 and M5 against its edge.
 
 Not done: the router does not keep the wires of unchanged nets here (the
 top is routed again whole), so this stage is not an incremental ECO in the
-strict sense. The next floorplan change is an M4 to M6 keep-out along the
-inside of each lane's side edges, where the lanes' straps and pins are, so
-that crossings can no longer be routed there.
+strict sense.
 
 Project checks on the layout after the ECO: ``make port-clock`` passes lanes
 0 to 5, with the return registers 51.7 and 53.2 ps after lanes 6 and 7 at
@@ -265,3 +263,54 @@ top-floorplan``, ``make vt-mix`` (top SLVT 6.5%) and ``make ir-sum``
 (VDD 1.499%, VSS 1.578%) pass. ``make scan-shift-top`` passed on the
 layouts before and after the ECO (8 chains, 14,289 shifts each, no
 mismatch).
+
+Vertical keep-outs in the gaps
+------------------------------
+
+The lane's abstract already blocks M1 to M6 over its whole outline, so a
+keep-out inside the lanes' edges would add nothing. The findings come from
+the guides. ``net13325``, for example, runs from a buffer at (520.3, 13.8)
+to one at (520.4, 145.8), straight above it, but its guide goes west in
+the south band to x = 509 um, north on M5 through the centre gap, and back
+east in the north band. Global route of Z3 drew dozens of lane 4's
+crossings that way, although M7 over the lanes was 6.4% used, and its
+overflow lay in the south band and the gap between x = 510 and 515 um.
+
+A variant blocked M3 and M5 in every gap over the lanes' middle (13 um left
+open at each end for the lanes' scan pins), so that the crossings had M7
+alone in the gaps as over the lanes. It ran the global route stage on the
+tree of Z3 with 4 threads:
+
+============================ ========= ======== ======== ======== ========
+global route                 setup SS  hold FF  overflow M7 usage M6 / M4
+============================ ========= ======== ======== ======== ========
+Z3                           -148.0    -23.2    158      6.4%     34 / 81
+M3 and M5 blocked in gaps    -150.2    -57.2    611      12.1%    239 / 195
+============================ ========= ======== ======== ======== ========
+
+The crossings moved onto M7, but the horizontal overflow grew in the south
+band under lane 4 (x = 560 to 600 um) and over lane 3, where the router
+turned wires sideways on layers that the lane blocks, and in the open ends
+of the centre gap. The keep-outs were not kept. The overflow follows the
+horizontal tracks of the south band at the centre, where the return
+registers, the prediction rows and the write port's registers stand within
+about 40 um of the gap in a band of 13.77 um, and that demand has to be
+spread before a route there can be clean.
+
+More rows in the south band
+---------------------------
+
+The south band holds 51 rows (13.77 um) and the north band 92, and the
+north band's own overflow at global route of Z3 was small. A variant moved
+six rows from the north band to the south (57 and 86 rows, 15.39 and
+23.22 um, the strip unchanged), which adds about 12% to the south band's
+horizontal tracks. The compare, which no fence holds, then lost its place
+beside the prediction output and was spread from x = 654 to 973 um (589 to
+626 before), and timing after placement fell from +13.1 ps to -2,157.5 ps
+on the ideal clock. A second variant added a fence for the compare over
+x = 575 to 695 um, where it had stood. The compare kept its place, but the
+path from the return's cost registers into the compare's result entries
+still ran through long repeater chains, and placement ended at -714.2 ps.
+Neither reached global route with timing worth judging, and both were
+stopped. A taller south band needs the north band's fences and the place
+of the sequencer and the compare derived again for 86 rows.

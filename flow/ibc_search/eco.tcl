@@ -405,12 +405,14 @@ check_placement -verbose
 global_connect
 
 # global route with the top's own layer settings
+# As in the base's route the router weighs wire resistance. Without it, global route of the first
+# run on the 6:1 top read the patch registers at -624.4 ps of setup.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_report_file $reports/eco_congestion.rpt \
-  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -verbose
+  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -resistance_aware -verbose
 
 # counts against the base
 set added_count 0
