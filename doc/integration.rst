@@ -11,41 +11,41 @@ behaviour are specified in the Azulejo-IBC interface document, and the
 floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 
 Unless a table names another run, figures come from the current layout, the
-routed top of layout 77687a2 (run record "Top bands raised and first
-route", second route and its whole ``signoff run``), and from the hand-off
-views that ``make handoff`` wrote from its final database at 0893d49. Every
-timing, power and IR figure is an estimate, for the reason given under
-Estimates below.
+routed 6:1 top after its timing ECO (run record "Top crossings and the south
+clock", with its ``signoff run`` of the layout, timing, LVS, equivalence,
+structure and crossings groups), and from the hand-off views that ``make
+handoff-ibc_search`` wrote from its final database at 826cc3e. Every timing,
+power and IR figure is an estimate, for the reason given under Estimates
+below.
 
 Outline
 -------
 
 The block is placed unrotated, with its north edge facing mode decision.
 The lanes stand in one row between the two bands, all in orientation R0,
-with narrow gaps that hold no standard-cell rows. The floorplan is being
-changed to a strip of 6:1, so every figure that follows from the outline is
-kept in the table below, and only this table has to be updated with the next
-layout. All values are in um, with the origin at the block's lower-left
-corner.
+with narrow gaps that hold no standard-cell rows. Every figure that follows
+from the outline is kept in the table below, so only this table has to be
+updated with the next layout. All values are in um, with the origin at the
+block's lower-left corner.
 
 ========================================= ========================================
-figure                                    routed top of layout 77687a2
+figure                                    routed 6:1 top after its timing ECO
 ========================================= ========================================
-die                                       966.384 x 176.85 (aspect 5.46:1)
-south band                                80 rows of 0.27, y 0.27 to 21.87
-north band                                96 rows of 0.27, y 150.66 to 176.58
+die                                       1010.448 x 168.48 (aspect 6.00:1)
+south band                                51 rows of 0.27, y 0.27 to 14.04
+north band                                92 rows of 0.27, y 143.37 to 168.21
 lane outline                              115.83 x 128.52
-lane origins (x, at y 21.888)             1.296, 121.392, 241.488, 361.584,
-                                          489.024, 609.12, 729.216, 849.312
-gaps between lanes                        4.266, and 11.61 between lanes 3 and 4
-north pins (M5)                           x 413.05 to 553.31, 585 pins
-south pins (M5)                           x 450.97 to 515.39, 269 pins
-west pins (M4), AXI, clocks and resets    y 156.73 to 176.03, 110 pins
-west pins (M4), scan                      y 20.32 to 21.85, 17 pins
-bump rows                                 8, centred 22.106 apart from y 11.053
-bumps in a row                            24, at x 16 + 40k (VDD) and 36 + 40k
-                                          (VSS), k = 0 to 23
-bumps and feed points of each rail        96 and 720
+lane origins (x, at y 14.4)               1.296, 128.736, 256.176, 383.616,
+                                          511.056, 638.496, 765.936, 893.376
+gaps between lanes                        11.61
+north pins (M5)                           x 423.13 to 564.73, 585 pins
+south pins (M5)                           x 439.74 to 502.43, 269 pins
+west pins (M4), AXI, clocks and resets    y 146.08 to 167.68, 110 pins
+west pins (M4), scan                      y 12.44 to 13.98, 17 pins
+bump rows                                 8, centred 21.06 apart from y 10.53
+bumps in a row                            25, at x 16 + 40k (VDD) and 36 + 40k
+                                          (VSS), k = 0 to 24
+bumps and feed points of each rail        100 and 750
 ========================================= ========================================
 
 The die and the pin extents are read from the final database, and the bump
@@ -54,8 +54,11 @@ positions from the power grid stage's feed points of the same layout.
 Pins
 ----
 
-The pins are placed by the top's floorplan stage. The data pins are
-centred on their edge, and each group of west pins stands beside the band
+The pins are placed by the top's floorplan stage, each data bus over the
+logic that uses it. On the north edge the results and the candidates lie
+west of the original rows, which end at the middle of the edge, and the
+predictions lie east of the middle. The reconstruction pins lie on the south
+edge just west of the middle. Each group of west pins stands beside the band
 whose logic uses it. Pins on the west edge are on M4, and pins on the north
 and south edges on M5.
 
@@ -110,22 +113,26 @@ straight off the margin of those paths. In mode ``scan_shift`` both clocks
 run at 10 ns.
 
 The insertion delays below are the clock-tree arcs of the hand-off timing
-models, from the clock pin to the earliest and the latest register, for a
-rising edge. The top's figures include the lanes' own trees.
+models, from the clock pin to the earliest and the latest clock sink, for a
+rising edge. The top's model ends at each lane's clock pin and does not add
+the lane's own tree, which the lane's row gives (checked at the slow corner).
 
 ======== ========= ================= ================= =================
 level    clock     slow (ps)         typical (ps)      fast (ps)
 ======== ========= ================= ================= =================
-top      clk       839.2 to 1257.6   651.0 to 1005.5   534.8 to 864.5
-top      axi_clk   1039.9 to 1059.4  769.5 to 783.2    607.2 to 617.3
+top      clk       647.8 to 979.3    517.3 to 773.4    440.1 to 651.4
+top      axi_clk   947.9 to 966.3    701.3 to 714.7    553.5 to 563.6
 lane     clk       204.6 to 252.4    153.9 to 191.1    124.5 to 156.1
 ======== ========= ================= ================= =================
 
-The wide spread of ``clk`` at the top comes largely from the south band's
-return and prediction registers, which are clocked late through long leaves
-of the tree. The same layout misses its port skew at ``clk`` (292.1 ps
-against 44.45 ps in its ``signoff run``), so these insertion delays are
-expected to change with the next layout.
+Timed at the slow corner with the database, constraints and parasitics that
+the model was written from, the earliest ``clk`` sink is the clock pin of
+lane 7 and the latest are the compare's result registers. The lanes' own
+registers lie inside that range. The same layout meets its port skew at
+``clk`` (39.0 ps against 44.45 ps in its ``signoff run``), but ``make
+port-clock`` still finds the return registers 51.7 and 53.2 ps after lanes 6
+and 7 at SS (run record "Top crossings and the south clock"), so these
+insertion delays are expected to change with the next layout.
 
 Resets
 ------
@@ -162,25 +169,27 @@ data.
 ========= ================= ================= ================ ============
 chain     top's flip-flops  lanes' flip-flops length           inverting
 ========= ================= ================= ================ ============
-0 to 3    832 each          4 x 965           4,692 each       no
-4         736               4 x 965           4,596            no
-5 to 7    737 each          4 x 965           4,597 each       yes
+0, 1, 3   895 each          4 x 965           4,755 each       yes
+2         894               4 x 965           4,754            no
+4 to 6    736 each          4 x 965           4,596 each       no
+7         737               4 x 965           4,597            yes
 ========= ================= ================= ================ ============
 
-The lengths were traced on the hand-off netlists by the chain tracer of the
-scan shift check. The shift simulation itself was not run again for them.
-It passed on the same layout (8 chains, 14,100 shifts, 0 mismatches,
-``make scan-shift-top`` in run record "Top bands raised and first
-route"). In functional mode ``scan_en`` must be held low.
+The lengths and inversions were traced by the scan shift check on the final
+database that the hand-off views were written from, and its simulation
+passed on it (8 chains, 14,289 shifts each, 0 mismatches, ``make
+scan-shift-top`` in run record "Top crossings and the south clock"). In
+functional mode ``scan_en`` must be held low.
 
 A change of ``scan_en`` is slow to spread through the block. Its net is
-buffered as one chain of about 60 buffers in series, each with some 50
-loads, and it reaches a lane's pin as late as 7.8 ns after the port at SS. No
-mode times a change of ``scan_en``, since each holds it constant, so
-sign-off does not judge this path. The hand-off models give ``scan_en`` a
-setup time to ``clk`` of 8.0 ns at slow, 6.4 ns at typical and 5.5 ns at
-fast, and the tester must leave at least that much between a change of
-``scan_en`` and the next rising edge of ``clk``.
+buffered as one chain along the strip, 68 buffers in series from the port to
+lane 7 with some 40 loads on each, and it reaches lane 7's pin as late as
+8.7 ns after the port at SS with the constraints' derate. No mode times a
+change of ``scan_en``, since each holds it constant, so sign-off does not
+judge this path. The hand-off models give ``scan_en`` a setup time to
+``clk`` of 8.9 ns at slow, 6.9 ns at typical and 6.0 ns at fast, and the
+tester must leave at least that much between a change of ``scan_en`` and
+the next rising edge of ``clk``.
 
 Power
 -----
@@ -207,25 +216,28 @@ apart, and the VSS rows are shifted by half that pitch. Each pad lies over
 two M9 straps of its own rail and feeds each of them at four points 4 um
 apart, or three in the outer rows, where the pad overhangs the straps' ends.
 The positions and counts are in the outline table, and sign-off reads the
-feed points from the top's configuration.
+feed points from the top's configuration. The configuration's points were
+generated for the first 6:1 outline, one row (0.27 um) lower, and lie up to
+0.25 um south of those of the current layout. The IR figures below were
+computed from them.
 
 The static IR-drop limit is 3% of the supply on each rail, shared as 0.5%
 inside a lane and 2.5% from the bumps to the lanes' pins and the top's
 cells, since the drops of the two levels add (Azulejo-IBC design plan,
 section Power). The figures below are the levels' own ``signoff run``
 results, added by ``make ir-sum``. The top's drop is taken at the block's
-power of 535.8 mW, which counts each lane at its own run's 63.4 mW.
+power of 537.1 mW, which counts each lane at its own run's 63.4 mW.
 
 ====== ============= ============= ============ =========
 rail   lane (0.5%)   top (2.5%)    sum (3%)     result
 ====== ============= ============= ============ =========
-VDD    0.423%        1.094%        1.517%       met
-VSS    0.417%        17.215%       17.632%      missed
+VDD    0.423%        1.076%        1.499%       met
+VSS    0.417%        1.161%        1.578%       met
 ====== ============= ============= ============ =========
 
 The lane figures come from run record "Lane to GDS, second pass", and the
-top figures from the current layout. The VSS drop is concentrated in the
-south band's top row, under the lanes, whose rail is fed only along the row.
+top figures from the current layout. The top's worst drop of each rail lies
+at mid-height of a lane, at lane 3 for VDD and at lane 0 for VSS.
 
 The block's abstract shows its supply pins only where the mesh meets the
 die's edges (M1, M2, M6 and M8). The M9 straps, where the bumps land, are
@@ -299,9 +311,9 @@ Each timing model is written by ``write_timing_model`` in an OpenROAD
 session of its own with that corner's Liberty alone, because a session with
 several corners gives the fast model the slow clock-to-output. The
 constraints are read without their driving cells, which the model would
-otherwise count into every arc from an input. On the top a ``BUFx2``
-driving ``clk`` added about 15 ps to its slow insertion delay. ``scan_en`` is
-left free, so that one model serves both modes. The constraints are read
+otherwise count into every arc from an input. On the current top a
+``BUFx2`` driving ``clk`` adds about 60 ps to its slow insertion delay.
+``scan_en`` is left free, so that one model serves both modes. The constraints are read
 before the parasitics, because a load set after the parasitics are read is
 counted twice. Read the other way round, the lane's clock-to-output arcs
 came out about 35 ps longer at the slow corner. The lane's hand-off models
@@ -341,8 +353,12 @@ the clock arrivals that the constraints count from) and every power and IR
 figure rests on that view, and is an estimate. The power adds 3 mW for
 each macro, its power at the full read rate.
 
-The views also describe a layout that does not yet meet its targets. The
-current layout misses setup by 296.7 ps (outputs by 325.4 ps) at SS in
-``func``, hold by 218.1 ps at FF, its port skew, its aspect ratio and the
-VSS drop, and has one supply short in LVS (run record "Top bands raised and
-first route"). Its models carry those delays as they are.
+The views also describe a layout that does not yet meet its targets. In its
+``signoff run`` (run record "Top crossings and the south clock") the
+current layout misses setup by 56.4 ps at SS in ``func`` (outputs by
+44.2 ps), hold by 25.3 ps at FF and by 8.9 ps at typical, and the slew
+limit on 463 pins and the capacitance limit on one pin at SS. It has 115
+routing rule findings and one supply short in LVS, all beside the gap
+between lanes 3 and 4. The short and 112 of the findings lie at lane 4's
+west edge, and the other 3 findings at lane 3's east edge. The DRC deck was
+not run on it. Its models carry those delays as they are.
