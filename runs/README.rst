@@ -73,6 +73,7 @@ top   dc8b0ef routed        -130.9   -11.4    -29.6     158          46  124878 
 top   dc8b0ef GDS           -130.9   -12.1    -25.1     158          54  5693 um2 cells Top crossings and the south clock (signoff run, Z3)
 top   dc8b0ef timing ECO    -64.9    -3.8     -38.6     456          95  124984 um2     Top crossings and the south clock (flow timing)
 top   dc8b0ef ECO, GDS      -56.4    -4.3     -25.3     456          115 5798 um2 cells Top crossings and the south clock (signoff run)
+top   dc8b0ef ECO, GDS      -56.4    -4.3     -25.3     456          115 5798 um2 cells Top crossings and the south clock (whole signoff run, 2 DRC markers)
 top   dc8b0ef global route  -150.2   -14.5    -57.2     611                             Top crossings and the south clock (M3 and M5 keep-outs in the gaps)
 top   dc8b0ef placement     -2157.5  -1158.0                                            Top crossings and the south clock (57 south rows, stopped)
 top   dc8b0ef placement     -714.2   -615.9                                             Top crossings and the south clock (57 south rows and a compare fence, stopped)

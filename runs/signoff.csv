@@ -39,6 +39,6 @@ ibc_search,max_delays_ns,2.667
 ibc_search,period_ns,0.889
 ibc_search,power_mw,537.051
 ibc_search,setup_slack_ns,-0.056447
-ibc_search,synth_cells,23418
+ibc_search,synth_cells,24394
 ibc_search,timed_endpoints,31796
 ibc_search,wire_length_um,1.07175e+06

@@ -314,3 +314,31 @@ still ran through long repeater chains, and placement ended at -714.2 ps.
 Neither reached global route with timing worth judging, and both were
 stopped. A taller south band needs the north band's fences and the place
 of the sequencer and the compare derived again for 86 rows.
+
+Whole sign-off run of the base
+------------------------------
+
+``signoff run signoff/ibc_search.toml -j 4``, with every check, ran on the
+layout after the timing ECO at 0759576 and took 68 minutes, most of it in
+DRC. The verdict was SIGNOFF FAIL. Bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, clocks, constraints, power and IR pass.
+The open items are routing, LVS, slack and electrical, with the figures
+given above (hold also misses at TT by 8.9 ps on the same write port
+inputs). Three checks failed outside the pending list:
+
+============ ==============================================================
+check        finding
+============ ==============================================================
+drc          2 markers of M4.AUX.3 (M4 may not bend) at (513.25, 12.70)
+             and (513.35, 12.70) um, on the return net that shorts VSS at
+             lane 4's south-west corner, on 347 of the 1,734 windows
+levels       the lane's sign-off report predated the top's RTL of dc8b0ef
+record       ``synth_cells`` 24,394 against 23,418 in ``runs/signoff.csv``
+============ ==============================================================
+
+The lane's whole run was repeated on its unchanged layout (SIGNOFF PASS,
+29 checks), after which ``levels`` passes, and the top's cell count was
+recorded again from ``--only size,levels --record``. The DRC markers stand
+in ``signoff/pending`` with the routing findings they come from. Of the 115
+routing findings, 112 lie at lane 4's west edge and 3 at lane 3's east
+edge, all beside the centre gap.
