@@ -173,7 +173,7 @@ ECO_SEARCH_GDS := $(filter-out $(SEARCH_LANE_GDS),$(SEARCH_GDS)) $(ECO_LANE)/6_f
 # stamp, as ECO_SEARCH_BASE=build/ibc_search/6_final.odb.
 ECO_SEARCH_BASE ?= $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 # The stage follows the top's synthesis of the patched RTL, read in a second make once it is built.
-ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/eco_patch.py $(LANE_FLOW)/eco_patch.py \
+ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/eco_patch.py $(SEARCH_FLOW)/eco_rectify.py $(LANE_FLOW)/eco_patch.py \
   $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl $(SEARCH_FLOW)/instances.tcl \
   $(SEARCH_FLOW)/eco_count.py flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
   $(SEARCH_ROUTE_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\
@@ -194,9 +194,11 @@ $(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
 	mkdir -p $(ECO_SEARCH)/stamps $(ECO_SEARCH)/logs $(ECO_SEARCH)/reports
 	@echo "eco: started $$(date -u +%H:%M:%S)"
 	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_patch.py $(ECO_SEARCH_SYNTH)/1_synth.v $(SEARCH_BUILD)/1_synth.v \
-	  $(SEARCH_BUILD)/6_final.v $(ECO_SEARCH)/patch.tcl '$(subst $(space),' ',$(strip $(ECO_SEARCH_CHANGED)))' \
+	  $(SEARCH_BUILD)/6_final.v $(ECO_SEARCH)/patch_cones.tcl '$(subst $(space),' ',$(strip $(ECO_SEARCH_CHANGED)))' \
 	  -- $(ECO_SEARCH_LEFS) -- $(ECO_SEARCH_LIBERTY) \
 	  > $(ECO_SEARCH)/logs/patch.log 2>&1 || { cat $(ECO_SEARCH)/logs/patch.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_rectify.py $(ECO_SEARCH)/patch_cones.tcl $(ECO_SEARCH)/patch.tcl \
+	  >> $(ECO_SEARCH)/logs/patch.log 2>&1 || { cat $(ECO_SEARCH)/logs/patch.log; exit 1; }
 	cat $(ECO_SEARCH)/logs/patch.log
 	SEARCH_INPUT=$(SEARCH_BUILD)/6_final.odb SEARCH_BASE_SPEF=$(SEARCH_BUILD)/6_final.spef SEARCH_SDC=$(SEARCH_ROUTE_SDC) \
 	  LANE_VIEWS=$(ECO_LANE_VIEWS) ECO_PATCH=$(ECO_SEARCH)/patch.tcl ECO_NEIGHBOURS='$(ECO_SEARCH_NEIGHBOURS)' \
@@ -291,6 +293,8 @@ search-eco-patch-bad:
 	  && grep -q '{eco_all_2 register {_14_} Y}' $(ECO_TESTS)/rare_patch.tcl \
 	  || { echo "not detected: the rare difference"; exit 1; }
 	@echo "detected: a next state that random patterns miss is copied, and the equal AND is taken from the base"
+	@$(call lane_expect_failure,$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_rectify.py tests/cases/eco_rectify_one_flag.tcl \
+	  $(ECO_TESTS)/rectify_one_flag.tcl,$(ECO_TESTS)/rectify_one_flag.log,1 flag targets found)
 
 # scan shift through the eight chains of the ECO top, each through four ECO lanes
 scan-shift-search-eco: search-eco
