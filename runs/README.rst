@@ -78,6 +78,10 @@ top   dc8b0ef global route  -150.2   -14.5    -57.2     611                     
 top   dc8b0ef placement     -2157.5  -1158.0                                            Top crossings and the south clock (57 south rows, stopped)
 top   dc8b0ef placement     -714.2   -615.9                                             Top crossings and the south clock (57 south rows and a compare fence, stopped)
 top   77687a2 ECO, GDS      -275.2   -53.4    -79.5     102          5                  Top ECO, development run (flow timing)
+top   0759576 ECO, groute   -525.8   -333.3   -328.9    16,714                          Top current-CTU ECO on the 6:1 top (first run, stopped in routing)
+top   accc92a ECO, groute   -79.2    -7.5     -34.8     481                             Top current-CTU ECO on the 6:1 top (flags rewritten)
+top   accc92a ECO, routed   -99.8    -6.8     -68.7     481          93                 Top current-CTU ECO on the 6:1 top (flow timing)
+top   accc92a ECO, GDS      -99.8    -10.3    -43.6     481          106                Top current-CTU ECO on the 6:1 top (whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

@@ -42,3 +42,18 @@ ibc_search,setup_slack_ns,-0.056447
 ibc_search,synth_cells,24394
 ibc_search,timed_endpoints,31796
 ibc_search,wire_length_um,1.07175e+06
+ibc_search_eco,bench_cycles_per_block,39
+ibc_search_eco,bench_first_cost_cycles,25
+ibc_search_eco,cell_area_um2,5810.99
+ibc_search_eco,core_area_um2,169695
+ibc_search_eco,die_area_um2,170240
+ibc_search_eco,excepted_endpoints,224
+ibc_search_eco,exceptions,7
+ibc_search_eco,hold_slack_ns,-0.043561
+ibc_search_eco,max_delays_ns,2.667
+ibc_search_eco,period_ns,0.889
+ibc_search_eco,power_mw,30.1757
+ibc_search_eco,setup_slack_ns,-0.099825
+ibc_search_eco,synth_cells,24296
+ibc_search_eco,timed_endpoints,31812
+ibc_search_eco,wire_length_um,1.07324e+06

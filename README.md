@@ -32,16 +32,26 @@ took the routed top's setup from -363.3 to -130.9 ps and its hold at FF from
 left 46 router markers (114 before). A timing ECO stage then repairs the
 routed top on its extracted parasitics and routes it again: sign-off setup
 is -56.4 ps at SS and hold -25.3 ps at FF with +0.3 ps at SS, and the second
-route leaves 95 markers and 115 rule findings, all at the west edge of
-lane 4 where crossings run into the lane's outline (run record "Top
+route leaves 95 markers and 115 rule findings beside the centre gap, where
+crossings run into lane 4's outline (run record "Top
 crossings and the south clock"). The ECO revision's lane is built on the
 routed base lane with 0.43% of its instances added or moved, proves
 equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
-PASS (run record "Lane flip-rate ECO"). The top's ECO stage (`make
-search-eco`) is written and ran once on the routed top of 77687a2 with the
-patch made for that RTL (194 of 204,893 instances added, equivalence
-proved; run record "Top ECO, development run"), but not yet on the 6:1 top.
+PASS (run record "Lane flip-rate ECO"). The whole `signoff run` of the 6:1
+top gives SIGNOFF FAIL: bench, coverage, mutants, gate-level simulation,
+equivalence and IR pass, and it misses routing, LVS, timing, slew and two
+DRC markers, all listed below. The top's ECO stage (`make search-eco`) ran
+on this layout: 157 of 179,446 instances added (0.09%), equivalence to the
+patched RTL proved, and its whole `signoff run` gives SIGNOFF FAIL with the
+base's congestion and timing misses and a port skew of 55.2 ps (run record
+"Top current-CTU ECO on the 6:1 top").
 Open items stand in `signoff/pending`.
+
+**Release 1.0** is marked on these results. Its release notes
+("Azulejo-IBC release 1.0") give both revisions at both levels with their
+sign-off verdicts. The lane is signed off in both revisions and the top in
+neither, and `make signoff` has not yet been run through from a clean
+checkout.
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
 in the plan. The RTL changed once since, for the port registers of design
@@ -56,8 +66,8 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -56.4 ps, 260 of 15,560 endpoints; outputs -44.2 ps (`signoff run --only layout,timing,...`); **missed** | "Top crossings and the south clock", layout after the timing ECO |
-| hold at SS and FF, top | +0.3 ps (SS), -25.3 ps (FF), worst the write port's `recon_data[130]` into its register; **missed** at FF | same |
+| core period 889 ps, setup at SS, top | -56.4 ps, 260 of 15,560 endpoints; outputs -44.2 ps (whole `signoff run`); **missed** | "Top crossings and the south clock", layout after the timing ECO |
+| hold at SS and FF, top | +0.3 ps (SS), -8.9 ps (TT), -25.3 ps (FF), worst the write port's `recon_data[130]` into its register; **missed** at TT and FF | same |
 | flat timing across the hierarchy | setup -82.9 ps, hold -25.5 ps (SS) and -55.0 ps (FF) in the functional mode, -27.7 ps (FF) in scan shift; no path inside a lane fails; **missed** | `make flat-timing`, layout after the timing ECO, "Top crossings and the south clock" |
 | skew at the lane ports, 44.45 ps window | sign-off port skew 39.0 ps (passes); `make port-clock`: lanes 0 to 5 pass, the return registers 51.7 and 53.2 ps after lanes 6 and 7 at SS; **missed** | `make port-clock` and `signoff run`, same layout |
 | clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
@@ -65,7 +75,8 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO | RTL patch, bench and function checks pass (16 of 16 runs); ECO stage ran on the routed top of 77687a2 only (194 instances added, 0.09%, equiv passes); **open** on the 6:1 top | `make function-ibc_search_eco`, "Top ECO, development run" |
+| top ECO: at most 2% of instances added or moved | 157 of 179,446 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record`, "Top current-CTU ECO on the 6:1 top" |
+| top ECO sign-off | SIGNOFF FAIL: setup -99.8 ps at SS, hold -37.0 ps (SS) and -43.6 ps (FF), port skew 55.2 ps, slew 468 pins, 3 LVS shorts, 106 routing findings; bench (16 runs), coverage, equivalence, frozen and IR pass; **missed** | same |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
@@ -77,7 +88,8 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.578% | `signoff run` of the 6:1 top and `make ir-sum`, "Top crossings and the south clock" |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before and after its timing ECO | `make scan-shift-top`, "Top crossings and the south clock" |
-| DRC and LVS, top | 115 rule findings and 19 shorts in the routed database, all at the west edge of lane 4; LVS: 1 short; DRC deck not run on the 6:1 top; **missed** | "Top crossings and the south clock", layout after the timing ECO |
+| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains | `make scan-shift-search-eco`, "Top current-CTU ECO on the 6:1 top" |
+| DRC and LVS, top | 115 rule findings beside the centre gap (112 at lane 4's west edge); LVS: 1 short; DRC deck on 347 of 1,734 windows: 2 markers of M4.AUX.3 at lane 4's south-west corner; **missed** | whole `signoff run` of the layout after the timing ECO, "Top crossings and the south clock" |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
@@ -124,6 +136,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
 | `make eco-tree` | the ECO revision's tree: a copy of `rtl/`, `model/`, `tb/` and `tests/` with every patch of `eco/` applied |
 | `make lane-eco` | the lane's ECO stage on the routed base lane: the patched cones copied into the database, placed, repaired and routed, with the ECO database, netlist, parasitics and GDS |
+| `make search-eco` | the top's ECO stage on the routed base top: the patch taken from the synthesis of the patched RTL, with the record flags rewritten behind their base logic, placed, repaired and routed, with its database, netlist, parasitics and GDS |
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
@@ -131,5 +144,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` from a fresh clone with an empty `HOME` (`.ci/run`)
-took 25 minutes at 28f11fb, with all 18 of its steps passing, above the
+took 21 minutes at accc92a with `JOBS=5` beside a routing run of 10
+threads (25 minutes at 28f11fb with the default 8), with all 18 of its steps
+passing, above the
 20 minutes aimed at.
