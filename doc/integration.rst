@@ -343,6 +343,25 @@ budget names a register's clock pin inside the block as its reference, these
 constraints can be read only with the netlist. A chip-level analysis that
 uses the timing model must state the port budgets in its own constraints.
 
+ECO revision
+------------
+
+The ECO revision is placed and connected exactly as the base revision. Its
+outline, pins, ports, power grid, bumps and clock tree cells are those of
+the base layout, which the ECO stage holds and the ``[frozen]`` items of its
+sign-off configuration check. Its only functional difference at the ports
+is CTRL bit 1 and the identification revision (interface specification,
+"ECO revision"). Its lanes are the ECO lane, whose views replace the base
+lane's inside the top's views. ``make handoff-ibc_search_eco`` writes its
+views into ``build/handoff/ibc_search_eco`` with the same files as above.
+
+The top's ECO stage routes the whole top again, so the ECO revision's
+timing differs from the base's. Its whole ``signoff run`` (run record "Top
+current-CTU ECO on the 6:1 top") gives setup -99.8 ps at SS, hold
+-37.0 ps at SS and -43.6 ps at FF, a port skew of 55.2 ps at SS, and scan
+chains of 4,597 to 4,788 flops. The scan ports, clocks, resets and
+constraints are unchanged.
+
 Estimates
 ---------
 
