@@ -52,7 +52,7 @@ ibc_search_eco,exceptions,7
 ibc_search_eco,hold_slack_ns,-0.043561
 ibc_search_eco,max_delays_ns,2.667
 ibc_search_eco,period_ns,0.889
-ibc_search_eco,power_mw,30.1757
+ibc_search_eco,power_mw,537.626
 ibc_search_eco,setup_slack_ns,-0.099825
 ibc_search_eco,synth_cells,24296
 ibc_search_eco,timed_endpoints,31812

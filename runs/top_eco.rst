@@ -116,8 +116,10 @@ power figure (30.2 mW). The ECO lane's whole run was repeated on its layout
 afterwards (see below).
 
 The ECO lane's whole ``signoff run`` on its unchanged layout then gave
-SIGNOFF PASS (30 checks), and ``levels`` of the ECO top passes with it
-(``--only levels``).
+SIGNOFF PASS (30 checks). With it, ``--only levels,power,ir`` on the ECO
+top passes all three, with 537.6 mW in all (the base top: 537.1 mW), and
+``--only levels,power --record`` wrote that power figure in place of the
+first one.
 
 ``make scan-shift-search-eco`` shifted through the eight chains of the ECO
 top (4,597 to 4,788 flops each, with the ECO lanes' chains) for 14,388
