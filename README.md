@@ -108,7 +108,7 @@ derate on the macro.
 | `scripts/` | the project's own checks and the CI runner |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | plan, interface (both revisions), lane interface, integration notes and design review (reStructuredText) |
+| `doc/` | plan, interface (both revisions), lane interface, integration notes, design review and release notes (reStructuredText) |
 | `eco/` | the ECO revision's RTL, model and testbench changes as patches to a copy of the tree |
 | `runs/` | run records and pictures |
 | `tests/cases/` | inputs of the project's own tests, bad inputs included |
