@@ -173,7 +173,7 @@ ECO_SEARCH_GDS := $(filter-out $(SEARCH_LANE_GDS),$(SEARCH_GDS)) $(ECO_LANE)/6_f
 # stamp, as ECO_SEARCH_BASE=build/ibc_search/6_final.odb.
 ECO_SEARCH_BASE ?= $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 # The stage follows the top's synthesis of the patched RTL, read in a second make once it is built.
-ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/eco_patch.py $(SEARCH_FLOW)/eco_rectify.py $(LANE_FLOW)/eco_patch.py \
+ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_FLOW)/eco_patch.py $(SEARCH_FLOW)/eco_rectify.py $(LANE_FLOW)/eco_patch.py \
   $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl $(SEARCH_FLOW)/instances.tcl \
   $(SEARCH_FLOW)/eco_count.py flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
   $(SEARCH_ROUTE_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\

@@ -24,9 +24,11 @@ SEARCH_KEY_CTS := $(call search_digest,$(SEARCH_FLOW)/cts.tcl $(SEARCH_ROUTE_COM
 SEARCH_KEY_GROUTE := $(call search_digest,$(SEARCH_FLOW)/groute_repair.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_CONGESTION_ITERATIONS))-$(SEARCH_KEY_CTS)
 SEARCH_KEY_ROUTE := $(call search_digest,$(SEARCH_FLOW)/route.tcl,$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_GROUTE)
 SEARCH_KEY_EXTRACT := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ROUTE)
-SEARCH_KEY_ECO := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_EXTRACT)
+SEARCH_KEY_ECO := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_EXTRACT)
+SEARCH_KEY_EXTRACT_2 := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ECO)
+SEARCH_KEY_ECO_2 := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_EXTRACT_2)
 SEARCH_KEY_FINAL := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON) \
-  $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ECO)
+  $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ECO_2)
 
 # OpenSTA only warns when a constraint names an object that does not exist. STA-1111, an arc of the
 # fast Liberty that the slow one lacks, reads alike in sessions with both corners and is no constraint.
@@ -39,7 +41,7 @@ search_stamp = $(SEARCH_BUILD)/stamps/$(1).$(shell echo $(2) | sha256sum | cut -
 
 search-cts: $(call search_stamp,6_cts,$(SEARCH_KEY_CTS))
 search-route: $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
-search-eco-timing: $(call search_stamp,9_eco,$(SEARCH_KEY_ECO))
+search-eco-timing: $(call search_stamp,9_eco_2,$(SEARCH_KEY_ECO_2))
 search-final: $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 
 # stage name, key, input database, stamp of the stage before, script
@@ -61,30 +63,43 @@ $(eval $(call search_route_stage,6_cts,CTS,$(SEARCH_BUILD)/5_place.odb,$(SEARCH_
 $(eval $(call search_route_stage,7_groute,GROUTE,$(SEARCH_BUILD)/6_cts.odb,$(call search_stamp,6_cts,$(SEARCH_KEY_CTS)),groute_repair.tcl))
 $(eval $(call search_route_stage,8_route,ROUTE,$(SEARCH_BUILD)/7_groute.odb,$(call search_stamp,7_groute,$(SEARCH_KEY_GROUTE)),route.tcl))
 
-# The timing ECO repairs the routed top on its own extracted parasitics, so the routed database is
-# extracted once ahead of it.
-$(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT)): | $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
-	rm -f $(SEARCH_BUILD)/stamps/8_extract.* $(SEARCH_BUILD)/8_extract.*
-	mkdir -p $(SEARCH_BUILD)/reports/8_extract
-	SEARCH_INPUT=$(SEARCH_BUILD)/8_route.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
-	  SEARCH_DB=$(SEARCH_BUILD)/8_extract.odb SEARCH_DEF=$(SEARCH_BUILD)/8_extract.def \
-	  SEARCH_NETLIST=$(SEARCH_BUILD)/8_extract.v SEARCH_SPEF=$(SEARCH_BUILD)/8_extract.spef \
-	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports/8_extract \
-	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/finish.tcl > $(SEARCH_BUILD)/logs/8_extract.log 2>&1 \
-	  || { tail -n 20 $(SEARCH_BUILD)/logs/8_extract.log; exit 1; }
-	touch $@
+# The timing ECO repairs the routed top on its own extracted parasitics and routes the nets that
+# it changed, in two rounds. The first round's new nets go round the centre gap's congestion, and
+# the second repairs them on their own extracted values. Each round's input is extracted first.
+# stage name, key, input database, stamp of the stage before
+define search_extract_stage
+$(call search_stamp,$(1),$(SEARCH_KEY_$(2))): | $(4)
+	rm -f $(SEARCH_BUILD)/stamps/$(1).* $(SEARCH_BUILD)/$(1).*
+	mkdir -p $(SEARCH_BUILD)/reports/$(1)
+	SEARCH_INPUT=$(3) SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	  SEARCH_DB=$(SEARCH_BUILD)/$(1).odb SEARCH_DEF=$(SEARCH_BUILD)/$(1).def \
+	  SEARCH_NETLIST=$(SEARCH_BUILD)/$(1).v SEARCH_SPEF=$(SEARCH_BUILD)/$(1).spef \
+	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports/$(1) \
+	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/finish.tcl > $(SEARCH_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(SEARCH_BUILD)/logs/$(1).log; exit 1; }
+	touch $$@
+endef
 
-$(call search_stamp,9_eco,$(SEARCH_KEY_ECO)): | $(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT))
-	rm -f $(SEARCH_BUILD)/stamps/9_eco.* $(SEARCH_BUILD)/9_eco.odb
-	SEARCH_INPUT=$(SEARCH_BUILD)/8_extract.odb SEARCH_SPEF=$(SEARCH_BUILD)/8_extract.spef SEARCH_DB=$(SEARCH_BUILD)/9_eco.odb \
-	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+# stage name, key, extracted stage before, stamp of that stage
+define search_eco_stage
+$(call search_stamp,$(1),$(SEARCH_KEY_$(2))): | $(4)
+	rm -f $(SEARCH_BUILD)/stamps/$(1).* $(SEARCH_BUILD)/$(1).odb
+	mkdir -p $(SEARCH_BUILD)/reports/$(1)
+	SEARCH_INPUT=$(SEARCH_BUILD)/$(3).odb SEARCH_SPEF=$(SEARCH_BUILD)/$(3).spef SEARCH_DB=$(SEARCH_BUILD)/$(1).odb \
+	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports/$(1) SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
 	  SEARCH_ROUTE_ITERATIONS=$(SEARCH_ROUTE_ITERATIONS) \
-	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/eco_timing.tcl > $(SEARCH_BUILD)/logs/9_eco.log 2>&1 \
-	  || { tail -n 20 $(SEARCH_BUILD)/logs/9_eco.log; exit 1; }
-	@if grep -E '$(SEARCH_UNMATCHED)' $(SEARCH_BUILD)/logs/9_eco.log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
-	  echo "9_eco: a constraint matches nothing"; exit 1; fi
-	grep -E '^eco:' $(SEARCH_BUILD)/logs/9_eco.log
-	touch $@
+	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/eco_timing.tcl > $(SEARCH_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(SEARCH_BUILD)/logs/$(1).log; exit 1; }
+	@if grep -E '$(SEARCH_UNMATCHED)' $(SEARCH_BUILD)/logs/$(1).log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi
+	grep -E '^(eco|reroute):' $(SEARCH_BUILD)/logs/$(1).log
+	touch $$@
+endef
+
+$(eval $(call search_extract_stage,8_extract,EXTRACT,$(SEARCH_BUILD)/8_route.odb,$(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))))
+$(eval $(call search_eco_stage,9_eco,ECO,8_extract,$(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT))))
+$(eval $(call search_extract_stage,9_extract,EXTRACT_2,$(SEARCH_BUILD)/9_eco.odb,$(call search_stamp,9_eco,$(SEARCH_KEY_ECO))))
+$(eval $(call search_eco_stage,9_eco_2,ECO_2,9_extract,$(call search_stamp,9_extract,$(SEARCH_KEY_EXTRACT_2))))
 
 # final database, DEF, netlist and parasitics, then the GDS streamed by KLayout with the lanes'
 # own GDS merged in; the LEF paths of the generated technology count from the DEF's folder
@@ -97,9 +112,9 @@ SEARCH_GDS := $(foreach vt,L R SL,$(SEARCH_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a
 # mask layer. Any other warning stops the stage.
 SEARCH_GDS_EXPECTED := LEF Cell .fakeram7_128x64. ignored|DEF UNITS does not match reader DBU|No mapping for layer .M6., purpose .BLK.
 
-$(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,9_eco,$(SEARCH_KEY_ECO))
+$(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,9_eco_2,$(SEARCH_KEY_ECO_2))
 	rm -f $(SEARCH_BUILD)/stamps/6_final.* $(SEARCH_BUILD)/6_final.*
-	SEARCH_INPUT=$(SEARCH_BUILD)/9_eco.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	SEARCH_INPUT=$(SEARCH_BUILD)/9_eco_2.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
 	  SEARCH_DB=$(SEARCH_BUILD)/6_final.odb SEARCH_DEF=$(SEARCH_BUILD)/6_final.def \
 	  SEARCH_NETLIST=$(SEARCH_BUILD)/6_final.v SEARCH_SPEF=$(SEARCH_BUILD)/6_final.spef \
 	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports \

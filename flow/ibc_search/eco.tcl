@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/kit.tcl
 source [file dirname [info script]]/../ibc_lane/timing.tcl
+source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
 read_db $::env(SEARCH_INPUT)
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
     set base_master([$inst getName]) [[$inst getMaster] getName]
   }
 }
+record_routed_top
 report_corners base
 check_setup -verbose > $reports/eco_base_check_setup.rpt
 
@@ -314,14 +316,6 @@ set locked [lock_except movable]
 detailed_placement
 unlock $locked
 
-# The detailed router takes every net again in its first pass, even where the base's wires are
-# kept, and wires left from the base stopped the lane's ECO route on a pin beside a new cell
-# (DRT-1231). So every signal wire goes, and the top is routed again after the repair.
-foreach signal [$block getNets] {
-  if {[$signal getSigType] in {SIGNAL CLOCK} && [$signal getWire] ne "NULL"} {
-    odb::dbWire_destroy [$signal getWire]
-  }
-}
 estimate_parasitics -placement
 report_corners patched
 patch_slack patched [patch_pins]
@@ -361,13 +355,22 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # Hold repair puts its buffer on the endpoint's own net and stops with an error when that net is
-# dont_touch (RSZ-3009), so it sees only the shift paths that the ECO makes, into the scan inputs
-# of the new registers and their neighbours. Every other hold check is set false for the repair
-# alone. On the data pins of the patch's registers it put a 234 ps hold buffer into their worst
-# setup path, so hold into those pins is reported here and not repaired.
+# dont_touch (RSZ-3009), so it sees only the paths that the ECO makes: into the scan inputs of the
+# new registers and their neighbours, and into the data pins of new registers with at least
+# 100 ps of setup slack at SS. Every other hold check is set false for the repair alone. On the
+# data pins of the record flags, whose setup is tight, it put a 234 ps hold buffer into their
+# worst setup path, so hold into those pins is reported here and not repaired.
 set patch_ends {}
 foreach inst [concat $new_registers $neighbours] {
   dict set patch_ends [get_full_name [get_pins [$inst getName]/SI]] 1
+}
+foreach inst $new_registers {
+  set data_pin [get_pins [$inst getName]/D]
+  set paths [find_timing_paths -path_delay max -scenes slow -to $data_pin]
+  if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] >= 100} {
+    dict set patch_ends [get_full_name $data_pin] 1
+    puts "eco: hold repair takes [get_full_name $data_pin]"
+  }
 }
 set other_ends {}
 foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells g_lane*] -filter "direction == input"]] {
@@ -404,15 +407,14 @@ unlock $locked
 check_placement -verbose
 global_connect
 
-# global route with the top's own layer settings
+# incremental route with the top's own layer settings
 # As in the base's route the router weighs wire resistance. Without it, global route of the first
 # run on the 6:1 top read the patch registers at -624.4 ps of setup.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
-global_route -congestion_report_file $reports/eco_congestion.rpt \
-  -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -resistance_aware -verbose
+route_changed_nets
 
 # counts against the base
 set added_count 0
@@ -450,10 +452,12 @@ if {$changed > 0.02 * $base_count} {
   error "eco: more than 2% of the instances added or moved"
 }
 
-# reports on the routes, in the functional mode
+# reports on placement parasitics, in the functional mode
+# The incremental router holds routes only for the nets that it took again, so the global-route
+# estimate has nothing for the rest. Sign-off times the routed patch on extracted parasitics.
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_corners repaired
 patch_slack repaired [patch_pins]
 report_checks -path_delay max -scenes slow -to [patch_pins] -group_path_count 5 -format end \

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/kit.tcl
 source [file dirname [info script]]/../ibc_lane/timing.tcl
+source [file dirname [info script]]/reroute.tcl
 
 read_db $::env(SEARCH_INPUT)
 set block [ord::get_db_block]
@@ -27,6 +28,8 @@ foreach inst [$block getInsts] {
   set base_master([$inst getName]) [[$inst getMaster] getName]
   incr base_count
 }
+
+record_routed_top
 
 # extracted parasitics for every net as routed
 # The placement estimate is set first, so that the nets that the repair changes are estimated
@@ -86,22 +89,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $moved moved, $resized resized, of $base_count"
 
-# global and detailed route
-# The router takes every net again in its first pass even where wires are kept, and wires kept
-# beside a new cell stopped the lane's ECO route (DRT-1231). Every signal wire goes ahead of the
-# global route, which otherwise counts the old wires as used tracks (2,168 congested cells against
-# 127 at the route stage), and the top is routed again with the route stages' settings.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# incremental route
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
-global_route -congestion_report_file $reports/9_eco_congestion.rpt -congestion_iterations 20 \
-  -allow_congestion -resistance_aware -verbose
+route_changed_nets
 set fill {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -111,13 +104,13 @@ foreach flavour {L R SL} {
 filler_placement $fill
 check_placement -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter $::env(SEARCH_ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $reports/9_eco_antennas.rpt
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(SEARCH_ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/antennas.rpt
 write_db $::env(SEARCH_DB)
 
 set markers 0
-if {[file exists $reports/9_eco_drc.rpt]} {
-  set stream [open $reports/9_eco_drc.rpt]
+if {[file exists $reports/drc.rpt]} {
+  set stream [open $reports/drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
 }
