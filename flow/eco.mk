@@ -184,7 +184,7 @@ ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/rerout
 
 ECO_SEARCH_STAMP := $(ECO_SEARCH)/stamps/eco.$(shell echo $(ECO_KEY_SEARCH) | sha256sum | cut -c1-16)
 
-search-eco: search-eco-synth
+search-eco: search-eco-synth search-final
 	$(MAKE) eco-search-stage
 
 eco-search-stage: $(ECO_SEARCH_STAMP)

@@ -37,12 +37,19 @@ SEARCH_NOT_CONSTRAINT := ^\[WARNING STA-1111\]
 
 search_stamp = $(SEARCH_BUILD)/stamps/$(1).$(shell echo $(2) | sha256sum | cut -c1-16)
 
-.PHONY: search-cts search-route search-eco-timing search-final search-picture
+.PHONY: search-cts search-route search-eco-timing search-final search-picture search-route-stages
 
-search-cts: $(call search_stamp,6_cts,$(SEARCH_KEY_CTS))
-search-route: $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
-search-eco-timing: $(call search_stamp,9_eco_2,$(SEARCH_KEY_ECO_2))
-search-final: $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
+# The keys hold the placed top's content, which make reads as it starts. On a clean build the
+# placed top does not exist yet, and the stamps took names that the next make did not find, so
+# the route stages are built by a second make once placement is done.
+search-cts search-route search-eco-timing search-final: search-place
+	$(MAKE) --no-print-directory search-route-stages SEARCH_ROUTE_GOAL=$@
+
+search_goal_stamp_search-cts = $(call search_stamp,6_cts,$(SEARCH_KEY_CTS))
+search_goal_stamp_search-route = $(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))
+search_goal_stamp_search-eco-timing = $(call search_stamp,9_eco_2,$(SEARCH_KEY_ECO_2))
+search_goal_stamp_search-final = $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
+search-route-stages: $(search_goal_stamp_$(SEARCH_ROUTE_GOAL))
 
 # stage name, key, input database, stamp of the stage before, script
 define search_route_stage
