@@ -9,15 +9,6 @@ proc net_terms {net} {
   return [lsort $terms]
 }
 
-proc net_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $guides
-}
-
 proc record_routed_top {} {
   global routed_place routed_master routed_terms
   array unset routed_place
@@ -34,8 +25,8 @@ proc record_routed_top {} {
 }
 
 # Cells that were added, moved or resized since record_routed_top, and one cell on each net whose
-# pins changed, lose the wires of all their nets, and only those nets are routed again. Every other
-# net keeps its wires and guides, and the global router counts the wires as used tracks.
+# pins changed, lose the wires of all their nets, and only those nets are routed again globally.
+# Every other net keeps its guides, and the global router counts its wires as used tracks.
 proc route_changed_nets {} {
   global routed_place routed_master routed_terms
   set block [ord::get_db_block]
@@ -71,30 +62,8 @@ proc route_changed_nets {} {
     }
   }
 
-  # Cells that abut a changed cell in its row lose their nets' wires too. A wire kept at such a
-  # cell's pin left the pin without an access point for the detailed router (DRT-1231).
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set touching [dict create]
-  set reach [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
-  dict for {name inst} $changed {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach cell [dict get $rows [$box yMin]] {
-      lassign $cell x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-        dict set touching [$other getName] $other
-      }
-    }
-  }
-
   set dirty [dict create]
-  dict for {name inst} [dict merge $touching $changed] {
+  dict for {name inst} $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -107,7 +76,7 @@ proc route_changed_nets {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "reroute: [dict size $changed] cells changed, [dict size $touching] beside them, [dict size $dirty] nets routed again"
+  puts "reroute: [dict size $changed] cells and [dict size $dirty] nets routed again"
 
   # The incremental router takes a net again only when its pins stand elsewhere than when it
   # started, so the changed cells stand 10 um aside, towards the strip's centre, while it starts.
@@ -118,12 +87,6 @@ proc route_changed_nets {} {
   dict for {name inst} $changed {
     set x [lindex [$inst getLocation] 0]
     dict set steps $name [expr {$x < $centre ? $offset : -$offset}]
-  }
-  set guides [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      dict set guides [$net getName] [net_guides $net]
-    }
   }
   foreach sign {1 -1} {
     dict for {name inst} $changed {
@@ -138,14 +101,12 @@ proc route_changed_nets {} {
   # rerouting around it, as the route stage is.
   global_route -end_incremental -resistance_aware -allow_congestion -congestion_iterations 3 -verbose
 
-  # A net with wires that the router took again for congestion loses them too.
-  set taken 0
-  dict for {name old} $guides {
-    set net [$block findNet $name]
-    if {[net_guides $net] ne $old} {
+  # The detailed router then starts from the guides alone. With the other wires kept, it ripped
+  # up untouched nets beside its markers in later passes and stopped on one of their pins
+  # (DRT-1231, no access point).
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr taken
     }
   }
-  puts "reroute: $taken more nets taken again by the global router"
 }
