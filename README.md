@@ -129,14 +129,14 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function` | lock, design and bench at both levels |
 | `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
-| `make search-final` | the top's clock tree, routing, timing ECO on the extracted parasitics, final database and GDS (`make search-eco-timing` stops after the ECO) |
+| `make search-final` | the top's clock tree, routing, two rounds of timing ECO on the extracted parasitics with an incremental global route, final database and GDS (`make search-eco-timing` stops after the ECO) |
 | `make mutant-proofs` / `make mutant-proofs-bad` | `sby` proofs that the mutants surviving the bench change nothing that the lanes use (design review, "Surviving mutants"), and the faulty copies that each proof must reject |
 | `make eco-bench`, `make eco-bench-contrast` | the ECO revision's patched testbench on the patched tree (all runs must pass), and the base testbench on the patched RTL (every run must fail) |
 | `make eco-cost-stage` / `make eco-cost-stage-bad` | the patched lane cost stage alone, with forced operands and registers up to and past saturation, and the faulty copies that it must reject |
 | `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
 | `make eco-tree` | the ECO revision's tree: a copy of `rtl/`, `model/`, `tb/` and `tests/` with every patch of `eco/` applied |
 | `make lane-eco` | the lane's ECO stage on the routed base lane: the patched cones copied into the database, placed, repaired and routed, with the ECO database, netlist, parasitics and GDS |
-| `make search-eco` | the top's ECO stage on the routed base top: the patch taken from the synthesis of the patched RTL, with the record flags rewritten behind their base logic, placed, repaired and routed, with its database, netlist, parasitics and GDS |
+| `make search-eco` | the top's ECO stage on the routed base top: the patch taken from the synthesis of the patched RTL, with the record flags rewritten behind their base logic, placed, repaired, routed globally as an increment of the base and then in detail, with its database, netlist, parasitics and GDS |
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
