@@ -14,9 +14,13 @@ Unless a table names another run, figures come from the current layout, the
 routed 6:1 top after its timing ECO (run record "Top crossings and the south
 clock", with its ``signoff run`` of the layout, timing, LVS, equivalence,
 structure and crossings groups), and from the hand-off views that ``make
-handoff-ibc_search`` wrote from its final database at 826cc3e. Every timing,
-power and IR figure is an estimate, for the reason given under Estimates
-below.
+handoff-ibc_search`` wrote from its final database at 826cc3e. The layout
+after two rounds of timing ECO with an incremental global route (run record
+"Incremental routing in the top's ECO stages") replaced it at 81e45f9. Its
+outline, pins, bumps and clock tree cells are the same, but the tables of
+clock arrivals and insertion delays below were not derived again from its
+views. Every timing, power and IR figure is an estimate, for the reason
+given under Estimates below.
 
 Outline
 -------
@@ -355,11 +359,12 @@ is CTRL bit 1 and the identification revision (interface specification,
 lane's inside the top's views. ``make handoff-ibc_search_eco`` writes its
 views into ``build/handoff/ibc_search_eco`` with the same files as above.
 
-The top's ECO stage routes the whole top again, so the ECO revision's
-timing differs from the base's. Its whole ``signoff run`` (run record "Top
-current-CTU ECO on the 6:1 top") gives setup -99.8 ps at SS, hold
--37.0 ps at SS and -43.6 ps at FF, a port skew of 55.2 ps at SS, and scan
-chains of 4,597 to 4,788 flops. The scan ports, clocks, resets and
+The top's ECO stage routes globally only the nets that its patch and
+repair change, and the detailed router then takes every net again from its
+guide, so the ECO revision's timing differs a little from the base's. Its
+whole ``signoff run`` (run record "Incremental routing in the top's ECO
+stages") gives setup -33.5 ps at SS and hold -31.5 ps at SS and -26.3 ps at
+FF, and its port skew passes. The scan ports, clocks, resets and
 constraints are unchanged.
 
 Estimates
@@ -373,11 +378,10 @@ figure rests on that view, and is an estimate. The power adds 3 mW for
 each macro, its power at the full read rate.
 
 The views also describe a layout that does not yet meet its targets. In its
-``signoff run`` (run record "Top crossings and the south clock") the
-current layout misses setup by 56.4 ps at SS in ``func`` (outputs by
-44.2 ps), hold by 25.3 ps at FF and by 8.9 ps at typical, and the slew
-limit on 463 pins and the capacitance limit on one pin at SS. It has 115
-routing rule findings and one supply short in LVS, all beside the gap
-between lanes 3 and 4. The short and 112 of the findings lie at lane 4's
-west edge, and the other 3 findings at lane 3's east edge. The DRC deck was
-not run on it. Its models carry those delays as they are.
+whole ``signoff run`` (run record "Incremental routing in the top's ECO
+stages") the current layout misses setup by 25.1 ps at SS in ``func``, hold
+by 13.7 ps at SS, 16.1 ps at typical and 21.5 ps at FF, and the slew limit
+on 393 pins at SS. It has 38 routing rule findings and two supply shorts in
+LVS, all at lane 4's west edge beside the gap between lanes 3 and 4. The
+DRC deck found no marker on the 347 windows that it drew. Its models carry
+those delays as they are.

@@ -4,8 +4,9 @@ Azulejo-IBC release 1.0
 Release 1.0 holds both levels of the engine, the hardened lane ``ibc_lane``
 and the top ``ibc_search``, in two revisions: the base revision for the
 first test chip, and the ECO revision for the second, which adds the lane's
-flip rate and the top's current-CTU rejection. The figures below come from
-the scripts of commit accc92a and from the runs named beside them. Every
+flip rate and the top's current-CTU rejection. The lane's figures come from
+the scripts of commit accc92a and the top's from those of commit 81e45f9,
+each from the runs named beside them. Every
 timing, power and IR figure rests on the macro's typical-only Liberty view
 and is an estimate.
 
@@ -19,12 +20,14 @@ the centre gap, so crossings between the bands are routed into lane 4's
 edge, and the same crossings carry the slew misses. Timing, port skew and
 the top's share of the routing are listed with their figures below.
 
-``make signoff`` has not been run through from a clean checkout. Its lane
-items ran from a clean clone at d69a365. The top's base layout was routed
-in variant folders by the same stage scripts, adopted into the build folder
-and finished there by ``make search-final``. The top's ECO stage, the
-sign-off runs, the scan shift and the hand-off views then ran from make in
-that build folder.
+``make signoff`` has not been run through from a clean checkout. A clean
+clone built the lane, the lane's ECO revision and the top through detailed
+routing with the project's make targets, with the build folder's results,
+and was stopped in the top's timing ECO to free the machine. The top's
+layouts of both revisions were built by ``make search-final`` and ``make
+search-eco`` in the build folder, from the route stage's database there,
+and the sign-off runs, the project's checks and the hand-off views ran from
+make in that folder.
 
 Base revision
 -------------
@@ -34,18 +37,19 @@ level                        result                                           ru
 ============================ ================================================ ======================================
 ``ibc_lane``                 SIGNOFF PASS: setup +19.5 ps, hold +5.1 ps at    whole ``signoff run``, run record
                              FF, utilization 46.1%, 63.4 mW                   "Lane to GDS, second pass"
-``ibc_search``               SIGNOFF FAIL: setup -56.4 ps at SS, outputs      whole ``signoff run`` of the layout
-                             -44.2 ps, hold -25.3 ps at FF, slew on 463       after the timing ECO, run record "Top
-                             pins, 115 routing findings, 1 LVS short, 2 DRC   crossings and the south clock"
-                             markers; bench, coverage, mutants, equivalence,
-                             port skew (39.0 ps) and IR pass
+``ibc_search``               SIGNOFF FAIL: setup -25.1 ps at SS, hold         whole ``signoff run`` of the layout
+                             -13.7 ps at SS and -21.5 ps at FF, slew on 393   after the two rounds of timing ECO,
+                             pins, 38 routing findings, 2 LVS shorts; bench,  run record "Incremental routing in
+                             coverage, mutants, equivalence, outputs, port    the top's ECO stages"
+                             skew, IR and DRC (347 windows) pass
 ============================ ================================================ ======================================
 
-The top's own checks on the same layout: scan shift through its eight
-chains passes, ``make top-floorplan`` (6.00:1, 170,240 um2), ``make
-vt-mix`` and ``make ir-sum`` (1.499% and 1.578%) pass, ``make flat-timing``
-misses (setup -82.9 ps, hold -55.0 ps at FF) and ``make port-clock``
-misses at lanes 6 and 7.
+The top's own checks on the same layout: ``make top-floorplan`` (6.00:1,
+170,240 um2), ``make vt-mix`` and ``make ir-sum`` (1.499% and 1.577%)
+pass, ``make flat-timing`` misses (setup -50.1 ps, hold -67.9 ps at SS) and
+``make port-clock`` misses at lanes 6 and 7. Scan shift through the eight
+chains passed on the layouts before and after the former timing ECO, and
+its run on this layout had not ended when these notes were written.
 
 ECO revision
 ------------
@@ -56,18 +60,18 @@ level                        result                                           ru
 ``ibc_lane`` (flip rate)     SIGNOFF PASS: 324 of 75,376 instances added or   whole ``signoff run``, run record
                              moved (0.43%), final cost stage +91.9 ps,        "Lane flip-rate ECO"
                              setup +25.3 ps, hold +5.7 ps at FF
-``ibc_search`` (CTU check)   SIGNOFF FAIL: 157 of 179,446 instances added     whole ``signoff run``, run record "Top
-                             (0.09%), equivalence and frozen items pass,      current-CTU ECO on the 6:1 top"
-                             setup -99.8 ps, hold -37.0 ps at SS and -43.6 ps
-                             at FF, port skew 55.2 ps, 106 routing findings,
-                             3 LVS shorts
+``ibc_search`` (CTU check)   SIGNOFF FAIL: 162 of 179,536 instances added     whole ``signoff run``, run record
+                             (0.09%), equivalence, frozen items, port skew    "Incremental routing in the top's ECO
+                             and DRC pass, setup -33.5 ps, hold -31.5 ps at   stages"
+                             SS and -26.3 ps at FF, 39 routing findings, 2
+                             LVS shorts
 ============================ ================================================ ======================================
 
 Each ECO revision was built by its own scripted stage on the routed base
 database, with macros, pins, the power grid and the clock tree cells held,
 and its new registers joined to existing clock leaves and scan chains. The
-top's stage routes the whole top again after its repair, so its route is
-not incremental in the strict sense.
+top's stage routes globally only the nets that it changes, and the detailed
+router takes every net again from its guide.
 
 Hand-off views
 --------------
@@ -85,11 +89,12 @@ Known weaknesses
 - The top's congestion beside the centre gap is not solved. Keep-outs of M3
   and M5 in the gaps and a taller south band were tried and dropped (run
   record "Top crossings and the south clock").
-- The timing ECO and the functional ECO of the top route the whole top
-  again, which loses part of the timing repair.
-- The ECO stage does not repair hold on the data pins of the patch's
-  registers, which leaves the new ``exclude_current`` register 37 ps short
-  of hold at SS.
+- The top's ECO stages route globally only the nets that they change, but
+  the detailed router takes every net again from its guide.
+- The top's ECO stage repairs hold on the data pins of its new registers
+  only. ``s_axi_rdata[1]``, whose next state the patch changes, misses hold
+  by 31.5 ps at SS, and four AXI4-Lite inputs reach patch logic with no
+  input buffer.
 - The SPEF of every corner comes from the kit's one set of extraction
   rules, and the macro has only a typical view.
 - The sign-off feed points in ``signoff/ibc_search.bumps.toml`` were written

@@ -82,6 +82,10 @@ top   0759576 ECO, groute   -525.8   -333.3   -328.9    16,714                  
 top   accc92a ECO, groute   -79.2    -7.5     -34.8     481                             Top current-CTU ECO on the 6:1 top (flags rewritten)
 top   accc92a ECO, routed   -99.8    -6.8     -68.7     481          93                 Top current-CTU ECO on the 6:1 top (flow timing)
 top   accc92a ECO, GDS      -99.8    -10.3    -43.6     481          106                Top current-CTU ECO on the 6:1 top (whole signoff run)
+top   dc8b0ef timing ECO    -118.3   -4.3     -20.8     24           31                 Incremental routing in the top's ECO stages (round 1)
+top   dc8b0ef timing ECO    -26.6    -0.1     -22.4     0            30                 Incremental routing in the top's ECO stages (round 2, flow timing)
+top   dc8b0ef ECO, GDS      -25.1    -0.05    -21.5     0            38  5804 um2 cells Incremental routing in the top's ECO stages (whole signoff run)
+top   81e45f9 ECO, GDS      -33.5    -1.02    -31.5     0            39  5818 um2 cells Incremental routing in the top's ECO stages (functional ECO, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

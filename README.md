@@ -14,12 +14,13 @@ compare, output buffers and AXI4-Lite registers).
 
 ![routed top](runs/top_route.png)
 
-*The routed 6:1 top after its timing ECO (run record "Top crossings and the
-south clock", variant Z3): the eight lanes in one row, the north band with
-the broadcast trunk, the tap registers and the fenced candidate unit,
-broadcast and prediction output, the south band with the return chains,
-the prediction rows and the write port, and the crossings on M7 over lanes
-3 and 4. The router left 95 markers, so it is not signed off.*
+*The routed 6:1 top after its two rounds of timing ECO (run record
+"Incremental routing in the top's ECO stages"): the eight lanes in one row,
+the north band with the broadcast trunk, the tap registers and the fenced
+candidate unit, broadcast and prediction output, the south band with the
+return chains, the prediction rows and the write port, and the crossings on
+M7 over lanes 3 and 4. The router left 30 markers at lane 4's west edge, so
+it is not signed off.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
@@ -30,21 +31,24 @@ crossing buffer of its own, and global route weighs wire resistance, which
 took the routed top's setup from -363.3 to -130.9 ps and its hold at FF from
 -150.5 to -25.1 ps, brought the port skew within its window (32.0 ps), and
 left 46 router markers (114 before). A timing ECO stage then repairs the
-routed top on its extracted parasitics and routes it again: sign-off setup
-is -56.4 ps at SS and hold -25.3 ps at FF with +0.3 ps at SS, and the second
-route leaves 95 markers and 115 rule findings beside the centre gap, where
-crossings run into lane 4's outline (run record "Top
-crossings and the south clock"). The ECO revision's lane is built on the
+routed top on its extracted parasitics in two rounds, and routes globally
+only the nets that each round changed, with every other net on its guide
+from the route stage: sign-off setup is -25.1 ps at SS (8 endpoints), hold
+-13.7 ps at SS and -21.5 ps at FF, the outputs and the port skew pass, and
+the router leaves 30 markers and 38 rule findings, all at lane 4's west
+edge beside the centre gap, where six crossing nets run into the lane's
+outline (run record "Incremental routing in the top's ECO stages"). The ECO revision's lane is built on the
 routed base lane with 0.43% of its instances added or moved, proves
 equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
 PASS (run record "Lane flip-rate ECO"). The whole `signoff run` of the 6:1
 top gives SIGNOFF FAIL: bench, coverage, mutants, gate-level simulation,
-equivalence and IR pass, and it misses routing, LVS, timing, slew and two
-DRC markers, all listed below. The top's ECO stage (`make search-eco`) ran
-on this layout: 157 of 179,446 instances added (0.09%), equivalence to the
+equivalence, clocks, IR and the DRC deck on the windows that it drew pass,
+and it misses routing, LVS, timing and slew, all listed below. The top's ECO stage (`make search-eco`) ran
+on this layout: 162 of 179,536 instances added (0.09%), equivalence to the
 patched RTL proved, and its whole `signoff run` gives SIGNOFF FAIL with the
-base's congestion and timing misses and a port skew of 55.2 ps (run record
-"Top current-CTU ECO on the 6:1 top").
+base's routing findings at lane 4, setup -33.5 ps and hold -31.5 ps at SS;
+its port skew now passes (run record "Incremental routing in the top's ECO
+stages").
 Open items stand in `signoff/pending`.
 
 **Release 1.0** is marked on these results. Its release notes
@@ -66,30 +70,30 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -56.4 ps, 260 of 15,560 endpoints; outputs -44.2 ps (whole `signoff run`); **missed** | "Top crossings and the south clock", layout after the timing ECO |
-| hold at SS and FF, top | +0.3 ps (SS), -8.9 ps (TT), -25.3 ps (FF), worst the write port's `recon_data[130]` into its register; **missed** at TT and FF | same |
-| flat timing across the hierarchy | setup -82.9 ps, hold -25.5 ps (SS) and -55.0 ps (FF) in the functional mode, -27.7 ps (FF) in scan shift; no path inside a lane fails; **missed** | `make flat-timing`, layout after the timing ECO, "Top crossings and the south clock" |
-| skew at the lane ports, 44.45 ps window | sign-off port skew 39.0 ps (passes); `make port-clock`: lanes 0 to 5 pass, the return registers 51.7 and 53.2 ps after lanes 6 and 7 at SS; **missed** | `make port-clock` and `signoff run`, same layout |
+| core period 889 ps, setup at SS, top | -25.1 ps, 8 of 15,560 endpoints, worst `pred_ready` into its register; outputs pass (whole `signoff run`); **missed** | "Incremental routing in the top's ECO stages", layout after the two rounds of timing ECO |
+| hold at SS and FF, top | -13.7 ps (SS), -16.1 ps (TT), -21.5 ps (FF), worst `orig_valid` into `u_broadcast.centre_address[1]` at SS and TT and the write port's `recon_data[130]` into its register at FF; **missed** | same |
+| flat timing across the hierarchy | setup -50.1 ps, hold -67.9 ps (SS) and -62.8 ps (FF) in the functional mode, -6.4 ps (SS) and -14.1 ps (FF) in scan shift; no path inside a lane fails; **missed** | `make flat-timing`, same layout, "Incremental routing in the top's ECO stages" |
+| skew at the lane ports, 44.45 ps window | sign-off port skew passes; `make port-clock`: lanes 0 to 5 pass, the return registers 59.1 and 62.7 ps after lanes 6 and 7 at SS, the lanes' clock pins spread over 61.2 ps; **missed** | `make port-clock` and `signoff run`, same layout |
 | clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | 158 after the tree; routed with 46 router markers, 95 after the timing ECO; **missed** | "Top crossings and the south clock", variant Z3 |
+| top global route without overflow, 6:1 strip | 158 after the tree; routed with 46 router markers; the timing ECO's incremental routes overflow by 24 and 0 and leave 30 markers; **missed** | "Top crossings and the south clock" (variant Z3), "Incremental routing in the top's ECO stages" |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 157 of 179,446 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record`, "Top current-CTU ECO on the 6:1 top" |
-| top ECO sign-off | SIGNOFF FAIL: setup -99.8 ps at SS, hold -37.0 ps (SS) and -43.6 ps (FF), port skew 55.2 ps, slew 468 pins, 3 LVS shorts, 106 routing findings; bench (16 runs), coverage, equivalence, frozen and IR pass; **missed** | same |
+| top ECO: at most 2% of instances added or moved | 162 of 179,536 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record`, "Incremental routing in the top's ECO stages" |
+| top ECO sign-off | SIGNOFF FAIL: setup -33.5 ps at SS, hold -31.5 ps (SS), -27.8 ps (TT) and -26.3 ps (FF), slew 401 pins, 4 AXI4-Lite inputs meeting patch logic unbuffered, 2 LVS shorts, 39 routing findings at lane 4's west edge; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck (347 windows) pass; **missed** | whole `signoff run signoff/ibc_search_eco.toml --record` of the layout of `make search-eco` at 81e45f9, "Incremental routing in the top's ECO stages" |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
-| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan` on the layout after the timing ECO, "Top crossings and the south clock" |
+| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan` on the layout after the two rounds of timing ECO, "Incremental routing in the top's ECO stages" |
 | top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
-| SLVT at most 28% per level | lane 6.7%, top 6.5% (both routed) | `make vt-mix` on the layout after the timing ECO |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.578% | `signoff run` of the 6:1 top and `make ir-sum`, "Top crossings and the south clock" |
+| SLVT at most 28% per level | lane 6.7%, top 6.7% (both routed) | `make vt-mix` on the layout after the two rounds of timing ECO |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, "Incremental routing in the top's ECO stages" |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before and after its timing ECO | `make scan-shift-top`, "Top crossings and the south clock" |
-| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains | `make scan-shift-search-eco`, "Top current-CTU ECO on the 6:1 top" |
-| DRC and LVS, top | 115 rule findings beside the centre gap (112 at lane 4's west edge); LVS: 1 short; DRC deck on 347 of 1,734 windows: 2 markers of M4.AUX.3 at lane 4's south-west corner; **missed** | whole `signoff run` of the layout after the timing ECO, "Top crossings and the south clock" |
+| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before and after its former timing ECO; on the current layout the run had not ended at this commit | `make scan-shift-top`, "Top crossings and the south clock" |
+| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO layout of the former whole-top route; not run on the current ECO layout | `make scan-shift-search-eco`, "Top current-CTU ECO on the 6:1 top" |
+| DRC and LVS, top | 38 rule findings, all at lane 4's west edge (26 shorts on M6); LVS: 2 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run` of the layout after the two rounds of timing ECO, "Incremental routing in the top's ECO stages" |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
