@@ -83,9 +83,8 @@ Sign-off of the base
 ``signoff run signoff/ibc_search.toml -j 5 --record`` ran with every check
 on the final layout and took 60 minutes. It ran from a second checkout of
 the repository, beside which the locked limits are not found, so its
-``lock`` item reads not applicable; the limits were compared with
-``--only lock`` from the main checkout (see below). The verdict was SIGNOFF
-FAIL:
+``lock`` item reads not applicable. ``--only lock`` from the main checkout
+then passed for both revisions. The verdict was SIGNOFF FAIL:
 
 ================================ ===================== =====================
 figure                           whole route (before)  two rounds
