@@ -48,8 +48,7 @@ The top's own checks on the same layout: ``make top-floorplan`` (6.00:1,
 170,240 um2), ``make vt-mix`` and ``make ir-sum`` (1.499% and 1.577%)
 pass, ``make flat-timing`` misses (setup -50.1 ps, hold -67.9 ps at SS) and
 ``make port-clock`` misses at lanes 6 and 7. Scan shift through the eight
-chains passed on the layouts before and after the former timing ECO, and
-its run on this layout had not ended when these notes were written.
+chains passes (14,289 shifts each, no mismatch).
 
 ECO revision
 ------------

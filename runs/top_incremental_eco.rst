@@ -123,7 +123,9 @@ paths are the same input ports. ``make port-clock`` passes lanes 0 to 5,
 with the return registers 59.1 and 62.7 ps after lanes 6 and 7 at SS and
 the lanes' clock pins spread over 61.2 ps (45.8 ps before). The spread
 moved with the two rounds of repair and routing; which of the clock wires
-or cells moved it was not read.
+or cells moved it was not read. ``make scan-shift-top`` shifted through
+the eight chains (4,596 to 4,755 flops) for 14,289 shifts each with no
+mismatch.
 
 Functional ECO
 --------------

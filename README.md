@@ -91,7 +91,7 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | SLVT at most 28% per level | lane 6.7%, top 6.7% (both routed) | `make vt-mix` on the layout after the two rounds of timing ECO |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, "Incremental routing in the top's ECO stages" |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top before and after its former timing ECO; on the current layout the run had not ended at this commit | `make scan-shift-top`, "Top crossings and the south clock" |
+| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top after its two rounds of timing ECO (and before and after the former timing ECO) | `make scan-shift-top`, "Incremental routing in the top's ECO stages" |
 | scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO layout of the former whole-top route; not run on the current ECO layout | `make scan-shift-search-eco`, "Top current-CTU ECO on the 6:1 top" |
 | DRC and LVS, top | 38 rule findings, all at lane 4's west edge (26 shorts on M6); LVS: 2 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run` of the layout after the two rounds of timing ECO, "Incremental routing in the top's ECO stages" |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
