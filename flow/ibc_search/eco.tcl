@@ -84,7 +84,18 @@ foreach name $eco_nets {
 foreach leaf $eco_leaves {
   lassign $leaf key kind name pin
   if {$kind eq "port"} {
+    # An input port's leaf takes the output of the port's first buffer, as the base's logic does.
     set net($key) [[$block findBTerm $name] getNet]
+    foreach iterm [$net($key) getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+      foreach pin [$buffer getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set net($key) [$pin getNet]
+        }
+      }
+      break
+    }
   } else {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -356,15 +367,23 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # Hold repair puts its buffer on the endpoint's own net and stops with an error when that net is
 # dont_touch (RSZ-3009), so it sees only the paths that the ECO makes: into the scan inputs of the
-# new registers and their neighbours, and into the data pins of new registers with at least
-# 100 ps of setup slack at SS. Every other hold check is set false for the repair alone. On the
-# data pins of the record flags, whose setup is tight, it put a 234 ps hold buffer into their
-# worst setup path, so hold into those pins is reported here and not repaired.
+# new registers and their neighbours, and into the data pins of the registers that the patch adds
+# or changes, where they have at least 100 ps of setup slack at SS. Every other hold check is set
+# false for the repair alone. On the data pins of the record flags, whose setup is tight, it put a
+# 234 ps hold buffer into their worst setup path, so hold into those pins is reported here and not
+# repaired.
 set patch_ends {}
 foreach inst [concat $new_registers $neighbours] {
   dict set patch_ends [get_full_name [get_pins [$inst getName]/SI]] 1
 }
-foreach inst $new_registers {
+set patch_registers $new_registers
+foreach target $eco_targets {
+  lassign $target kind name
+  if {$kind eq "register"} {
+    lappend patch_registers [$block findInst $name]
+  }
+}
+foreach inst $patch_registers {
   set data_pin [get_pins [$inst getName]/D]
   set paths [find_timing_paths -path_delay max -scenes slow -to $data_pin]
   if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] >= 100} {
