@@ -363,8 +363,8 @@ The top's ECO stage routes globally only the nets that its patch and
 repair change, and the detailed router then takes every net again from its
 guide, so the ECO revision's timing differs a little from the base's. Its
 whole ``signoff run`` (run record "Incremental routing in the top's ECO
-stages") gives setup -33.5 ps at SS and hold -31.5 ps at SS and -26.3 ps at
-FF, and its port skew passes. The scan ports, clocks, resets and
+stages", second ECO run) gives setup -33.2 ps at SS and hold -15.2 ps at SS
+and -21.5 ps at FF, on the base's paths, and its port skew passes. The scan ports, clocks, resets and
 constraints are unchanged.
 
 Estimates

@@ -5,7 +5,8 @@ Release 1.0 holds both levels of the engine, the hardened lane ``ibc_lane``
 and the top ``ibc_search``, in two revisions: the base revision for the
 first test chip, and the ECO revision for the second, which adds the lane's
 flip rate and the top's current-CTU rejection. The lane's figures come from
-the scripts of commit accc92a and the top's from those of commit 81e45f9,
+the scripts of commit accc92a and the top's from those of commits 81e45f9
+(base) and b56113c (ECO revision),
 each from the runs named beside them. Every
 timing, power and IR figure rests on the macro's typical-only Liberty view
 and is an estimate.
@@ -59,11 +60,11 @@ level                        result                                           ru
 ``ibc_lane`` (flip rate)     SIGNOFF PASS: 324 of 75,376 instances added or   whole ``signoff run``, run record
                              moved (0.43%), final cost stage +91.9 ps,        "Lane flip-rate ECO"
                              setup +25.3 ps, hold +5.7 ps at FF
-``ibc_search`` (CTU check)   SIGNOFF FAIL: 162 of 179,536 instances added     whole ``signoff run``, run record
-                             (0.09%), equivalence, frozen items, port skew    "Incremental routing in the top's ECO
-                             and DRC pass, setup -33.5 ps, hold -31.5 ps at   stages"
-                             SS and -26.3 ps at FF, 39 routing findings, 2
-                             LVS shorts
+``ibc_search`` (CTU check)   SIGNOFF OPEN: 163 of 179,536 instances added       whole ``signoff run`` of the second
+                             (0.09%), equivalence, frozen items, port skew    ECO run, run record "Incremental
+                             and DRC pass, setup -33.2 ps, hold -15.2 ps at   routing in the top's ECO stages"
+                             SS and -21.5 ps at FF on the base's paths, 38 
+                             routing findings, 2 LVS shorts
 ============================ ================================================ ======================================
 
 Each ECO revision was built by its own scripted stage on the routed base
@@ -90,10 +91,8 @@ Known weaknesses
   record "Top crossings and the south clock").
 - The top's ECO stages route globally only the nets that they change, but
   the detailed router takes every net again from its guide.
-- The top's ECO stage repairs hold on the data pins of its new registers
-  only. ``s_axi_rdata[1]``, whose next state the patch changes, misses hold
-  by 31.5 ps at SS, and four AXI4-Lite inputs reach patch logic with no
-  input buffer.
+- The top's ECO stage does not repair hold on the record flags, whose
+  setup is tight; on this layout they meet it.
 - The SPEF of every corner comes from the kit's one set of extraction
   rules, and the macro has only a typical view.
 - The sign-off feed points in ``signoff/ibc_search.bumps.toml`` were written

@@ -86,6 +86,7 @@ top   dc8b0ef timing ECO    -118.3   -4.3     -20.8     24           31         
 top   dc8b0ef timing ECO    -26.6    -0.1     -22.4     0            30                 Incremental routing in the top's ECO stages (round 2, flow timing)
 top   dc8b0ef ECO, GDS      -25.1    -0.05    -21.5     0            38  5804 um2 cells Incremental routing in the top's ECO stages (whole signoff run)
 top   81e45f9 ECO, GDS      -33.5    -1.02    -31.5     0            39  5818 um2 cells Incremental routing in the top's ECO stages (functional ECO, whole signoff run)
+top   b56113c ECO, GDS      -33.2    -0.79    -21.5     0            38                 Incremental routing in the top's ECO stages (second ECO run, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

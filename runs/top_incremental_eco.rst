@@ -186,6 +186,39 @@ at least 100 ps of setup slack at SS, which are the four new registers
 ``reject_current``). It still leaves the 48 record flags, whose setup is
 tight.
 
+Second ECO run
+--------------
+
+The stage was then changed at the two misses of its own (b56113c). A port
+leaf of the patch now takes the output of the port's first buffer, as the
+base's logic does, and the hold repair takes the data pins of every
+register that the patch adds or changes where it has 100 ps of setup slack
+at SS. That adds ``s_axi_rdata[1]``, ``[8]`` and ``[9]`` and still leaves
+out the record flags. ``make search-eco ECO_SEARCH_THREADS=10`` added 163
+of 179,536 instances (0.09%), and the router left 30 markers. Its whole
+``signoff run`` (-j 6, from the second checkout) gave SIGNOFF OPEN, not
+signed off:
+
+================================ ===================== =====================
+figure                           first run above       second run
+================================ ===================== =====================
+setup SS, endpoints missing      -33.5 ps, 57          -33.2 ps, 61
+hold (SS / TT / FF)              -31.5 / -27.8 / -26.3 -15.2 / -17.8 / -21.5
+inputs without a buffer          4                     0
+slew over 320 ps (SS)            401 pins              406 pins
+routing rule findings            39                    38
+LVS shorts                       2                     2
+================================ ===================== =====================
+
+Its misses are now the base's alone: the worst setup path is ``pred_ready``
+into ``u_sequencer.prediction_returned`` and the worst hold path
+``orig_valid`` into ``u_broadcast.centre_address[1]``, as on the base, and
+the routing findings and shorts lie on the base's crossing nets at lane 4's
+west edge. Bench, coverage, mutants, gate-level simulation, equivalence
+with the patched RTL, the ``[frozen]`` items, crossings, clocks, power and
+IR pass. The DRC deck found no marker on the 347 windows that it drew, and the verdict reads SIGNOFF OPEN, since every miss stands in a pending row. ``make scan-shift-search-eco`` shifted through the eight chains of this
+layout (4,597 to 4,788 flops) for 14,388 shifts each with no mismatch.
+
 Clean build
 -----------
 
@@ -210,4 +243,3 @@ Not done
 * The 30 markers lie on guides that the route stage's global route gave six
   crossing nets. Rerouting those nets in an ECO round with the lane edge's
   global-route cells closed on M4 to M6 was not tried.
-* ``make scan-shift-search-eco`` did not run on the new ECO layout.

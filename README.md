@@ -44,11 +44,11 @@ PASS (run record "Lane flip-rate ECO"). The whole `signoff run` of the 6:1
 top gives SIGNOFF FAIL: bench, coverage, mutants, gate-level simulation,
 equivalence, clocks, IR and the DRC deck on the windows that it drew pass,
 and it misses routing, LVS, timing and slew, all listed below. The top's ECO stage (`make search-eco`) ran
-on this layout: 162 of 179,536 instances added (0.09%), equivalence to the
-patched RTL proved, and its whole `signoff run` gives SIGNOFF FAIL with the
-base's routing findings at lane 4, setup -33.5 ps and hold -31.5 ps at SS;
-its port skew now passes (run record "Incremental routing in the top's ECO
-stages").
+on this layout: 163 of 179,536 instances added (0.09%), equivalence to the
+patched RTL proved, and its whole `signoff run` gives SIGNOFF OPEN (not
+signed off) with the base's misses alone: routing findings at lane 4, setup -33.2 ps and hold
+-15.2 ps at SS; its own registers meet hold and its port skew passes (run
+record "Incremental routing in the top's ECO stages").
 Open items stand in `signoff/pending`.
 
 **Release 1.0** is marked on these results. Its release notes
@@ -79,8 +79,8 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 162 of 179,536 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record`, "Incremental routing in the top's ECO stages" |
-| top ECO sign-off | SIGNOFF FAIL: setup -33.5 ps at SS, hold -31.5 ps (SS), -27.8 ps (TT) and -26.3 ps (FF), slew 401 pins, 4 AXI4-Lite inputs meeting patch logic unbuffered, 2 LVS shorts, 39 routing findings at lane 4's west edge; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck (347 windows) pass; **missed** | whole `signoff run signoff/ibc_search_eco.toml --record` of the layout of `make search-eco` at 81e45f9, "Incremental routing in the top's ECO stages" |
+| top ECO: at most 2% of instances added or moved | 163 of 179,536 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record`, "Incremental routing in the top's ECO stages" |
+| top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup -33.2 ps at SS, hold -15.2 ps (SS), -17.8 ps (TT) and -21.5 ps (FF) on the base's input paths, slew 406 pins, 2 LVS shorts, 38 routing findings at lane 4's west edge; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck (347 windows) pass; **missed** | whole `signoff run signoff/ibc_search_eco.toml --record` of the layout of `make search-eco` at b56113c, "Incremental routing in the top's ECO stages" |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
@@ -92,7 +92,7 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, "Incremental routing in the top's ECO stages" |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top after its two rounds of timing ECO (and before and after the former timing ECO) | `make scan-shift-top`, "Incremental routing in the top's ECO stages" |
-| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO layout of the former whole-top route; not run on the current ECO layout | `make scan-shift-search-eco`, "Top current-CTU ECO on the 6:1 top" |
+| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the current ECO layout | `make scan-shift-search-eco`, "Incremental routing in the top's ECO stages" |
 | DRC and LVS, top | 38 rule findings, all at lane 4's west edge (26 shorts on M6); LVS: 2 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run` of the layout after the two rounds of timing ECO, "Incremental routing in the top's ECO stages" |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
