@@ -60,7 +60,7 @@ level                        result                                           ru
 ``ibc_lane`` (flip rate)     SIGNOFF PASS: 324 of 75,376 instances added or   whole ``signoff run``, run record
                              moved (0.43%), final cost stage +91.9 ps,        "Lane flip-rate ECO"
                              setup +25.3 ps, hold +5.7 ps at FF
-``ibc_search`` (CTU check)   SIGNOFF OPEN: 163 of 179,536 instances added       whole ``signoff run`` of the second
+``ibc_search`` (CTU check)   SIGNOFF OPEN: 163 of 179,536 instances added     whole ``signoff run`` of the second
                              (0.09%), equivalence, frozen items, port skew    ECO run, run record "Incremental
                              and DRC pass, setup -33.2 ps, hold -15.2 ps at   routing in the top's ECO stages"
                              SS and -21.5 ps at FF on the base's paths, 38 
