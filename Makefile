@@ -36,9 +36,11 @@ mutants-ibc_search:
 early-ibc_lane: lane-place
 	$(SIGNOFF) run signoff/ibc_lane.toml --early build/ibc_lane/5_place.odb -j $(JOBS) --out build/signoff-early/ibc_lane
 
-CI_TARGETS := function-ibc_search function-ibc_lane mutants-ibc_search mutant-proofs mutant-proofs-bad lane-place-ci early-ibc_lane \
-  early-ibc_search fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad handoff-bad \
-  function-ibc_search_eco eco-cost-stage eco-cost-stage-bad search-eco-patch-bad
+# four groups that run side by side; the lane's placement and the ECO tree are each built in one
+CI_TARGETS := mutants-ibc_search mutant-proofs mutant-proofs-bad \
+  -- function-ibc_search function-ibc_lane fourstate fourstate-bad vt-mix-bad lane-utilisation-bad ir-sum-bad handoff-bad \
+  -- lane-place-ci early-ibc_lane early-ibc_search \
+  -- function-ibc_search_eco eco-cost-stage eco-cost-stage-bad search-eco-patch-bad
 
 ci:
 	scripts/ci.sh $(CI_TARGETS)

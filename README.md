@@ -129,7 +129,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks (the test command): lock, design and bench at both levels, coverage and mutants with the proofs for their survivors, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, the bad inputs of the SLVT, utilization, IR-sum and hand-off checks, and the ECO top's design and bench checks with the cost stage test |
+| `make ci` | the CI checks (the test command), in four groups side by side: lock, design and bench at both levels, coverage and mutants with the proofs for their survivors, the lane flow through global placement with its floorplan checks and their bad inputs, early sign-off of the placed lane and of the synthesized top (lane as a black box), the four-state run, the bad inputs of the SLVT, utilization, IR-sum and hand-off checks, and the ECO top's design and bench checks with the cost stage test |
 | `make function` | lock, design and bench at both levels |
 | `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
@@ -147,8 +147,8 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views; hours, outside CI; not yet run through |
 
 `build/` holds every stage's output. A stage reruns when the content of its
-inputs changes. `make ci` from a fresh clone with an empty `HOME` (`.ci/run`)
-took 21 minutes at accc92a with `JOBS=5` beside a routing run of 10
-threads (25 minutes at 28f11fb with the default 8), with all 18 of its steps
-passing, above the
-20 minutes aimed at.
+inputs changes. `make ci` runs its 18 steps in four groups side by side,
+each group in order, with the lane's placement and the ECO tree each built
+by one group. From a fresh clone with an empty `HOME` (`.ci/run`) it took
+7.6 minutes beside a detailed routing run of 8 threads, with every step
+passing (22.5 minutes when the steps ran one after another).
