@@ -604,6 +604,11 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap
 # gated and free branches of the tree. Setup violations are not allowed: the return registers
 # would take hold buffers for the nearest lanes behind the OR merge, in the farthest lanes' path
 # too, which took setup from -307 to -795 ps.
+# Hold repair takes the super-low-threshold delay cells only. A port path's budget counts from the
+# mean clock arrival, so the 5% derates on a clock latency of about 1 ns leave it a narrow window
+# between setup at SS and hold at FF. The regular delay cells are about 1.98 times slower at SS than
+# at FF and the super-low ones 1.65 times, so the same hold fix at FF costs less setup at SS.
+set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 detailed_placement

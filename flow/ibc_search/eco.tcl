@@ -399,6 +399,8 @@ foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells 
 }
 set_false_path -hold -to $other_ends
 set_false_path -hold -to [all_outputs]
+# The delay cells are the super-low-threshold ones, as in the base's tree stage.
+set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
 unset_path_exceptions -hold -to $other_ends
 unset_path_exceptions -hold -to [all_outputs]
@@ -430,7 +432,7 @@ global_connect
 # As in the base's route the router weighs wire resistance. Without it, global route of the first
 # run on the 6:1 top read the patch registers at -624.4 ps of setup.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 route_changed_nets

@@ -49,6 +49,8 @@ unset_dont_use {HB*xp67_ASAP7*}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
+# The delay cells are the super-low-threshold ones, as in the tree stage.
+set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 report_corners repaired
@@ -91,7 +93,7 @@ puts "eco: $added cells added, $moved moved, $resized resized, of $base_count"
 
 # incremental route
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 route_changed_nets

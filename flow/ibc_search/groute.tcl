@@ -12,7 +12,7 @@ set reports $::env(SEARCH_BUILD)/reports
 # gaps. M8 is therefore given to the router with no capacity at all, which leaves M7 over the
 # lanes open (with about half its tracks counted) and keeps every signal on M7 or below.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 0.15
 # M7 carries only the crossings between the bands, over the lanes, and keeps all its tracks.
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0

@@ -15,7 +15,13 @@ set reports $::env(SEARCH_REPORTS)
 # squeezes every crossing between the bands into the gaps. M8 with no capacity opens M7 over the
 # lanes and still keeps every signal on M7 or below, where detailed routing stays.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
+# The routing layers below M7 keep 85% of their tracks. With 75%, the south band's centre beside
+# lane 4 overflowed by 154, and the router sent 37 nets through the lanes' corners on M4 and M6,
+# where detailed routing left 46 markers and two shorts into the lane. Outside those corners the
+# detailed router had closed every band, so the 25% held back was more than it needed. At 85%
+# the overflow was 42 and one net entered a lane, and the crossings with the longest routes, those
+# over the slew limit at extraction, had 99 of 487 routes above 250 um against 209.
+set_global_routing_layer_adjustment M2-M6 0.15
 # M7 carries only the crossings between the bands, over the lanes, and keeps all its tracks.
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
@@ -37,12 +43,57 @@ unset_case_analysis [get_ports scan_en]
 # against the first's 18,817. So the margins are taken here on placement parasitics and the top
 # is routed once, after them. Slew and capacitance keep 20% margin, because extraction has read
 # long routes worse than the estimates.
+
+# crossing drivers
+# A net from one band to the other runs about 130 um over a lane, where no row can take a
+# repeater, so the buffer that drives it is the strongest of its flavour. Sized by repair on the
+# placement estimate, 870 of the 900 crossings were driven by BUFx2 or BUFx3, and at extraction
+# 486 of the 487 nets over the slew limit were crossings.
+set block [ord::get_db_block]
+set lane_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lane_bottom [[$inst getBBox] yMin]
+    set lane_top [[$inst getBBox] yMax]
+  }
+}
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set south 0
+  set north 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      set driver_y $y
+    } elseif {$y < $lane_bottom} {
+      incr south
+    } elseif {$y > $lane_top} {
+      incr north
+    }
+  }
+  if {$driver eq "" || !(($driver_y < $lane_bottom && $north) || ($driver_y > $lane_top && $south))} continue
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> flavour]} continue
+  set strongest [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+  if {[$driver getMaster] ne $strongest} {
+    $driver swapMaster $strongest
+    incr crossings
+  }
+}
+puts "groute: $crossings crossing drivers taken to BUFx12f"
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 # Hold keeps the tree stage's 10 ps. A margin of 20 here put 4,301 more buffers into the bands,
 # mostly on scan shift paths, and the misses that routing leaves are mended on the routed top.
+# The delay cells are the super-low-threshold ones, as in the tree stage.
+set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
