@@ -43,6 +43,77 @@ foreach corner {slow fast} {
 }
 report_corners extracted
 
+# lane clock pins on the routed tree
+# The tree stage balanced each lane against its tap and return registers on estimated clock wires.
+# As routed, the two lanes at the east end were clocked about 40 ps early at SS, and their return
+# registers fell outside the port window. Each lane takes the number of buffers in front of its
+# clock pin that brings it nearest, at both corners, to the middle of its tap and return registers.
+proc clock_arrival {pin corner} {
+  return [get_property $pin [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc register_clock_pins {cells} {
+  return [get_pins -of_objects $cells -filter "is_register_clock == 1"]
+}
+
+set lane_insertion {}
+foreach corner {slow fast} {
+  set stream [open $::env(LANE_VIEWS)/ibc_lane_$corner.lib]
+  set text [read $stream]
+  close $stream
+  set side [dict get {slow max fast min} $corner]
+  set pattern "timing_type : ${side}_clock_tree_path;"
+  append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+  if {![regexp $pattern $text -> value]} {
+    error "eco: no ${side}_clock_tree_path at the clock pin of the lane's $corner view"
+  }
+  dict set lane_insertion $corner $value
+}
+
+set pad_delay {slow 22.0 fast 11.0}
+set stage [file rootname [file tail $::env(SEARCH_DB)]]
+set lane_pads 0
+foreach lane [get_cells -filter "ref_name == ibc_lane" *] {
+  set clock_pin [get_pins -of_objects $lane -filter "lib_pin_name == clk"]
+  set inputs [get_pins -of_objects $lane -filter "direction == input && lib_pin_name =~ bc_*"]
+  set outputs [get_pins -of_objects $lane -filter "direction == output && lib_pin_name =~ ret_*"]
+  set taps [register_clock_pins [get_fanin -to $inputs -startpoints_only -only_cells -flat]]
+  set returns [register_clock_pins [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+  set best_count 0
+  set best_offset ""
+  for {set count 0} {$count <= 4} {incr count} {
+    set offset 0.0
+    foreach corner {slow fast} {
+      set inside [expr {[clock_arrival $clock_pin $corner] + [dict get $lane_insertion $corner] \
+        + $count * [dict get $pad_delay $corner]}]
+      set middle [expr {([mean_arrival $taps $corner] + [mean_arrival $returns $corner]) / 2.0}]
+      set offset [expr {max($offset, abs($inside - $middle))}]
+    }
+    if {$best_offset eq "" || $offset < $best_offset} {
+      set best_count $count
+      set best_offset $offset
+    }
+  }
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+  set micron [$block getDbUnitsPerMicron]
+  for {set index 0} {$index < $best_count} {incr index} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+      -location [list [expr {$x / double($micron) + 0.5 * $index}] [expr {$y / double($micron) + 1.0}]] \
+      -buffer_name clkbuf_${stage}_lane_$lane_pads -net_name clknet_${stage}_lane_$lane_pads
+    incr lane_pads
+  }
+  puts [format "eco: %s takes %d clock buffers, %.1f ps from the middle of its tap and return registers" \
+    [get_full_name $lane] $best_count $best_offset]
+}
+
 # repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}

@@ -24,6 +24,40 @@ proc record_routed_top {} {
   }
 }
 
+proc nets_into_lanes {} {
+  set block [ord::get_db_block]
+  set margin [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend lanes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 6} continue
+      set box [$guide getBox]
+      set inside 0
+      foreach lane $lanes {
+        lassign $lane left bottom right top
+        if {min([$box xMax], $right) > max([$box xMin], $left) && min([$box yMax], $top) > max([$box yMin], $bottom)} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Cells that were added, moved or resized since record_routed_top, and one cell on each net whose
 # pins changed, lose the wires of all their nets, and only those nets are routed again globally.
 # Every other net keeps its guides, and the global router counts its wires as used tracks.
@@ -61,6 +95,22 @@ proc route_changed_nets {} {
       dict set changed [$candidate getName] $candidate
     }
   }
+
+  # The lanes obstruct M1 to M6. A guide on those layers that reaches more than a gcell into a lane
+  # is overflow that the route stage spilled there, and the detailed router can only short such a
+  # net to the lane, so these nets are routed again too.
+  set into_lanes 0
+  foreach net [nets_into_lanes] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set changed [$inst getName] $inst
+        incr into_lanes
+        break
+      }
+    }
+  }
+  puts "reroute: $into_lanes nets had guides inside a lane"
 
   set dirty [dict create]
   dict for {name inst} $changed {
