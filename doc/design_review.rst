@@ -8,8 +8,10 @@ they could show with a failing case. R14 to R17 were found in a second review
 of the plan, after design work had started. R18 is the review of the top's
 floorplan change that the first global routes of the top called for. R19 comes from the sign-off
 of the first routed top, R20 is the review of the 6:1 floorplan and the designed clock tree
-that followed it, R21 that of the fences in its north band, and R22 that of the clearance,
-clock crossing and global route settings that the first routed 6:1 strip called for. Every fault below was corrected
+that followed it, R21 that of the fences in its north band, R22 that of the clearance,
+clock crossing and global route settings that the first routed 6:1 strip called for, and R23
+that of the route stage's margin, the crossing drivers, the delay cells and the lanes' clock
+pins that the sign-off of the strip after its timing ECO called for. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -275,6 +277,27 @@ column names the test or run that covers each finding. Bench cases are runs of `
        its choice of layer, so that long crossings stay on M7.
      - Global route of variants Z to Z5 and detailed routing of Z3, run
        record "Top crossings and the south clock".
+   * - R23
+     - On the strip of R22 after its two rounds of timing ECO (2c56a4d),
+       global route overflowed by 158 in the south band beside the centre
+       gap and put 14 nets more than a gcell into lane 4, where sign-off
+       found 38 routing findings and 2 LVS shorts. 486 of the 487 nets over
+       the slew limit were crossings between the bands, 870 of the 900
+       crossings driven by a BUFx2 or BUFx3. Input ports missed hold at FF
+       by up to 22.4 ps with no room left at SS for the regular delay
+       cells, and lanes 6 and 7 were clocked about 40 ps early as routed,
+       outside the window of their return registers.
+     - serious
+     - Global route gives the route stage 85% of the tracks on M2 to M6
+       (75% before). Each crossing is driven by a BUFx12f. Hold repair
+       takes the super-low-threshold delay cells only. The timing ECO puts
+       buffers in front of a lane's clock pin to bring it to the middle of
+       its tap and return registers on the extracted clock, and routes again
+       every net whose guides run into a lane.
+     - Global route of seven alternatives on the base's database, and the
+       routed strip's whole sign-off run and ``make port-clock``, run
+       record "Routing margin, crossing drivers and delay cells at the
+       top".
 
 Surviving mutants
 -----------------

@@ -87,6 +87,10 @@ top   dc8b0ef timing ECO    -26.6    -0.1     -22.4     0            30         
 top   dc8b0ef ECO, GDS      -25.1    -0.05    -21.5     0            38  5804 um2 cells Incremental routing in the top's ECO stages (whole signoff run)
 top   81e45f9 ECO, GDS      -33.5    -1.02    -31.5     0            39  5818 um2 cells Incremental routing in the top's ECO stages (functional ECO, whole signoff run)
 top   b56113c ECO, GDS      -33.2    -0.79    -21.5     0            38                 Incremental routing in the top's ECO stages (second ECO run, whole signoff run)
+top   dc8b0ef clock tree    -23.1    -0.29    +5.5                                      Routing margin, crossing drivers and delay cells at the top
+top   dc8b0ef global route  -70.6    -4.91    -28.1     70                              Routing margin, crossing drivers and delay cells at the top
+top   dc8b0ef routed        -76.1    -8.47    -15.2     70           31                 Routing margin, crossing drivers and delay cells at the top
+top   dc8b0ef timing ECO    -19.8    -0.12    +1.1      0            9                  Routing margin, crossing drivers and delay cells at the top (first round)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

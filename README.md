@@ -51,6 +51,18 @@ signed off) with the base's misses alone: routing findings at lane 4, setup -33.
 record "Incremental routing in the top's ECO stages").
 Open items stand in `signoff/pending`.
 
+**Route stage and timing ECO changed since these figures.** Global route now
+keeps 85% of the tracks on M2 to M6, every crossing between the bands is
+driven by a BUFx12f, hold repair takes the super-low-threshold delay cells
+only, and the timing ECO balances the lanes' clock pins on the extracted
+clock and routes again every net whose guides run into a lane (design
+review R23, run record "Routing margin, crossing drivers and delay cells
+at the top"). On the flow's own figures the route stage leaves 31 router
+markers (46 before) and the first timing ECO round 9 (30), with setup
+-19.8 ps at SS and hold met. The sign-off figures above and in the table
+are those of the layout before the change, until its own whole `signoff
+run` is recorded here.
+
 **Release 1.0** is marked on these results. Its release notes
 ("Azulejo-IBC release 1.0") give both revisions at both levels with their
 sign-off verdicts. The lane is signed off in both revisions and the top in
@@ -149,6 +161,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` runs its 18 steps in four groups side by side,
 each group in order, with the lane's placement and the ECO tree each built
-by one group. From a fresh clone with an empty `HOME` (`.ci/run`) it took
-7.6 minutes beside a detailed routing run of 8 threads, with every step
-passing (22.5 minutes when the steps ran one after another).
+by one group. From a fresh clone with an empty `HOME` (`.ci/run`) of the
+development branch of 14652c3, with the same scripts, it took 7.6 minutes
+beside a detailed routing run of 8 threads, with every step passing (22.5
+minutes at 2c56a4d, when the steps ran one after another).
