@@ -16,9 +16,12 @@ clock", with its ``signoff run`` of the layout, timing, LVS, equivalence,
 structure and crossings groups), and from the hand-off views that ``make
 handoff-ibc_search`` wrote from its final database at 826cc3e. The layout
 after two rounds of timing ECO with an incremental global route (run record
-"Incremental routing in the top's ECO stages") replaced it at 81e45f9. Its
-outline, pins, bumps and clock tree cells are the same, but the tables of
-clock arrivals and insertion delays below were not derived again from its
+"Incremental routing in the top's ECO stages") replaced it at 81e45f9, and
+the layout of the route stage with 85% of its tracks, BUFx12f crossing
+drivers and super-low-threshold delay cells (run record "Routing margin,
+crossing drivers and delay cells at the top") at 679b377. Their outline,
+pins, bumps and clock tree structure are the same, but the tables of clock
+arrivals and insertion delays below were not derived again from their
 views. Every timing, power and IR figure is an estimate, for the reason
 given under Estimates below.
 
@@ -378,10 +381,10 @@ figure rests on that view, and is an estimate. The power adds 3 mW for
 each macro, its power at the full read rate.
 
 The views also describe a layout that does not yet meet its targets. In its
-whole ``signoff run`` (run record "Incremental routing in the top's ECO
-stages") the current layout misses setup by 25.1 ps at SS in ``func``, hold
-by 13.7 ps at SS, 16.1 ps at typical and 21.5 ps at FF, and the slew limit
-on 393 pins at SS. It has 38 routing rule findings and two supply shorts in
-LVS, all at lane 4's west edge beside the gap between lanes 3 and 4. The
+whole ``signoff run`` (run record "Routing margin, crossing drivers and
+delay cells at the top") the current layout misses setup by 22.8 ps at SS
+in ``func``, on the core reset's path to lane 7's tap register, and the slew
+limit on 306 pins at SS; hold passes at every corner. It has 12 routing rule
+findings and four shorts in LVS, all at the gap between lanes 3 and 4. The
 DRC deck found no marker on the 347 windows that it drew. Its models carry
 those delays as they are.

@@ -5,30 +5,31 @@ Release 1.0 holds both levels of the engine, the hardened lane ``ibc_lane``
 and the top ``ibc_search``, in two revisions: the base revision for the
 first test chip, and the ECO revision for the second, which adds the lane's
 flip rate and the top's current-CTU rejection. The lane's figures come from
-the scripts of commit accc92a and the top's from those of commits 81e45f9
-(base) and b56113c (ECO revision),
-each from the runs named beside them. Every
-timing, power and IR figure rests on the macro's typical-only Liberty view
-and is an estimate.
+the scripts of commit accc92a, the top base's from those of commit 679b377,
+and the top ECO revision's from those of b56113c on the former base layout
+of 81e45f9, each from the runs named beside them. Every timing, power and
+IR figure rests on the macro's typical-only Liberty view and is an
+estimate.
 
 Status
 ------
 
 The lane is signed off in both revisions. The top is not signed off in
-either revision, and its misses stand in ``signoff/pending``. Both top
-revisions share one cause: global route overflows in the south band beside
-the centre gap, so crossings between the bands are routed into lane 4's
-edge, and the same crossings carry the slew misses. Timing, port skew and
-the top's share of the routing are listed with their figures below.
+either revision, and its misses stand in ``signoff/pending``. On the base
+every hold check passes; it misses setup by 22.8 ps at SS on the core
+reset's path to lane 7's tap register, and at the centre gap global route
+still overflows, so crossings between the bands take the gap on M2 and M3
+(306 pins over the slew limit) and 12 routing findings with 4 LVS shorts
+remain there. The top's ECO revision is being built again on this base;
+the figures below are those of its stage on the former base.
 
 ``make signoff`` has not been run through from a clean checkout. A clean
-clone built the lane, the lane's ECO revision and the top through detailed
-routing with the project's make targets, with the build folder's results,
-and was stopped in the top's timing ECO to free the machine. The top's
-layouts of both revisions were built by ``make search-final`` and ``make
-search-eco`` in the build folder, from the route stage's database there,
-and the sign-off runs, the project's checks and the hand-off views ran from
-make in that folder.
+clone built the lane, the lane's ECO revision and the top through its first
+timing ECO round with the project's make targets, with the build folder's
+results, and was stopped to free the machine. The top's layouts were built
+by ``make search-final`` and ``make search-eco`` in a build folder, from
+stages of their own scripts, and the sign-off runs, the project's checks and
+the hand-off views ran from make in that folder.
 
 Base revision
 -------------
@@ -38,18 +39,18 @@ level                        result                                           ru
 ============================ ================================================ ======================================
 ``ibc_lane``                 SIGNOFF PASS: setup +19.5 ps, hold +5.1 ps at    whole ``signoff run``, run record
                              FF, utilization 46.1%, 63.4 mW                   "Lane to GDS, second pass"
-``ibc_search``               SIGNOFF FAIL: setup -25.1 ps at SS, hold         whole ``signoff run`` of the layout
-                             -13.7 ps at SS and -21.5 ps at FF, slew on 393   after the two rounds of timing ECO,
-                             pins, 38 routing findings, 2 LVS shorts; bench,  run record "Incremental routing in
-                             coverage, mutants, equivalence, outputs, port    the top's ECO stages"
-                             skew, IR and DRC (347 windows) pass
+``ibc_search``               SIGNOFF OPEN: setup -22.8 ps at SS (26           whole ``signoff run`` of the layout
+                             endpoints), hold +1.5 ps at SS and +4.8 ps at    of the scripts of 679b377, run
+                             FF, slew on 306 pins, 12 routing findings, 4     record "Routing margin, crossing
+                             LVS shorts; bench, coverage, mutants,            drivers and delay cells at the
+                             equivalence, outputs, port skew, IR and DRC      top"
+                             (347 windows) pass
 ============================ ================================================ ======================================
 
 The top's own checks on the same layout: ``make top-floorplan`` (6.00:1,
-170,240 um2), ``make vt-mix`` and ``make ir-sum`` (1.499% and 1.577%)
-pass, ``make flat-timing`` misses (setup -50.1 ps, hold -67.9 ps at SS) and
-``make port-clock`` misses at lanes 6 and 7. Scan shift through the eight
-chains passes (14,289 shifts each, no mismatch).
+170,240 um2), ``make vt-mix`` (6.1% SLVT), ``make port-clock`` and ``make
+ir-sum`` (1.500% and 1.577%) pass, and ``make flat-timing`` misses only the
+setup path above (-22.8 ps at SS).
 
 ECO revision
 ------------

@@ -29,19 +29,19 @@ ibc_lane_eco,timed_endpoints,17316
 ibc_lane_eco,wire_length_um,167267
 ibc_search,bench_cycles_per_block,39
 ibc_search,bench_first_cost_cycles,25
-ibc_search,cell_area_um2,5804.23
+ibc_search,cell_area_um2,6039.9
 ibc_search,core_area_um2,169695
 ibc_search,die_area_um2,170240
 ibc_search,excepted_endpoints,220
 ibc_search,exceptions,7
-ibc_search,hold_slack_ns,-0.021491
+ibc_search,hold_slack_ns,0.00147
 ibc_search,max_delays_ns,2.667
 ibc_search,period_ns,0.889
-ibc_search,power_mw,537.115
-ibc_search,setup_slack_ns,-0.025121
+ibc_search,power_mw,537.409
+ibc_search,setup_slack_ns,-0.022763
 ibc_search,synth_cells,24394
 ibc_search,timed_endpoints,31796
-ibc_search,wire_length_um,1.08811e+06
+ibc_search,wire_length_um,1.03353e+06
 ibc_search_eco,bench_cycles_per_block,39
 ibc_search_eco,bench_first_cost_cycles,25
 ibc_search_eco,cell_area_um2,5817.97

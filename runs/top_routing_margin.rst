@@ -160,6 +160,8 @@ global route                      -70.6      -4.91      -28.1     70
 route stage, extracted, 2c56a4d   -130.9     -11.40     -29.6              46
 route stage, extracted            -76.1      -8.47      -15.2              31
 first timing ECO round            -19.8      -0.12      +1.1      0        9
+second timing ECO round, 2c56a4d  -26.6      \-         \-        0        30
+second timing ECO round           -22.8      -0.03      +1.5      0        12
 ================================= ========== ========== ========= ======== =======
 
 The tree's hold repair put in 571 super-low-threshold delay cells and met
@@ -185,3 +187,52 @@ x = 550 to 565 um that global route still took through the centre gap, on
 M2 and M3: ``net13386`` (``place13387``, BUFx12f, to ``wire25394``) has
 185.7 um of M3 and 109.8 um of M2 and no M7, for a crossing of 135 um, and
 1.065 ns of slew at its load.
+
+The second round added 24 cells, moved 3 and resized 11, found no net
+inside a lane, and left 12 markers, again all at the centre gap.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/ibc_search.toml --record`` of the final
+layout (scripts of 679b377, 7 jobs, 43 minutes) gave::
+
+    SIGNOFF OPEN ibc_search (not signed off): 25 passed; open: routing, lvs,
+    slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ =================================== ===================================
+item                             2c56a4d                             679b377
+================================ =================================== ===================================
+setup at SS (func)               -25.1 ps, 8 endpoints               -22.8 ps, 26 endpoints
+hold at SS / TT / FF             -13.7 / -16.1 / -21.5 ps            +1.5 / +9.7 / +4.8 ps
+port skew                        passes                              25.8 ps, passes
+slew over 320 ps at SS           393 pins                            306 pins
+routing rule findings            38                                  12
+LVS shorts                       2                                   4
+DRC deck, 347 windows            no marker                           no marker
+IR drop, top                     1.076% (VDD), 1.160% (VSS)          1.076% (VDD), 1.161% (VSS)
+power                            537.1 mW                            537.4 mW
+``make port-clock``              misses lanes 6 and 7                passes
+``make flat-timing``             setup -50.1 ps, hold -67.9 ps       setup -22.8 ps, hold passes
+``make scan-shift-top``          8 chains, 14,289 shifts, passes     8 chains, 14,289 shifts, passes
+================================ =================================== ===================================
+
+Every hold check now passes, so the super-low-threshold delay cells gave
+the port paths the window that the regular ones could not. The remaining
+setup miss is the synchronous core reset, gated into the broadcast's
+setup-valid bit at the centre and carried along the north band to lane 7's
+tap register in one cycle::
+
+    u_core_reset.rst_n$_DFF_P_/QN      1.0791
+    _26042_/Y (NOR2x1_ASAP7_75t_R)     1.2706
+    ... eight repeaters along the band
+    u_broadcast.g_tap[7].tap_setup_valid$_DFF_P_/D   1.7779   -22.8 ps
+
+The routing findings and LVS shorts lie at the centre gap, where global
+route still overflows: ``net13558`` turns on M4 to M6 into lane 3's east
+edge at y = 58.8 um and touches its supply, and four nets short on M2 and
+M3 in the south band's top row at lane 4's south-west corner. The slew
+misses are the crossings that global route still takes down the gap on M2
+and M3. Those three misses are listed in ``signoff/pending`` with these
+figures; a third attempt at the centre gap's congestion is the next work
+there.

@@ -15,53 +15,42 @@ compare, output buffers and AXI4-Lite registers).
 ![routed top](runs/top_route.png)
 
 *The routed 6:1 top after its two rounds of timing ECO (run record
-"Incremental routing in the top's ECO stages"): the eight lanes in one row,
-the north band with the broadcast trunk, the tap registers and the fenced
-candidate unit, broadcast and prediction output, the south band with the
-return chains, the prediction rows and the write port, and the crossings on
-M7 over lanes 3 and 4. The router left 30 markers at lane 4's west edge, so
-it is not signed off.*
+"Routing margin, crossing drivers and delay cells at the top"): the eight
+lanes in one row, the north band with the broadcast trunk, the tap
+registers and the fenced candidate unit, broadcast and prediction output,
+the south band with the return chains, the prediction rows and the write
+port, and the crossings over lanes 3 and 4 and down the centre gap. The
+router left 12 markers at the centre gap, so it is not signed off.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
 "Lane to GDS, second pass"). The top is a 6:1 strip of 1010.448 x
-168.48 um with a clock tree designed from the floorplan. Its north band now
-keeps 0.3 um of clearance from the lanes, each south clock group has a
-crossing buffer of its own, and global route weighs wire resistance, which
-took the routed top's setup from -363.3 to -130.9 ps and its hold at FF from
--150.5 to -25.1 ps, brought the port skew within its window (32.0 ps), and
-left 46 router markers (114 before). A timing ECO stage then repairs the
-routed top on its extracted parasitics in two rounds, and routes globally
-only the nets that each round changed, with every other net on its guide
-from the route stage: sign-off setup is -25.1 ps at SS (8 endpoints), hold
--13.7 ps at SS and -21.5 ps at FF, the outputs and the port skew pass, and
-the router leaves 30 markers and 38 rule findings, all at lane 4's west
-edge beside the centre gap, where six crossing nets run into the lane's
-outline (run record "Incremental routing in the top's ECO stages"). The ECO revision's lane is built on the
-routed base lane with 0.43% of its instances added or moved, proves
+168.48 um with a clock tree designed from the floorplan, bands that keep
+0.3 um from the lanes, and a timing ECO stage that repairs the routed top
+on its extracted parasitics in two rounds and routes globally only the nets
+that each round changed. Its route stage keeps 85% of the tracks on M2 to
+M6 for global route, drives every crossing between the bands with a
+BUFx12f, and repairs hold with super-low-threshold delay cells only, and the
+timing ECO balances the lanes' clock pins and routes again every net whose
+guides run into a lane (design review R23, run record "Routing margin,
+crossing drivers and delay cells at the top"). The whole `signoff run` of
+that layout gives SIGNOFF OPEN (not signed off, every miss a row of
+`signoff/pending`): hold passes at SS, TT and FF (-21.5 ps at FF before),
+and so do the outputs, port skew (25.8 ps), bench, coverage, mutants,
+gate-level simulation, equivalence, clocks, IR and the DRC deck on the
+windows that it drew; setup misses by 22.8 ps at SS on 26 endpoints, the
+synchronous core reset into the tap registers of lane 7, 306 pins are over
+the slew limit (393 before), and 12 routing findings (38 before) with 4 LVS
+shorts remain, all at the centre gap. `make port-clock`, `make
+top-floorplan`, `make vt-mix` and `make ir-sum` pass on it, and `make
+flat-timing` misses only that setup path. The ECO revision's lane is built
+on the routed base lane with 0.43% of its instances added or moved, proves
 equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
-PASS (run record "Lane flip-rate ECO"). The whole `signoff run` of the 6:1
-top gives SIGNOFF FAIL: bench, coverage, mutants, gate-level simulation,
-equivalence, clocks, IR and the DRC deck on the windows that it drew pass,
-and it misses routing, LVS, timing and slew, all listed below. The top's ECO stage (`make search-eco`) ran
-on this layout: 163 of 179,536 instances added (0.09%), equivalence to the
-patched RTL proved, and its whole `signoff run` gives SIGNOFF OPEN (not
-signed off) with the base's misses alone: routing findings at lane 4, setup -33.2 ps and hold
--15.2 ps at SS; its own registers meet hold and its port skew passes (run
-record "Incremental routing in the top's ECO stages").
+PASS (run record "Lane flip-rate ECO"). The top's ECO revision is being
+built again on the new base; its figures in the table below are those of
+its stage on the former base (run record "Incremental routing in the top's
+ECO stages"), which gave SIGNOFF OPEN with the former base's misses.
 Open items stand in `signoff/pending`.
-
-**Route stage and timing ECO changed since these figures.** Global route now
-keeps 85% of the tracks on M2 to M6, every crossing between the bands is
-driven by a BUFx12f, hold repair takes the super-low-threshold delay cells
-only, and the timing ECO balances the lanes' clock pins on the extracted
-clock and routes again every net whose guides run into a lane (design
-review R23, run record "Routing margin, crossing drivers and delay cells
-at the top"). On the flow's own figures the route stage leaves 31 router
-markers (46 before) and the first timing ECO round 9 (30), with setup
--19.8 ps at SS and hold met. The sign-off figures above and in the table
-are those of the layout before the change, until its own whole `signoff
-run` is recorded here.
 
 **Release 1.0** is marked on these results. Its release notes
 ("Azulejo-IBC release 1.0") give both revisions at both levels with their
@@ -82,12 +71,12 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -25.1 ps, 8 of 15,560 endpoints, worst `pred_ready` into its register; outputs pass (whole `signoff run`); **missed** | "Incremental routing in the top's ECO stages", layout after the two rounds of timing ECO |
-| hold at SS and FF, top | -13.7 ps (SS), -16.1 ps (TT), -21.5 ps (FF), worst `orig_valid` into `u_broadcast.centre_address[1]` at SS and TT and the write port's `recon_data[130]` into its register at FF; **missed** | same |
-| flat timing across the hierarchy | setup -50.1 ps, hold -67.9 ps (SS) and -62.8 ps (FF) in the functional mode, -6.4 ps (SS) and -14.1 ps (FF) in scan shift; no path inside a lane fails; **missed** | `make flat-timing`, same layout, "Incremental routing in the top's ECO stages" |
-| skew at the lane ports, 44.45 ps window | sign-off port skew passes; `make port-clock`: lanes 0 to 5 pass, the return registers 59.1 and 62.7 ps after lanes 6 and 7 at SS, the lanes' clock pins spread over 61.2 ps; **missed** | `make port-clock` and `signoff run`, same layout |
+| core period 889 ps, setup at SS, top | -22.8 ps, 26 of 15,560 endpoints, worst the core reset into lane 7's tap register; outputs pass (whole `signoff run`); **missed** | "Routing margin, crossing drivers and delay cells at the top", layout of the scripts of 679b377 |
+| hold at SS and FF, top | +1.5 ps (SS), +9.7 ps (TT), +4.8 ps (FF) in both modes (whole `signoff run`) | same |
+| flat timing across the hierarchy | setup -22.8 ps at SS in the functional mode (6 endpoints, the same path); hold passes at SS and FF in both modes; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
+| skew at the lane ports, 44.45 ps window | sign-off port skew 25.8 ps; `make port-clock` passes at SS and FF (lane clock pins within 25.3 ps at SS) | `make port-clock` and `signoff run`, same layout |
 | clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | 158 after the tree; routed with 46 router markers; the timing ECO's incremental routes overflow by 24 and 0 and leave 30 markers; **missed** | "Top crossings and the south clock" (variant Z3), "Incremental routing in the top's ECO stages" |
+| top global route without overflow, 6:1 strip | 70 after the tree; routed with 31 router markers; the timing ECO's incremental routes have no overflow and leave 9 and 12 markers, all at the centre gap; **missed** | "Routing margin, crossing drivers and delay cells at the top" |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
@@ -98,14 +87,14 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
-| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan` on the layout after the two rounds of timing ECO, "Incremental routing in the top's ECO stages" |
+| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan`, same layout |
 | top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
-| SLVT at most 28% per level | lane 6.7%, top 6.7% (both routed) | `make vt-mix` on the layout after the two rounds of timing ECO |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.499%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, "Incremental routing in the top's ECO stages" |
+| SLVT at most 28% per level | lane 6.7%, top 6.1% (both routed) | `make vt-mix`, same layout |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top after its two rounds of timing ECO (and before and after the former timing ECO) | `make scan-shift-top`, "Incremental routing in the top's ECO stages" |
+| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of 679b377 | `make scan-shift-top`, "Routing margin, crossing drivers and delay cells at the top" |
 | scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the current ECO layout | `make scan-shift-search-eco`, "Incremental routing in the top's ECO stages" |
-| DRC and LVS, top | 38 rule findings, all at lane 4's west edge (26 shorts on M6); LVS: 2 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run` of the layout after the two rounds of timing ECO, "Incremental routing in the top's ECO stages" |
+| DRC and LVS, top | 12 rule findings, all at the centre gap (38 before); LVS: 4 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run`, same layout |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
