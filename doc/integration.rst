@@ -365,9 +365,10 @@ views into ``build/handoff/ibc_search_eco`` with the same files as above.
 The top's ECO stage routes globally only the nets that its patch and
 repair change, and the detailed router then takes every net again from its
 guide, so the ECO revision's timing differs a little from the base's. Its
-whole ``signoff run`` (run record "Incremental routing in the top's ECO
-stages", second ECO run) gives setup -33.2 ps at SS and hold -15.2 ps at SS
-and -21.5 ps at FF, on the base's paths, and its port skew passes. The scan ports, clocks, resets and
+whole ``signoff run`` (run record "Routing margin, crossing drivers and
+delay cells at the top") gives setup -38.9 ps at SS, worst on the new CTRL
+bit's crossing from the register file to the candidate unit, and hold
+-4.6 ps at SS on three register-file reads, and its port skew passes. The scan ports, clocks, resets and
 constraints are unchanged.
 
 Estimates

@@ -5,9 +5,8 @@ Release 1.0 holds both levels of the engine, the hardened lane ``ibc_lane``
 and the top ``ibc_search``, in two revisions: the base revision for the
 first test chip, and the ECO revision for the second, which adds the lane's
 flip rate and the top's current-CTU rejection. The lane's figures come from
-the scripts of commit accc92a, the top base's from those of commit 679b377,
-and the top ECO revision's from those of b56113c on the former base layout
-of 81e45f9, each from the runs named beside them. Every timing, power and
+the scripts of commit accc92a and the top's, in both revisions, from those
+of commit 679b377, each from the runs named beside them. Every timing, power and
 IR figure rests on the macro's typical-only Liberty view and is an
 estimate.
 
@@ -20,8 +19,8 @@ every hold check passes; it misses setup by 22.8 ps at SS on the core
 reset's path to lane 7's tap register, and at the centre gap global route
 still overflows, so crossings between the bands take the gap on M2 and M3
 (306 pins over the slew limit) and 12 routing findings with 4 LVS shorts
-remain there. The top's ECO revision is being built again on this base;
-the figures below are those of its stage on the former base.
+remain there. The top's ECO revision, built on this base, carries the same
+centre-gap misses and misses setup on its own new register's crossing.
 
 ``make signoff`` has not been run through from a clean checkout. A clean
 clone built the lane, the lane's ECO revision and the top through its first
@@ -61,11 +60,12 @@ level                        result                                           ru
 ``ibc_lane`` (flip rate)     SIGNOFF PASS: 324 of 75,376 instances added or   whole ``signoff run``, run record
                              moved (0.43%), final cost stage +91.9 ps,        "Lane flip-rate ECO"
                              setup +25.3 ps, hold +5.7 ps at FF
-``ibc_search`` (CTU check)   SIGNOFF OPEN: 163 of 179,536 instances added     whole ``signoff run`` of the second
-                             (0.09%), equivalence, frozen items, port skew    ECO run, run record "Incremental
-                             and DRC pass, setup -33.2 ps, hold -15.2 ps at   routing in the top's ECO stages"
-                             SS and -21.5 ps at FF on the base's paths, 38 
-                             routing findings, 2 LVS shorts
+``ibc_search`` (CTU check)   SIGNOFF OPEN: 184 of 181,072 instances           whole ``signoff run`` on the base of
+                             added (0.10%), equivalence, frozen items, port   the scripts of 679b377, run record
+                             skew and DRC pass, setup -38.9 ps at SS on the   "Routing margin, crossing drivers
+                             new CTRL bit's crossing, hold -4.6 ps at SS on   and delay cells at the top"
+                             three register-file reads, slew on 316 pins,
+                             11 routing findings, 1 LVS short
 ============================ ================================================ ======================================
 
 Each ECO revision was built by its own scripted stage on the routed base
@@ -89,14 +89,22 @@ Known weaknesses
 
 - The top's congestion beside the centre gap is not solved. Keep-outs of M3
   and M5 in the gaps and a taller south band were tried and dropped (run
-  record "Top crossings and the south clock").
+  record "Top crossings and the south clock"), and so was closing the gaps
+  below M7, which blocks the lanes' scan links; 85% of the tracks for global
+  route and BUFx12f crossing drivers reduced the misses there (run record
+  "Routing margin, crossing drivers and delay cells at the top").
+- The base misses setup by 22.8 ps on the synchronous core reset's path
+  along the north band to lane 7's tap register, and the ECO revision by
+  38.9 ps on its new CTRL bit's crossing to the candidate unit.
 - The top's ECO stages route globally only the nets that they change, but
   the detailed router takes every net again from its guide.
-- The top's ECO stage does not repair hold on the record flags, whose
-  setup is tight; on this layout they meet it.
+- The top's ECO stage repairs hold only on the registers that its patch
+  changes, and three register-file reads that pass on the base miss hold by
+  4.6 ps at SS on the ECO revision.
 - The SPEF of every corner comes from the kit's one set of extraction
   rules, and the macro has only a typical view.
 - The sign-off feed points in ``signoff/ibc_search.bumps.toml`` were written
   for the first 6:1 outline and stand up to 0.25 um south of the bumps of
   the current layout.
-- CI takes about 21 to 25 minutes, above the 20 aimed at.
+- The parsing of the lane's insertion delay is written twice, in the tree
+  stage and in the timing ECO.

@@ -44,16 +44,16 @@ ibc_search,timed_endpoints,31796
 ibc_search,wire_length_um,1.03353e+06
 ibc_search_eco,bench_cycles_per_block,39
 ibc_search_eco,bench_first_cost_cycles,25
-ibc_search_eco,cell_area_um2,5817.97
+ibc_search_eco,cell_area_um2,6054.96
 ibc_search_eco,core_area_um2,169695
 ibc_search_eco,die_area_um2,170240
 ibc_search_eco,excepted_endpoints,224
 ibc_search_eco,exceptions,7
-ibc_search_eco,hold_slack_ns,-0.021499
+ibc_search_eco,hold_slack_ns,-0.004646
 ibc_search_eco,max_delays_ns,2.667
 ibc_search_eco,period_ns,0.889
-ibc_search_eco,power_mw,537.826
-ibc_search_eco,setup_slack_ns,-0.033161
+ibc_search_eco,power_mw,538.113
+ibc_search_eco,setup_slack_ns,-0.038945
 ibc_search_eco,synth_cells,24296
 ibc_search_eco,timed_endpoints,31812
-ibc_search_eco,wire_length_um,1.08939e+06
+ibc_search_eco,wire_length_um,1.03478e+06

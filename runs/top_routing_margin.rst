@@ -236,3 +236,28 @@ misses are the crossings that global route still takes down the gap on M2
 and M3. Those three misses are listed in ``signoff/pending`` with these
 figures; a third attempt at the centre gap's congestion is the next work
 there.
+
+ECO revision on the new base
+----------------------------
+
+``make search-eco ECO_SEARCH_THREADS=8`` applied the current-CTU patch to
+the new base's routed database: 184 of 181,072 instances added (0.10%),
+none moved, 14 removed, with the lanes, pins, clock tree cells and supply
+shapes unchanged. The stage's repair left the patch registers at -23.0 ps
+of setup on its estimate, and its detailed route 11 markers. Its whole
+``signoff run signoff/ibc_search_eco.toml --record`` gave::
+
+    SIGNOFF OPEN ibc_search_eco (not signed off): 26 passed; open: routing, lvs,
+    slack, electrical; not applicable: antenna, rebuilt, faults, record
+
+Equivalence to the patched RTL, the frozen items, bench, coverage, port skew
+and the DRC deck pass. Setup misses by 38.9 ps at SS on 95 endpoints, worst
+the new CTRL bit's register ``u_registers.exclude_current`` on ``axi_clk``
+into ``u_candidate.word_exclude`` on ``clk``, a crossing from the register
+file at the west end to the candidate unit over lanes 2 and 3. Hold misses
+by 4.6 ps at SS on three register-file counter reads into ``s_axi_rdata``,
+which the stage does not repair since its hold repair takes only the
+registers that the patch changes. Slew (316 pins), the routing findings (11)
+and the LVS short (``VDD`` to ``net13558``) are the base's, at the centre
+gap. ``make scan-shift-search-eco`` passes: 8 chains of 4,597 to 4,788
+flops, 14,388 shifts each, no mismatch.

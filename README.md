@@ -46,10 +46,15 @@ top-floorplan`, `make vt-mix` and `make ir-sum` pass on it, and `make
 flat-timing` misses only that setup path. The ECO revision's lane is built
 on the routed base lane with 0.43% of its instances added or moved, proves
 equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
-PASS (run record "Lane flip-rate ECO"). The top's ECO revision is being
-built again on the new base; its figures in the table below are those of
-its stage on the former base (run record "Incremental routing in the top's
-ECO stages"), which gave SIGNOFF OPEN with the former base's misses.
+PASS (run record "Lane flip-rate ECO"). The top's ECO stage
+(`make search-eco`) on this base added 184 of 181,072 instances (0.10%),
+proves equivalent to the patched RTL and holds the frozen items, and its
+whole `signoff run` gives SIGNOFF OPEN
+(not signed off, every miss a pending row): setup misses by 38.9 ps at SS on
+the new CTRL bit's crossing from the register file to the candidate unit,
+hold by 4.6 ps at SS on three register-file reads, and the base's slew and
+centre-gap routing misses remain (run record "Routing margin, crossing
+drivers and delay cells at the top").
 Open items stand in `signoff/pending`.
 
 **Release 1.0** is marked on these results. Its release notes
@@ -80,8 +85,8 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 163 of 179,536 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record`, "Incremental routing in the top's ECO stages" |
-| top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup -33.2 ps at SS, hold -15.2 ps (SS), -17.8 ps (TT) and -21.5 ps (FF) on the base's input paths, slew 406 pins, 2 LVS shorts, 38 routing findings at lane 4's west edge; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck (347 windows) pass; **missed** | whole `signoff run signoff/ibc_search_eco.toml --record` of the layout of `make search-eco` at b56113c, "Incremental routing in the top's ECO stages" |
+| top ECO: at most 2% of instances added or moved | 184 of 181,072 (0.10%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record` on the base of 679b377's scripts, "Routing margin, crossing drivers and delay cells at the top" |
+| top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup -38.9 ps at SS (95 endpoints, worst the new CTRL bit from the register file into the candidate unit), hold -4.6 ps at SS (3 endpoints, register-file reads), slew 316 pins, 11 routing findings and 1 LVS short at the centre gap; bench (16 runs), coverage, equivalence, frozen, port skew, IR and the DRC deck (347 windows) pass; **missed** | same |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
@@ -93,7 +98,7 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of 679b377 | `make scan-shift-top`, "Routing margin, crossing drivers and delay cells at the top" |
-| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the current ECO layout | `make scan-shift-search-eco`, "Incremental routing in the top's ECO stages" |
+| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO layout of the new base | `make scan-shift-search-eco`, "Routing margin, crossing drivers and delay cells at the top" |
 | DRC and LVS, top | 12 rule findings, all at the centre gap (38 before); LVS: 4 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run`, same layout |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
