@@ -147,7 +147,7 @@ $(ECO_LANE_VIEWS_STAMP): | $(ECO_LANE_STAMP)
 
 # the top's synthesis of the patched RTL, with the top flow's settings and the ECO lane's views
 ECO_SEARCH_SYNTH := $(ECO_BUILD)/ibc_search
-ECO_SEARCH_THREADS ?= 4
+ECO_SEARCH_THREADS ?= 8
 
 .PHONY: search-eco-synth
 

@@ -1,5 +1,6 @@
 # ibc_search: synthesis by ORFS, then the top's own OpenROAD stages
-# Each stage depends on a checksum of its inputs, rewritten only when that content changes.
+# Each stage depends on a checksum of its inputs, rewritten only when that content changes. Two makes
+# of the whole sign-off can check the same sums side by side, so each writes a file of its own first.
 
 SEARCH_BUILD := build/ibc_search
 SEARCH_LANE_VIEWS ?= build/ibc_lane/views
@@ -46,8 +47,8 @@ search-groute: $(SEARCH_BUILD)/reports/congestion.rpt
 
 $(SEARCH_BUILD)/stamps/%.sum: search-always
 	@mkdir -p $(@D)
-	@{ echo '$(SEARCH_SETTINGS_$*)'; sha256sum $(SEARCH_INPUTS_$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(SEARCH_SETTINGS_$*)'; sha256sum $(SEARCH_INPUTS_$*); } | sha256sum > $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SEARCH_BUILD)/stamps/floorplan.sum: $(SEARCH_BUILD)/1_synth.v
 $(SEARCH_BUILD)/stamps/pdn.sum: $(SEARCH_BUILD)/2_floorplan.odb

@@ -29,17 +29,27 @@ early-ibc_search: $(EARLY_SEARCH_NETLIST)
 
 # whole sign-off: both levels to GDS, signoff run at each, then the project's own checks
 # Every item runs, whatever failed before it, and the target fails if any item failed. Only
-# SIGNOFF PASS counts as a pass of a level.
+# SIGNOFF PASS counts as a pass of a level. The items run in four phases, each waiting for the one
+# before. Inside a phase the groups separated by "--" run side by side, so a group never builds a
+# stage that another group of its phase reads.
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_ITEMS := lane-views signoff-ibc_lane search-final signoff-ibc_search \
-  scan-shift-lane scan-shift-top fourstate flat-timing port-clock lane-utilisation-check top-floorplan vt-mix ir-sum \
-  checks-bad lane-eco signoff-ibc_lane_eco scan-shift-lane-eco function-ibc_search_eco \
-  search-eco search-eco-frozen-bad search-eco-count-bad signoff-ibc_search_eco scan-shift-search-eco handoff
+SIGNOFF_PHASE_1 := lane-views
+SIGNOFF_PHASE_2 := search-final \
+  -- signoff-ibc_lane scan-shift-lane lane-utilisation-check fourstate lane-eco signoff-ibc_lane_eco \
+  scan-shift-lane-eco function-ibc_search_eco search-eco-synth
+SIGNOFF_PHASE_3 := signoff-ibc_search ir-sum \
+  -- scan-shift-top flat-timing port-clock top-floorplan vt-mix checks-bad \
+  -- eco-search-stage search-eco-frozen-bad search-eco-count-bad
+SIGNOFF_PHASE_4 := signoff-ibc_search_eco -- scan-shift-search-eco -- handoff
 
 .PHONY: signoff signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco signoff-ibc_search_eco
 
 signoff:
-	STEP_LOGS=$(SIGNOFF_LOGS) STEP_TAIL=0 scripts/ci.sh $(SIGNOFF_ITEMS)
+	status=0; \
+	for phase in "$(SIGNOFF_PHASE_1)" "$(SIGNOFF_PHASE_2)" "$(SIGNOFF_PHASE_3)" "$(SIGNOFF_PHASE_4)"; do \
+	  STEP_LOGS=$(SIGNOFF_LOGS) STEP_TAIL=0 scripts/ci.sh $$phase || status=1; \
+	done; \
+	exit $$status
 
 signoff-ibc_lane: lane-views
 signoff-ibc_search: search-final
