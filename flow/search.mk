@@ -47,8 +47,8 @@ search-groute: $(SEARCH_BUILD)/reports/congestion.rpt
 
 $(SEARCH_BUILD)/stamps/%.sum: search-always
 	@mkdir -p $(@D)
-	@{ echo '$(SEARCH_SETTINGS_$*)'; sha256sum $(SEARCH_INPUTS_$*); } | sha256sum > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@new=$@.$$$$; { echo '$(SEARCH_SETTINGS_$*)'; sha256sum $(SEARCH_INPUTS_$*); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SEARCH_BUILD)/stamps/floorplan.sum: $(SEARCH_BUILD)/1_synth.v
 $(SEARCH_BUILD)/stamps/pdn.sum: $(SEARCH_BUILD)/2_floorplan.odb
