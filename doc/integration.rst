@@ -11,19 +11,13 @@ behaviour are specified in the Azulejo-IBC interface document, and the
 floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 
 Unless a table names another run, figures come from the current layout, the
-routed 6:1 top after its timing ECO (run record "Top crossings and the south
-clock", with its ``signoff run`` of the layout, timing, LVS, equivalence,
-structure and crossings groups), and from the hand-off views that ``make
-handoff-ibc_search`` wrote from its final database at 826cc3e. The layout
-after two rounds of timing ECO with an incremental global route (run record
-"Incremental routing in the top's ECO stages") replaced it at 81e45f9, and
-the layout of the route stage with 85% of its tracks, BUFx12f crossing
-drivers and super-low-threshold delay cells (run record "Routing margin,
-crossing drivers and delay cells at the top") at 679b377. Their outline,
-pins, bumps and clock tree structure are the same, but the tables of clock
-arrivals and insertion delays below were not derived again from their
-views. Every timing, power and IR figure is an estimate, for the reason
-given under Estimates below.
+routed 6:1 top of the route stage with 85% of its tracks, BUFx12f crossing
+drivers and super-low-threshold delay cells, after its two rounds of timing
+ECO (run record "Routing margin, crossing drivers and delay cells at the
+top"), from its whole ``signoff run`` at 534b4ce, and from the hand-off
+views that ``make handoff`` wrote from its final database at 534b4ce. Every
+timing, power and IR figure is an estimate, for the reason given under
+Estimates below.
 
 Outline
 -------
@@ -127,19 +121,18 @@ the lane's own tree, which the lane's row gives (checked at the slow corner).
 ======== ========= ================= ================= =================
 level    clock     slow (ps)         typical (ps)      fast (ps)
 ======== ========= ================= ================= =================
-top      clk       647.8 to 979.3    517.3 to 773.4    440.1 to 651.4
-top      axi_clk   947.9 to 966.3    701.3 to 714.7    553.5 to 563.6
+top      clk       641.5 to 933.3    511.2 to 734.5    433.9 to 623.2
+top      axi_clk   948.9 to 966.4    701.9 to 714.5    553.8 to 563.3
 lane     clk       204.6 to 252.4    153.9 to 191.1    124.5 to 156.1
 ======== ========= ================= ================= =================
 
-Timed at the slow corner with the database, constraints and parasitics that
-the model was written from, the earliest ``clk`` sink is the clock pin of
-lane 7 and the latest are the compare's result registers. The lanes' own
-registers lie inside that range. The same layout meets its port skew at
-``clk`` (39.0 ps against 44.45 ps in its ``signoff run``), but ``make
-port-clock`` still finds the return registers 51.7 and 53.2 ps after lanes 6
-and 7 at SS (run record "Top crossings and the south clock"), so these
-insertion delays are expected to change with the next layout.
+Timed at the slow corner with the database, constraints and parasitics of
+the whole ``signoff run`` at 534b4ce, the earliest ``clk`` sink is the clock
+pin of lane 7 and the latest are the compare's result registers. The lanes'
+own registers lie inside that range. The same run meets its port skew at
+``clk`` (25.8 ps against 44.45 ps), and ``make port-clock`` on it finds every
+lane's tap and return registers within the window at SS and FF, with the
+lanes' clock pins 706.8 to 732.1 ps after the ``clk`` pin at SS.
 
 Resets
 ------
@@ -185,18 +178,17 @@ chain     top's flip-flops  lanes' flip-flops length           inverting
 The lengths and inversions were traced by the scan shift check on the final
 database that the hand-off views were written from, and its simulation
 passed on it (8 chains, 14,289 shifts each, 0 mismatches, ``make
-scan-shift-top`` in run record "Top crossings and the south clock"). In
-functional mode ``scan_en`` must be held low.
+scan-shift-top`` in run record "Routing margin, crossing drivers and delay
+cells at the top"). In functional mode ``scan_en`` must be held low.
 
 A change of ``scan_en`` is slow to spread through the block. Its net is
-buffered as one chain along the strip, 68 buffers in series from the port to
-lane 7 with some 40 loads on each, and it reaches lane 7's pin as late as
-8.7 ns after the port at SS with the constraints' derate. No mode times a
-change of ``scan_en``, since each holds it constant, so sign-off does not
-judge this path. The hand-off models give ``scan_en`` a setup time to
-``clk`` of 8.9 ns at slow, 6.9 ns at typical and 6.0 ns at fast, and the
-tester must leave at least that much between a change of ``scan_en`` and
-the next rising edge of ``clk``.
+buffered as one chain along the strip, with some 40 loads on each buffer,
+and it reaches lane 7's pin several nanoseconds after the port. No mode
+times a change of ``scan_en``, since each holds it constant, so sign-off
+does not judge this path. The hand-off models of 534b4ce give ``scan_en`` a
+setup time to ``clk`` of 9.0 ns at slow, 7.1 ns at typical and 6.1 ns at
+fast, and the tester must leave at least that much between a change of
+``scan_en`` and the next rising edge of ``clk``.
 
 Power
 -----
@@ -233,7 +225,7 @@ inside a lane and 2.5% from the bumps to the lanes' pins and the top's
 cells, since the drops of the two levels add (Azulejo-IBC design plan,
 section Power). The figures below are the levels' own ``signoff run``
 results, added by ``make ir-sum``. The top's drop is taken at the block's
-power of 537.1 mW, which counts each lane at its own run's 63.4 mW.
+power of 537.4 mW, which counts each lane at its own run's 63.3 mW.
 
 ====== ============= ============= ============ =========
 rail   lane (0.5%)   top (2.5%)    sum (3%)     result
@@ -243,7 +235,7 @@ VSS    0.417%        1.161%        1.578%       met
 ====== ============= ============= ============ =========
 
 The lane figures come from run record "Lane to GDS, second pass", and the
-top figures from the current layout. The top's worst drop of each rail lies
+top figures from the whole ``signoff run`` of the current layout at 534b4ce. The top's worst drop of each rail lies
 at mid-height of a lane, at lane 3 for VDD and at lane 0 for VSS.
 
 The block's abstract shows its supply pins only where the mesh meets the
@@ -365,11 +357,12 @@ views into ``build/handoff/ibc_search_eco`` with the same files as above.
 The top's ECO stage routes globally only the nets that its patch and
 repair change, and the detailed router then takes every net again from its
 guide, so the ECO revision's timing differs a little from the base's. Its
-whole ``signoff run`` (run record "Routing margin, crossing drivers and
-delay cells at the top") gives setup -38.9 ps at SS, worst on the new CTRL
-bit's crossing from the register file to the candidate unit, and hold
--4.6 ps at SS on three register-file reads, and its port skew passes. The scan ports, clocks, resets and
-constraints are unchanged.
+whole ``signoff run`` (run record "Parasitics in the top's ECO stage, and
+the whole sign-off in phases") gives setup -14.8 ps at SS, worst on a record
+flag that the patch rewrites, and hold -4.3 ps at SS on counter reads into
+``s_axi_rdata``, whose ``axi_clk`` registers the new register's load clocks
+6.1 ps later than in the base, and its port skew passes. The scan ports,
+clocks, resets and constraints are unchanged.
 
 Estimates
 ---------

@@ -5,8 +5,10 @@ Release 1.0 holds both levels of the engine, the hardened lane ``ibc_lane``
 and the top ``ibc_search``, in two revisions: the base revision for the
 first test chip, and the ECO revision for the second, which adds the lane's
 flip rate and the top's current-CTU rejection. The lane's figures come from
-the scripts of commit accc92a and the top's, in both revisions, from those
-of commit 679b377, each from the runs named beside them. Every timing, power and
+the scripts of commit accc92a, the top's base from those of commit 679b377,
+and the top's ECO revision from the ECO stage of the commit that added run
+record "Parasitics in the top's ECO stage, and the whole sign-off in
+phases", each from the runs named beside them. Every timing, power and
 IR figure rests on the macro's typical-only Liberty view and is an
 estimate.
 
@@ -20,15 +22,20 @@ reset's path to lane 7's tap register, and at the centre gap global route
 still overflows, so crossings between the bands take the gap on M2 and M3
 (306 pins over the slew limit) and 12 routing findings with 4 LVS shorts
 remain there. The top's ECO revision, built on this base, carries the same
-centre-gap misses and misses setup on its own new register's crossing.
+centre-gap misses with one more short, misses setup by 14.8 ps on a record
+flag that its patch rewrites, and misses hold by 4.3 ps on counter reads
+whose ``axi_clk`` registers its new register's load clocks later.
 
-``make signoff`` has not been run through from a clean checkout. A clean
-clone built the lane, the lane's ECO revision and the top through its first
-timing ECO round with the project's make targets, with the build folder's
-results, and was stopped to free the machine. The top's layouts were built
-by ``make search-final`` and ``make search-eco`` in a build folder, from
-stages of their own scripts, and the sign-off runs, the project's checks and
-the hand-off views ran from make in that folder.
+``make signoff`` has not been run through from a clean checkout. It now
+runs its items in four phases with groups side by side, about six hours
+from the lane's views. A clean clone rebuilt the top's route stages from
+the tree with the build folder's databases byte for byte through detailed
+routing, and passed the lane's sign-off, its checks and the ECO lane's
+sign-off (run record "Parasitics in the top's ECO stage, and the whole
+sign-off in phases"). The top's layouts were built by ``make search-final``
+and ``make search-eco`` in a build folder, from stages of their own
+scripts, and the sign-off runs, the project's checks and the hand-off views
+ran from make in that folder.
 
 Base revision
 -------------
@@ -60,12 +67,12 @@ level                        result                                           ru
 ``ibc_lane`` (flip rate)     SIGNOFF PASS: 324 of 75,376 instances added or   whole ``signoff run``, run record
                              moved (0.43%), final cost stage +91.9 ps,        "Lane flip-rate ECO"
                              setup +25.3 ps, hold +5.7 ps at FF
-``ibc_search`` (CTU check)   SIGNOFF OPEN: 184 of 181,072 instances           whole ``signoff run`` on the base of
-                             added (0.10%), equivalence, frozen items, port   the scripts of 679b377, run record
-                             skew and DRC pass, setup -38.9 ps at SS on the   "Routing margin, crossing drivers
-                             new CTRL bit's crossing, hold -4.6 ps at SS on   and delay cells at the top"
-                             three register-file reads, slew on 316 pins,
-                             11 routing findings, 1 LVS short
+``ibc_search`` (CTU check)   SIGNOFF OPEN on the recorded figures: 168 of     whole ``signoff run`` on the base of
+                             181,072 instances added (0.09%), equivalence,    the scripts of 679b377, run record
+                             frozen items, port skew and DRC pass, setup      "Parasitics in the top's ECO stage,
+                             -14.8 ps at SS on a record flag, hold -4.3 ps    and the whole sign-off in phases"
+                             at SS on counter reads, slew on 314 pins, 12
+                             routing findings, 2 LVS shorts
 ============================ ================================================ ======================================
 
 Each ECO revision was built by its own scripted stage on the routed base
@@ -94,13 +101,17 @@ Known weaknesses
   route and BUFx12f crossing drivers reduced the misses there (run record
   "Routing margin, crossing drivers and delay cells at the top").
 - The base misses setup by 22.8 ps on the synchronous core reset's path
-  along the north band to lane 7's tap register, and the ECO revision by
-  38.9 ps on its new CTRL bit's crossing to the candidate unit.
+  along the north band to lane 7's tap register. The reset synchronizer's
+  output register is clocked on a leaf of the north band's second group,
+  133 ps after the tap register at SS, and its path carries a gate at the
+  centre and eight buffers along the band.
+- The ECO revision misses setup by 14.8 ps on record flags that its patch
+  rewrites, and hold by 4.3 ps on counter reads, since its new register on
+  an ``axi_clk`` leaf clocks that tree 6.1 ps later. The ECO stage times on
+  the base's parasitics and has no repair round on its own extracted
+  parasitics.
 - The top's ECO stages route globally only the nets that they change, but
   the detailed router takes every net again from its guide.
-- The top's ECO stage repairs hold only on the registers that its patch
-  changes, and three register-file reads that pass on the base miss hold by
-  4.6 ps at SS on the ECO revision.
 - The SPEF of every corner comes from the kit's one set of extraction
   rules, and the macro has only a typical view.
 - The sign-off feed points in ``signoff/ibc_search.bumps.toml`` were written

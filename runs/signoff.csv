@@ -49,11 +49,11 @@ ibc_search_eco,core_area_um2,169695
 ibc_search_eco,die_area_um2,170240
 ibc_search_eco,excepted_endpoints,224
 ibc_search_eco,exceptions,7
-ibc_search_eco,hold_slack_ns,-0.004646
+ibc_search_eco,hold_slack_ns,-0.004261
 ibc_search_eco,max_delays_ns,2.667
 ibc_search_eco,period_ns,0.889
 ibc_search_eco,power_mw,538.113
-ibc_search_eco,setup_slack_ns,-0.038945
+ibc_search_eco,setup_slack_ns,-0.014767
 ibc_search_eco,synth_cells,24296
 ibc_search_eco,timed_endpoints,31812
 ibc_search_eco,wire_length_um,1.03478e+06

@@ -327,16 +327,37 @@ set locked [lock_except movable]
 detailed_placement
 unlock $locked
 
-estimate_parasitics -placement
+# the base's extracted parasitics, and the placement estimate for the patch's own nets
+# With every net on the placement estimate the clock leaves moved against each other, the hold
+# repair saw -94.6 ps into the patch's registers, and it put 27 buffers into the new CTRL bit's
+# crossing, which then missed setup by 38.9 ps in sign-off. As in the timing ECO of the route
+# stage, the estimate is set first, so that the nets that the repair changes are estimated from
+# their pins, and the base's SPEF is read after it for every net that it holds. The SPEF still
+# names the gates and nets that the patch removed and the scan inputs that it moved, and the
+# reader's warnings about them (STA-1648, 1650, 1651) are held back while it reads.
+proc patch_parasitics {} {
+  estimate_parasitics -placement
+  foreach id {1648 1650 1651} {
+    suppress_message STA $id
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SEARCH_BASE_SPEF)
+  }
+  foreach id {1648 1650 1651} {
+    unsuppress_message STA $id
+  }
+}
+
+patch_parasitics
 report_corners patched
 patch_slack patched [patch_pins]
 
-# repair on placement parasitics
+# repair
 # Only patch cells and nets that touch them may change. The base misses timing elsewhere, and
 # repair there would move and resize far more than the 2% that an ECO may touch, so every other
-# cell and net is marked dont_touch for the repair. As in the top's route stage the repair runs on
-# placement parasitics ahead of one global route, because inside an incremental route every
-# repeater sent its nets back to the router (repair_design had not finished its first net after
+# cell and net is marked dont_touch for the repair. As in the top's route stage the repair runs
+# ahead of one global route, because inside an incremental route every repeater sent its nets
+# back to the router (repair_design had not finished its first net after
 # 10 minutes here).
 array set patch_net {}
 foreach inst $added {
@@ -355,6 +376,16 @@ foreach inst [$block getInsts] {
 foreach signal [$block getNets] {
   if {![info exists patch_net([$signal getName])]} {
     $signal setDoNotTouch 1
+  }
+}
+# A hold buffer goes in front of a data pin only when the pin's register may change, so the base's
+# registers that take the patch's nets are left free. The repair stopped with RSZ-3009 at
+# u_registers.s_axi_rdata[1] otherwise, and sign-off found three such reads 4.6 ps short of hold.
+# Their masters are scan flops, which the repair may not swap, so they keep their cell.
+foreach target $eco_targets {
+  lassign $target kind name
+  if {$kind eq "register"} {
+    [$block findInst $name] setDoNotTouch 0
   }
 }
 
@@ -473,12 +504,12 @@ if {$changed > 0.02 * $base_count} {
   error "eco: more than 2% of the instances added or moved"
 }
 
-# reports on placement parasitics, in the functional mode
+# reports on the base's parasitics and the patch's estimate, in the functional mode
 # The incremental router holds routes only for the nets that it took again, so the global-route
 # estimate has nothing for the rest. Sign-off times the routed patch on extracted parasitics.
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
+patch_parasitics
 report_corners repaired
 patch_slack repaired [patch_pins]
 report_checks -path_delay max -scenes slow -to [patch_pins] -group_path_count 5 -format end \

@@ -47,14 +47,16 @@ flat-timing` misses only that setup path. The ECO revision's lane is built
 on the routed base lane with 0.43% of its instances added or moved, proves
 equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
 PASS (run record "Lane flip-rate ECO"). The top's ECO stage
-(`make search-eco`) on this base added 184 of 181,072 instances (0.10%),
-proves equivalent to the patched RTL and holds the frozen items, and its
-whole `signoff run` gives SIGNOFF OPEN
-(not signed off, every miss a pending row): setup misses by 38.9 ps at SS on
-the new CTRL bit's crossing from the register file to the candidate unit,
-hold by 4.6 ps at SS on three register-file reads, and the base's slew and
-centre-gap routing misses remain (run record "Routing margin, crossing
-drivers and delay cells at the top").
+(`make search-eco`) on this base added 168 of 181,072 instances (0.09%),
+proves equivalent to the patched RTL and holds the frozen items. It now
+times the patch on the base's extracted parasitics, and its whole
+`signoff run` gives SIGNOFF OPEN on the recorded figures (not signed off,
+every miss a pending row): setup misses by 14.8 ps at SS on a record flag
+that the patch rewrites (38.9 ps on the new CTRL bit's crossing before),
+hold by 4.3 ps at SS on counter reads whose `axi_clk` registers the new
+register's load clocks 6.1 ps later, and the base's slew and centre-gap
+routing misses remain, with one more short there (run record "Parasitics
+in the top's ECO stage, and the whole sign-off in phases").
 Open items stand in `signoff/pending`.
 
 **Release 1.0** is marked on these results. Its release notes
@@ -85,8 +87,8 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 184 of 181,072 (0.10%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml --record` on the base of 679b377's scripts, "Routing margin, crossing drivers and delay cells at the top" |
-| top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup -38.9 ps at SS (95 endpoints, worst the new CTRL bit from the register file into the candidate unit), hold -4.6 ps at SS (3 endpoints, register-file reads), slew 316 pins, 11 routing findings and 1 LVS short at the centre gap; bench (16 runs), coverage, equivalence, frozen, port skew, IR and the DRC deck (347 windows) pass; **missed** | same |
+| top ECO: at most 2% of instances added or moved | 168 of 181,072 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on the base of 679b377's scripts, "Parasitics in the top's ECO stage, and the whole sign-off in phases" |
+| top ECO sign-off | SIGNOFF OPEN on the recorded figures (not signed off, every miss a pending row): setup -14.8 ps at SS (85 endpoints, worst a record flag that the patch rewrites), hold -4.3 ps at SS (5 endpoints, counter reads), slew 314 pins, 12 routing findings and 2 LVS shorts at the centre gap; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck pass; **missed** | same, with `--only slack --record` for the moved slack figures |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
@@ -98,7 +100,7 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of 679b377 | `make scan-shift-top`, "Routing margin, crossing drivers and delay cells at the top" |
-| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO layout of the new base | `make scan-shift-search-eco`, "Routing margin, crossing drivers and delay cells at the top" |
+| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains | `make scan-shift-search-eco`, "Parasitics in the top's ECO stage, and the whole sign-off in phases" |
 | DRC and LVS, top | 12 rule findings, all at the centre gap (38 before); LVS: 4 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run`, same layout |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
@@ -150,7 +152,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views; hours, outside CI; not yet run through |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side; about six hours from the lane's views, outside CI; not yet run through |
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` runs its 18 steps in four groups side by side,
