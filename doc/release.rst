@@ -28,14 +28,15 @@ whose ``axi_clk`` registers its new register's load clocks later.
 
 ``make signoff`` has not been run through from a clean checkout. It now
 runs its items in four phases with groups side by side, about six hours
-from the lane's views. A clean clone rebuilt the top's route stages from
-the tree with the build folder's databases byte for byte through detailed
-routing, and passed the lane's sign-off, its checks and the ECO lane's
-sign-off (run record "Parasitics in the top's ECO stage, and the whole
-sign-off in phases"). The top's layouts were built by ``make search-final``
-and ``make search-eco`` in a build folder, from stages of their own
-scripts, and the sign-off runs, the project's checks and the hand-off views
-ran from make in that folder.
+from the lane's views. From a clean clone its first three phases ran in
+4 h 43 min: the top's route stages, the lane's and the top's sign-off, the
+project's checks and the top's ECO stage, with the build folder's
+databases byte for byte and the same sign-off figures. Its last phase, the
+ECO top's sign-off and scan shift and the hand-off views, had not ended at
+this release's last landing (run record "Parasitics in the top's ECO stage,
+and the whole sign-off in phases"). The figures below come from the build
+folder, where ``make search-final``, ``make search-eco``, the sign-off runs,
+the project's checks and the hand-off views ran from make.
 
 Base revision
 -------------

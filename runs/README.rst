@@ -95,6 +95,7 @@ top   dc8b0ef timing ECO    -22.8    -0.03    +1.5      0            12         
 top   dc8b0ef ECO, GDS      -22.8    -0.13    +1.5      0            12  6040 um2 cells Routing margin, crossing drivers and delay cells at the top (whole signoff run)
 top   679b377 ECO, GDS      -38.9    -0.98    -4.6      0            11                 Routing margin, crossing drivers and delay cells at the top (functional ECO, whole signoff run)
 top   679b377 ECO, GDS      -14.8    -0.44    -4.3      0            12                 Parasitics in the top's ECO stage (functional ECO, whole signoff run)
+top   dc8b0ef ECO, GDS      -22.8    -0.13    +1.5      0            12                 Parasitics in the top's ECO stage (clean make signoff, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

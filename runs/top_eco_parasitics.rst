@@ -102,6 +102,29 @@ change, and the detailed router takes every net again from its guide.
 ``make scan-shift-search-eco`` passes: 8 chains of 4,597 to 4,788 flops,
 14,388 shifts each, no mismatch.
 
+A repair round on the ECO's extracted parasitics
+------------------------------------------------
+
+To judge that next step, the route stage's timing ECO without its lane
+clock buffers, which the frozen clock tree forbids, was run by hand on the
+ECO's final database and SPEF (6 threads), followed by the final stage's
+extraction. It was not run from make and is not part of the stage. It added
+15 cells, moved 2 and resized 12, and its detailed route left 10 markers::
+
+    extracted, slow, setup wns -14.8 tns -257.2, hold wns -4.3 tns -9.8
+    repaired, slow, setup wns 5.4 tns 0.0, hold wns 5.5 tns 0.0
+    final, slow, setup wns -18.6 tns -243.5, hold wns 5.2 tns 0.0
+    final, fast, setup wns 167.6 tns 0.0, hold wns 4.6 tns 0.0
+
+Hold then passes at both corners on its own extraction, which matched the
+sign-off figures to 0.1 ps on the stage's own database. Setup came back
+worse after the route, again on the record flags, all from one register
+(``u_candidate.u_map.check_pairs[20]`` into ``record_slot_valid``), since
+the detailed router took every net again from its guide and the repair's
+estimate for the rerouted nets was 24 ps short. Such a round therefore
+needs more setup margin on those flags, or the flags' shared input split,
+before it joins the ECO stage.
+
 Whole sign-off in phases
 ------------------------
 
@@ -141,5 +164,26 @@ passed every item (the lane's sign-off 830 s, the ECO lane's 2,089 s beside
 the top's route). The clone was moved to the commit of this record before
 its phase 3, since that commit changes only the top's ECO stage, the
 recorded figures, the pending rows and documents, so every stage built
-before keeps its key. Its
-phases 3 and 4 had not ended when this record was written.
+before keeps its key. Phases 1 to 3 took 4 h 43 min (15:56 to 20:39)::
+
+    pass search-final (12558 s)
+    pass signoff-ibc_lane (830 s)
+    pass signoff-ibc_lane_eco (2089 s)
+    FAIL signoff-ibc_search (3382 s), see build/signoff-logs/signoff-ibc_search.log
+    pass ir-sum (0 s)
+    pass scan-shift-top (3491 s)
+    FAIL flat-timing (473 s), see build/signoff-logs/flat-timing.log
+    pass port-clock (42 s)
+    pass top-floorplan (14 s)
+    pass vt-mix (3 s)
+    pass checks-bad (367 s)
+    pass eco-search-stage (3181 s)
+
+The top's database after both timing ECO rounds and the ECO revision's
+routed database are byte for byte those of the build folder, and the whole
+``signoff run`` of the top repeats the build folder's verdict and figures
+(SIGNOFF OPEN, setup -22.8 ps, hold +1.5 ps, 306 slew pins, 4 shorts, 537.4
+mW), so ``signoff-ibc_search`` fails as a make item only because a level
+passes only on SIGNOFF PASS. ``make flat-timing`` misses the same setup
+path. Phase 4 (the ECO top's sign-off and scan shift, and the hand-off
+views) started at 20:39 and had not ended when this record was written.

@@ -62,8 +62,11 @@ Open items stand in `signoff/pending`.
 **Release 1.0** is marked on these results. Its release notes
 ("Azulejo-IBC release 1.0") give both revisions at both levels with their
 sign-off verdicts. The lane is signed off in both revisions and the top in
-neither, and `make signoff` has not yet been run through from a clean
-checkout.
+neither. `make signoff` from a clean clone ran its first three phases
+(4 h 43 min) with the build folder's databases byte for byte and the same
+sign-off figures; its last phase (the ECO top's sign-off and scan shift,
+and the hand-off views) had not ended at this landing (run record
+"Parasitics in the top's ECO stage, and the whole sign-off in phases").
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
 in the plan. The RTL changed once since, for the port registers of design
@@ -152,7 +155,7 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side; about six hours from the lane's views, outside CI; not yet run through |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side; about six hours from the lane's views, outside CI; phases 1 to 3 run through from a clean clone |
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` runs its 18 steps in four groups side by side,
