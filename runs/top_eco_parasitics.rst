@@ -185,5 +185,7 @@ routed database are byte for byte those of the build folder, and the whole
 (SIGNOFF OPEN, setup -22.8 ps, hold +1.5 ps, 306 slew pins, 4 shorts, 537.4
 mW), so ``signoff-ibc_search`` fails as a make item only because a level
 passes only on SIGNOFF PASS. ``make flat-timing`` misses the same setup
-path. Phase 4 (the ECO top's sign-off and scan shift, and the hand-off
-views) started at 20:39 and had not ended when this record was written.
+path. In phase 4, which started at 20:39, the hand-off views of every
+level and revision were written (``pass handoff (919 s)``). The ECO top's
+sign-off and scan shift had not ended at 21:31, when this record was last
+written.
