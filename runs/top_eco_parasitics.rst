@@ -187,5 +187,20 @@ mW), so ``signoff-ibc_search`` fails as a make item only because a level
 passes only on SIGNOFF PASS. ``make flat-timing`` misses the same setup
 path. In phase 4, which started at 20:39, the hand-off views of every
 level and revision were written (``pass handoff (919 s)``). The ECO top's
-sign-off and scan shift had not ended at 21:31, when this record was last
-written.
+sign-off and scan shift had not ended at 21:31, and they stopped with the
+session that ran them. Both were started again in the same clone at
+eb89ea1, a commit of records only, with the phase's own command
+(``scripts/ci.sh signoff-ibc_search_eco -- scan-shift-search-eco --
+handoff``, ``JOBS=5``), and every stage before them kept its key::
+
+    FAIL signoff-ibc_search_eco (4264 s), see build/signoff-logs/signoff-ibc_search_eco.log
+    pass scan-shift-search-eco (3679 s)
+    pass handoff (4 s)
+
+The ECO top's whole ``signoff run`` repeats the build folder's verdict and
+figures (SIGNOFF OPEN, setup -14.8 ps, 12 routing findings, 2 shorts, record
+passed), and its scan shift passes. Every item of ``make signoff`` has so
+run from the clean clone, and the three that fail (``signoff-ibc_search``,
+``flat-timing`` and ``signoff-ibc_search_eco``) fail on the misses of
+``signoff/pending``. Counting phase 4 as run again, the whole took about
+5 h 55 min of run time.

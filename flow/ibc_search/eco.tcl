@@ -353,12 +353,12 @@ report_corners patched
 patch_slack patched [patch_pins]
 
 # repair
-# Only patch cells and nets that touch them may change. The base misses timing elsewhere, and
-# repair there would move and resize far more than the 2% that an ECO may touch, so every other
-# cell and net is marked dont_touch for the repair. As in the top's route stage the repair runs
-# ahead of one global route, because inside an incremental route every repeater sent its nets
-# back to the router (repair_design had not finished its first net after
-# 10 minutes here).
+# Electrical repair may change only patch cells and the nets that touch them. The base's crossings
+# between the bands miss the slew limit where global route took them down the centre gap, and
+# repair there put its buffers over a lane, which legalisation moved back into a band, so every
+# other cell and net is marked dont_touch while it runs. As in the top's route stage the repair
+# runs ahead of one global route, because inside an incremental route every repeater sent its nets
+# back to the router (repair_design had not finished its first net after 10 minutes here).
 array set patch_net {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -373,15 +373,16 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# Supply nets stay free, since a resized gate is taken off them and put back.
 foreach signal [$block getNets] {
-  if {![info exists patch_net([$signal getName])]} {
+  if {![info exists patch_net([$signal getName])] && [$signal getSigType] ni {POWER GROUND}} {
     $signal setDoNotTouch 1
   }
 }
-# A hold buffer goes in front of a data pin only when the pin's register may change, so the base's
-# registers that take the patch's nets are left free. The repair stopped with RSZ-3009 at
-# u_registers.s_axi_rdata[1] otherwise, and sign-off found three such reads 4.6 ps short of hold.
-# Their masters are scan flops, which the repair may not swap, so they keep their cell.
+# A buffer goes in front of a data pin only when the pin's register may change, so the base's
+# registers that take the patch's nets are left free. The hold repair stopped with RSZ-3009 at
+# u_registers.s_axi_rdata[1] otherwise. Their masters are scan flops, which the repair may not
+# swap, so they keep their cell.
 foreach target $eco_targets {
   lassign $target kind name
   if {$kind eq "register"} {
@@ -394,15 +395,29 @@ unset_dont_use {HB*xp67_ASAP7*}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_pin_swap
 
-# Hold repair puts its buffer on the endpoint's own net and stops with an error when that net is
-# dont_touch (RSZ-3009), so it sees only the paths that the ECO makes: into the scan inputs of the
-# new registers and their neighbours, and into the data pins of the registers that the patch adds
-# or changes, where they have at least 100 ps of setup slack at SS. Every other hold check is set
-# false for the repair alone. On the data pins of the record flags, whose setup is tight, it put a
-# 234 ps hold buffer into their worst setup path, so hold into those pins is reported here and not
-# repaired.
+# Setup repair may change the base's gates too. The record flags' worst path runs from the base's
+# check_pairs register through 14 base gates into the patch's last gate, and with only the patch
+# free the repair left it at -6.3 ps. It changes only paths below the margin, which covers what the
+# detailed route moved a path after the route stage's last timing ECO round.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach signal [$block getNets] {
+  $signal setDoNotTouch 0
+}
+set setup_margin 20
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Hold repair sees only the paths that the ECO makes, and every other hold check is set false for
+# the repair alone. Those are the scan inputs of the new registers and their neighbours, the data
+# pins of the registers that the patch adds or changes, and every register data pin below the
+# hold margin after the patch, where they have at least 100 ps of setup slack at SS. In the routed
+# revision the axi_clk tree arrived 6.1 ps later than in the base, and sign-off found the counter
+# reads into s_axi_rdata 4.3 ps short of hold at SS. On the data pins of the record flags, whose setup
+# is tight, the repair put a 234 ps hold buffer into their worst setup path, so hold into those
+# pins is reported here and not repaired.
+set hold_margin 10
 set patch_ends {}
 foreach inst [concat $new_registers $neighbours] {
   dict set patch_ends [get_full_name [get_pins [$inst getName]/SI]] 1
@@ -414,13 +429,44 @@ foreach target $eco_targets {
     lappend patch_registers [$block findInst $name]
   }
 }
+proc setup_slack {pin} {
+  set paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 foreach inst $patch_registers {
   set data_pin [get_pins [$inst getName]/D]
-  set paths [find_timing_paths -path_delay max -scenes slow -to $data_pin]
-  if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] >= 100} {
+  set slack [setup_slack $data_pin]
+  if {$slack ne "" && $slack >= 100} {
     dict set patch_ends [get_full_name $data_pin] 1
     puts "eco: hold repair takes [get_full_name $data_pin]"
   }
+}
+# A new search frees the paths of the one before, so the endpoints are listed first.
+set hold_ends {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend hold_ends [list [get_property $path endpoint] [get_property $path slack] $corner]
+  }
+}
+foreach end $hold_ends {
+  lassign $end pin hold_slack corner
+  set name [get_full_name $pin]
+  if {[dict exists $patch_ends $name] || [get_property $pin is_port]} {
+    continue
+  }
+  if {![regexp {^(SDF|DFF|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set slack [setup_slack $pin]
+  if {$slack eq "" || $slack < 100} {
+    continue
+  }
+  dict set patch_ends $name 1
+  puts [format "eco: hold repair takes %s, %.1f ps at %s" $name $hold_slack $corner]
 }
 set other_ends {}
 foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells g_lane*] -filter "direction == input"]] {
@@ -432,7 +478,7 @@ set_false_path -hold -to $other_ends
 set_false_path -hold -to [all_outputs]
 # The delay cells are the super-low-threshold ones, as in the base's tree stage.
 set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -hold -to $other_ends
 unset_path_exceptions -hold -to [all_outputs]
 
@@ -444,6 +490,7 @@ foreach signal [$block getNets] {
 }
 
 # repair cells and resized cells move, the rest stay locked
+array unset movable
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[physical $inst]} {

@@ -119,7 +119,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin $::env(SEARCH_SETUP_MARGIN) -skip_pin_swap
 # The delay cells are the super-low-threshold ones, as in the tree stage.
 set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
