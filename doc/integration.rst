@@ -13,9 +13,10 @@ floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 Unless a table names another run, figures come from the current layout, the
 routed 6:1 top of the route stage with 85% of its tracks, BUFx12f crossing
 drivers and super-low-threshold delay cells, after its two rounds of timing
-ECO (run record "Routing margin, crossing drivers and delay cells at the
-top"), from its whole ``signoff run`` at 534b4ce, and from the hand-off
-views that ``make handoff`` wrote from its final database at 534b4ce. Every
+ECO with the crossings kept off M3 in the lane gaps (run record "Crossings
+off M3 in the lane gaps, and margins for the last route"), from its whole
+``signoff run`` at a0d786a, and from the hand-off views that ``make
+handoff`` wrote from its final database at a0d786a. Every
 timing, power and IR figure is an estimate, for the reason given under
 Estimates below.
 
@@ -114,25 +115,31 @@ straight off the margin of those paths. In mode ``scan_shift`` both clocks
 run at 10 ns.
 
 The insertion delays below are the clock-tree arcs of the hand-off timing
-models, from the clock pin to the earliest and the latest clock sink, for a
-rising edge. The top's model ends at each lane's clock pin and does not add
-the lane's own tree, which the lane's row gives (checked at the slow corner).
+models, for a rising edge and without the sign-off derates. In the top's
+model of the current layout they run from the clock pin to the earliest and
+the latest of the top's own registers, the register file's counters and the
+compare's result registers at the slow corner. The top's model ends at each
+lane's clock pin and does not add the lane's own tree, which the lane's row
+gives (checked at the slow corner).
 
 ======== ========= ================= ================= =================
 level    clock     slow (ps)         typical (ps)      fast (ps)
 ======== ========= ================= ================= =================
-top      clk       641.5 to 933.3    511.2 to 734.5    433.9 to 623.2
-top      axi_clk   948.9 to 966.4    701.9 to 714.5    553.8 to 563.3
+top      clk       860.2 to 939.9    673.9 to 736.9    565.6 to 624.5
+top      axi_clk   949.0 to 966.6    702.0 to 714.6    553.9 to 563.4
 lane     clk       204.6 to 252.4    153.9 to 191.1    124.5 to 156.1
 ======== ========= ================= ================= =================
 
-Timed at the slow corner with the database, constraints and parasitics of
-the whole ``signoff run`` at 534b4ce, the earliest ``clk`` sink is the clock
-pin of lane 7 and the latest are the compare's result registers. The lanes'
-own registers lie inside that range. The same run meets its port skew at
-``clk`` (25.8 ps against 44.45 ps), and ``make port-clock`` on it finds every
-lane's tap and return registers within the window at SS and FF, with the
-lanes' clock pins 706.8 to 732.1 ps after the ``clk`` pin at SS.
+Timed at the slow corner with the hand-off database, constraints and
+parasitics, the earliest ``clk`` sink is the clock pin of lane 7 (656.0 ps
+without the derates, 623.2 ps with the early derate), and the latest are
+the compare's result registers. The top's model of this layout leaves the
+lanes' clock pins out of its range, where the model of 534b4ce began at
+lane 7's pin (641.5 ps), and the reason was not found. The whole ``signoff
+run`` meets its port skew at ``clk`` (26.5 ps against 44.45 ps), and
+``make port-clock`` finds every lane's tap and return registers within the
+window at SS and FF, with the lanes' clock pins 721.3 to 736.8 ps after the
+``clk`` pin at SS.
 
 Resets
 ------
@@ -178,15 +185,15 @@ chain     top's flip-flops  lanes' flip-flops length           inverting
 The lengths and inversions were traced by the scan shift check on the final
 database that the hand-off views were written from, and its simulation
 passed on it (8 chains, 14,289 shifts each, 0 mismatches, ``make
-scan-shift-top`` in run record "Routing margin, crossing drivers and delay
-cells at the top"). In functional mode ``scan_en`` must be held low.
+scan-shift-top`` in run record "Crossings off M3 in the lane gaps, and
+margins for the last route"). In functional mode ``scan_en`` must be held low.
 
 A change of ``scan_en`` is slow to spread through the block. Its net is
 buffered as one chain along the strip, with some 40 loads on each buffer,
 and it reaches lane 7's pin several nanoseconds after the port. No mode
 times a change of ``scan_en``, since each holds it constant, so sign-off
-does not judge this path. The hand-off models of 534b4ce give ``scan_en`` a
-setup time to ``clk`` of 9.0 ns at slow, 7.1 ns at typical and 6.1 ns at
+does not judge this path. The hand-off models of a0d786a give ``scan_en`` a
+setup time to ``clk`` of 8.9 ns at slow, 7.0 ns at typical and 6.0 ns at
 fast, and the tester must leave at least that much between a change of
 ``scan_en`` and the next rising edge of ``clk``.
 
@@ -230,12 +237,13 @@ power of 537.4 mW, which counts each lane at its own run's 63.3 mW.
 ====== ============= ============= ============ =========
 rail   lane (0.5%)   top (2.5%)    sum (3%)     result
 ====== ============= ============= ============ =========
-VDD    0.423%        1.076%        1.499%       met
-VSS    0.417%        1.161%        1.578%       met
+VDD    0.423%        1.076%        1.500%       met
+VSS    0.417%        1.161%        1.577%       met
 ====== ============= ============= ============ =========
 
 The lane figures come from run record "Lane to GDS, second pass", and the
-top figures from the whole ``signoff run`` of the current layout at 534b4ce. The top's worst drop of each rail lies
+top figures from the whole ``signoff run`` of the current layout at a0d786a
+(``make ir-sum``). The top's worst drop of each rail lies
 at mid-height of a lane, at lane 3 for VDD and at lane 0 for VSS.
 
 The block's abstract shows its supply pins only where the mesh meets the
@@ -375,10 +383,9 @@ figure rests on that view, and is an estimate. The power adds 3 mW for
 each macro, its power at the full read rate.
 
 The views also describe a layout that does not yet meet its targets. In its
-whole ``signoff run`` (run record "Routing margin, crossing drivers and
-delay cells at the top") the current layout misses setup by 22.8 ps at SS
-in ``func``, on the core reset's path to lane 7's tap register, and the slew
-limit on 306 pins at SS; hold passes at every corner. It has 12 routing rule
-findings and four shorts in LVS, all at the gap between lanes 3 and 4. The
-DRC deck found no marker on the 347 windows that it drew. Its models carry
-those delays as they are.
+whole ``signoff run`` (run record "Crossings off M3 in the lane gaps, and
+margins for the last route") the current layout meets setup and hold at
+every corner, and routing and LVS pass, but it misses the slew limit on 68
+pins at SS, all on prediction crossings between the bands above lanes 3
+and 4. The DRC deck found no marker on the 347 windows that it drew. Its
+models carry those delays as they are.

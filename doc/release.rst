@@ -5,38 +5,32 @@ Release 1.0 holds both levels of the engine, the hardened lane ``ibc_lane``
 and the top ``ibc_search``, in two revisions: the base revision for the
 first test chip, and the ECO revision for the second, which adds the lane's
 flip rate and the top's current-CTU rejection. The lane's figures come from
-the scripts of commit accc92a, the top's base from those of commit 679b377,
-and the top's ECO revision from the ECO stage of the commit that added run
-record "Parasitics in the top's ECO stage, and the whole sign-off in
-phases", each from the runs named beside them. Every timing, power and
-IR figure rests on the macro's typical-only Liberty view and is an
+the scripts of commit accc92a, and both revisions of the top from those of
+commit a0d786a, each from the runs named beside them. Every timing, power
+and IR figure rests on the macro's typical-only Liberty view and is an
 estimate.
 
 Status
 ------
 
 The lane is signed off in both revisions. The top is not signed off in
-either revision, and its misses stand in ``signoff/pending``. On the base
-every hold check passes; it misses setup by 22.8 ps at SS on the core
-reset's path to lane 7's tap register, and at the centre gap global route
-still overflows, so crossings between the bands take the gap on M2 and M3
-(306 pins over the slew limit) and 12 routing findings with 4 LVS shorts
-remain there. The top's ECO revision, built on this base, carries the same
-centre-gap misses with one more short, misses setup by 14.8 ps on a record
-flag that its patch rewrites, and misses hold by 4.3 ps on counter reads
-whose ``axi_clk`` registers its new register's load clocks later.
+either revision, and its misses stand in ``signoff/pending``. On the base,
+setup, hold, routing and LVS pass, and only the slew limit is missed, on 68
+pins of the prediction crossings above lanes 3 and 4. ``make flat-timing``
+misses setup by 29.1 ps on three paths from ``scan_in`` into lane 4's first
+scan flops in the functional mode. The top's ECO revision, built on this
+base, passes setup and hold, and misses the slew limit on 77 pins of the
+same crossings and one routing rule.
 
-``make signoff`` has not been run through from a clean checkout. It now
-runs its items in four phases with groups side by side, about six hours
-from the lane's views. From a clean clone its first three phases ran in
-4 h 43 min: the top's route stages, the lane's and the top's sign-off, the
-project's checks and the top's ECO stage, with the build folder's
-databases byte for byte and the same sign-off figures. Its last phase, the
-ECO top's sign-off and scan shift and the hand-off views, had not ended at
-this release's last landing (run record "Parasitics in the top's ECO stage,
-and the whole sign-off in phases"). The figures below come from the build
-folder, where ``make search-final``, ``make search-eco``, the sign-off runs,
-the project's checks and the hand-off views ran from make.
+``make signoff`` ran every item from a clean clone at the scripts of
+2197a98 in four phases, about six hours of run time, with the build
+folder's databases byte for byte and its sign-off figures (run record
+"Parasitics in the top's ECO stage, and the whole sign-off in phases"). The
+scripts of a0d786a change the top's timing ECO rounds and its ECO stage,
+and the figures below come from the build folder, where ``make
+search-final``, ``make search-eco``, the sign-off runs, the project's checks
+and the hand-off views ran from make. A clean run of those scripts is still
+to be made.
 
 Base revision
 -------------
@@ -46,18 +40,17 @@ level                        result                                           ru
 ============================ ================================================ ======================================
 ``ibc_lane``                 SIGNOFF PASS: setup +19.5 ps, hold +5.1 ps at    whole ``signoff run``, run record
                              FF, utilization 46.1%, 63.4 mW                   "Lane to GDS, second pass"
-``ibc_search``               SIGNOFF OPEN: setup -22.8 ps at SS (26           whole ``signoff run`` of the layout
-                             endpoints), hold +1.5 ps at SS and +4.8 ps at    of the scripts of 679b377, run
-                             FF, slew on 306 pins, 12 routing findings, 4     record "Routing margin, crossing
-                             LVS shorts; bench, coverage, mutants,            drivers and delay cells at the
-                             equivalence, outputs, port skew, IR and DRC      top"
-                             (347 windows) pass
+``ibc_search``               SIGNOFF OPEN: setup +4.1 ps at SS, hold +6.7     whole ``signoff run`` of the layout
+                             ps at SS and +3.9 ps at FF, slew on 68 pins;     of the scripts of a0d786a, run
+                             routing, LVS, bench, coverage, mutants,          record "Crossings off M3 in the
+                             equivalence, outputs, port skew, IR and DRC      lane gaps, and margins for the last
+                             (347 windows) pass                               route"
 ============================ ================================================ ======================================
 
 The top's own checks on the same layout: ``make top-floorplan`` (6.00:1,
-170,240 um2), ``make vt-mix`` (6.1% SLVT), ``make port-clock`` and ``make
-ir-sum`` (1.500% and 1.577%) pass, and ``make flat-timing`` misses only the
-setup path above (-22.8 ps at SS).
+170,240 um2), ``make vt-mix`` (6.4% SLVT), ``make port-clock``, ``make
+scan-shift-top`` and ``make ir-sum`` (1.500% and 1.577%) pass, and ``make
+flat-timing`` misses the scan input paths above (-29.1 ps at SS).
 
 ECO revision
 ------------
@@ -68,12 +61,11 @@ level                        result                                           ru
 ``ibc_lane`` (flip rate)     SIGNOFF PASS: 324 of 75,376 instances added or   whole ``signoff run``, run record
                              moved (0.43%), final cost stage +91.9 ps,        "Lane flip-rate ECO"
                              setup +25.3 ps, hold +5.7 ps at FF
-``ibc_search`` (CTU check)   SIGNOFF OPEN on the recorded figures: 168 of     whole ``signoff run`` on the base of
-                             181,072 instances added (0.09%), equivalence,    the scripts of 679b377, run record
-                             frozen items, port skew and DRC pass, setup      "Parasitics in the top's ECO stage,
-                             -14.8 ps at SS on a record flag, hold -4.3 ps    and the whole sign-off in phases"
-                             at SS on counter reads, slew on 314 pins, 12
-                             routing findings, 2 LVS shorts
+``ibc_search`` (CTU check)   SIGNOFF OPEN: 259 of 181,103 instances added or  whole ``signoff run`` on the base of
+                             moved (0.14%), equivalence, frozen items, port   the scripts of a0d786a, run record
+                             skew and DRC pass, setup +2.3 ps at SS, hold     "Crossings off M3 in the lane gaps,
+                             +2.8 ps at SS, LVS passes, slew on 77 pins, one  and margins for the last route"
+                             routing finding
 ============================ ================================================ ======================================
 
 Each ECO revision was built by its own scripted stage on the routed base
@@ -95,24 +87,26 @@ connected, and the interface specification covers both revisions.
 Known weaknesses
 ----------------
 
-- The top's congestion beside the centre gap is not solved. Keep-outs of M3
-  and M5 in the gaps and a taller south band were tried and dropped (run
-  record "Top crossings and the south clock"), and so was closing the gaps
-  below M7, which blocks the lanes' scan links; 85% of the tracks for global
-  route and BUFx12f crossing drivers reduced the misses there (run record
-  "Routing margin, crossing drivers and delay cells at the top").
-- The base misses setup by 22.8 ps on the synchronous core reset's path
-  along the north band to lane 7's tap register. The reset synchronizer's
-  output register is clocked on a leaf of the north band's second group,
-  133 ps after the tap register at SS, and its path carries a gate at the
-  centre and eight buffers along the band.
-- The ECO revision misses setup by 14.8 ps on record flags that its patch
-  rewrites, and hold by 4.3 ps on counter reads, since its new register on
-  an ``axi_clk`` leaf clocks that tree 6.1 ps later. The ECO stage times on
-  the base's parasitics and has no repair round on its own extracted
-  parasitics.
+- The prediction crossings above lanes 3 and 4 miss the slew limit on 68
+  pins of the base. Their global routes run along the bands for up to
+  70 um before they take M7, since some 400 crossings share the 160 um
+  above the two lanes. Spreading them over more lanes is the next step.
+  Keep-outs of M3 and M5 in the gaps, a taller south band and gaps closed
+  below M7 were tried and dropped (run record "Top crossings and the south
+  clock"), BUFx12f crossing drivers and 85% of the tracks for global route
+  reduced the misses (run record "Routing margin, crossing drivers and
+  delay cells at the top"), and M3 closed in the gaps for rerouted nets
+  took them from 306 to 68 (run record "Crossings off M3 in the lane gaps,
+  and margins for the last route").
+- ``make flat-timing`` reads the scan input paths into lane 4 about 30 ps
+  worse than the lane's timing view, against the functional mode's nominal
+  100 ps budget on ``scan_in``.
+- The route stage's own global route after the tree still overflows by 70
+  at the centre, although the timing ECO's incremental routes have none.
 - The top's ECO stages route globally only the nets that they change, but
-  the detailed router takes every net again from its guide.
+  the detailed router takes every net again from its guide, so a path can
+  move by about 20 ps after a round. The last rounds repair setup with that
+  margin.
 - The SPEF of every corner comes from the kit's one set of extraction
   rules, and the macro has only a typical view.
 - The sign-off feed points in ``signoff/ibc_search.bumps.toml`` were written

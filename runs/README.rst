@@ -96,6 +96,11 @@ top   dc8b0ef ECO, GDS      -22.8    -0.13    +1.5      0            12  6040 um
 top   679b377 ECO, GDS      -38.9    -0.98    -4.6      0            11                 Routing margin, crossing drivers and delay cells at the top (functional ECO, whole signoff run)
 top   679b377 ECO, GDS      -14.8    -0.44    -4.3      0            12                 Parasitics in the top's ECO stage (functional ECO, whole signoff run)
 top   dc8b0ef ECO, GDS      -22.8    -0.13    +1.5      0            12                 Parasitics in the top's ECO stage (clean make signoff, whole signoff run)
+top   679b377 ECO, GDS      -14.8    -0.44    -4.3      0            12                 Parasitics in the top's ECO stage (clean make signoff, functional ECO, whole signoff run)
+top   dc8b0ef timing ECO    -14.5    -0.10    +0.6      0            11                 Crossings off M3 in the lane gaps, and margins for the last route (first round)
+top   dc8b0ef timing ECO    +10.4    0.0      +3.9      0            0                  Crossings off M3 in the lane gaps, and margins for the last route (second round, flow timing)
+top   dc8b0ef ECO, GDS      +4.1     0.0      +3.9      0            0   6044 um2 cells Crossings off M3 in the lane gaps, and margins for the last route (whole signoff run)
+top   679b377 ECO, GDS      +2.3     0.0      +2.8      0            1   6064 um2 cells Crossings off M3 in the lane gaps, and margins for the last route (functional ECO, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

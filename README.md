@@ -15,12 +15,11 @@ compare, output buffers and AXI4-Lite registers).
 ![routed top](runs/top_route.png)
 
 *The routed 6:1 top after its two rounds of timing ECO (run record
-"Routing margin, crossing drivers and delay cells at the top"): the eight
-lanes in one row, the north band with the broadcast trunk, the tap
+"Crossings off M3 in the lane gaps, and margins for the last route"): the
+eight lanes in one row, the north band with the broadcast trunk, the tap
 registers and the fenced candidate unit, broadcast and prediction output,
 the south band with the return chains, the prediction rows and the write
-port, and the crossings over lanes 3 and 4 and down the centre gap. The
-router left 12 markers at the centre gap, so it is not signed off.*
+port, and the crossings between the bands on M7 over lanes 3 and 4.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
@@ -28,45 +27,44 @@ router left 12 markers at the centre gap, so it is not signed off.*
 168.48 um with a clock tree designed from the floorplan, bands that keep
 0.3 um from the lanes, and a timing ECO stage that repairs the routed top
 on its extracted parasitics in two rounds and routes globally only the nets
-that each round changed. Its route stage keeps 85% of the tracks on M2 to
-M6 for global route, drives every crossing between the bands with a
-BUFx12f, and repairs hold with super-low-threshold delay cells only, and the
-timing ECO balances the lanes' clock pins and routes again every net whose
-guides run into a lane (design review R23, run record "Routing margin,
-crossing drivers and delay cells at the top"). The whole `signoff run` of
-that layout gives SIGNOFF OPEN (not signed off, every miss a row of
-`signoff/pending`): hold passes at SS, TT and FF (-21.5 ps at FF before),
-and so do the outputs, port skew (25.8 ps), bench, coverage, mutants,
-gate-level simulation, equivalence, clocks, IR and the DRC deck on the
-windows that it drew; setup misses by 22.8 ps at SS on 26 endpoints, the
-synchronous core reset into the tap registers of lane 7, 306 pins are over
-the slew limit (393 before), and 12 routing findings (38 before) with 4 LVS
-shorts remain, all at the centre gap. `make port-clock`, `make
-top-floorplan`, `make vt-mix` and `make ir-sum` pass on it, and `make
-flat-timing` misses only that setup path. The ECO revision's lane is built
-on the routed base lane with 0.43% of its instances added or moved, proves
-equivalent to its patched RTL, and its whole `signoff run` gives SIGNOFF
-PASS (run record "Lane flip-rate ECO"). The top's ECO stage
-(`make search-eco`) on this base added 168 of 181,072 instances (0.09%),
-proves equivalent to the patched RTL and holds the frozen items. It now
-times the patch on the base's extracted parasitics, and its whole
-`signoff run` gives SIGNOFF OPEN on the recorded figures (not signed off,
-every miss a pending row): setup misses by 14.8 ps at SS on a record flag
-that the patch rewrites (38.9 ps on the new CTRL bit's crossing before),
-hold by 4.3 ps at SS on counter reads whose `axi_clk` registers the new
-register's load clocks 6.1 ps later, and the base's slew and centre-gap
-routing misses remain, with one more short there (run record "Parasitics
-in the top's ECO stage, and the whole sign-off in phases").
+that each round changed. Its reroute keeps the crossings between the bands
+off M3 in the lane gaps, and its last round repairs setup with 20 ps of
+margin for the detailed route (run record "Crossings off M3 in the lane
+gaps, and margins for the last route"). The whole `signoff run` of that
+layout misses only the slew limit, on 68 pins of prediction crossings above
+lanes 3 and 4 (306 before), and gives SIGNOFF OPEN with that one pending
+row. Setup passes at SS (+4.1 ps, -22.8 ps before), hold at SS, TT and FF
+(+3.9 ps at FF), and so do the outputs, port skew (26.5 ps), routing (12
+findings before), LVS (4 shorts before), the DRC deck on the windows that
+it drew, bench, coverage, mutants, gate-level simulation, equivalence,
+clocks and IR. `make port-clock`, `make top-floorplan`, `make vt-mix`,
+`make ir-sum` and `make scan-shift-top` pass on it. `make flat-timing`
+misses setup by 29.1 ps at SS on three paths from `scan_in` into lane 4's
+first scan flops, which the lane's timing view reads about 30 ps better.
+The ECO revision's lane is built on the routed base lane with 0.43% of its
+instances added or moved, proves equivalent to its patched RTL, and its
+whole `signoff run` gives SIGNOFF PASS (run record "Lane flip-rate ECO").
+The top's ECO stage (`make search-eco`) on this base added or moved 259 of
+181,103 instances (0.14%), proves equivalent to the patched RTL and holds
+the frozen items. Its setup repair may now change base gates on the paths
+below its margin, and its hold repair takes every register data pin below
+its margin. Its whole `signoff run` gives SIGNOFF OPEN (not signed off,
+every miss a pending row): setup passes at SS (+2.3 ps, -14.8 ps before)
+and hold at SS, TT and FF (+2.8 ps at SS, -4.3 ps before), LVS passes (2
+shorts before), and it misses the slew limit on 77 pins of the base's
+crossings and one routing rule, a crossing too close to lane 4's south
+edge (12 findings before).
 Open items stand in `signoff/pending`.
 
-**Release 1.0** is marked on these results. Its release notes
-("Azulejo-IBC release 1.0") give both revisions at both levels with their
-sign-off verdicts. The lane is signed off in both revisions and the top in
-neither. `make signoff` from a clean clone ran its first three phases
-(4 h 43 min) with the build folder's databases byte for byte and the same
-sign-off figures; its last phase (the ECO top's sign-off and scan shift,
-and the hand-off views) had not ended at this landing (run record
+**Release 1.0** is marked on the results of the release notes
+("Azulejo-IBC release 1.0"), which give both revisions at both levels with
+their sign-off verdicts. The lane is signed off in both revisions and the
+top in neither. `make signoff` from a clean clone ran every item in four
+phases (about 6 hours of run time) at the scripts of 2197a98, with the
+build folder's databases byte for byte and its sign-off figures (run record
 "Parasitics in the top's ECO stage, and the whole sign-off in phases").
+The top's layouts above come from the scripts of a0d786a in the build
+folder, and a clean run of those scripts is still to be made.
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
 in the plan. The RTL changed once since, for the port registers of design
@@ -81,17 +79,18 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -22.8 ps, 26 of 15,560 endpoints, worst the core reset into lane 7's tap register; outputs pass (whole `signoff run`); **missed** | "Routing margin, crossing drivers and delay cells at the top", layout of the scripts of 679b377 |
-| hold at SS and FF, top | +1.5 ps (SS), +9.7 ps (TT), +4.8 ps (FF) in both modes (whole `signoff run`) | same |
-| flat timing across the hierarchy | setup -22.8 ps at SS in the functional mode (6 endpoints, the same path); hold passes at SS and FF in both modes; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
-| skew at the lane ports, 44.45 ps window | sign-off port skew 25.8 ps; `make port-clock` passes at SS and FF (lane clock pins within 25.3 ps at SS) | `make port-clock` and `signoff run`, same layout |
+| core period 889 ps, setup at SS, top | +4.1 ps, worst `recon_data[76]` into the write buffer; outputs pass (whole `signoff run`) | "Crossings off M3 in the lane gaps, and margins for the last route", layout of the scripts of a0d786a |
+| hold at SS and FF, top | +6.7 ps (SS), +10.6 ps (TT), +3.9 ps (FF) in both modes (whole `signoff run`) | same |
+| slew, capacitance and fanout, top | slew over 320 ps on 68 pins at SS (306 before), worst 0.727 ns, all on prediction crossings above lanes 3 and 4; capacitance and fanout pass; **missed** | whole `signoff run`, same layout |
+| flat timing across the hierarchy | setup -29.1 ps at SS in the functional mode (3 endpoints, `scan_in` into lane 4's first scan flops); hold passes at SS and FF in both modes; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
+| skew at the lane ports, 44.45 ps window | sign-off port skew 26.5 ps; `make port-clock` passes at SS and FF (lane clock pins within 15.5 ps at SS) | `make port-clock` and `signoff run`, same layout |
 | clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | 70 after the tree; routed with 31 router markers; the timing ECO's incremental routes have no overflow and leave 9 and 12 markers, all at the centre gap; **missed** | "Routing margin, crossing drivers and delay cells at the top" |
+| top global route without overflow, 6:1 strip | 70 after the tree, routed with 31 router markers; the timing ECO's incremental routes have no overflow, the second round leaves no marker, and sign-off finds no routing rule broken; **missed** at the route stage's own global route | "Crossings off M3 in the lane gaps, and margins for the last route" |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 168 of 181,072 (0.09%), none moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on the base of 679b377's scripts, "Parasitics in the top's ECO stage, and the whole sign-off in phases" |
-| top ECO sign-off | SIGNOFF OPEN on the recorded figures (not signed off, every miss a pending row): setup -14.8 ps at SS (85 endpoints, worst a record flag that the patch rewrites), hold -4.3 ps at SS (5 endpoints, counter reads), slew 314 pins, 12 routing findings and 2 LVS shorts at the centre gap; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck pass; **missed** | same, with `--only slack --record` for the moved slack figures |
+| top ECO: at most 2% of instances added or moved | 259 of 181,103 (0.14%), 4 moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on the base of the scripts of a0d786a, "Crossings off M3 in the lane gaps, and margins for the last route" |
+| top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup +2.3 ps at SS, hold +2.8 ps (SS), +16.6 ps (TT), +7.4 ps (FF), LVS passes; slew over 320 ps on 77 pins and one routing rule finding; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck pass; **missed** | same, with `--only slack,routing,lvs,electrical,parasitics --record` for the moved wire length |
 | first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
 | sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
@@ -99,12 +98,12 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
 | strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan`, same layout |
 | top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
-| SLVT at most 28% per level | lane 6.7%, top 6.1% (both routed) | `make vt-mix`, same layout |
+| SLVT at most 28% per level | lane 6.7%, top 6.4% (both routed) | `make vt-mix`, same layout |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of 679b377 | `make scan-shift-top`, "Routing margin, crossing drivers and delay cells at the top" |
+| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of a0d786a | `make scan-shift-top`, "Crossings off M3 in the lane gaps, and margins for the last route" |
 | scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains | `make scan-shift-search-eco`, "Parasitics in the top's ECO stage, and the whole sign-off in phases" |
-| DRC and LVS, top | 12 rule findings, all at the centre gap (38 before); LVS: 4 shorts; DRC deck on 347 of 1,734 windows: no marker; **missed** | whole `signoff run`, same layout |
+| DRC and LVS, top | no routing rule finding (12 before); LVS passes (4 shorts before); DRC deck on 347 of 1,734 windows: no marker | whole `signoff run`, same layout |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
@@ -155,12 +154,12 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side; about six hours from the lane's views, outside CI; phases 1 to 3 run through from a clean clone |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side; about six hours from the lane's views, outside CI; every item ran from a clean clone at the scripts of 2197a98 |
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` runs its 18 steps in four groups side by side,
 each group in order, with the lane's placement and the ECO tree each built
-by one group. From a fresh clone with an empty `HOME` (`.ci/run`) of the
-development branch of 14652c3, with the same scripts, it took 7.6 minutes
-beside a detailed routing run of 8 threads, with every step passing (22.5
-minutes at 2c56a4d, when the steps ran one after another).
+by one group. From a fresh clone with an empty `HOME` (`.ci/run`) at
+a0d786a it took 7.7 minutes beside a whole `signoff run` and a scan shift
+simulation, with every step passing (22.5 minutes at 2c56a4d, when the
+steps ran one after another).
