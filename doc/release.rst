@@ -113,4 +113,7 @@ Known weaknesses
   for the first 6:1 outline and stand up to 0.25 um south of the bumps of
   the current layout.
 - The parsing of the lane's insertion delay is written twice, in the tree
-  stage and in the timing ECO.
+  stage and in the timing ECO, and the reroute picks one cell of each net
+  to route again in two loops of the same shape. Both are to be merged when
+  the top's route scripts next change, since any change to them reruns the
+  timing ECO rounds.

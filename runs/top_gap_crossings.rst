@@ -191,7 +191,9 @@ into ``s_axi_rdata[31]``. The one routing finding is ``net13644``, a
 crossing from ``place13645`` in the south band to ``wire25136`` above it,
 on M5 too close to lane 4's south edge at (543.52, 14.36) um, where the
 stage's detailed route left its one marker. Equivalence to the patched RTL,
-the frozen items, bench, coverage, mutants, IR and the DRC deck pass. The
+the frozen items, bench, coverage, mutants, IR and the DRC deck pass, and
+``make scan-shift-search-eco`` passes (8 chains of 4,597 to 4,788 flops,
+14,388 shifts each, no mismatch). The
 run failed only on the pending rows ``ibc_search_eco:slack`` and ``lvs``,
 which are removed, and on its record of the moved wire length, which
 ``signoff run signoff/ibc_search_eco.toml --only
@@ -211,9 +213,13 @@ What was not checked
 - The gap reroute was judged on incremental global routes of the old
   routed base only. A whole global route with M3 closed in the gaps from
   the start was not run.
-- The cause given for the 68 remaining slew pins (about half of M7's tracks
-  counted over a lane) is inferred from the guides and the track pitch; the
-  global router's capacity per gcell over lanes 3 and 4 was not read.
+- The cause given for the 68 remaining slew pins rests on the final
+  layout's guides and the track pitch. At the lanes' mid-height, M7 guides
+  cross 23 to 33 nets in each 5.4 um strap pitch between x = 464 and
+  572 um, 52 to 67 over the centre gap, and 6 to 11 elsewhere over lanes 3
+  and 4. A strap pitch holds about 74 M7 tracks besides its strap, of which
+  global route counts about half over a lane. The global router's own
+  capacity per gcell was not read.
 - A net is taken as running along a gap by its guides on M2 to M6, M5
   included, so nets that a reroute has put on M5 in a gap are taken again by
   every later reroute (138 in the second round, 131 in the ECO stage). The
