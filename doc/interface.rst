@@ -90,8 +90,9 @@ bits      field     meaning
 31:27               reserved, ignored
 ========= ========= =======================================================
 
-A block has 1 to 8 candidates, sent in order. Candidate ``c`` of a block is
-the ``c``-th word after the block's first one. The fields ``bx``, ``by``,
+A block has 1 to 8 candidates, sent in order. A block's first candidate is
+accepted only at a rising edge of ``clk`` at which ``axi_clk`` also rises.
+Candidate ``c`` of a block is the ``c``-th word after the block's first one. The fields ``bx``, ``by``,
 ``wide``, ``tall``, ``ctu`` and ``left`` are taken from the block's first
 candidate and ignored in the others. The eighth candidate ends the block
 whether or not ``last`` is set. If it is not set, ``STATUS.overrun`` is set.
@@ -266,24 +267,28 @@ Throughput and latency
 ----------------------
 
 A pass of a block of height ``h`` takes ``h/2`` cycles, and a write takes one
-cycle in which no row pair is accepted. Writes take priority over row pairs.
+cycle in which no row pair is accepted. Writes take priority over row pairs
+for the lanes' cycles. At the ports a row pair can be accepted at the edge of
+a write or while a write waits.
 For a 16x16 block with eight candidates and eight lanes, a block takes three
 passes and one prediction pass, 32 cycles, plus one cycle for each write. A
 sustained stream of such blocks, each with eight writes and with every input
 offered back to back and every output ready, runs at 40 cycles per block or
-fewer.
+fewer. No rate is stated for other block sizes or candidate counts, whose
+passes may be separated by idle cycles.
 
 From the acceptance of a block's first row pair to the acceptance of its
-first result, with no writes and the result port ready, at most 26 cycles
-pass.
+first result, with no writes, the block's first ``h/2`` row pairs offered back
+to back and ``res_ready`` held high, at most 26 cycles pass.
 
 Backpressure
 ------------
 
 ``res_ready`` and ``pred_ready`` may be held low for any time. Results and
-prediction rows are buffered inside the engine, and when the buffers cannot
-take another block's results and prediction, ``orig_ready`` stays low. No
-result or prediction row is dropped or reordered. Reconstruction writes are
+prediction rows are buffered inside the engine. ``orig_ready`` stays low
+ahead of a pass while the result buffer cannot take the results that the pass
+completes, and ahead of a block while four earlier blocks have yet to begin
+their prediction. No result or prediction row is dropped or reordered. Reconstruction writes are
 still accepted while outputs are blocked.
 
 Registers
@@ -311,13 +316,17 @@ address name             access reset        fields
 the start of a block. A block whose first candidate has been accepted is
 completed. ``busy`` is set while a block's candidates, passes, results or
 prediction are in the engine. ``overrun`` is set when a block's eighth
-candidate has no ``last`` flag. The counters count in the ``clk`` domain, one
+candidate has no ``last`` flag. A write of 1 to ``overrun`` clears it for
+every eighth candidate accepted at or before the rising edge at which the
+write is accepted. The counters count in the ``clk`` domain, one
 for every event, wrap at 2^32 and are cleared by the core reset. A read
 returns the count of the events accepted before the last rising edge of
-``clk`` ahead of the read's acceptance. ``STATUS`` follows the engine one
-``clk`` cycle late.
+``clk`` ahead of the read's acceptance. A read returns ``STATUS`` as of the
+events accepted before the last rising edge of ``clk`` ahead of its
+acceptance, as for the counters.
 
-Reads and writes of an address outside 0x000 to 0x018 get ``SLVERR`` (2),
+Reads and writes of an address whose bits 11:2 exceed 6 (outside 0x000 to
+0x01B) get ``SLVERR`` (2),
 with read data zero, and change nothing. Writes to read-only registers are
 ignored with ``OKAY``.
 

@@ -44,6 +44,18 @@ block's passes first, so the compare latency costs no cycles. The prediction
 command carries the winner's position, size and orientation on the broadcast
 data bus, because the lane's setup registers may already hold later blocks.
 
+A prediction step takes a cycle between passes, or a cycle of a begun pass
+that follows a cycle without a row pair. A pass whose row pairs come back to
+back is therefore never cut by an earlier block's prediction, and a source
+that pauses inside a pass does not hold that prediction back. A pass starts
+only when the result buffer has room for the results it completes, and a
+prediction step only when the prediction buffer has room for its row. The
+prediction buffer holds eight rows, a whole 16-row prediction pass, so that
+with ``pred_ready`` high a prediction pass is issued without a break. The
+result buffer holds 16 results, because a result's room is taken at its
+pass's first row pair and freed about 27 cycles later, and with 8 every other
+16x16 block of eight candidates would wait a cycle.
+
 Lane
 ----
 

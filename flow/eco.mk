@@ -148,6 +148,8 @@ $(ECO_LANE_VIEWS_STAMP): | $(ECO_LANE_STAMP)
 # the top's synthesis of the patched RTL, with the top flow's settings and the ECO lane's views
 ECO_SEARCH_SYNTH := $(ECO_BUILD)/ibc_search
 ECO_SEARCH_THREADS ?= 8
+# the top's constraints, then the ECO revision's changes to them
+ECO_SEARCH_SDC := constraints/ibc_search.sdc constraints/ibc_search_eco.sdc
 
 .PHONY: search-eco-synth
 
@@ -176,7 +178,7 @@ ECO_SEARCH_BASE ?= $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_FLOW)/eco_patch.py $(SEARCH_FLOW)/eco_rectify.py $(LANE_FLOW)/eco_patch.py \
   $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl $(SEARCH_FLOW)/instances.tcl \
   $(SEARCH_FLOW)/eco_count.py flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
-  $(SEARCH_ROUTE_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\
+  $(ECO_SEARCH_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\
   $(ECO_SEARCH_CHANGED) $(ECO_SEARCH_NEIGHBOURS) $(ECO_SEARCH_THREADS) $(SEARCH_CONGESTION_ITERATIONS) \
   $(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_FINAL)
 
@@ -200,7 +202,7 @@ $(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
 	$(or $(PYTHON_EXE),python3) $(SEARCH_FLOW)/eco_rectify.py $(ECO_SEARCH)/patch_cones.tcl $(ECO_SEARCH)/patch.tcl \
 	  >> $(ECO_SEARCH)/logs/patch.log 2>&1 || { cat $(ECO_SEARCH)/logs/patch.log; exit 1; }
 	cat $(ECO_SEARCH)/logs/patch.log
-	SEARCH_INPUT=$(SEARCH_BUILD)/6_final.odb SEARCH_BASE_SPEF=$(SEARCH_BUILD)/6_final.spef SEARCH_SDC=$(SEARCH_ROUTE_SDC) \
+	SEARCH_INPUT=$(SEARCH_BUILD)/6_final.odb SEARCH_BASE_SPEF=$(SEARCH_BUILD)/6_final.spef SEARCH_SDC='$(ECO_SEARCH_SDC)' \
 	  LANE_VIEWS=$(ECO_LANE_VIEWS) ECO_PATCH=$(ECO_SEARCH)/patch.tcl ECO_NEIGHBOURS='$(ECO_SEARCH_NEIGHBOURS)' \
 	  SEARCH_CONGESTION_ITERATIONS=$(SEARCH_CONGESTION_ITERATIONS) \
 	  SEARCH_REPORTS=$(ECO_SEARCH)/reports SEARCH_DB=$(ECO_SEARCH)/7_eco.odb \
@@ -214,7 +216,7 @@ $(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
 	  || { tail -n 20 $(ECO_SEARCH)/logs/8_route.log; exit 1; }
 	grep -E '^route:' $(ECO_SEARCH)/logs/8_route.log
 	@echo "eco: routed $$(date -u +%H:%M:%S)"
-	SEARCH_INPUT=$(ECO_SEARCH)/8_route.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(ECO_LANE_VIEWS) \
+	SEARCH_INPUT=$(ECO_SEARCH)/8_route.odb SEARCH_SDC='$(ECO_SEARCH_SDC)' LANE_VIEWS=$(ECO_LANE_VIEWS) \
 	  SEARCH_DB=$(ECO_SEARCH)/6_final.odb SEARCH_DEF=$(ECO_SEARCH)/6_final.def \
 	  SEARCH_NETLIST=$(ECO_SEARCH)/6_final.v SEARCH_SPEF=$(ECO_SEARCH)/6_final.spef SEARCH_REPORTS=$(ECO_SEARCH)/reports \
 	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/finish.tcl > $(ECO_SEARCH)/logs/6_final.log 2>&1 \

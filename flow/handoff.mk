@@ -12,6 +12,8 @@ HANDOFF_DB_ibc_search ?= build/ibc_search
 HANDOFF_DB_ibc_lane_eco ?= build/ibc_lane_eco
 HANDOFF_DB_ibc_search_eco ?= build/ibc_search_eco
 # Every revision reads the checkout's constraints of its level unless HANDOFF_SDC_<revision> names others.
+# The ECO top adds its revision's changes to the top's constraints.
+HANDOFF_SDC_ibc_search_eco ?= constraints/ibc_search.sdc constraints/ibc_search_eco.sdc
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval HANDOFF_SDC_$(revision) ?= \
   constraints/$(if $(findstring ibc_search,$(revision)),ibc_search,ibc_lane).sdc))
 # the lane revision whose models each top's models are written with
@@ -36,7 +38,7 @@ handoff-ibc_search_eco: handoff-$(HANDOFF_LANE_ibc_search_eco)
 
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	+@$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(HANDOFF_DB_$*) HANDOFF_OUT=$(HANDOFF_ROOT)/$* \
-	  HANDOFF_LEVEL=$(if $(findstring ibc_search,$*),ibc_search,ibc_lane) HANDOFF_SDC=$(HANDOFF_SDC_$*) \
+	  HANDOFF_LEVEL=$(if $(findstring ibc_search,$*),ibc_search,ibc_lane) HANDOFF_SDC='$(HANDOFF_SDC_$*)' \
 	  $(if $(HANDOFF_LANE_$*),HANDOFF_LANE_VIEWS=$(HANDOFF_ROOT)/$(HANDOFF_LANE_$*))
 
 # Any one database folder: make handoff-views HANDOFF_DB=FOLDER HANDOFF_LEVEL=LEVEL HANDOFF_OUT=FOLDER, and
@@ -89,7 +91,7 @@ HANDOFF_VIEWS := $(call handoff_views,$(HANDOFF_OUT),$(HANDOFF_LEVEL))
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_NETLIST := $(HANDOFF_OUT)/$(HANDOFF_LEVEL).v
 handoff_session = HANDOFF_LEVEL=$(HANDOFF_LEVEL) HANDOFF_INPUT=$(HANDOFF_DB)/6_final.odb HANDOFF_OUT=$(HANDOFF_OUT) \
-	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
+	HANDOFF_SDC='$(HANDOFF_SDC)' HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
 
 handoff-views: $(HANDOFF_STAMP)
 	@$(call handoff_require,$(HANDOFF_VIEWS))

@@ -134,7 +134,7 @@ module ibc_candidate
   assign candidate_taken = taken;
   assign block_taken = taken && word_ends;
   assign overrun = taken && index == 3'd7 && !word[26];
-  assign blocks_held = held != '0;
+  assign blocks_held = held != '0 || (taken && index == 3'd0);
 
   // validity against the map, one cycle after the input register
   logic [10:0] block_geometry;

@@ -174,20 +174,21 @@ module ibc_sequencer
   logic prediction_returned;
   logic [2:0] reserved;
 
-  // prediction steps go whenever the prediction buffer has room for their row, between read
-  // steps too, so that the buffer's round trip costs no cycles
+  // A prediction step takes a cycle between passes, or a cycle of a begun pass that follows one
+  // without a row pair, so that a pass whose row pairs come back to back is never cut, and a
+  // source that pauses inside a pass does not hold back earlier blocks' predictions.
   logic prediction_active;
   logic [2:0] prediction_row;
   logic [28:0] descriptor;
-  logic prediction_wanted;
   logic prediction_issue;
   logic prediction_end;
   logic prediction_active_next;
   logic [PREDICTION_BITS:0] credits_next;
   logic prediction_wanted_next;
+  logic prediction_turn;
+  logic prediction_turn_next;
 
-  assign prediction_wanted = prediction_active && prediction_credits != '0;
-  assign prediction_issue = prediction_wanted && !write_issue;
+  assign prediction_issue = prediction_turn && !write_issue;
   assign prediction_end = prediction_row == (descriptor[10] ? 3'd7 : 3'd3);
   assign winner_pop = !(prediction_active && !(prediction_issue && prediction_end))
                    && winner_count != '0;
@@ -196,13 +197,16 @@ module ibc_sequencer
   assign credits_next = prediction_credits + (PREDICTION_BITS + 1)'(prediction_returned)
                       - (PREDICTION_BITS + 1)'(prediction_issue);
   assign prediction_wanted_next = prediction_active_next && credits_next != '0;
+  assign prediction_turn_next = prediction_wanted_next && (!read_accept || read_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prediction_active <= 1'b0;
+      prediction_turn <= 1'b0;
       prediction_row <= '0;
     end else begin
       prediction_active <= prediction_active_next;
+      prediction_turn <= prediction_turn_next;
       if (winner_pop) begin
         prediction_row <= '0;
       end else if (prediction_issue) begin
@@ -251,17 +255,16 @@ module ibc_sequencer
   assign pass_ready = int'(result_credits) >= pass_results(pass, last_index);
   assign next_pass_ready = int'(result_credits) >= pass_results(pass + 2'd1, last_index);
 
-  // writes come first, then prediction steps, then read steps
-  assign ready_after_accept = !prediction_wanted_next
-                           && (!read_end || (block_end ? start_ready : next_pass_ready));
-  assign ready_without_accept = !prediction_wanted_next
-                             && (row != 3'd0 || (block_active ? pass_ready : start_ready));
+  // writes come first, then prediction steps in their turn, then read steps
+  assign ready_after_accept = !read_end || (block_end ? start_ready : next_pass_ready);
+  assign ready_without_accept = row != 3'd0 || (block_active ? pass_ready : start_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       orig_ready <= 1'b0;
     end else begin
-      orig_ready <= !write_held_next && (read_accept ? ready_after_accept : ready_without_accept);
+      orig_ready <= !write_held_next && !prediction_turn_next
+                 && (read_accept ? ready_after_accept : ready_without_accept);
     end
   end
 
@@ -315,7 +318,7 @@ module ibc_sequencer
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !orig_ready || command == CMD_READ || command == CMD_IDLE);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !read_accept || !prediction_wanted);
+    !read_accept || !prediction_turn);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !prediction_issue || prediction_credits != '0);
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

@@ -2,7 +2,7 @@ Top synthesis
 =============
 
 The top was synthesized with ``make -f flow/search.mk search-synth``, which
-runs the flow's Yosys step (read_slang, ABC with the delay script, no adder
+runs the flow's Yosys step (read_slang, ABC with the area script, no adder
 map, LVT first, then RVT and SLVT, slow corner) with 4 threads. ``ibc_lane``
 enters as a black box from its slow Liberty view, and its own sources stay out
 of the top's file list. ``DFFHQx4*`` is added to the flow's dont-use list on

@@ -21,11 +21,11 @@ reason = "the top's pins, outline and ports face the chip; lane places, pin shap
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ibc_search.sdc"]
+sdc = ["constraints/ibc_search.sdc", "constraints/ibc_search_eco.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/ibc_search.sdc"]
+sdc = ["constraints/ibc_search.sdc", "constraints/ibc_search_eco.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -17,7 +17,9 @@ if {$level eq "ibc_search"} {
 rename set_driving_cell handoff_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+foreach sdc $::env(HANDOFF_SDC) {
+  read_sdc $sdc
+}
 rename set_driving_cell {}
 rename handoff_set_driving_cell set_driving_cell
 

@@ -20,5 +20,7 @@ foreach corner $corners {
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+foreach sdc $::env(HANDOFF_SDC) {
+  read_sdc $sdc
+}
 write_sdc -no_timestamp $out/${level}_$mode.sdc

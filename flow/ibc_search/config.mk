@@ -13,7 +13,7 @@ export LANE_VIEWS ?= $(PROJECT_ROOT)/build/ibc_lane/views
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/ibc_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/ibc_lane_slow.lib
 
-# synthesis at the slow corner, mapped for delay
+# synthesis at the slow corner, mapped by ABC's area script
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_AREA = 1

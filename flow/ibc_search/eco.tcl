@@ -8,7 +8,9 @@ read_kit_liberty {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
 }
-read_sdc $::env(SEARCH_SDC)
+foreach sdc $::env(SEARCH_SDC) {
+  read_sdc $sdc
+}
 source $kit_dir/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_BASE_SPEF)

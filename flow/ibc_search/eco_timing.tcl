@@ -15,6 +15,13 @@ read_sdc $::env(SEARCH_SDC)
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# scan input margin
+# The lane's timing view gives its scan_in pins one scalar setup time, about 35 ps less than the
+# path through the lane's hold cells to its first scan flop, which flat timing reads from the
+# lane's netlist. The scan inputs are repaired here with 40 ps more input delay than the functional
+# mode's budget, so that the top's part of those paths leaves room for the lane's.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {100 + 40}] [get_ports {scan_in[*]}]
+
 # cells as routed
 proc physical {inst} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]

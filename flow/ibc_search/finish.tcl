@@ -35,7 +35,9 @@ read_kit_liberty {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
 }
-read_sdc $::env(SEARCH_SDC)
+foreach sdc $::env(SEARCH_SDC) {
+  read_sdc $sdc
+}
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(SEARCH_SPEF)
 foreach corner {slow fast} {
