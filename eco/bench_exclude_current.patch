@@ -113,7 +113,7 @@ Model and testbench for CTRL.exclude_current: a block samples the bit with lambd
      settle_lambda = LAMBDA_RESET;
      axi_settle_edges = 0;
      for (int index = 0; index < 4; index++) begin
-@@ -2707,11 +2717,11 @@
+@@ -2769,11 +2779,11 @@
  
      $display("CASE register writes and strobes");
      axi_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
@@ -128,7 +128,7 @@ Model and testbench for CTRL.exclude_current: a block samples the bit with lambd
      axi_write(ADDRESS_CTRL, 32'hFFFF_FF00, 4'b0001);
      axi_expect(ADDRESS_CTRL, 32'h0);
      axi_write(ADDRESS_LAMBDA, 32'hFFFF_FFFF);
-@@ -3036,7 +3046,10 @@
+@@ -3240,7 +3250,10 @@
              choose_original(block, 50, 8);
              queue_block(block);
            end
@@ -140,7 +140,7 @@ Model and testbench for CTRL.exclude_current: a block samples the bit with lambd
            2: read_counters();
            3: axi_write(ADDRESS_STATUS, 32'h2);
            4: begin
-@@ -3050,6 +3063,239 @@
+@@ -3254,6 +3267,239 @@
      end
    endtask
  
@@ -380,7 +380,7 @@ Model and testbench for CTRL.exclude_current: a block samples the bit with lambd
    function automatic int test_code(string name);
      int code;
      code = 0;
-@@ -3084,6 +3330,8 @@
+@@ -3288,6 +3534,8 @@
        "latency": test_latency();
        "workload": test_workload();
        "random": test_random();

@@ -20,7 +20,7 @@ Model and testbench for the flip rate: a flipped orientation costs (lambda + 1) 
      function bit [31:0] result(int index);
 --- a/tb/ibc_search_tb.sv
 +++ b/tb/ibc_search_tb.sv
-@@ -1576,6 +1576,17 @@
+@@ -1597,6 +1597,17 @@
      block.add(candidate, scratch);
      for (int pair = 0; pair < 4; pair++) block.set_pair(pair, {32{8'd10}});
      if (block.result(0) != 32'h1100_0160) fail($sformatf("model: result 0x%08h, expected 0x11000160", block.result(0)));
@@ -38,7 +38,7 @@ Model and testbench for the flip rate: a flipped orientation costs (lambda + 1) 
      if (!block.valid[0][1] || block.valid[0][2]) fail("model: flip validity of vector (-8, 0)");
      if (block.prediction(3) != {64'd0, {8{8'd7}}, 64'd0, {8{8'd7}}}) begin
        fail("model: prediction of an 8-wide block");
-@@ -3296,6 +3307,153 @@
+@@ -3500,6 +3511,153 @@
      exclusion_probe(1'b0);
    endtask
  
@@ -192,7 +192,7 @@ Model and testbench for the flip rate: a flipped orientation costs (lambda + 1) 
    function automatic int test_code(string name);
      int code;
      code = 0;
-@@ -3319,6 +3477,14 @@
+@@ -3523,6 +3681,14 @@
      cycles(6);
  
      case (test_name)

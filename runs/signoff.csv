@@ -1,5 +1,5 @@
 name,figure,value
-ibc_lane,bench_cycles_per_block,39
+ibc_lane,bench_cycles_per_block,40
 ibc_lane,bench_first_cost_cycles,25
 ibc_lane,cell_area_um2,3868.82
 ibc_lane,core_area_um2,14754.8

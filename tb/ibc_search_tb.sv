@@ -1480,6 +1480,27 @@ module ibc_search_tb;
     return block;
   endfunction
 
+  // every candidate's reference is reconstructed now, so every block has a winner and a prediction
+  function automatic stimulus_block valid_block(bit [1:0] ctu, bit left, int size, int count);
+    stimulus_block block;
+    bit wide;
+    bit tall;
+    int x0;
+    int y0;
+    wide = size[0];
+    tall = size[1];
+    block = new(source.below(wide ? 7 : 8), source.below(tall ? 7 : 8), wide, tall, ctu, left);
+    for (int index = 0; index < count; index++) begin
+      if (!find_reference(block, source.below(3), x0, y0)) begin
+        fail("bench: no reconstructed reference for a block of valid candidates");
+        return block;
+      end
+      block.add_at(x0, y0);
+    end
+    choose_original(block, 70, source.below(3) * 8);
+    return block;
+  endfunction
+
   function automatic void queue_random_blocks(bit [1:0] ctu, bit left, int blocks, int valid_percent);
     for (int index = 0; index < blocks; index++) begin
       queue_block(random_block(ctu, left, source.below(4), source.between(1, 8), valid_percent));
@@ -2690,6 +2711,47 @@ module ibc_search_tb;
     end
   endtask
 
+  // a tenth of a period after rising edge number target of clk, clear of the monitor and the producers
+  task automatic after_edge(longint target);
+    if (cycle >= target) fail($sformatf("bench: edge %0d already passed at edge %0d", target, cycle));
+    while (cycle < target) begin
+      @(posedge clk);
+      #((period_ps / 10) * 1ps);
+    end
+  endtask
+
+  // STATUS reads with s_axi_arvalid held high from just after edge start; with every response taken
+  // at once the first is accepted at edge start+3 (start+1 an axi_clk edge) and the others 6 edges apart
+  longint status_read_edges[$];
+  bit [31:0] status_read_values[$];
+
+  task automatic status_read_train(longint start, int count);
+    int accepts;
+    int transfers;
+    int waited;
+    after_edge(start);
+    s_axi_araddr = ADDRESS_STATUS;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    for (int index = 0; index < count; index++) begin
+      accepts = axi_read_accepts;
+      transfers = axi_r_transfers;
+      while (axi_read_accepts == accepts) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 400) fail("STATUS read of a train never accepted");
+      end
+      if (index == count - 1) s_axi_arvalid = 1'b0;
+      while (axi_r_transfers == transfers) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 400) fail("read response of a STATUS train never transferred");
+      end
+      status_read_edges.push_back(axi_last_read_edge);
+      status_read_values.push_back(axi_last_rdata);
+    end
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     int started;
@@ -2920,27 +2982,150 @@ module ibc_search_tb;
     drain();
     cycles(10);
     expect_busy(1'b0);
+    case_busy_shared_edge();
   endtask
+
+  // block A's only result waits for res_ready until edge E, at which block B's first candidate is
+  // accepted too; reads accepted from E-8 to E+8 see A's result or B's candidate in the engine
+  task automatic case_busy_shared_edge();
+    stimulus_block first;
+    stimulus_block second;
+    longint share_edge;
+    int waited;
+    int offset;
+    string text;
+    bit shared_plus_two;
+    $display("CASE busy when a block's last result and the next block's first candidate share an edge");
+    shared_plus_two = 1'b0;
+    for (int round = 0; round < 3; round++) begin
+      drain();
+      res_ready_percent = 0;
+      pred_ready_percent = 100;
+      first = valid_block(2'd1, 1'b0, 0, 1);
+      queue_block(first);
+      waited = 0;
+      while (!(costed.exists(first.serial) && costed[first.serial] && pairs_left[first.serial] == 0 && res_valid)) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 400) fail("bench: block A's prediction not taken, or its result not offered, while res_ready was low");
+      end
+      cand_pause = 1'b1;
+      second = valid_block(2'd1, 1'b0, 0, 1);
+      queue_block(second);
+      cycles(4);
+
+      // E is the seventh axi_clk edge from here; round r reads at E-4-2r, E+2-2r and E+8-2r
+      axi_align();
+      share_edge = cycle + 14;
+      status_read_edges.delete();
+      status_read_values.delete();
+      fork
+        status_read_train(share_edge - 7 - 2 * round, 3);
+        begin
+          after_edge(share_edge - 1);
+          res_ready_percent = 100;
+          cand_pause = 1'b0;
+          after_edge(share_edge);
+          res_ready_percent = 0;
+        end
+      join
+      if (!first_result_edge.exists(first.serial) || first_result_edge[first.serial] != share_edge
+          || last_start_edge != share_edge) begin
+        fail($sformatf("bench: block A's result at edge %0d and block B's first candidate at edge %0d, both planned for edge %0d",
+                       first_result_edge.exists(first.serial) ? first_result_edge[first.serial] : -1,
+                       last_start_edge, share_edge));
+      end
+      text = "";
+      foreach (status_read_edges[index]) begin
+        offset = int'(status_read_edges[index] - share_edge);
+        if (offset == 2) shared_plus_two = 1'b1;
+        text = {text, $sformatf(" E%s%0d:%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                                status_read_values[index][0])};
+      end
+      $display("NOTE busy around the shared edge E = %0d, read edge and busy:%s", share_edge, text);
+      foreach (status_read_edges[index]) begin
+        offset = int'(status_read_edges[index] - share_edge);
+        if (status_read_values[index][0] !== 1'b1) begin
+          fail($sformatf("STATUS.busy 0 in a read accepted at edge E%s%0d, where E (edge %0d) took block A's last result and block B's first candidate",
+                         offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, share_edge));
+        end
+      end
+      res_ready_percent = 100;
+    end
+    if (!shared_plus_two) fail("bench: no STATUS read accepted at edge E+2");
+    drain();
+  endtask
+
+  // worst first-result latency over the blocks queued from serial first on, once they have drained
+  function automatic int group_latency(string group, int first);
+    int worst;
+    int worst_serial;
+    int latency;
+    worst = -1;
+    worst_serial = first;
+    for (int serial = first; serial < next_serial; serial++) begin
+      if (!first_pair_edge.exists(serial) || !first_result_edge.exists(serial)) begin
+        fail($sformatf("bench: block %0d has no first row pair or first result", serial));
+        return worst;
+      end
+      latency = int'(first_result_edge[serial] - first_pair_edge[serial]);
+      if (latency > worst) begin
+        worst = latency;
+        worst_serial = serial;
+      end
+    end
+    $display("NOTE %s: %0d blocks, worst first result %0d cycles after its first row pair (block %0d of the group, %0dx%0d, %0d candidates)",
+             group, next_serial - first, worst, worst_serial - first, modelled[worst_serial].width,
+             modelled[worst_serial].height, modelled[worst_serial].count);
+    return worst;
+  endfunction
 
   task automatic test_latency();
     stimulus_block block;
     int worst;
     int latency;
+    int first;
     enable_engine();
     queue_ctu(2'd0);
     queue_ctu(2'd3);
     drain();
-    worst = 0;
+
+    $display("CASE blocks from idle");
+    first = next_serial;
     for (int index = 0; index < 6; index++) begin
       block = random_block(2'd0, 1'b1, 3, index == 1 ? 1 : index == 2 ? 3 : index == 4 ? 5 : index == 5 ? 2 : 8, 90);
       queue_block(block);
       drain();
       latency = int'(first_result_edge[block.serial] - first_pair_edge[block.serial]);
       $display("NOTE block of %0d candidates: first result %0d cycles after its first row pair", block.count, latency);
-      if (latency > worst) worst = latency;
     end
+    worst = group_latency("blocks from idle", first);
+
+    // every block has a winner, so each prediction pass lands among the next blocks' passes
+    $display("CASE one-candidate blocks of 8 and 16 rows back to back");
+    first = next_serial;
+    for (int index = 0; index < 16; index++) queue_block(valid_block(2'd0, 1'b1, index % 4, 1));
+    drain();
+    latency = group_latency("one-candidate blocks 8x8, 16x8, 8x16 and 16x16 back to back", first);
+    if (latency > worst) worst = latency;
+
+    $display("CASE 16x16 blocks of eight candidates back to back");
+    first = next_serial;
+    for (int index = 0; index < 8; index++) queue_block(valid_block(2'd0, 1'b1, 3, 8));
+    drain();
+    latency = group_latency("16x16 blocks of eight candidates back to back", first);
+    if (latency > worst) worst = latency;
+
+    $display("CASE blocks of every size and 1 to 8 candidates back to back");
+    first = next_serial;
+    for (int index = 0; index < 24; index++) queue_block(valid_block(2'd0, 1'b1, source.below(4), source.between(1, 8)));
+    drain();
+    latency = group_latency("blocks of every size and 1 to 8 candidates back to back", first);
+    if (latency > worst) worst = latency;
+
     $display("FIGURE first_cost_cycles %0d", worst);
     if (worst > 26) fail($sformatf("first result %0d cycles after the first row pair, bound 26", worst));
+    rate_case();
   endtask
 
   // writer of the 16x16 region of a workload CTU, in stream order; the prefilled CTU counts as -16
@@ -3008,6 +3193,25 @@ module ibc_search_tb;
     $display("NOTE workload: %0d blocks, %0d cycles from the completion of block 8 to block 63", blocks, span);
     $display("FIGURE cycles_per_block %0d", per_block);
     if (per_block > 40) fail($sformatf("sustained workload at %0d cycles per block, goal 40", per_block));
+  endtask
+
+  // 16x16 blocks of eight candidates without writes, on the latency run's window
+  task automatic rate_case();
+    int first;
+    longint span;
+    int per_block;
+    $display("CASE 16x16 blocks of eight valid candidates back to back, without writes");
+    first = next_serial;
+    for (int index = 0; index < 24; index++) queue_block(valid_block(2'd0, 1'b1, 3, 8));
+    drain();
+    if (!is_complete(first + 4) || !is_complete(first + 20)) fail("bench: blocks 4 and 20 of the rate stream not complete");
+
+    // 16 intervals, an even count, so that spacings that alternate about 32 do not round up
+    span = complete_edge[first + 20] - complete_edge[first + 4];
+    per_block = int'((span + 15) / 16);
+    $display("NOTE rate: 24 blocks, %0d cycles from the completion of block 4 to block 20, %0d cycles per block",
+             span, per_block);
+    if (per_block > 32) fail($sformatf("16x16 blocks of eight candidates without writes at %0d cycles per block, bound 32", per_block));
   endtask
 
   task automatic test_random();
