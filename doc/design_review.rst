@@ -11,7 +11,8 @@ of the first routed top, R20 is the review of the 6:1 floorplan and the designed
 that followed it, R21 that of the fences in its north band, R22 that of the clearance,
 clock crossing and global route settings that the first routed 6:1 strip called for, and R23
 that of the route stage's margin, the crossing drivers, the delay cells and the lanes' clock
-pins that the sign-off of the strip after its timing ECO called for. Every fault below was corrected
+pins that the sign-off of the strip after its timing ECO called for. R24 is the review of the
+sequencer's schedule after the bench was run on blocks back to back without writes. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -298,6 +299,32 @@ column names the test or run that covers each finding. Bench cases are runs of `
        routed strip's whole sign-off run and ``make port-clock``, run
        record "Routing margin, crossing drivers and delay cells at the
        top".
+   * - R24
+     - Blocks back to back without writes: a prediction step took the lanes
+       whenever a prediction credit came back, inside a later block's begun
+       pass too, and with four credits a 16-row prediction pass was cut into
+       parts. A 16x16 block's first result came 29 cycles after its first row
+       pair (bound 26). With eight result credits, 16x16 blocks of eight
+       candidates ran at 33 cycles per block (32). ``STATUS.busy`` read 0
+       after a block's last result and the next block's first candidate
+       shared an edge. The review of the mend found that a source pausing
+       inside a pass held back earlier blocks' predictions if prediction
+       steps went only between passes, that a prediction pass still splits
+       while ``pred_ready`` is low, and that "Backpressure" named only whole
+       blocks.
+     - serious
+     - A prediction step takes a cycle between passes, or a cycle of a begun
+       pass that follows one without a row pair. The prediction buffer holds
+       eight rows and the result buffer 16 results. A block counts as held
+       from its first candidate's handshake. The plan states that a
+       prediction pass is split over pass boundaries only while
+       ``pred_ready`` holds rows back, and "Backpressure" gives the pass and
+       block conditions.
+     - Bench ``latency`` (blocks from idle and three groups back to back,
+       then 16x16 blocks of eight candidates at 32 cycles per block) and
+       ``registers`` (case "busy when a block's last result and the next
+       block's first candidate share an edge"), each seen failing on the RTL
+       before the mend.
 
 Surviving mutants
 -----------------

@@ -51,10 +51,11 @@ that pauses inside a pass does not hold that prediction back. A pass starts
 only when the result buffer has room for the results it completes, and a
 prediction step only when the prediction buffer has room for its row. The
 prediction buffer holds eight rows, a whole 16-row prediction pass, so that
-with ``pred_ready`` high a prediction pass is issued without a break. The
-result buffer holds 16 results, because a result's room is taken at its
-pass's first row pair and freed about 27 cycles later, and with 8 every other
-16x16 block of eight candidates would wait a cycle.
+with ``pred_ready`` high a prediction pass never waits for room and is not
+split over pass boundaries. The result buffer holds 16 results, because a
+result's room is taken at its pass's first row pair and freed about 27
+cycles later, and with 8 every other 16x16 block of eight candidates would
+wait a cycle.
 
 Lane
 ----
