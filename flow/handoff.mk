@@ -39,6 +39,7 @@ handoff-ibc_search_eco: handoff-$(HANDOFF_LANE_ibc_search_eco)
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	+@$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(HANDOFF_DB_$*) HANDOFF_OUT=$(HANDOFF_ROOT)/$* \
 	  HANDOFF_LEVEL=$(if $(findstring ibc_search,$*),ibc_search,ibc_lane) HANDOFF_SDC='$(HANDOFF_SDC_$*)' \
+	  $(if $(filter ibc_search_eco,$*),HANDOFF_COSTS_TIMED=1) \
 	  $(if $(HANDOFF_LANE_$*),HANDOFF_LANE_VIEWS=$(HANDOFF_ROOT)/$(HANDOFF_LANE_$*))
 
 # Any one database folder: make handoff-views HANDOFF_DB=FOLDER HANDOFF_LEVEL=LEVEL HANDOFF_OUT=FOLDER, and
@@ -121,6 +122,7 @@ $(HANDOFF_STAMP):
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_FLOW)/mode.tcl); \
 	  $(call handoff_readback,$(HANDOFF_LEVEL),$(HANDOFF_NETLIST),$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc,$(HANDOFF_LANE_VIEWS),$(HANDOFF_LOGS)/readback_$$mode.log); \
 	  $(call handoff_mode_case,$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc,$$mode); \
+	  $(if $(HANDOFF_COSTS_TIMED),$(call handoff_costs_timed,$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc);) \
 	done
 	@$(call handoff_require,$(HANDOFF_VIEWS))
 	cd $(HANDOFF_OUT) && sha256sum $(notdir $(HANDOFF_VIEWS)) > views.sha256
@@ -137,6 +139,10 @@ endif
 # bad inputs, each of which must stop its target or check with the expected message
 HANDOFF_BAD := build/handoff_bad
 HANDOFF_BAD_NETLIST := tests/cases/handoff_readback.v
+# constraints: no lane cost bit held constant, since the ECO lanes drive every one
+handoff_costs_timed = ! grep -E 'set_case_analysis .*ret_cost' $(1) \
+	|| { echo "handoff: $(1) holds lane cost bits constant"; exit 1; }
+
 # names a port that the netlist lacks, and holds no scan_en
 HANDOFF_BAD_SDC := tests/cases/handoff_unmatched.sdc
 HANDOFF_BAD_LEF := tests/cases/handoff_short.lef
@@ -175,6 +181,8 @@ handoff-bad:
 	  $(HANDOFF_BAD)/unmatched.log,^Warning [0-9]+: .* not found)
 	@$(call handoff_expect_failure,$(call handoff_mode_case,$(HANDOFF_BAD_SDC),func),\
 	  $(HANDOFF_BAD)/mode.log,^handoff: .* does not hold scan_en at 0)
+	@$(call handoff_expect_failure,$(call handoff_costs_timed,tests/cases/handoff_cost_constant.sdc),\
+	  $(HANDOFF_BAD)/costs.log,^handoff: .* holds lane cost bits constant)
 	@$(call handoff_expect_failure,$(call handoff_same_parasitics,$(HANDOFF_BAD)/slow.spef,$(HANDOFF_BAD)/fast.spef),\
 	  $(HANDOFF_BAD)/parasitics.log,^handoff: .*fast.spef differs from .*slow.spef beyond its date)
 	@$(call handoff_expect_failure,$(call handoff_check_views,$(HANDOFF_BAD)/lane.gds,$(HANDOFF_BAD_LEF),$(HANDOFF_BAD_NETLIST),ibc_search,$(HANDOFF_BAD)/top_cell_run.log),\
