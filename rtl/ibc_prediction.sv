@@ -35,8 +35,11 @@ module ibc_prediction
   localparam int ROW_DEPTH = PREDICTION_DEPTH - 1;
   localparam int ROW_BITS = $clog2(ROW_DEPTH);
 
+  // The buffer's read multiplexer stays a net of its own, so that synthesis does not merge it
+  // into the skid and output selects. The floorplan then keeps it beside the rows in the south
+  // band, and one row crosses to the north band rather than every entry.
   logic [ROW_BITS:0] row_count;
-  logic [256:0] row_head;
+  (* keep *) logic [256:0] row_head;
   logic row_pop;
 
   ibc_fifo #(

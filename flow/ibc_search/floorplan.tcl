@@ -490,6 +490,7 @@ set group [odb::dbGroup_create $region south_band]
 set flops 0
 dict for {name inst} $south {
   $group addInst $inst
+  dict set taken $name $inst
   if {[[$inst getMaster] isSequential]} {
     incr flops
   }
