@@ -315,11 +315,10 @@ column names the test or run that covers each finding. Bench cases are runs of `
      - serious
      - A prediction step takes a cycle between passes, or a cycle of a begun
        pass that follows one without a row pair. The prediction buffer holds
-       eight rows and the result buffer 16 results. A block counts as held
+       six rows and the result buffer 16 results. A block counts as held
        from its first candidate's handshake. The plan states that a
-       prediction pass is split over pass boundaries only while
-       ``pred_ready`` holds rows back, and "Backpressure" gives the pass and
-       block conditions.
+       prediction pass can be split over pass boundaries, and
+       "Backpressure" gives the pass and block conditions.
      - Bench ``latency`` (blocks from idle and three groups back to back,
        then 16x16 blocks of eight candidates at 32 cycles per block) and
        ``registers`` (case "busy when a block's last result and the next

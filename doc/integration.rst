@@ -370,7 +370,14 @@ the whole sign-off in phases") gives setup -14.8 ps at SS, worst on a record
 flag that the patch rewrites, and hold -4.3 ps at SS on counter reads into
 ``s_axi_rdata``, whose ``axi_clk`` registers the new register's load clocks
 6.1 ps later than in the base, and its port skew passes. The scan ports,
-clocks, resets and constraints are unchanged.
+clocks and resets are unchanged.
+
+The ECO lane drives every bit of both cost fields, since a flipped
+orientation's odd flip rate sets bit 0 and a saturated cost sets bit 21. The
+ECO revision's constraints are therefore the top's constraints followed by
+``constraints/ibc_search_eco.sdc``, which removes their case analysis on
+those bits, and its hand-off constraints of each mode time the cost fields'
+return paths from every lane.
 
 Estimates
 ---------

@@ -50,9 +50,11 @@ back is therefore never cut by an earlier block's prediction, and a source
 that pauses inside a pass does not hold that prediction back. A pass starts
 only when the result buffer has room for the results it completes, and a
 prediction step only when the prediction buffer has room for its row. The
-prediction buffer holds eight rows, a whole 16-row prediction pass, so that
-with ``pred_ready`` high a prediction pass never waits for room and is not
-split over pass boundaries. The result buffer holds 16 results, because a
+prediction buffer holds six rows, four entries and its skid and output
+registers, so a 16-row prediction pass can be split over pass boundaries,
+and its remaining steps take later turns. Six is the fewest with which 16x16
+blocks of eight candidates without writes run at 32 cycles per block in the
+bench, where five gave 34. The result buffer holds 16 results, because a
 result's room is taken at its pass's first row pair and freed about 27
 cycles later, and with 8 every other 16x16 block of eight candidates would
 wait a cycle.
@@ -263,32 +265,32 @@ the lanes' broadcast pins.
 The north band carries one broadcast trunk in each half, from the centre
 register outwards, and a tap register right above each lane's pins. The
 south band carries one return trunk in each half, a chain of OR gates with
-one stage at each lane's pins, on its way to the return register at the
-centre, and beside it the prediction buffer's rows and the registers of the
-reconstruction write port. In the north band, the units that meet a wide
-bus are fenced over that bus's pins. The broadcast register and the write
-hold register stand in the 64 um west of the centre, under the ``orig_*``
-pins, and the ``recon_*`` pins lie under them on the south edge, so that the
-266 write bits cross straight north over lane 3. The prediction skid and
-output registers stand in the 70 um east of the centre, under the ``pred_*``
-pins, so that the 257 prediction bits cross over the centre gap and lane 4.
-The candidate unit stands over lanes 2 and 3 in the band's upper 46 rows,
+one stage at each lane's pins, on its way to the return registers, which are
+fenced to the 52 um from 22 um west of the centre, and beside them the
+registers of the reconstruction write port. In the north band, the units
+that meet a wide bus are fenced over that bus's pins. The broadcast register
+and the write hold register stand in the 64 um west of the centre, under the
+``orig_*`` pins, and the ``recon_*`` pins lie under them on the south edge,
+so that the 266 write bits cross straight north over lane 3. The prediction
+buffer with its skid and output registers stands in the 70 um east of the
+centre, under the ``pred_*`` pins, so that the 257 bits of the returned
+prediction row cross from the return registers over the centre gap and lane
+4. The candidate unit stands over lanes 2 and 3 in the band's upper 46 rows,
 with the ``cand_*`` and ``res_*`` pins west of ``orig_*``, and the sequencer
 and compare are placed freely around it. Between the bands the buses cross
-from register to register on M7. The fences serve global placement only. The register file sits at the west
-end of the north band, next to the west pins. A 0.4 um strip of M6 beside
-each side edge of every lane is kept free, because the lanes' M6 supply
-straps run to those edges.
-
-The band heights follow from global route, since the bands' cells fill only
-a tenth of their rows away from the centre. The 6:1 outline leaves 39.4 um
-beside the lanes. Global route after placement (run record "Top strip at
-6:1") overflowed by 171,704 with 80 rows north and 63 south, by 41,754 with
-84 and 59, and by 3,366 with 92 and 51, always at the north band's centre,
-where the centre logic's own wiring meets the start of both trunks. With
-the write hold register in the south band beside the port registers, both
-copies of the write data crossed to the north, and 92 and 51 rows
-overflowed by 27,172 at the south centre and over lane 4. After the clock
+from register to register on M7. The fences serve global placement only. The
+register file sits at the west end of the north band, next to the west pins.
+A 0.4 um strip of M6 beside each side edge of every lane is kept free,
+because the lanes' M6 supply straps run to those edges. The band heights
+follow from global route, since the bands' cells fill only a tenth of their
+rows away from the centre. The 6:1 outline leaves 39.4 um beside the lanes.
+Global route after placement (run record "Top strip at 6:1") overflowed by
+171,704 with 80 rows north and 63 south, by 41,754 with 84 and 59, and by
+3,366 with 92 and 51, always at the north band's centre, where the centre
+logic's own wiring meets the start of both trunks. With the write hold
+register in the south band beside the port registers, both copies of the
+write data crossed to the north, and 92 and 51 rows overflowed by 27,172 at
+the south centre and over lane 4. After the clock
 tree, global route of 92 and 51 rows overflowed by 8,704 with the prediction
 rows south, most of it over lanes 3 and 4, where every crossing between the
 bands lands within 60 um of the centre. Of the 925 nets across the north

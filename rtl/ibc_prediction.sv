@@ -31,9 +31,8 @@ module ibc_prediction
     end
   end
 
-  // prediction buffer, two rows short of PREDICTION_DEPTH, since the head and skid registers hold
-  // the last two
-  localparam int ROW_DEPTH = PREDICTION_DEPTH - 2;
+  // prediction buffer, one row short of PREDICTION_DEPTH, since the skid register holds the last
+  localparam int ROW_DEPTH = PREDICTION_DEPTH - 1;
   localparam int ROW_BITS = $clog2(ROW_DEPTH);
 
   logic [ROW_BITS:0] row_count;
@@ -57,39 +56,9 @@ module ibc_prediction
     .count      (row_count)
   );
 
-  // head register
-  // The rows stand in the south band and the output stage in the north band, under the pred_*
-  // pins. The buffer's read multiplexer ends in this register beside the rows, so that the row
-  // crosses the lanes from a register.
-  logic head_valid;
-  logic [256:0] head_row;
-  logic head_take;
-  logic head_clk;
-
-  assign row_pop = row_count != '0 && (!head_valid || head_take);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= row_pop || (head_valid && !head_take);
-    end
-  end
-
-  ibc_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (row_pop),
-    .scan_en  (scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_row <= row_head;
-  end
-
   // output stage
-  // The head moves on whenever the skid register is empty, so that pred_ready reaches only this
-  // stage, and a row that the output register cannot take waits in the skid register.
+  // The buffer pops whenever the skid register is empty, so that pred_ready reaches only this
+  // stage, and a popped row that the output register cannot take waits in the skid register.
   // The output register's load depends on pred_ready, so it must not get a clock gate.
   logic pred_skid_valid;
   logic [256:0] pred_skid_row;
@@ -97,9 +66,9 @@ module ibc_prediction
   logic output_load;
   logic output_next;
 
-  assign head_take = head_valid && !pred_skid_valid;
+  assign row_pop = row_count != '0 && !pred_skid_valid;
   assign output_load = !pred_valid || pred_ready;
-  assign output_next = pred_skid_valid || head_valid;
+  assign output_next = pred_skid_valid || row_count != '0;
   assign prediction_freed = pred_valid && pred_ready;
 
   always_ff @(posedge clk) begin
@@ -108,7 +77,7 @@ module ibc_prediction
       pred_skid_valid <= 1'b0;
     end else begin
       pred_valid <= output_next || !output_load;
-      pred_skid_valid <= !output_load && (pred_skid_valid || head_take);
+      pred_skid_valid <= !output_load && (pred_skid_valid || row_pop);
     end
   end
 
@@ -120,20 +89,20 @@ module ibc_prediction
   );
 
   always_ff @(posedge skid_clk) begin
-    pred_skid_row <= head_row;
+    pred_skid_row <= row_head;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pred_last <= 1'b0;
     end else if (output_load && output_next) begin
-      pred_last <= pred_skid_valid ? pred_skid_row[256] : head_row[256];
+      pred_last <= pred_skid_valid ? pred_skid_row[256] : row_head[256];
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load && output_next) begin
-      pred_data <= pred_skid_valid ? pred_skid_row[255:0] : head_row[255:0];
+      pred_data <= pred_skid_valid ? pred_skid_row[255:0] : row_head[255:0];
     end
   end
 

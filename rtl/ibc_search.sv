@@ -66,8 +66,8 @@ module ibc_search
   localparam int BLOCK_BITS = 1;
   localparam int RESULT_DEPTH = 16;
   localparam int RESULT_BITS = 4;
-  localparam int PREDICTION_DEPTH = 7;
-  localparam int PREDICTION_BITS = 3;
+  localparam int PREDICTION_DEPTH = 5;
+  localparam int PREDICTION_BITS = 2;
   localparam int WINNER_DEPTH = 4;
   localparam int WINNER_BITS = 2;
 

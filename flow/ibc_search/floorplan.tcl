@@ -322,16 +322,15 @@ dict for {lane inst} $lanes {
   puts "floorplan: lane $lane fence holds $flops registers and [expr {[llength $cells] - $flops}] other cells"
 }
 
-# south band: return network, prediction buffer and write port
-# The OR trees fed by the lanes' ret_* pins end in the return registers, and the prediction
-# buffer's rows and head register stand east of them in a fence of their own. The write port's
-# registers stand at the south pins. These join by name, so that one word of write data and one
-# prediction row cross the lanes, at the centre, from a register. The prediction buffer's skid and
-# output registers and the write hold register stay north, since they feed the north pins and the
-# broadcast register. At 92 rows north with the whole prediction buffer there, global route after
-# the tree overflowed by 14,094 at the north band's centre. A logic cell in the fan-in of these
-# registers joins the group only if it drives nothing outside it. The fences are exclusive, so
-# every other cell goes north.
+# south band: return network and write port
+# The OR trees fed by the lanes' ret_* pins end in the return registers at the centre, and the
+# write port's registers stand at the south pins. These join by name, so that one word of write
+# data and one prediction row cross the lanes, at the centre, from a register. The prediction
+# buffer stands north in the prediction output's fence: with its rows in this band, their read
+# multiplexer or every entry crossed the lanes beside the write data, and global route after the
+# tree overflowed by 1,900 to 314,407. The write hold register stays north, since it feeds the
+# broadcast register. A logic cell in the fan-in of these registers joins the group only if it
+# drives nothing outside it. The fences are exclusive, so every other cell goes north.
 set south [dict create]
 set pending {}
 dict for {lane inst} $lanes {
@@ -371,14 +370,12 @@ if {$return_flops < 300} {
   error "floorplan: the return network ends in $return_flops registers, expected at least 300"
 }
 
-set rows [dict create]
 set buffer_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} continue
   set name [$inst getName]
-  if {[string match u_prediction.u_rows.* $name] || [string match u_prediction.head_* $name]} {
-    dict set rows $name $inst
+  if {[string match u_prediction.u_rows.* $name]} {
     incr buffer_flops
   } elseif {[string match u_sequencer.u_write_buffer.staged* $name] || [string match u_sequencer.u_write_buffer.recon_ready* $name]} {
     dict set south $name $inst
@@ -484,39 +481,39 @@ foreach group [$block getGroups] {
   }
 }
 
-# prediction rows east of the centre
-# The rows, their read multiplexer and the head register take about 650 um2. Left to the placer
-# they spread from x = c - 30 to c + 95 um around the return registers, and their crossings met
-# the write data's over lane 3's east end, about 190 in 25 um, where global route after the tree
-# overflowed by 22,753. A fence in the band's lower 42 rows from the centre to 110 um east of it,
-# under the prediction output's, sends the prediction row straight across over the centre gap
-# and lane 4, and leaves the upper rows to the return chain at lane 4's pins.
-set rows [group_closure $rows $taken]
-set rows_left [expr {0.432 * round($die_width / 2 / 0.432)}]
-set rows_right [expr {$rows_left + 110}]
-set rows_top [expr {$core_bottom + 42 * $row_height}]
-set region [odb::dbRegion_create $block prediction_rows]
+# return registers at the centre
+# With the prediction rows east of the centre, their fan-in pulled the return registers and the
+# chains' last OR gates to a median of c + 55 um, and the chain from lane 0 missed setup by 218 ps
+# after placement. They are fenced to the band from c - 22 to c + 30 um. In 26 um, from c - 14 um,
+# the returned prediction row and cost fields left them for the north band through about 260 M7
+# tracks, and global route after placement overflowed there by 1,341.
+set centre_right [expr {0.432 * round(($die_width / 2 + 30) / 0.432)}]
+set centre_left [expr {$centre_right - 52.272}]
+set return_centre [dict create]
+foreach name [dict keys $south] {
+  set inst [dict get $south $name]
+  if {([string match u_return.* $name] && [[$inst getMaster] isSequential]) || [string match return_or_*_centre $name]} {
+    dict set return_centre $name $inst
+    dict unset south $name
+  }
+}
+set region [odb::dbRegion_create $block return_centre]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [um $rows_left] [um $core_bottom] [um $rows_right] [um $rows_top]
-set group [odb::dbGroup_create $region prediction_rows]
-set area 0.0
-dict for {name inst} $rows {
+odb::dbBox_create $region [um $centre_left] [um $core_bottom] [um $centre_right] [um [expr {$core_bottom + $south_height}]]
+set group [odb::dbGroup_create $region return_centre]
+dict for {name inst} $return_centre {
   $group addInst $inst
   dict set taken $name $inst
-  set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
 }
-puts [format "floorplan: prediction_rows fence holds %d cells, %.0f um2 in %.0f um2" [dict size $rows] $area \
-  [expr {($rows_right - $rows_left) * ($rows_top - $core_bottom)}]]
+puts "floorplan: return_centre fence holds [dict size $return_centre] cells"
 
 set south [group_closure $south $taken]
 
 set region [odb::dbRegion_create $block south_band]
 $region setRegionType EXCLUSIVE
 set south_top [expr {$core_bottom + $south_height}]
-odb::dbBox_create $region 0 [um $core_bottom] [um $rows_left] [um $south_top]
-odb::dbBox_create $region [um $rows_right] [um $core_bottom] [um $die_width] [um $south_top]
-odb::dbBox_create $region [um $rows_left] [um $rows_top] [um $rows_right] [um $south_top]
+odb::dbBox_create $region 0 [um $core_bottom] [um $centre_left] [um $south_top]
+odb::dbBox_create $region [um $centre_right] [um $core_bottom] [um $die_width] [um $south_top]
 set group [odb::dbGroup_create $region south_band]
 set flops 0
 dict for {name inst} $south {
@@ -526,14 +523,13 @@ dict for {name inst} $south {
     incr flops
   }
 }
-puts "floorplan: south fence holds $return_flops return registers, $buffer_flops buffer registers and [expr {[dict size $south] - $flops}] other cells"
+puts "floorplan: south fence holds $flops registers and [expr {[dict size $south] - $flops}] other cells"
 
 # fences in the north band
 # Each unit that meets a wide bus stands over that bus's pins and crossing: the broadcast register
 # and the write hold register over lane 3's east end, under the orig_* pins and above the recon_*
-# pins, and the prediction output over the centre gap and lane 4, under the pred_* pins and the
-# 42 um east of them, above the prediction rows, with the return's crossing registers at the north
-# end of the cost fields' crossing. The
+# pins, and the prediction buffer and output over the centre gap and lane 4, under the pred_*
+# pins, with the return's crossing registers at the north end of the cost fields' crossing. The
 # candidate unit, whose map and validity check made about 450 of the 925 nets across the north
 # band's centre, stands over lanes 2 and 3 in the band's upper rows. A fence on the compare as well
 # left the sequencer no room near the centre, and the placer put it at the east end of the strip.
@@ -572,7 +568,7 @@ set above_taps [expr {$north_bottom + $fence_height}]
 set upper_rows [expr {$core_top - 46 * $row_height}]
 fence candidate_unit {u_candidate.*} [expr {$centre - 255}] [expr {$centre - 64}] $upper_rows $core_top
 fence broadcast {u_broadcast.centre_* u_sequencer.u_write_buffer.held*} [expr {$centre - 64}] $centre $above_taps $core_top
-fence prediction_output {u_prediction.pred_* u_prediction.end_delay* u_return.return_cost* u_return.return_valid*} $centre [expr {$centre + 110}] $above_taps $core_top
+fence prediction_output {u_prediction.pred_* u_prediction.end_delay* u_prediction.u_rows.* u_return.return_cost* u_return.return_valid*} $centre [expr {$centre + 70}] $above_taps $core_top
 
 source [file dirname [info script]]/pins.tcl
 

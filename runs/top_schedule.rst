@@ -1,0 +1,144 @@
+Sequencer schedule, deeper output buffers and the prediction rows' fence
+=========================================================================
+
+The testbench, run on blocks back to back without writes, found three
+faults in the top's schedule and status, and reading the constraints found a
+fourth in the ECO revision. This record covers their mends, the new bench
+cases, and the new layout of the top that the larger prediction buffer
+called for. Timing rests on the macro's typical-only view and is an
+estimate.
+
+Schedule and status
+-------------------
+
+A prediction step took the lanes whenever a prediction credit came back,
+inside a later block's begun pass too. With four credits (three rows, the
+skid and the output register) a 16-row prediction pass was cut into parts,
+and each part could land inside a later block's pass. With eight result
+credits, reserved at a pass's first row pair and returned about 27 cycles
+later, every other 16x16 block of eight candidates waited a cycle. A block
+counted as held only from the edge after its first candidate's handshake,
+so ``STATUS.busy`` had a one-cycle hole.
+
+The mends:
+
+- A prediction step takes a cycle between passes, or a cycle of a begun
+  pass that follows one without a row pair (``prediction_turn`` in
+  ``ibc_sequencer``). The second case came from the review of the change
+  (design review R24): with prediction steps only between passes, a source
+  that paused inside a pass held back earlier blocks' predictions.
+- The prediction buffer holds six rows (four entries, the skid and the
+  output register) and the result buffer 16 results. Six is the fewest that
+  met the bench: the trials below ran ``latency`` and ``workload`` with
+  ``scripts/bench_tree.sh`` on copies of the RTL.
+- A block counts as held from its first candidate's handshake.
+
+======================================== ============ ============ ==========
+prediction buffer (rows)                 first result 16x16, eight workload
+======================================== ============ ============ ==========
+4, as before                             25           36           42
+5, with a head register                  25           34           40
+6, with a head register                  25           32           39
+6 (four entries, skid and output)        25           32           40
+8, with a head register                  25           32           40
+======================================== ============ ============ ==========
+
+The bench, ``scripts/bench_tree.sh`` on the RTL of 1aa4ccd against the
+new testbench, then ``signoff run signoff/ibc_search.toml --only
+design,bench`` on the mended RTL:
+
+==================================================== ============ ==========
+bench figure                                          1aa4ccd      mended
+==================================================== ============ ==========
+first_cost_cycles, worst block (``latency``)          29           25
+16x16 blocks of eight candidates, no writes           33           32
+cycles_per_block, workload with eight writes a block  39           40
+STATUS.busy read at E+2 (``registers``)               0            1
+==================================================== ============ ==========
+
+The old RTL failed ``latency`` with "first result 29 cycles after the first
+row pair, bound 26", and, on a copy of the testbench without that bound,
+with "16x16 blocks of eight candidates without writes at 33 cycles per
+block, bound 32". ``registers`` failed with "STATUS.busy 0 in a read
+accepted at edge E+2". The rate case runs inside ``latency``, since the
+sign-off takes at most 12 bench runs, and a first try as a run of its own
+failed the ``design`` check with "13 runs (at most 12)". The workload now
+takes exactly its 40 cycles, since no prediction step overlaps a pass.
+Coverage and mutants gave the same figures and survivors as before.
+
+The ECO revision's cost bits
+----------------------------
+
+The top's constraints hold bits 0 and 21 of both cost fields at 0, because
+the base lane ties them. The ECO lane adds ``(lambda + 1) >> 1`` to a
+flipped orientation and saturates its cost, so it drives all four from
+registers. The ECO revision now reads ``constraints/ibc_search_eco.sdc``
+after the top's constraints, which removes that case analysis, in its ECO
+stage, its sign-off configuration and its hand-off views, and the hand-off
+target checks that the ECO top's constraints of each mode hold no cost bit
+constant (``make handoff-bad`` shows the check failing on constraints as
+the base writes them).
+
+The prediction rows in the floorplan
+------------------------------------
+
+The first layouts carried eight rows in the prediction buffer. Its rows
+changed the top's global route after the tree from an overflow of 70 (the
+layout of a0d786a) to far more, and each variant below was stopped before
+detailed routing.
+
+============================================= ========= ========== ===========
+variant                                       crossings overflow   setup (SS)
+============================================= ========= ========== ===========
+A: six rows, read multiplexer north            1,930     314,407    -546.9 ps
+B: A with the south band's cells taken first   650       22,753     -348.6 ps
+C: B with the rows fenced, c to c + 110 um     650       1,900      -236.6 ps
+D: C with a head register, output fence wider  651       13,603     -111.3 ps
+============================================= ========= ========== ===========
+
+Crossings are the nets with pins in both bands, counted on the placed or
+globally routed database. Overflow and setup are global route's after the
+tree, on its own estimate.
+
+- A: the north fence of the prediction output took every cell in its
+  registers' fan-in that drove nothing outside it, since the south band's
+  members were never marked as taken, so the read multiplexer stood in the
+  north band and every entry crossed: 1,542 of the 1,930 crossings. The
+  layout of a0d786a had the same fault with two rows (514 crossings). The
+  south band's members are now taken before the north fences are built.
+- B: the rows spread from about c - 30 to c + 95 um, and their crossings met
+  the write data's over lane 3's east end: 194 crossings in the 25 um west
+  of the centre gap, where global route counts room for about 160 on M7.
+- C: a fence for the rows in the band's lower 42 rows, c to c + 110 um.
+  The overflow moved to x = 575 to 600 um, where the rows' crossings ran
+  west to the prediction output's fence (c to c + 70 um), and the worst
+  path ran from the read pointer through its fan-out to 1,542 multiplexer
+  inputs and 235 ps of crossing into the output register.
+- D: the read multiplexer ends in a head register beside the rows, with
+  five rows, so the row crosses from a register, and the prediction
+  output's fence spans c to c + 110 um above the rows. The return chain's
+  stage at lane 4 then had room only in the band's upper nine rows and
+  was pushed east of the fence, and its wires back to the centre overflowed
+  the south band at x = 575 to 640 um.
+- E: the rows' fence takes the lower 30 rows from c + 12 to c + 172 um, at
+  about half density, under a prediction output fence of c to c + 172 um
+  over all 80 rows above the taps. That fence left the compare no room near
+  the centre, and placement ended at -2,965.5 ps on the result buffer. It
+  was stopped in the tree stage.
+- F: the prediction output's fence takes only the 30 rows above the taps.
+  Placement ended at -216.7 ps: the rows' fan-in pulled the return
+  registers and the chains' last OR gates east, to a median of c + 55 um
+  (up to c + 133 um), so the chain from lane 0 grew by that much. It was
+  stopped in the tree stage.
+- G: the return registers and the chains' last OR gates are fenced to the
+  band from c - 14 um to the rows' fence. Placement ended at -69.4 ps, but
+  the global route after placement, before the tree, already ran into its
+  extra iterations, and the tree stage ended at -393.9 ps on the chains
+  from lanes 0 and 7, whose repeaters the legalizer had put in the north
+  band. It was stopped.
+- H: the buffer goes down to six rows (table above), and its four entries
+  move north into the prediction output's fence (c to c + 70 um, as in the
+  layout of a0d786a), with the skid and output registers. The returned
+  prediction row then crosses once, from the return registers, which keep
+  their fence at the centre, and the south band holds less than in the
+  layout of a0d786a.

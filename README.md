@@ -91,8 +91,9 @@ top above is routed from it. The ECO revision's RTL and bench changes are patche
 | lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
 | top ECO: at most 2% of instances added or moved | 259 of 181,103 (0.14%), 4 moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on the base of the scripts of a0d786a, "Crossings off M3 in the lane gaps, and margins for the last route" |
 | top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup +2.3 ps at SS, hold +2.8 ps (SS), +16.6 ps (TT), +7.4 ps (FF), LVS passes; slew over 320 ps on 77 pins and one routing rule finding; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck pass; **missed** | same, with `--only slack,routing,lvs,electrical,parasitics --record` for the moved wire length |
-| first original row pair to first result, at most 26 cycles | 25 | bench `latency`, 0d3079f |
-| sustained workload, at most 40 cycles per block | 39 | bench `workload`, 0d3079f |
+| first original row pair to first result, at most 26 cycles | 25, the worst block over six blocks from idle and three groups of blocks back to back without writes (one-candidate blocks of 8 and 16 rows in turn, 16x16 blocks of eight candidates, blocks of every size with 1 to 8 candidates) | bench `latency`, 146b219 |
+| sustained workload, at most 40 cycles per block | 40 | bench `workload`, 146b219 |
+| 16x16 blocks of eight candidates without writes, 32 cycles per block | 32 | bench `latency`, 146b219 |
 | about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
