@@ -13,7 +13,7 @@ ibc_lane,setup_slack_ns,0.019543
 ibc_lane,synth_cells,22755
 ibc_lane,timed_endpoints,17236
 ibc_lane,wire_length_um,160789
-ibc_lane_eco,bench_cycles_per_block,39
+ibc_lane_eco,bench_cycles_per_block,40
 ibc_lane_eco,bench_first_cost_cycles,25
 ibc_lane_eco,cell_area_um2,3894.49
 ibc_lane_eco,core_area_um2,14754.8
