@@ -141,4 +141,18 @@ tree, on its own estimate.
   layout of a0d786a), with the skid and output registers. The returned
   prediction row then crosses once, from the return registers, which keep
   their fence at the centre, and the south band holds less than in the
-  layout of a0d786a.
+  layout of a0d786a. With that fence 26 um wide, the row and the cost
+  fields left it through about 260 M7 tracks, and global route after
+  placement overflowed by 1,341 at x = 500 to 525 um. It was stopped in the
+  tree stage.
+- I: the return registers' fence spans c - 22 to c + 30 um. Placement
+  ended at +0.2 ps, global route after placement had no overflow (1.053 m
+  of wire), and global route after the tree had none either (1.047 m),
+  with setup at -25.8 ps at SS before the stage's repair. This layout went
+  on to detailed routing.
+
+======================= ========= ========== ===========
+variant                 crossings overflow   setup (SS)
+======================= ========= ========== ===========
+I (after the tree)      647       0          -25.8 ps
+======================= ========= ========== ===========
