@@ -10,6 +10,14 @@ commit a0d786a, each from the runs named beside them. Every timing, power
 and IR figure rests on the macro's typical-only Liberty view and is an
 estimate.
 
+The top's RTL changed after this release, for design review R24 (the
+sequencer's schedule, a result buffer of 16 entries, a prediction buffer of
+six rows and ``STATUS.busy``), and the ECO revision's constraints now time
+the lanes' cost bits 0 and 21 (integration notes, "ECO revision"). The
+figures below are of the top's RTL of dc8b0ef. The top of the current RTL
+is being laid out again (run record "Sequencer schedule, deeper output
+buffers and the prediction rows' fence"), and no release holds it yet.
+
 Status
 ------
 

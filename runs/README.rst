@@ -101,6 +101,11 @@ top   dc8b0ef timing ECO    -14.5    -0.10    +0.6      0            11         
 top   dc8b0ef timing ECO    +10.4    0.0      +3.9      0            0                  Crossings off M3 in the lane gaps, and margins for the last route (second round, flow timing)
 top   dc8b0ef ECO, GDS      +4.1     0.0      +3.9      0            0   6044 um2 cells Crossings off M3 in the lane gaps, and margins for the last route (whole signoff run)
 top   679b377 ECO, GDS      +2.3     0.0      +2.8      0            1   6064 um2 cells Crossings off M3 in the lane gaps, and margins for the last route (functional ECO, whole signoff run)
+top   dc03dad global route  -546.9   -172.8   -184.7    314407                          Sequencer schedule, deeper output buffers and the prediction rows' fence (variant A, stopped)
+top   0451ad4 global route  -348.6   -82.5    -233.8    22753                           Sequencer schedule, deeper output buffers and the prediction rows' fence (variant B, stopped)
+top   0451ad4 global route  -236.6   -39.0    -49.0     1900                            Sequencer schedule, deeper output buffers and the prediction rows' fence (variant C, stopped)
+top   ae9219f global route  -111.3   -33.7    -59.0     13603                           Sequencer schedule, deeper output buffers and the prediction rows' fence (variant D, stopped)
+top   490f381 routed        -79.1    -18.6    -35.7     0            0                  Sequencer schedule, deeper output buffers and the prediction rows' fence (variant I, route stage, flow timing)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

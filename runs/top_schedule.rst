@@ -156,3 +156,34 @@ variant                 crossings overflow   setup (SS)
 ======================= ========= ========== ===========
 I (after the tree)      647       0          -25.8 ps
 ======================= ========= ========== ===========
+
+Layout of variant I
+-------------------
+
+The route stage of variant I left no router marker, and its own extraction
+read::
+
+    final, slow, setup wns -79.1 tns -18557.4, hold wns 12.3 tns 0.0
+    final, fast, setup wns 116.6 tns 0.0, hold wns -35.7 tns -309.1
+
+The worst setup paths run from the map's check registers into the
+candidate unit's slot-valid records (-79.1 ps), as in the layout of
+a0d786a, and from ``recon_valid`` into ``recon_ready`` (-74.7 ps). The
+first timing ECO round repaired them on its own estimate to -35.4 ps at SS
+and hold to +5.1 ps at FF, adding 151 cells, moving 79 and resizing 494 of
+46,032, and routed 2,540 nets again, 303 of them for running along a lane
+gap below M7.
+
+.. image:: top_schedule_route.png
+
+The picture is the route stage's database: the returned prediction row and
+the write data cross on M7 over lanes 3 and 4, between the return registers'
+fence and the prediction output's fence.
+
+Not run or not finished
+-----------------------
+
+When this record was written the first round was in detailed routing, and the second round and the final database had not run. No sign-off run, scan shift, flat timing, port clock or hand-off has
+run on a layout of the current RTL, and the ECO revision of the top has not
+been built on it, so the ECO revision's new constraints have not yet been
+read by an ECO stage, a sign-off timing run or a hand-off.

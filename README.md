@@ -22,39 +22,26 @@ the south band with the return chains, the prediction rows and the write
 port, and the crossings between the bands on M7 over lanes 3 and 4.*
 
 **Status: not signed off.** Both levels are built at full size with
-`LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS (run record
-"Lane to GDS, second pass"). The top is a 6:1 strip of 1010.448 x
-168.48 um with a clock tree designed from the floorplan, bands that keep
-0.3 um from the lanes, and a timing ECO stage that repairs the routed top
-on its extracted parasitics in two rounds and routes globally only the nets
-that each round changed. Its reroute keeps the crossings between the bands
-off M3 in the lane gaps, and its last round repairs setup with 20 ps of
-margin for the detailed route (run record "Crossings off M3 in the lane
-gaps, and margins for the last route"). The whole `signoff run` of that
-layout misses only the slew limit, on 68 pins of prediction crossings above
-lanes 3 and 4 (306 before), and gives SIGNOFF OPEN with that one pending
-row. Setup passes at SS (+4.1 ps, -22.8 ps before), hold at SS, TT and FF
-(+3.9 ps at FF), and so do the outputs, port skew (26.5 ps), routing (12
-findings before), LVS (4 shorts before), the DRC deck on the windows that
-it drew, bench, coverage, mutants, gate-level simulation, equivalence,
-clocks and IR. `make port-clock`, `make top-floorplan`, `make vt-mix`,
-`make ir-sum` and `make scan-shift-top` pass on it. `make flat-timing`
-misses setup by 29.1 ps at SS on three paths from `scan_in` into lane 4's
-first scan flops, which the lane's timing view reads about 30 ps better.
-The ECO revision's lane is built on the routed base lane with 0.43% of its
-instances added or moved, proves equivalent to its patched RTL, and its
-whole `signoff run` gives SIGNOFF PASS (run record "Lane flip-rate ECO").
-The top's ECO stage (`make search-eco`) on this base added or moved 259 of
-181,103 instances (0.14%), proves equivalent to the patched RTL and holds
-the frozen items. Its setup repair may now change base gates on the paths
-below its margin, and its hold repair takes every register data pin below
-its margin. Its whole `signoff run` gives SIGNOFF OPEN (not signed off,
-every miss a pending row): setup passes at SS (+2.3 ps, -14.8 ps before)
-and hold at SS, TT and FF (+2.8 ps at SS, -4.3 ps before), LVS passes (2
-shorts before), and it misses the slew limit on 77 pins of the base's
-crossings and one routing rule, a crossing too close to lane 4's south
-edge (12 findings before).
-Open items stand in `signoff/pending`.
+`LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS in both revisions
+(run records "Lane to GDS, second pass" and "Lane flip-rate ECO"). The top's
+RTL changed for design review R24: the sequencer no longer lets a prediction
+step cut a begun pass, the result buffer holds 16 results and the prediction
+buffer six rows, and `STATUS.busy` counts a block from its first candidate
+(run record "Sequencer schedule, deeper output buffers and the prediction
+rows' fence"). The top is being laid out again from that RTL. Its prediction
+buffer now stands in the north band's prediction output fence and its return
+registers are fenced at the centre of the south band, and global route after
+the tree has no overflow (70 in the layout of the previous RTL). When this
+was written, its route stage had left no router marker at -79.1 ps of setup
+at SS on its own extraction, and its first timing ECO round, which repaired
+to -35.4 ps on its estimate, was in detailed routing. No sign-off has run on
+a layout of the current RTL, so neither revision of the top is signed off.
+The top's layout rows of the table below are of the previous RTL (dc8b0ef),
+laid out by the scripts of a0d786a: there the whole `signoff run` missed
+only the slew limit (68 pins) at the base and slew and one routing rule at
+the ECO revision, and `make flat-timing` missed setup by 29.1 ps on the scan
+inputs into lane 4, for which the timing ECO now repairs the scan inputs
+with 40 ps of margin. Open items stand in `signoff/pending`.
 
 **Release 1.0** is marked on the results of the release notes
 ("Azulejo-IBC release 1.0"), which give both revisions at both levels with
@@ -63,48 +50,54 @@ top in neither. `make signoff` from a clean clone ran every item in four
 phases (about 6 hours of run time) at the scripts of 2197a98, with the
 build folder's databases byte for byte and its sign-off figures (run record
 "Parasitics in the top's ECO stage, and the whole sign-off in phases").
-The top's layouts above come from the scripts of a0d786a in the build
-folder, and a clean run of those scripts is still to be made.
+Release 1.0 holds the top's previous RTL, whose layouts came from the
+scripts of a0d786a in the build folder.
 
 **RTL freeze** was declared at the RTL of 087363b, with the outlines stated
-in the plan. The RTL changed once since, for the port registers of design
-review R19 (dc8b0ef), whose reason is the routed top's sign-off report.
-Bench, coverage, mutants and the four-state run pass on it, and the 6:1
-top above is routed from it. The ECO revision's RTL and bench changes are patches in
-`eco/` that `make eco-tree` applies to a copy of the tree.
+in the plan. The RTL changed twice since: for the port registers of design
+review R19 (dc8b0ef), whose reason is the routed top's sign-off report, and
+for the sequencer's schedule, the output buffers and `STATUS.busy` of design
+review R24 (dc03dad and 490f381), whose reason is the bench's back-to-back
+runs. Bench, coverage, mutants and the four-state run pass on the current
+RTL. The ECO revision's RTL and bench changes are patches in `eco/` that
+`make eco-tree` applies to a copy of the tree.
 
 ## Targets and results
+
+Results marked "previous RTL" are of the top's layout of the RTL of dc8b0ef
+by the scripts of a0d786a. The top of the current RTL has no final layout
+yet.
 
 | target (specification) | result | run or check |
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | +4.1 ps, worst `recon_data[76]` into the write buffer; outputs pass (whole `signoff run`) | "Crossings off M3 in the lane gaps, and margins for the last route", layout of the scripts of a0d786a |
-| hold at SS and FF, top | +6.7 ps (SS), +10.6 ps (TT), +3.9 ps (FF) in both modes (whole `signoff run`) | same |
-| slew, capacitance and fanout, top | slew over 320 ps on 68 pins at SS (306 before), worst 0.727 ns, all on prediction crossings above lanes 3 and 4; capacitance and fanout pass; **missed** | whole `signoff run`, same layout |
-| flat timing across the hierarchy | setup -29.1 ps at SS in the functional mode (3 endpoints, `scan_in` into lane 4's first scan flops); hold passes at SS and FF in both modes; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
-| skew at the lane ports, 44.45 ps window | sign-off port skew 26.5 ps; `make port-clock` passes at SS and FF (lane clock pins within 15.5 ps at SS) | `make port-clock` and `signoff run`, same layout |
-| clock tree of the 6:1 strip, after the tree | every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | 70 after the tree, routed with 31 router markers; the timing ECO's incremental routes have no overflow, the second round leaves no marker, and sign-off finds no routing rule broken; **missed** at the route stage's own global route | "Crossings off M3 in the lane gaps, and margins for the last route" |
+| core period 889 ps, setup at SS, top | previous RTL: +4.1 ps, worst `recon_data[76]` into the write buffer; outputs pass (whole `signoff run`) | "Crossings off M3 in the lane gaps, and margins for the last route", layout of the scripts of a0d786a |
+| hold at SS and FF, top | previous RTL: +6.7 ps (SS), +10.6 ps (TT), +3.9 ps (FF) in both modes (whole `signoff run`) | same |
+| slew, capacitance and fanout, top | previous RTL: slew over 320 ps on 68 pins at SS (306 before), worst 0.727 ns, all on prediction crossings above lanes 3 and 4; capacitance and fanout pass; **missed** | whole `signoff run`, same layout |
+| flat timing across the hierarchy | previous RTL: setup -29.1 ps at SS in the functional mode (3 endpoints, `scan_in` into lane 4's first scan flops); hold passes at SS and FF in both modes; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
+| skew at the lane ports, 44.45 ps window | previous RTL: sign-off port skew 26.5 ps; `make port-clock` passes at SS and FF (lane clock pins within 15.5 ps at SS) | `make port-clock` and `signoff run`, same layout |
+| clock tree of the 6:1 strip, after the tree | previous RTL: every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
+| top global route without overflow, 6:1 strip | no overflow after the tree (1.047 m of wire) and 0 router markers, on the layout of the current RTL (floorplan variant I); the previous RTL's layout had 70 and 31 | "Sequencer schedule, deeper output buffers and the prediction rows' fence" |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
-| lane ECO sign-off | SIGNOFF PASS (29 passed), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 259 of 181,103 (0.14%), 4 moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on the base of the scripts of a0d786a, "Crossings off M3 in the lane gaps, and margins for the last route" |
-| top ECO sign-off | SIGNOFF OPEN (not signed off, every miss a pending row): setup +2.3 ps at SS, hold +2.8 ps (SS), +16.6 ps (TT), +7.4 ps (FF), LVS passes; slew over 320 ps on 77 pins and one routing rule finding; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck pass; **missed** | same, with `--only slack,routing,lvs,electrical,parasitics --record` for the moved wire length |
-| first original row pair to first result, at most 26 cycles | 25, the worst block over six blocks from idle and three groups of blocks back to back without writes (one-candidate blocks of 8 and 16 rows in turn, 16x16 blocks of eight candidates, blocks of every size with 1 to 8 candidates) | bench `latency`, 146b219 |
-| sustained workload, at most 40 cycles per block | 40 | bench `workload`, 146b219 |
-| 16x16 blocks of eight candidates without writes, 32 cycles per block | 32 | bench `latency`, 146b219 |
-| about 207,000 cells | 8 x 22,755 (lane) + 24,402 (top) = about 206,400 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of dc8b0ef |
+| lane ECO sign-off | SIGNOFF PASS (30 passed; again on this build folder's clean rebuild at 490f381), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
+| top ECO: at most 2% of instances added or moved | previous RTL: 259 of 181,103 (0.14%), 4 moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on the base of the scripts of a0d786a, "Crossings off M3 in the lane gaps, and margins for the last route" |
+| top ECO sign-off | previous RTL: SIGNOFF OPEN (not signed off, every miss a pending row): setup +2.3 ps at SS, hold +2.8 ps (SS), +16.6 ps (TT), +7.4 ps (FF), LVS passes; slew over 320 ps on 77 pins and one routing rule finding; bench (16 runs), coverage, mutants, equivalence, frozen, port skew, IR and the DRC deck pass; **missed** | same, with `--only slack,routing,lvs,electrical,parasitics --record` for the moved wire length |
+| first original row pair to first result, at most 26 cycles | 25, the worst block over six blocks from idle and three groups of blocks back to back without writes (one-candidate blocks of 8 and 16 rows in turn, 16x16 blocks of eight candidates, blocks of every size with 1 to 8 candidates) | bench `latency`, `signoff run --only design,bench` at 490f381 |
+| sustained workload, at most 40 cycles per block | 40 | bench `workload`, `signoff run --only design,bench` at 490f381 |
+| 16x16 blocks of eight candidates without writes, 32 cycles per block | 32 | bench `latency`, `signoff run --only design,bench` at 490f381 |
+| about 207,000 cells | 8 x 22,755 (lane) + 27,093 (top) = about 209,100 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of 490f381 |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
-| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan`, same layout |
-| top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
-| SLVT at most 28% per level | lane 6.7%, top 6.4% (both routed) | `make vt-mix`, same layout |
-| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
+| strip of 6:1 | previous RTL: 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan`, same layout |
+| top channels at most 12 um | previous RTL: 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
+| SLVT at most 28% per level | previous RTL: lane 6.7%, top 6.4% (both routed) | `make vt-mix`, same layout |
+| static IR drop at most 3% per rail (0.5% lane, 2.5% top) | previous RTL: VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of a0d786a | `make scan-shift-top`, "Crossings off M3 in the lane gaps, and margins for the last route" |
-| scan shift through every chain, top ECO | 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO top of the scripts of a0d786a | `make scan-shift-search-eco`, "Crossings off M3 in the lane gaps, and margins for the last route" |
-| DRC and LVS, top | no routing rule finding (12 before); LVS passes (4 shorts before); DRC deck on 347 of 1,734 windows: no marker | whole `signoff run`, same layout |
+| scan shift through every chain, top | previous RTL: 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of a0d786a | `make scan-shift-top`, "Crossings off M3 in the lane gaps, and margins for the last route" |
+| scan shift through every chain, top ECO | previous RTL: 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO top of the scripts of a0d786a | `make scan-shift-search-eco`, "Crossings off M3 in the lane gaps, and margins for the last route" |
+| DRC and LVS, top | previous RTL: no routing rule finding (12 before); LVS passes (4 shorts before); DRC deck on 347 of 1,734 windows: no marker | whole `signoff run`, same layout |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
 Every timing, power and IR figure rests on the macro's typical-only Liberty
