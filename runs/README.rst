@@ -106,6 +106,7 @@ top   0451ad4 global route  -348.6   -82.5    -233.8    22753                   
 top   0451ad4 global route  -236.6   -39.0    -49.0     1900                            Sequencer schedule, deeper output buffers and the prediction rows' fence (variant C, stopped)
 top   ae9219f global route  -111.3   -33.7    -59.0     13603                           Sequencer schedule, deeper output buffers and the prediction rows' fence (variant D, stopped)
 top   490f381 routed        -79.1    -18.6    -35.7     0            0                  Sequencer schedule, deeper output buffers and the prediction rows' fence (variant I, route stage, flow timing)
+top   490f381 GDS           -43.5    -0.70    -2.2      0            0                  Sequencer schedule, deeper output buffers and the prediction rows' fence (variant I, signoff run --only slack,routing,electrical,lvs)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

@@ -176,14 +176,88 @@ gap below M7.
 
 .. image:: top_schedule_route.png
 
-The picture is the route stage's database: the returned prediction row and
-the write data cross on M7 over lanes 3 and 4, between the return registers'
+The picture is the final database: the returned prediction row and the
+write data cross on M7 over lanes 3 and 4, between the return registers'
 fence and the prediction output's fence.
+
+After the first round's detailed route (3 router markers) its extraction
+read::
+
+    extracted, slow, setup wns -45.6 tns -1003.3, hold wns 13.5 tns 0.0
+    extracted, fast, setup wns 125.2 tns 0.0, hold wns -5.0 tns -5.4
+
+and the second round's repair, with its 20 ps margin, reached only::
+
+    repaired, slow, setup wns -34.3 tns -534.3, hold wns 13.8 tns 0.0
+
+Every failing setup path listed there starts at ``res_ready`` and ends in
+the result buffer's count or in ``res_data``. The worst::
+
+    1107.6 1107.6   clock network delay (propagated)
+     420.0 1527.6 v input external delay
+                    ... 352 ps through the pop, the count's adder and repeaters
+           1879.3   data arrival time
+     986.0 1875.0   clock network delay (propagated)
+           1833.7   data required time
+           -45.6    slack (VIOLATED)
+
+The input budget counts from the register nearest the mean clock arrival,
+1107.6 ps, while the compare's registers are clocked at 986.0 ps, 121.6 ps
+earlier, so the path has about 310 ps instead of 428 ps. With 16 results
+the count has five bits and the pop feeds its adder as well as the load of
+``res_data``. The repair cannot shorten the clock side, so the fix is in the
+tree stage (the compare's branch later, towards the mean) or in the result
+buffer's pop (a registered count of free places, as the sequencer keeps).
+Neither was tried in this session, since each needs the top laid out again.
+
+The second round's detailed route left no router marker, and the final
+database's own extraction read::
+
+    final, slow, setup wns -48.7 tns -892.4, hold wns 16.8 tns 0.0
+    final, fast, setup wns 123.9 tns 0.0, hold wns 3.2 tns 0.0
+
+Sign-off of variant I
+---------------------
+
+``signoff run signoff/ibc_search.toml --only slack,routing,electrical,lvs``
+on the final database (its own ``--out``) gave:
+
+=========================== ============================ ==============================
+check                       variant I                    layout of the previous RTL
+=========================== ============================ ==============================
+setup at SS                 -43.5 ps, 43 endpoints,      +4.1 ps
+                            0.70 ns in all, all from
+                            ``res_ready``
+hold at FF                  -2.2 ps, 1 endpoint          +3.9 ps
+                            (``orig_valid`` into the
+                            broadcast's command)
+slew over 320 ps            2 pins, worst 0.361 ns       68 pins, worst 0.727 ns
+routing, LVS                pass                         pass
+wire                        0.961 m                      1.008 m
+=========================== ============================ ==============================
+
+The tool's lines::
+
+    fail setup/func/SS: -0.043481 ns (at least 0), res_ready to u_compare.u_results.count[4]$_SDFF_PN0_/D; 43 of 17078 endpoints miss, by 0.7029 ns in all
+    fail hold/func/FF: -0.002238 ns (at least 0), orig_valid to u_broadcast.centre_command[1]$_SDFF_PP0_/D; 1 of 17076 endpoints miss, by 0.002238 ns in all
+    fail slew/func/SS: 2 pins over; worst wire24709/A 0.3605 ns (at most 0.32), wire24642/A 0.3253 ns (at most 0.32)
+
+With one prediction row crossing from registers instead of two rows of
+entries, the slew misses fell from 68 pins to 2. The setup miss is the
+``res_ready`` path above.
 
 Not run or not finished
 -----------------------
 
-When this record was written the first round was in detailed routing, and the second round and the final database had not run. No sign-off run, scan shift, flat timing, port clock or hand-off has
-run on a layout of the current RTL, and the ECO revision of the top has not
-been built on it, so the ECO revision's new constraints have not yet been
-read by an ECO stage, a sign-off timing run or a hand-off.
+The other sign-off checks, scan shift and hand-off have not run on a layout
+of the current RTL, and the ECO revision of the top has not been built on
+it, so the ECO revision's new constraints have not yet been read by an ECO
+stage, a sign-off timing run or a hand-off. ``make flat-timing`` and ``make port-clock`` were run with
+``CHECKS_SEARCH_SIGNOFF`` set to that partial run's folder. At SS in the
+functional mode flat timing misses setup by 34.9 ps on 46 endpoints, the
+worst from ``res_ready`` into the result buffer's count, and the scan input
+paths into lane 4, which missed by 29.1 ps in the previous RTL's layout,
+now reach -7.2 ps after the timing ECO's 40 ps margin on ``scan_in``. Hold
+passes there, and no path inside a lane fails. ``make port-clock`` passes at
+SS (lane clock pins 798.7 to 805.5 ps). The other modes and corners of both
+checks were still running when this record was written.

@@ -22,26 +22,29 @@ the south band with the return chains, the prediction rows and the write
 port, and the crossings between the bands on M7 over lanes 3 and 4.*
 
 **Status: not signed off.** Both levels are built at full size with
-`LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS in both revisions
-(run records "Lane to GDS, second pass" and "Lane flip-rate ECO"). The top's
-RTL changed for design review R24: the sequencer no longer lets a prediction
-step cut a begun pass, the result buffer holds 16 results and the prediction
-buffer six rows, and `STATUS.busy` counts a block from its first candidate
-(run record "Sequencer schedule, deeper output buffers and the prediction
-rows' fence"). The top is being laid out again from that RTL. Its prediction
-buffer now stands in the north band's prediction output fence and its return
-registers are fenced at the centre of the south band, and global route after
-the tree has no overflow (70 in the layout of the previous RTL). When this
-was written, its route stage had left no router marker at -79.1 ps of setup
-at SS on its own extraction, and its first timing ECO round, which repaired
-to -35.4 ps on its estimate, was in detailed routing. No sign-off has run on
-a layout of the current RTL, so neither revision of the top is signed off.
-The top's layout rows of the table below are of the previous RTL (dc8b0ef),
-laid out by the scripts of a0d786a: there the whole `signoff run` missed
-only the slew limit (68 pins) at the base and slew and one routing rule at
-the ECO revision, and `make flat-timing` missed setup by 29.1 ps on the scan
-inputs into lane 4, for which the timing ECO now repairs the scan inputs
-with 40 ps of margin. Open items stand in `signoff/pending`.
+`LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS in both
+revisions (run records "Lane to GDS, second pass" and "Lane flip-rate ECO").
+The top's RTL changed for design review R24: the sequencer no longer lets a
+prediction step cut a begun pass, the result buffer holds 16 results and the
+prediction buffer six rows, and `STATUS.busy` counts a block from its first
+candidate (run record "Sequencer schedule, deeper output buffers and the
+prediction rows' fence"). The top was laid out again from that RTL. Its
+prediction buffer now stands in the north band's prediction output fence and
+its return registers are fenced at the centre of the south band, and global
+route after the tree has no overflow (70 in the layout of the previous RTL).
+Its final database routes with no router marker. The sign-off checks run on
+it so far (`signoff run --only slack,routing,electrical,lvs`) pass routing
+and LVS, and miss setup by 43.5 ps at SS on 43 endpoints from `res_ready`
+into the result buffer, whose registers are clocked 122 ps before the input
+budget's reference, hold by 2.2 ps at FF on one endpoint, and the slew limit
+on 2 pins (68 in the previous RTL's layout). No whole sign-off run has been
+made on it, so neither revision of the top is signed off. The top's layout
+rows of the table below are of the previous RTL (dc8b0ef), laid out by the
+scripts of a0d786a: there the whole `signoff run` missed only the slew limit
+(68 pins) at the base and slew and one routing rule at the ECO revision, and
+`make flat-timing` missed setup by 29.1 ps on the scan inputs into lane 4,
+for which the timing ECO now repairs the scan inputs with 40 ps of margin.
+Open items stand in `signoff/pending`.
 
 **Release 1.0** is marked on the results of the release notes
 ("Azulejo-IBC release 1.0"), which give both revisions at both levels with
