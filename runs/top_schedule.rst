@@ -258,6 +258,13 @@ functional mode flat timing misses setup by 34.9 ps on 46 endpoints, the
 worst from ``res_ready`` into the result buffer's count, and the scan input
 paths into lane 4, which missed by 29.1 ps in the previous RTL's layout,
 now reach -7.2 ps after the timing ECO's 40 ps margin on ``scan_in``. Hold
-passes there, and no path inside a lane fails. ``make port-clock`` passes at
-SS (lane clock pins 798.7 to 805.5 ps). The other modes and corners of both
-checks were still running when this record was written.
+passes there, and no path inside a lane fails. At FF flat timing misses hold
+by 7.0 ps (28 endpoints) in the functional mode and by 12.4 ps (72
+endpoints) in scan shift, the worst from ``orig_valid`` into the
+broadcast's command register, the same endpoint that misses by 2.2 ps in the
+top's own sign-off. Scan shift at SS passes. ``make port-clock`` passes at
+SS (lane clock pins 798.7 to 805.5 ps) and at FF (516.6 to 525.0 ps).
+
+The top's ECO stage (``make eco-search-stage``) was started on this base
+and added or moved 316 of 187,493 instances (0.17%). It was still routing
+when this record was written, and its sign-off has not run.
