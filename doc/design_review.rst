@@ -255,8 +255,8 @@ column names the test or run that covers each finding. Bench cases are runs of `
        rows. The broadcast and write hold registers are fenced west of the
        centre under the ``orig_*`` pins, with the ``recon_*`` pins under
        them on the south edge, and the prediction output east of the centre
-       under the ``pred_*`` pins. ``cand_*`` and ``res_*`` stand west of
-       ``orig_*``.
+       under the ``pred_*`` pins. ``cand_*`` stand west of ``orig_*`` and
+       ``res_*`` east of ``pred_*``.
      - Global route after the tree (1,422, not yet zero), and detailed
        routing of that database, run record "Top north band fences".
    * - R22

@@ -57,9 +57,9 @@ Pins
 ----
 
 The pins are placed by the top's floorplan stage, each data bus over the
-logic that uses it. On the north edge the results and the candidates lie
-west of the original rows, which end at the middle of the edge, and the
-predictions lie east of the middle. The reconstruction pins lie on the south
+logic that uses it. On the north edge the candidates lie west of the
+original rows, which end at the middle of the edge, the predictions lie east
+of the middle, and the results east of the predictions. The reconstruction pins lie on the south
 edge just west of the middle. Each group of west pins stands beside the band
 whose logic uses it. Pins on the west edge are on M4, and pins on the north
 and south edges on M5.
@@ -67,7 +67,7 @@ and south edges on M5.
 ====== ===== =============================================================
 edge   layer ports
 ====== ===== =============================================================
-north  M5    ``cand_*``, ``orig_*``, ``res_*``, ``pred_*``
+north  M5    ``cand_*``, ``orig_*``, ``pred_*``, ``res_*``
 south  M5    ``recon_*``
 west   M4    ``s_axi_*``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
              beside the north band

@@ -276,8 +276,9 @@ buffer with its skid and output registers stands in the 70 um east of the
 centre, under the ``pred_*`` pins, so that the 257 bits of the returned
 prediction row cross from the return registers over the centre gap and lane
 4. The candidate unit stands over lanes 2 and 3 in the band's upper 46 rows,
-with the ``cand_*`` and ``res_*`` pins west of ``orig_*``, and the sequencer
-and compare are placed freely around it. Between the bands the buses cross
+with the ``cand_*`` pins west of ``orig_*``, and the sequencer and compare
+are placed freely around it. The ``res_*`` pins stand east of ``pred_*``,
+where the compare is placed, beside the prediction output. Between the bands the buses cross
 from register to register on M7. The fences serve global placement only. The
 register file sits at the west end of the north band, next to the west pins.
 A 0.4 um strip of M6 beside each side edge of every lane is kept free,

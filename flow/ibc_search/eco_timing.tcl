@@ -22,6 +22,14 @@ set_wire_rc -clock -layer M5
 # mode's budget, so that the top's part of those paths leaves room for the lane's.
 set_input_delay {*}[at_mean_arrival clk] -max [expr {100 + 40}] [get_ports {scan_in[*]}]
 
+# input hold margin
+# Flat timing read hold from orig_valid 5 ps worse than the top's own sign-off in the functional
+# mode and 10 ps worse in scan shift, so hold from the core's inputs is repaired with 20 ps less
+# minimum input delay than their budget.
+set core_inputs [get_ports {cand_valid cand_data[*] orig_valid orig_data[*] recon_valid recon_addr[*] \
+  recon_strobe[*] recon_data[*] res_ready pred_ready}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $core_inputs
+
 # cells as routed
 proc physical {inst} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
@@ -129,7 +137,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SEARCH_SETUP_MARGIN) -skip_pin_swap
 # The delay cells are the super-low-threshold ones, as in the tree stage.
 set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# Hold buffers keep the round's setup margin. Without it, hold buffers on pred_ready and orig_valid
+# took their setup paths to 0 ps, and the route then left them at -15 ps.
+repair_timing -hold -hold_margin 5 -setup_margin $::env(SEARCH_SETUP_MARGIN) -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 report_corners repaired
 
@@ -185,6 +195,29 @@ filler_placement $fill
 check_placement -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(SEARCH_ROUTE_ITERATIONS) -verbose 1
+
+# nets of the router's last markers, routed once more on their guides
+# The second round left one short between a crossing and the M6 keep-out beside a lane through its
+# last 16 iterations.
+set marked {}
+if {[file exists $reports/drc.rpt]} {
+  set stream [open $reports/drc.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    lappend marked $name
+  }
+  close $stream
+}
+set marked [lsort -unique $marked]
+if {[llength $marked] > 0} {
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $marked] nets of router markers routed again"
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(SEARCH_ROUTE_ITERATIONS) -verbose 1
+}
 check_antennas -report_file $reports/antennas.rpt
 write_db $::env(SEARCH_DB)
 

@@ -37,12 +37,14 @@ foreach low [lrange $row_ys 0 end-1] high [lrange $row_ys 1 end] {
 }
 set centre [expr {$die_width / 2}]
 # original rows and write data over the broadcast fence, predictions over their own, candidates
-# and results west of them, over the candidate unit
+# west of them over the candidate unit
+# The results stand east of the predictions, where the compare is placed. West of the original
+# rows, res_ready ran 200 um to the result buffer's count and missed setup by 43 ps.
 set original_left [expr {$centre - 0.24 * [llength $original_pins] - 1}]
 set_io_pin_constraint -pin_names [bus_names {cand_*}] -region top:[expr {$original_left - 16}]-$original_left
-set_io_pin_constraint -pin_names [bus_names {res_*}] -region top:[expr {$original_left - 32}]-[expr {$original_left - 16}]
 set_io_pin_constraint -pin_names $original_pins -region top:$original_left-$centre
 set_io_pin_constraint -pin_names [bus_names {pred_*}] -region top:$centre-[expr {$centre + 68}]
+set_io_pin_constraint -pin_names [bus_names {res_*}] -region top:[expr {$centre + 68}]-[expr {$centre + 84}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$centre - 0.24 * [llength $south_pins] - 1}]-$centre
 set_io_pin_constraint -pin_names $west_pins -region left:$north_bottom-$die_height
 set_io_pin_constraint -pin_names $scan_pins -region left:0-$south_top
