@@ -587,6 +587,16 @@ foreach port [$block getBTerms] {
 }
 puts "cts: $scan_moves runs of scan flops put in the order of $scan_leaves clock leaves"
 
+# constraints on the finished tree
+# The port budgets count from the register whose clock arrives nearest the mean, taken as the
+# constraints are read. They are read again once the tree's wires are estimated and its branches
+# delayed. Read only before that, they left the repairs a reference that the routed top did not
+# have at its mean, and the routed top carried up to ten hold buffers on each recon_data input,
+# whose hold at FF then had 53 ps to spare in sign-off. The wires are estimated again after them
+# for their output loads.
+estimate_parasitics -placement
+read_sdc $::env(SEARCH_SDC)
+
 # As at placement, scan_en is free here so that the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 

@@ -8,10 +8,15 @@ read_kit_liberty {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
 }
+source $kit_dir/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SEARCH_BASE_SPEF)
+}
+# constraints after the parasitics, so that the port budgets count from the register that sign-off
+# takes, and the parasitics once more for their output loads
 foreach sdc $::env(SEARCH_SDC) {
   read_sdc $sdc
 }
-source $kit_dir/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_BASE_SPEF)
 }

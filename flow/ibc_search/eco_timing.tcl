@@ -11,24 +11,8 @@ read_kit_liberty {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
 }
-read_sdc $::env(SEARCH_SDC)
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-
-# scan input margin
-# The lane's timing view gives its scan_in pins one scalar setup time, about 35 ps less than the
-# path through the lane's hold cells to its first scan flop, which flat timing reads from the
-# lane's netlist. The scan inputs are repaired here with 40 ps more input delay than the functional
-# mode's budget, so that the top's part of those paths leaves room for the lane's.
-set_input_delay {*}[at_mean_arrival clk] -max [expr {100 + 40}] [get_ports {scan_in[*]}]
-
-# input hold margin
-# Flat timing read hold from orig_valid 5 ps worse than the top's own sign-off in the functional
-# mode and 10 ps worse in scan shift, so hold from the core's inputs is repaired with 20 ps less
-# minimum input delay than their budget.
-set core_inputs [get_ports {cand_valid cand_data[*] orig_valid orig_data[*] recon_valid recon_addr[*] \
-  recon_strobe[*] recon_data[*] res_ready pred_ready}]
-set_input_delay {*}[at_mean_arrival clk] -min -20 $core_inputs
 
 # cells as routed
 proc physical {inst} {
@@ -53,6 +37,32 @@ record_routed_top
 # changed went back to the router, and the repair did not finish its first pass in 15 minutes.
 remove_fillers
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SEARCH_SPEF)
+}
+
+# constraints on the extracted tree
+# The port budgets count from the register whose clock arrives nearest the mean. Read before the
+# parasitics, the constraints took a register clocked 27 ps earlier at SS than sign-off's, and the
+# repair read the input paths 27 ps better than sign-off did. The parasitics are read once more
+# after them, for their output loads.
+read_sdc $::env(SEARCH_SDC)
+
+# scan input margin
+# The lane's timing view gives its scan_in pins one scalar setup time, about 35 ps less than the
+# path through the lane's hold cells to its first scan flop, which flat timing reads from the
+# lane's netlist. The scan inputs are repaired here with 40 ps more input delay than the functional
+# mode's budget, so that the top's part of those paths leaves room for the lane's.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {100 + 40}] [get_ports {scan_in[*]}]
+
+# input hold margin
+# Flat timing read hold from orig_valid 5 ps worse than the top's own sign-off in the functional
+# mode and 10 ps worse in scan shift, so hold from the core's inputs is repaired with 20 ps less
+# minimum input delay than their budget.
+set core_inputs [get_ports {cand_valid cand_data[*] orig_valid orig_data[*] recon_valid recon_addr[*] \
+  recon_strobe[*] recon_data[*] res_ready pred_ready}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $core_inputs
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_SPEF)
 }

@@ -35,11 +35,17 @@ read_kit_liberty {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(LANE_VIEWS)/ibc_lane_$corner.lib
 }
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(SEARCH_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SEARCH_SPEF)
+}
+
+# constraints after the parasitics, so that the port budgets count from the register that sign-off
+# takes, and the parasitics once more for their output loads
 foreach sdc $::env(SEARCH_SDC) {
   read_sdc $sdc
 }
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $::env(SEARCH_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_SPEF)
 }

@@ -87,6 +87,12 @@ foreach net [$block getNets] {
 puts "groute: $crossings crossing drivers taken to BUFx12f"
 
 estimate_parasitics -placement
+# The port budgets count from the register whose clock arrives nearest the mean, taken as the
+# constraints are read. They are read again on the estimated wires, and the wires estimated again
+# for their output loads.
+read_sdc $::env(SEARCH_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
