@@ -10,15 +10,19 @@ and are not connected by the integrator. Ports, registers and reset
 behaviour are specified in the Azulejo-IBC interface document, and the
 floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 
-Unless a table names another run, figures come from the current layout, the
-routed 6:1 top of the route stage with 85% of its tracks, BUFx12f crossing
-drivers and super-low-threshold delay cells, after its two rounds of timing
-ECO with the crossings kept off M3 in the lane gaps (run record "Crossings
-off M3 in the lane gaps, and margins for the last route"), from its whole
-``signoff run`` at a0d786a, and from the hand-off views that ``make
-handoff`` wrote from its final database at a0d786a. Every
-timing, power and IR figure is an estimate, for the reason given under
-Estimates below.
+Unless a table names another run, figures come from the layout of the
+previous RTL (dc8b0ef), the routed 6:1 top of the route stage with 85% of
+its tracks, BUFx12f crossing drivers and super-low-threshold delay cells,
+after its two rounds of timing ECO with the crossings kept off M3 in the
+lane gaps (run record "Crossings off M3 in the lane gaps, and margins for
+the last route"), from its whole ``signoff run`` at a0d786a, and from the
+hand-off views that ``make handoff`` wrote from its final database at
+a0d786a. The layout of the current RTL (run record "Result pins beside the
+compare, and hold repair within the setup margin") is not signed off and
+has no hand-off views yet. Its outline, lanes, grid and bumps are those
+below, and its pins differ only in that ``res_*`` stand east of ``pred_*``.
+Every timing, power and IR figure is an estimate, for the reason given
+under Estimates below.
 
 Outline
 -------

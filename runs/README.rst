@@ -107,6 +107,10 @@ top   0451ad4 global route  -236.6   -39.0    -49.0     1900                    
 top   ae9219f global route  -111.3   -33.7    -59.0     13603                           Sequencer schedule, deeper output buffers and the prediction rows' fence (variant D, stopped)
 top   490f381 routed        -79.1    -18.6    -35.7     0            0                  Sequencer schedule, deeper output buffers and the prediction rows' fence (variant I, route stage, flow timing)
 top   490f381 GDS           -43.5    -0.70    -2.2      0            0                  Sequencer schedule, deeper output buffers and the prediction rows' fence (variant I, signoff run --only slack,routing,electrical,lvs)
+top   643b74b placement     +1.9     0.0                                                Result pins beside the compare, and hold repair within the setup margin (variants J and K)
+top   643b74b GDS           -47.0    -7.00    +2.0      0            1                  Result pins beside the compare, and hold repair within the setup margin (variant J, signoff run --only slack,routing,electrical,lvs)
+top   643b74b GDS           -8.0     -0.01    -3.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant K, flow timing)
+top   643b74b GDS           -34.4    -3.24    -3.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant K, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

@@ -128,8 +128,8 @@ foreach inst [$block getInsts] {
 }
 judge cells_in_bands [expr {$outside == 0 && $unplaced == 0}] "$outside cells beside the lanes, $unplaced unplaced"
 
-# registers by band: the return registers that the lanes' ret_* pins feed, the prediction buffer's
-# rows and the write port registers south, every other register north
+# registers by band: the return registers that the lanes' ret_* pins feed and the write port
+# registers south, every other register north, the prediction buffer's rows included
 set return_registers [dict create]
 set pending {}
 foreach item $lanes {
@@ -161,7 +161,7 @@ while {[llength $pending]} {
     }
   }
 }
-set south_patterns {u_prediction.u_rows.* u_sequencer.u_write_buffer.staged* u_sequencer.u_write_buffer.recon_ready*}
+set south_patterns {u_sequencer.u_write_buffer.staged* u_sequencer.u_write_buffer.recon_ready*}
 set wrong_band {}
 set band_flops {south 0 north 0}
 foreach inst [$block getInsts] {

@@ -51,10 +51,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one prediction buffer row register in the north band
+# one write port register in the north band
 set die_top [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
-  if {[string match u_prediction.u_rows.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+  if {[string match u_sequencer.u_write_buffer.staged* [$inst getName]] && [[$inst getMaster] isSequential]} {
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$die_top - 2 * $micron}]
     break

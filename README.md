@@ -14,12 +14,13 @@ compare, output buffers and AXI4-Lite registers).
 
 ![routed top](runs/top_route.png)
 
-*The routed 6:1 top after its two rounds of timing ECO (run record
-"Crossings off M3 in the lane gaps, and margins for the last route"): the
-eight lanes in one row, the north band with the broadcast trunk, the tap
-registers and the fenced candidate unit, broadcast and prediction output,
-the south band with the return chains, the prediction rows and the write
-port, and the crossings between the bands on M7 over lanes 3 and 4.*
+*The routed 6:1 top of the current RTL after its two rounds of timing ECO
+(run record "Result pins beside the compare, and hold repair within the
+setup margin", variant K): the eight lanes in one row, the north band with
+the broadcast trunk, the tap registers and the fenced candidate unit,
+broadcast and prediction output, the south band with the return chains and
+the write port, and the crossings between the bands on M7 over lanes 3 and
+4.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS in both
@@ -28,23 +29,23 @@ The top's RTL changed for design review R24: the sequencer no longer lets a
 prediction step cut a begun pass, the result buffer holds 16 results and the
 prediction buffer six rows, and `STATUS.busy` counts a block from its first
 candidate (run record "Sequencer schedule, deeper output buffers and the
-prediction rows' fence"). The top was laid out again from that RTL. Its
-prediction buffer now stands in the north band's prediction output fence and
-its return registers are fenced at the centre of the south band, and global
-route after the tree has no overflow (70 in the layout of the previous RTL).
-Its final database routes with no router marker. The sign-off checks run on
-it so far (`signoff run --only slack,routing,electrical,lvs`) pass routing
-and LVS, and miss setup by 43.5 ps at SS on 43 endpoints from `res_ready`
-into the result buffer, whose registers are clocked 122 ps before the input
-budget's reference, hold by 2.2 ps at FF on one endpoint, and the slew limit
-on 2 pins (68 in the previous RTL's layout). No whole sign-off run has been
-made on it, so neither revision of the top is signed off. The top's layout
-rows of the table below are of the previous RTL (dc8b0ef), laid out by the
-scripts of a0d786a: there the whole `signoff run` missed only the slew limit
-(68 pins) at the base and slew and one routing rule at the ECO revision, and
-`make flat-timing` missed setup by 29.1 ps on the scan inputs into lane 4,
-for which the timing ECO now repairs the scan inputs with 40 ps of margin.
-Open items stand in `signoff/pending`.
+prediction rows' fence"). The top of that RTL was laid out again with the
+`res_*` pins beside the compare (run record "Result pins beside the compare,
+and hold repair within the setup margin", variant K, scripts of 643b74b).
+Its whole `signoff run` passes routing, LVS, equivalence, IR drop, power,
+the bench and the gate-level runs, and misses setup by 34.4 ps at SS on 474
+endpoints, every one of them an input port path, hold by 3.2 ps at FF on
+one endpoint, the slew limit on 38 pins, and the port skew window on 61 of
+906 port registers. That run showed that the top's flow read its port
+budgets from another reference register than sign-off does, 27.6 ps earlier
+at SS, and put hold buffers on input paths that sign-off did not need. The
+scripts of 5b706e5 read the constraints after the parasitics in every
+repair; their layout has not finished. The ECO revision of the top has not
+been built on a layout of the current RTL. Rows of the table below marked
+"previous RTL" are of the RTL of dc8b0ef, laid out by the scripts of
+a0d786a, where the whole `signoff run` missed only the slew limit (68 pins)
+at the base and slew and one routing rule at the ECO revision. Open items
+stand in `signoff/pending`.
 
 **Release 1.0** is marked on the results of the release notes
 ("Azulejo-IBC release 1.0"), which give both revisions at both levels with
@@ -67,21 +68,21 @@ RTL. The ECO revision's RTL and bench changes are patches in `eco/` that
 
 ## Targets and results
 
-Results marked "previous RTL" are of the top's layout of the RTL of dc8b0ef
-by the scripts of a0d786a. The top of the current RTL has no final layout
-yet.
+Results of the top without a mark are of the current RTL's layout, variant
+K of the scripts of 643b74b. Results marked "previous RTL" are of the top's
+layout of the RTL of dc8b0ef by the scripts of a0d786a.
 
 | target (specification) | result | run or check |
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | previous RTL: +4.1 ps, worst `recon_data[76]` into the write buffer; outputs pass (whole `signoff run`) | "Crossings off M3 in the lane gaps, and margins for the last route", layout of the scripts of a0d786a |
-| hold at SS and FF, top | previous RTL: +6.7 ps (SS), +10.6 ps (TT), +3.9 ps (FF) in both modes (whole `signoff run`) | same |
-| slew, capacitance and fanout, top | previous RTL: slew over 320 ps on 68 pins at SS (306 before), worst 0.727 ns, all on prediction crossings above lanes 3 and 4; capacitance and fanout pass; **missed** | whole `signoff run`, same layout |
-| flat timing across the hierarchy | previous RTL: setup -29.1 ps at SS in the functional mode (3 endpoints, `scan_in` into lane 4's first scan flops); hold passes at SS and FF in both modes; no path inside a lane fails; **missed** | `make flat-timing`, same layout |
-| skew at the lane ports, 44.45 ps window | previous RTL: sign-off port skew 26.5 ps; `make port-clock` passes at SS and FF (lane clock pins within 15.5 ps at SS) | `make port-clock` and `signoff run`, same layout |
+| core period 889 ps, setup at SS, top | -34.4 ps on 474 endpoints, every one an input port path (`recon_data` 200, `orig_data` 194); outputs pass; **missed** (previous RTL: +4.1 ps) | whole `signoff run`, "Result pins beside the compare, and hold repair within the setup margin", variant K (scripts of 643b74b) |
+| hold at SS and FF, top | +18.8 ps (SS), +9.6 ps (TT), -3.2 ps (FF, one endpoint in the write buffer) in both modes; **missed** (previous RTL: +3.9 ps at FF) | same |
+| slew, capacitance and fanout, top | slew over 320 ps on 38 pins at SS, worst 0.457 ns, on 17 crossings between the bands and one net of 44 loads (68 pins in the previous RTL's layout); capacitance and fanout pass; **missed** | same |
+| flat timing across the hierarchy | setup -19.5 ps at SS in the functional mode (22 endpoints); hold -3.2 ps at FF in the functional mode (the same endpoint as the top's own); scan shift passes at SS and FF; no path inside a lane fails; **missed** | `make flat-timing` on the parasitics of that run |
+| skew at the port registers and lane ports, 44.45 ps window | sign-off port skew 46.3 ps at SS, 61 of 906 port registers over, the write port's staged registers the earliest; **missed**; `make port-clock` passes at SS and FF (lane clock pins within 24.3 ps at SS) | `signoff run` and `make port-clock`, same layout |
 | clock tree of the 6:1 strip, after the tree | previous RTL: every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | no overflow after the tree (1.047 m of wire) and 0 router markers, on the layout of the current RTL (floorplan variant I); the previous RTL's layout had 70 and 31 | "Sequencer schedule, deeper output buffers and the prediction rows' fence" |
+| top global route without overflow, 6:1 strip | no overflow after the tree (1.068 m of wire), 0 router markers after the route stage and after the second timing ECO round | same layout; the previous RTL's layout had 70 and 31 |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (30 passed; again on this build folder's clean rebuild at 490f381), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
@@ -93,9 +94,9 @@ yet.
 | about 207,000 cells | 8 x 22,755 (lane) + 27,093 (top) = about 209,100 | `signoff run` of the lane (synth_cells), top synthesis of the RTL of 490f381 |
 | lane utilization 46% | 46.1% routed | "Lane to GDS, second pass", `make lane-utilisation-check` |
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
-| strip of 6:1 | previous RTL: 1010.448 x 168.48 um, 6.00:1, 170,240 um2, on the routed top (every floorplan target met) | `make top-floorplan`, same layout |
-| top channels at most 12 um | previous RTL: 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
-| SLVT at most 28% per level | previous RTL: lane 6.7%, top 6.4% (both routed) | `make vt-mix`, same layout |
+| strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, on the routed top, every floorplan target met | `make top-floorplan`, same layout |
+| top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
+| SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix`, same layout |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | previous RTL: VDD 0.423% + 1.076% = 1.500%; VSS 0.417% + 1.161% = 1.577% | whole `signoff run` of the 6:1 top and `make ir-sum`, same layout |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | previous RTL: 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of a0d786a | `make scan-shift-top`, "Crossings off M3 in the lane gaps, and margins for the last route" |
