@@ -88,8 +88,12 @@ Every one of the 474 setup misses starts at an input port: ``recon_data``
 into the write buffer's staged registers (200), ``orig_data`` into the
 broadcast's centre register (194), ``cand_data`` (16), ``pred_ready`` (16),
 ``orig_valid`` (26), ``res_ready`` (8) and ``recon_addr`` and
-``recon_valid`` (5). LVS, routing, equivalence, IR drop, power, bench,
-coverage and the gate-level runs passed.
+``recon_valid`` (5). LVS, routing, equivalence, IR drop (1.077% VDD and
+1.161% VSS at the top), power, bench, coverage, mutants, the gate-level
+runs and the DRC deck on 347 of 1,734 windows passed. The record check
+failed on the figures recorded for the previous RTL's layout. The verdict
+was ``SIGNOFF FAIL ibc_search (not signed off): 26 passed; failed: slack,
+clocks, electrical, record``.
 
 The project's checks on variant K:
 
