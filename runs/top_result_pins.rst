@@ -105,6 +105,8 @@ The project's checks on variant K:
 - ``make port-clock`` passes at SS (lane clock pins 793.0 to 817.3 ps) and
   FF (515.0 to 531.3 ps).
 - ``make vt-mix``: SLVT 8.3% of the top's cells.
+- ``make scan-shift-top``: 8 chains of 4,756 to 4,783 flops, 14,373 shifts
+  each, 0 mismatches.
 - ``make top-floorplan`` first failed ``register_bands`` on the 1,039
   registers of the prediction buffer in the north band, where the floorplan
   of variant I puts them. The check now holds only the return registers and

@@ -99,7 +99,7 @@ layout of the RTL of dc8b0ef by the scripts of a0d786a.
 | SLVT at most 28% per level | lane 6.7%, top 8.3% (both routed) | `make vt-mix`, same layout |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.077% = 1.500%; VSS 0.417% + 1.161% = 1.578% | whole `signoff run` of variant K and `make ir-sum` |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
-| scan shift through every chain, top | previous RTL: 8 chains of 4,596 to 4,755 flops, 14,289 shifts each, 0 mismatches, on the routed 6:1 top of the scripts of a0d786a | `make scan-shift-top`, "Crossings off M3 in the lane gaps, and margins for the last route" |
+| scan shift through every chain, top | 8 chains of 4,756 to 4,783 flops, 14,373 shifts each, 0 mismatches, on variant K | `make scan-shift-top` |
 | scan shift through every chain, top ECO | previous RTL: 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains, on the ECO top of the scripts of a0d786a | `make scan-shift-search-eco`, "Crossings off M3 in the lane gaps, and margins for the last route" |
 | DRC and LVS, top | no routing rule finding; LVS passes; DRC deck on 347 of 1,734 windows: no marker in a judged rule | whole `signoff run` of variant K |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
