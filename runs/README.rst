@@ -111,6 +111,8 @@ top   643b74b placement     +1.9     0.0                                        
 top   643b74b GDS           -47.0    -7.00    +2.0      0            1                  Result pins beside the compare, and hold repair within the setup margin (variant J, signoff run --only slack,routing,electrical,lvs)
 top   643b74b GDS           -8.0     -0.01    -3.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant K, flow timing)
 top   643b74b GDS           -34.4    -3.24    -3.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant K, whole signoff run)
+top   5b706e5 GDS           -18.1    -0.21    -2.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant L, flow timing)
+top   5b706e5 GDS           -18.1    -0.22    -2.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant L, signoff run --only slack,electrical,clocks,routing,lvs)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top

@@ -136,5 +136,42 @@ stage's parasitics once the constraints were read after them.
 
 Every repair of the top's flow now reads the constraints once its
 parasitics are in place, and the parasitics once more for the output
-loads (5b706e5). A layout of those scripts from the tree stage on was
-started and had not finished when this record was written.
+loads (5b706e5).
+
+Constraints after the parasitics (variant L)
+--------------------------------------------
+
+Variant L is the layout of the scripts of 5b706e5 from the tree stage on,
+on the placement of J and K. Global route after the tree had no overflow
+(1.054 m of wire), and both timing ECO rounds left no router marker. The
+routed top entered the first ECO round with 46,013 instances (46,517 in
+K). Its flow timing now reads the port budgets as sign-off does:
+
+=============================== ============= =============
+stage (flow, SS setup)          variant K     variant L
+=============================== ============= =============
+tree stage                      -19.8 ps      -11.2 ps
+route stage                     -59.9 ps      -55.9 ps
+first round, after its route    -20.4 ps      -63.2 ps
+final                           -8.0 ps       -18.1 ps
+final, hold at FF               -3.2 ps       -2.2 ps
+=============================== ============= =============
+
+The route stage's figure for K was read with the old reference. On the
+same parasitics with the reference read after them, K's route stage read
+-93.6 ps, its worst path ``recon_data[219]`` through ten buffers.
+
+``signoff run signoff/ibc_search.toml --only
+slack,electrical,clocks,routing,lvs`` on variant L (its own ``--out``)
+gave::
+
+    fail setup/func/SS: -0.018116 ns (at least 0), u_candidate.record_last_index[0][1]$_DFFE_PP_/QN to u_compare.u_results.g_entry[15].u_gate.u_cell/ENA; 36 of 17078 endpoints miss, by 0.2223 ns in all
+    fail hold/func/FF: -0.00224 ns (at least 0), u_broadcast.centre_data[1]$_DFF_P_/QN to u_sequencer.u_write_buffer.held[227]$_DFF_P_/SI; 1 of 17076 endpoints miss, by 0.00224 ns in all
+    fail slew/func/SS: 26 pins over; worst place14934/A 0.3903 ns (at most 0.32), place14933/A 0.3891 ns (at most 0.32)
+
+Sign-off's setup figure equals the flow's final one. Port skew, routing and
+LVS passed. Against K, the setup misses fell from 474 endpoints and 3.24 ns
+to 36 endpoints and 0.22 ns, and the worst path is now inside the top
+(from the candidate unit into the result buffer's clock gate) rather than
+from an input port. The other sign-off checks, the project's checks, the
+ECO stage and the hand-off have not run on variant L.

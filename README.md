@@ -16,7 +16,7 @@ compare, output buffers and AXI4-Lite registers).
 
 *The routed 6:1 top of the current RTL after its two rounds of timing ECO
 (run record "Result pins beside the compare, and hold repair within the
-setup margin", variant K): the eight lanes in one row, the north band with
+setup margin", variant L): the eight lanes in one row, the north band with
 the broadcast trunk, the tap registers and the fenced candidate unit,
 broadcast and prediction output, the south band with the return chains and
 the write port, and the crossings between the bands on M7 over lanes 3 and
@@ -29,22 +29,24 @@ The top's RTL changed for design review R24: the sequencer no longer lets a
 prediction step cut a begun pass, the result buffer holds 16 results and the
 prediction buffer six rows, and `STATUS.busy` counts a block from its first
 candidate (run record "Sequencer schedule, deeper output buffers and the
-prediction rows' fence"). The top of that RTL was laid out again with the
-`res_*` pins beside the compare (run record "Result pins beside the compare,
-and hold repair within the setup margin", variant K, scripts of 643b74b).
-Its whole `signoff run` passes routing, LVS, equivalence, IR drop, power,
-the bench and the gate-level runs, and misses setup by 34.4 ps at SS on 474
-endpoints, every one of them an input port path, hold by 3.2 ps at FF on
-one endpoint, the slew limit on 38 pins, and the port skew window on 61 of
-906 port registers. That run showed that the top's flow read its port
-budgets from another reference register than sign-off does, 27.6 ps earlier
-at SS, and put hold buffers on input paths that sign-off did not need. The
-scripts of 5b706e5 read the constraints after the parasitics in every
-repair; their layout has not finished. The ECO revision of the top has not
-been built on a layout of the current RTL. Rows of the table below marked
-"previous RTL" are of the RTL of dc8b0ef, laid out by the scripts of
-a0d786a, where the whole `signoff run` missed only the slew limit (68 pins)
-at the base and slew and one routing rule at the ECO revision. Open items
+prediction rows' fence"). The top of that RTL was laid out again with the `res_*` pins beside the
+compare (run record "Result pins beside the compare, and hold repair within
+the setup margin"). The whole `signoff run` of variant K (scripts of
+643b74b) passes routing, LVS, equivalence, IR drop, power, the bench, the
+gate-level runs and the DRC deck, and misses setup by 34.4 ps at SS on 474
+input port paths, hold by 3.2 ps at FF on one endpoint, the slew limit on
+38 pins and the port skew window on 61 port registers. That run showed that
+the top's flow read its port budgets from another reference register than
+sign-off does. Variant L, the layout of the current scripts (5b706e5),
+reads the constraints after the parasitics in every repair. `signoff run
+--only slack,electrical,clocks,routing,lvs` on it misses setup by 18.1 ps on
+36 endpoints, hold by 2.2 ps at FF on one endpoint and the slew limit on 26
+pins, and passes port skew, routing and LVS. Its other checks have not run.
+The ECO revision of the top has not been built on a layout of the current
+RTL. Rows of the table below marked "previous RTL" are of the RTL of
+dc8b0ef, laid out by the scripts of a0d786a, where the whole `signoff run`
+missed only the slew limit (68 pins) at the base and slew and one routing
+rule at the ECO revision. Open items
 stand in `signoff/pending`.
 
 **Release 1.0** is marked on the results of the release notes
@@ -68,21 +70,24 @@ RTL. The ECO revision's RTL and bench changes are patches in `eco/` that
 
 ## Targets and results
 
-Results of the top without a mark are of the current RTL's layout, variant
-K of the scripts of 643b74b. Results marked "previous RTL" are of the top's
-layout of the RTL of dc8b0ef by the scripts of a0d786a.
+Results of the top marked "variant L" are of the layout of the current
+scripts (5b706e5) and its `signoff run --only
+slack,electrical,clocks,routing,lvs`. Other results of the top without a
+mark are of variant K (scripts of 643b74b) and its whole `signoff run`.
+Results marked "previous RTL" are of the top's layout of the RTL of dc8b0ef
+by the scripts of a0d786a.
 
 | target (specification) | result | run or check |
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -34.4 ps on 474 endpoints, every one an input port path (`recon_data` 200, `orig_data` 194); outputs pass; **missed** (previous RTL: +4.1 ps) | whole `signoff run`, "Result pins beside the compare, and hold repair within the setup margin", variant K (scripts of 643b74b) |
-| hold at SS and FF, top | +18.8 ps (SS), +9.6 ps (TT), -3.2 ps (FF, one endpoint in the write buffer) in both modes; **missed** (previous RTL: +3.9 ps at FF) | same |
-| slew, capacitance and fanout, top | slew over 320 ps on 38 pins at SS, worst 0.457 ns, on 17 crossings between the bands and one net of 44 loads (68 pins in the previous RTL's layout); capacitance and fanout pass; **missed** | same |
+| core period 889 ps, setup at SS, top | variant L: -18.1 ps on 36 endpoints (0.22 ns in all), the worst from the candidate unit into the result buffer's clock gates; variant K: -34.4 ps on 474 input port paths; **missed** (previous RTL: +4.1 ps) | "Result pins beside the compare, and hold repair within the setup margin" |
+| hold at SS and FF, top | variant L: -2.2 ps at FF on one endpoint in both modes; variant K: +18.8 ps (SS), +9.6 ps (TT), -3.2 ps (FF, one endpoint); **missed** (previous RTL: +3.9 ps at FF) | same |
+| slew, capacitance and fanout, top | variant L: slew over 320 ps on 26 pins at SS, worst 0.390 ns on a net of 44 loads in the candidate unit; variant K: 38 pins, worst 0.457 ns, 17 of the 18 nets crossings between the bands; capacitance and fanout pass; **missed** | same |
 | flat timing across the hierarchy | setup -19.5 ps at SS in the functional mode (22 endpoints); hold -3.2 ps at FF in the functional mode (the same endpoint as the top's own); scan shift passes at SS and FF; no path inside a lane fails; **missed** | `make flat-timing` on the parasitics of that run |
-| skew at the port registers and lane ports, 44.45 ps window | sign-off port skew 46.3 ps at SS, 61 of 906 port registers over, the write port's staged registers the earliest; **missed**; `make port-clock` passes at SS and FF (lane clock pins within 24.3 ps at SS) | `signoff run` and `make port-clock`, same layout |
+| skew at the port registers and lane ports, 44.45 ps window | variant L: sign-off port skew passes; variant K: 46.3 ps, 61 of 906 port registers over; `make port-clock` passes at SS and FF on variant K (lane clock pins within 24.3 ps at SS) | `signoff run` and `make port-clock` |
 | clock tree of the 6:1 strip, after the tree | previous RTL: every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | no overflow after the tree (1.068 m of wire), 0 router markers after the route stage and after the second timing ECO round | same layout; the previous RTL's layout had 70 and 31 |
+| top global route without overflow, 6:1 strip | variant L: no overflow after the tree (1.054 m of wire), 0 router markers after the route stage and after each timing ECO round; variant K alike (1.068 m) | same; the previous RTL's layout had 70 and 31 |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (30 passed; again on this build folder's clean rebuild at 490f381), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
