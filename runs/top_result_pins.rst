@@ -173,5 +173,10 @@ Sign-off's setup figure equals the flow's final one. Port skew, routing and
 LVS passed. Against K, the setup misses fell from 474 endpoints and 3.24 ns
 to 36 endpoints and 0.22 ns, and the worst path is now inside the top
 (from the candidate unit into the result buffer's clock gate) rather than
-from an input port. The other sign-off checks, the project's checks, the
-ECO stage and the hand-off have not run on variant L.
+from an input port. ``make flat-timing`` on that run's parasitics misses setup by 18.1 ps at SS
+on 14 endpoints and hold by 12.4 ps at FF in the functional mode on 27
+endpoints, the worst from ``scan_in[1]`` into lane 0's first scan flop,
+then ``cand_data`` and the register file's ports. Scan shift passes at SS
+and FF, and no path inside a lane fails. The other sign-off checks, the
+project's other checks, the ECO stage and the hand-off have not run on
+variant L.

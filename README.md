@@ -84,7 +84,7 @@ by the scripts of a0d786a.
 | core period 889 ps, setup at SS, top | variant L: -18.1 ps on 36 endpoints (0.22 ns in all), the worst from the candidate unit into the result buffer's clock gates; variant K: -34.4 ps on 474 input port paths; **missed** (previous RTL: +4.1 ps) | "Result pins beside the compare, and hold repair within the setup margin" |
 | hold at SS and FF, top | variant L: -2.2 ps at FF on one endpoint in both modes; variant K: +18.8 ps (SS), +9.6 ps (TT), -3.2 ps (FF, one endpoint); **missed** (previous RTL: +3.9 ps at FF) | same |
 | slew, capacitance and fanout, top | variant L: slew over 320 ps on 26 pins at SS, worst 0.390 ns on a net of 44 loads in the candidate unit; variant K: 38 pins, worst 0.457 ns, 17 of the 18 nets crossings between the bands; capacitance and fanout pass; **missed** | same |
-| flat timing across the hierarchy | setup -19.5 ps at SS in the functional mode (22 endpoints); hold -3.2 ps at FF in the functional mode (the same endpoint as the top's own); scan shift passes at SS and FF; no path inside a lane fails; **missed** | `make flat-timing` on the parasitics of that run |
+| flat timing across the hierarchy | variant L: setup -18.1 ps at SS in the functional mode (14 endpoints); hold -12.4 ps at FF in the functional mode (27 endpoints, the worst from `scan_in[1]` into lane 0); scan shift passes at SS and FF; no path inside a lane fails; variant K: setup -19.5 ps, hold -3.2 ps; **missed** | `make flat-timing` on the parasitics of each sign-off run |
 | skew at the port registers and lane ports, 44.45 ps window | variant L: sign-off port skew passes; variant K: 46.3 ps, 61 of 906 port registers over; `make port-clock` passes at SS and FF on variant K (lane clock pins within 24.3 ps at SS) | `signoff run` and `make port-clock` |
 | clock tree of the 6:1 strip, after the tree | previous RTL: every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
 | top global route without overflow, 6:1 strip | variant L: no overflow after the tree (1.054 m of wire), 0 router markers after the route stage and after each timing ECO round; variant K alike (1.068 m) | same; the previous RTL's layout had 70 and 31 |
