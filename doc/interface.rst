@@ -267,8 +267,9 @@ Throughput and latency
 ----------------------
 
 A pass of a block of height ``h`` takes ``h/2`` cycles, and a write takes one
-cycle in which no row pair is accepted. Writes take priority over row pairs
-for the lanes' cycles. At the ports a row pair can be accepted at the edge of
+cycle in which no row pair is accepted. After a cycle of a begun pass without
+a row pair, earlier blocks' prediction steps may take the next cycles. Writes
+take priority over row pairs for the lanes' cycles. At the ports a row pair can be accepted at the edge of
 a write or while a write waits.
 For a 16x16 block with eight candidates and eight lanes, a block takes three
 passes and one prediction pass, 32 cycles, plus one cycle for each write. A
