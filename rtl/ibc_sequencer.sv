@@ -290,10 +290,12 @@ module ibc_sequencer
   assign alternate_data = write_held ? held_word[255:0]
                         : write_staged ? staged_data : {227'd0, descriptor};
 
+  // a credit counts as back from the edge after its place is freed, one edge before it is added
   assign busy = blocks_pending != '0
              || prediction_active
-             || result_credits != (RESULT_BITS + 1)'(RESULT_DEPTH)
-             || prediction_credits != (PREDICTION_BITS + 1)'(PREDICTION_CREDITS);
+             || result_credits + (RESULT_BITS + 1)'(result_returned) != (RESULT_BITS + 1)'(RESULT_DEPTH)
+             || prediction_credits + (PREDICTION_BITS + 1)'(prediction_returned)
+                != (PREDICTION_BITS + 1)'(PREDICTION_CREDITS);
 
   // The checks start once the reset has been low at two edges in a row. A random start can give
   // the synchronised reset a single low edge, which resets this unit but not the lanes, since they

@@ -2983,6 +2983,7 @@ module ibc_search_tb;
     cycles(10);
     expect_busy(1'b0);
     case_busy_shared_edge();
+    case_busy_last_prediction();
   endtask
 
   // block A's only result waits for res_ready until edge E, at which block B's first candidate is
@@ -3053,6 +3054,155 @@ module ibc_search_tb;
       res_ready_percent = 100;
     end
     if (!shared_plus_two) fail("bench: no STATUS read accepted at edge E+2");
+    drain();
+  endtask
+
+  // The block's last prediction row pair is accepted at edge E and is the last thing of the block to
+  // leave the engine, with no other block before or after it. A STATUS read accepted at E or E+1
+  // sees the row in the engine and returns busy 1; one accepted at E+2 sees the events up to E, with
+  // nothing left in the engine, and returns busy 0. Reads are accepted at axi_clk edges only, so
+  // the rounds move E against them. In the first variant pred_ready stays high: the block's first
+  // row pair is offered for edge S+8 or S+9, S being the edge of its first candidate, to move E,
+  // and each round starts a train of reads 2 edges later than the one before. In the second,
+  // pred_ready is held low on the last row pair and raised for the edge E that the round plans,
+  // 0, 1 or 2 edges ahead of a read.
+  bit busy_hold_last_row;
+
+  // from just after each falling edge of clk, after the producers, pred_ready low while the last
+  // row pair is offered
+  task automatic hold_last_prediction_row();
+    while (busy_hold_last_row) begin
+      @(negedge clk);
+      #(1ps);
+      if (busy_hold_last_row) pred_ready = !(pred_valid && pred_last);
+    end
+  endtask
+
+  localparam int BUSY_LAST_ROW_READS = 11;
+
+  task automatic case_busy_last_prediction();
+    stimulus_block block;
+    longint start_edge;
+    longint last_edge;
+    longint read_edge;
+    longint planned_edge;
+    longint pair_edge;
+    int offset;
+    int waited;
+    int rounds;
+    bit held;
+    bit hit [3];
+    bit expected;
+    string variant;
+    string text;
+    $display("CASE busy clears two edges after a block's last prediction row");
+    res_ready_percent = 100;
+    pred_ready_percent = 100;
+    cand_gap = 0;
+    orig_gap = 0;
+    for (int variant_index = 0; variant_index < 2; variant_index++) begin
+      held = variant_index == 1;
+      variant = held ? "pred_ready low on the last row" : "pred_ready high";
+      for (int index = 0; index < 3; index++) hit[index] = 1'b0;
+      rounds = held ? 3 : 6;
+      for (int round = 0; round < rounds; round++) begin
+        drain();
+        cycles(8);
+        cand_pause = 1'b1;
+        block = valid_block(2'd1, 1'b0, 0, 3);
+        queue_block(block);
+        status_read_edges.delete();
+        status_read_values.delete();
+        planned_edge = -1;
+        pair_edge = -1;
+        if (!held) begin
+          // round r: the first row pair offered for edge S+8+r/3, reads from S+2+2*(r % 3) on, 6 edges apart
+          orig_gap = 100;
+          axi_align();
+          start_edge = cycle + 2;
+          pair_edge = start_edge + 8 + round / 3;
+          fork
+            status_read_train(start_edge - 1 + 2 * (round % 3), BUSY_LAST_ROW_READS);
+            begin
+              after_edge(start_edge - 1);
+              cand_pause = 1'b0;
+              after_edge(pair_edge - 1);
+              orig_gap = 0;
+            end
+          join
+        end else begin
+          // round r: reads at A-6, A and A+6, with the last row pair taken at E = A-r
+          busy_hold_last_row = 1'b1;
+          fork
+            hold_last_prediction_row();
+          join_none
+          axi_align();
+          start_edge = cycle + 2;
+          after_edge(start_edge - 1);
+          cand_pause = 1'b0;
+          waited = 0;
+          while (!(pred_waiting && pred_waiting_last)) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 400) fail("bench: the block's last prediction row pair never waited for pred_ready");
+          end
+          axi_align();
+          read_edge = cycle + 14;
+          planned_edge = read_edge - round;
+          fork
+            status_read_train(read_edge - 9, 3);
+            begin
+              after_edge(planned_edge - 1);
+              busy_hold_last_row = 1'b0;
+            end
+          join
+        end
+        drain();
+        if (last_start_edge != start_edge) begin
+          fail($sformatf("bench: the block started at edge %0d, planned for edge %0d", last_start_edge, start_edge));
+        end
+        last_edge = last_pred_edge;
+        if (!first_result_edge.exists(block.serial) || modelled[block.serial].winner() < 0
+            || !is_complete(block.serial) || complete_edge[block.serial] != last_edge || last_result_edge > last_edge) begin
+          fail($sformatf("bench: the block's last prediction row pair at edge %0d is not the last of it to leave the engine (last result at edge %0d)",
+                         last_edge, last_result_edge));
+        end
+        if (pair_edge >= 0 && first_pair_edge[block.serial] != pair_edge) begin
+          fail($sformatf("bench: the block's first row pair taken at edge %0d, offered for edge %0d",
+                         first_pair_edge[block.serial], pair_edge));
+        end
+        if (planned_edge >= 0 && last_edge != planned_edge) begin
+          fail($sformatf("bench: the last prediction row pair taken at edge %0d, planned for edge %0d", last_edge, planned_edge));
+        end
+        text = "";
+        foreach (status_read_edges[index]) begin
+          offset = int'(status_read_edges[index] - last_edge);
+          text = {text, $sformatf(" E%s%0d:%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                                  status_read_values[index][0])};
+        end
+        $display("NOTE busy after the last prediction row, %s, round %0d: block started at edge %0d, first row pair at %0d, last result at %0d, last row pair at E = %0d; read edge and busy:%s",
+                 variant, round, start_edge, first_pair_edge[block.serial], last_result_edge, last_edge, text);
+        foreach (status_read_edges[index]) begin
+          offset = int'(status_read_edges[index] - last_edge);
+          // the read sees the events up to two edges before it: the block's first candidate on, and
+          // through its last row pair
+          if (status_read_edges[index] < start_edge + 2) continue;
+          expected = offset <= 1;
+          if (offset >= 0 && offset <= 2) hit[offset] = 1'b1;
+          if (status_read_values[index][0] !== expected) begin
+            fail($sformatf("STATUS.busy %0d in a read accepted at edge E%s%0d, expected %0d, where E (edge %0d) took the block's last prediction row pair (%s)",
+                           status_read_values[index][0], offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                           expected, last_edge, variant));
+          end
+        end
+      end
+      for (int index = 0; index < 3; index++) begin
+        if (!hit[index]) fail($sformatf("bench: no STATUS read accepted at edge E+%0d with %s", index, variant));
+      end
+    end
+    busy_hold_last_row = 1'b0;
+    cand_pause = 1'b0;
+    orig_gap = 0;
     drain();
   endtask
 
