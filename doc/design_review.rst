@@ -12,7 +12,8 @@ that followed it, R21 that of the fences in its north band, R22 that of the clea
 clock crossing and global route settings that the first routed 6:1 strip called for, and R23
 that of the route stage's margin, the crossing drivers, the delay cells and the lanes' clock
 pins that the sign-off of the strip after its timing ECO called for. R24 is the review of the
-sequencer's schedule after the bench was run on blocks back to back without writes. Every fault below was corrected
+sequencer's schedule after the bench was run on blocks back to back without writes. R25 came from
+reads of ``STATUS`` against the rule of "Registers" as a block's last prediction row left. Every fault below was corrected
 in the plan, the interface specification or the design, except R10. The last
 column names the test or run that covers each finding. Bench cases are runs of ``ibc_search_tb`` (``+test=NAME``).
 
@@ -324,6 +325,17 @@ column names the test or run that covers each finding. Bench cases are runs of `
        ``registers`` (case "busy when a block's last result and the next
        block's first candidate share an edge"), each seen failing on the RTL
        before the mend.
+   * - R25
+     - One 8x8 block alone in the engine, its last prediction row accepted
+       at edge E. A ``STATUS`` read accepted at E+2 returned busy 1, because
+       the row's credit was added back only at E+2, one edge after
+       ``prediction_returned``, and ``busy`` compared the credit count alone.
+     - minor
+     - ``busy`` counts a credit as back while it stands in
+       ``prediction_returned`` or ``result_returned``.
+     - ``registers`` (case "busy clears two edges after a block's last
+       prediction row", with ``pred_ready`` high and held low on the last
+       row), seen failing on the RTL before the mend.
 
 Surviving mutants
 -----------------

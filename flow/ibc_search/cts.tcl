@@ -606,6 +606,9 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_cts_latency.rpt
 
 # timing repair at both corners
+# fanout limit and scan flop sizes as at placement
+set_max_fanout 24 [current_design]
+unset_dont_use {SDFH*}
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 80
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 20 -skip_pin_swap

@@ -63,6 +63,13 @@ set core_inputs [get_ports {cand_valid cand_data[*] orig_valid orig_data[*] reco
   recon_strobe[*] recon_data[*] res_ready pred_ready}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 $core_inputs
 
+# The same margin covers the scan inputs, whose paths end at a lane's first scan flop behind the
+# lane's scalar hold time, and the register file's inputs. Flat timing of the previous layout read
+# hold 12.4 ps short from scan_in[1] into lane 0 and short from the register file's inputs.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival axi_clk] -min -20 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid \
+  s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_SPEF)
 }
@@ -142,6 +149,9 @@ foreach lane [get_cells -filter "ref_name == ibc_lane" *] {
 # repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
+# fanout limit and scan flop sizes as at placement
+set_max_fanout 24 [current_design]
+unset_dont_use {SDFH*}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SEARCH_SETUP_MARGIN) -skip_pin_swap

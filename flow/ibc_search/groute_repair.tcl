@@ -93,6 +93,9 @@ estimate_parasitics -placement
 read_sdc $::env(SEARCH_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+# fanout limit and scan flop sizes as at placement
+set_max_fanout 24 [current_design]
+unset_dont_use {SDFH*}
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swapping changed the function of some registers in the lane, so it is left out here too.
 repair_timing -setup -setup_margin 10 -skip_pin_swap

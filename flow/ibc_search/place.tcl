@@ -47,6 +47,11 @@ source [file dirname [info script]]/stitch.tcl
 set_wire_rc -signal -layers {M4 M5}
 estimate_parasitics -placement
 buffer_ports
+# The fanout limit is the flow's own and stays out of the constraints. Without it a select net of
+# 44 loads in the candidate unit kept one buffer and ended 74 ps over the slew limit at SS.
+# Repair may upsize scan flops of one function, since a weak launch flop led the worst setup path.
+set_max_fanout 24 [current_design]
+unset_dont_use {SDFH*}
 # Repeaters stand at most 80 um apart on the trunks, since a longer ASAP7 span costs more than a
 # buffer. The spans over the lanes, with no rows under them, stay unbuffered.
 repair_design -max_wire_length 80
