@@ -10,19 +10,13 @@ and are not connected by the integrator. Ports, registers and reset
 behaviour are specified in the Azulejo-IBC interface document, and the
 floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 
-Unless a table names another run, figures come from the layout of the
-previous RTL (dc8b0ef), the routed 6:1 top of the route stage with 85% of
-its tracks, BUFx12f crossing drivers and super-low-threshold delay cells,
-after its two rounds of timing ECO with the crossings kept off M3 in the
-lane gaps (run record "Crossings off M3 in the lane gaps, and margins for
-the last route"), from its whole ``signoff run`` at a0d786a, and from the
-hand-off views that ``make handoff`` wrote from its final database at
-a0d786a. The layout of the current RTL (run record "Result pins beside the
-compare, and hold repair within the setup margin") is not signed off and
-has no hand-off views yet. Its outline, lanes, grid and bumps are those
-below, and its pins differ only in that ``res_*`` stand east of ``pred_*``.
-Every timing, power and IR figure is an estimate, for the reason given
-under Estimates below.
+Unless a table names another run, figures come from variant M, the layout
+of the current RTL (465059e) by the scripts of b109c62 (run record "Busy
+credit term, fanout limit and scan flop sizes (variant M)"), from its whole
+``signoff run`` and from the hand-off views that ``make handoff`` wrote from
+its final database. Variant M is not signed off (Estimates, below). Every
+timing, power and IR figure is an estimate, for the reason given under
+Estimates below.
 
 Outline
 -------
@@ -44,9 +38,9 @@ lane outline                              115.83 x 128.52
 lane origins (x, at y 14.4)               1.296, 128.736, 256.176, 383.616,
                                           511.056, 638.496, 765.936, 893.376
 gaps between lanes                        11.61
-north pins (M5)                           x 423.13 to 564.73, 585 pins
-south pins (M5)                           x 439.74 to 502.43, 269 pins
-west pins (M4), AXI, clocks and resets    y 146.08 to 167.68, 110 pins
+north pins (M5)                           x 426.40 to 589.21, 585 pins
+south pins (M5)                           x 439.74 to 504.35, 269 pins
+west pins (M4), AXI, clocks and resets    y 143.39 to 167.68, 110 pins
 west pins (M4), scan                      y 12.44 to 13.98, 17 pins
 bump rows                                 8, centred 21.06 apart from y 10.53
 bumps in a row                            25, at x 16 + 40k (VDD) and 36 + 40k
@@ -120,30 +114,24 @@ run at 10 ns.
 
 The insertion delays below are the clock-tree arcs of the hand-off timing
 models, for a rising edge and without the sign-off derates. In the top's
-model of the current layout they run from the clock pin to the earliest and
-the latest of the top's own registers, the register file's counters and the
-compare's result registers at the slow corner. The top's model ends at each
-lane's clock pin and does not add the lane's own tree, which the lane's row
-gives (checked at the slow corner).
+model they run from the clock pin to the earliest and the latest sink that
+the model keeps. The top's model ends at each lane's clock pin and does not
+add the lane's own tree, which the lane's row gives.
 
 ======== ========= ================= ================= =================
 level    clock     slow (ps)         typical (ps)      fast (ps)
 ======== ========= ================= ================= =================
-top      clk       860.2 to 939.9    673.9 to 736.9    565.6 to 624.5
-top      axi_clk   949.0 to 966.6    702.0 to 714.6    553.9 to 563.4
+top      clk       628.5 to 939.7    499.0 to 736.8    422.5 to 617.1
+top      axi_clk   965.7 to 991.4    714.8 to 733.2    564.5 to 578.6
 lane     clk       204.6 to 252.4    153.9 to 191.1    124.5 to 156.1
 ======== ========= ================= ================= =================
 
-Timed at the slow corner with the hand-off database, constraints and
-parasitics, the earliest ``clk`` sink is the clock pin of lane 7 (656.0 ps
-without the derates, 623.2 ps with the early derate), and the latest are
-the compare's result registers. The top's model of this layout leaves the
-lanes' clock pins out of its range, where the model of 534b4ce began at
-lane 7's pin (641.5 ps), and the reason was not found. The whole ``signoff
-run`` meets its port skew at ``clk`` (26.5 ps against 44.45 ps), and
-``make port-clock`` finds every lane's tap and return registers within the
-window at SS and FF, with the lanes' clock pins 721.3 to 736.8 ps after the
-``clk`` pin at SS.
+Which sinks end the top's ranges was not traced. The whole ``signoff run``
+misses its port skew at ``clk`` by 1.1 ps at SS (45.6 ps against 44.45 ps,
+19 of 906 port registers, the write buffer's staged registers clocked
+early), and meets it at TT and FF. ``make port-clock`` finds every lane's
+tap and return registers within the window at SS and FF, with the lanes'
+clock pins 693.8 to 730.0 ps after the ``clk`` pin at SS.
 
 Resets
 ------
@@ -180,24 +168,22 @@ data.
 ========= ================= ================= ================ ============
 chain     top's flip-flops  lanes' flip-flops length           inverting
 ========= ================= ================= ================ ============
-0, 1, 3   895 each          4 x 965           4,755 each       yes
-2         894               4 x 965           4,754            no
-4 to 6    736 each          4 x 965           4,596 each       no
-7         737               4 x 965           4,597            yes
+0 to 3    895 each          4 x 965           4,755 each       yes
+4, 6      924 each          4 x 965           4,784 each       no
+5, 7      925 each          4 x 965           4,785 each       yes
 ========= ================= ================= ================ ============
 
 The lengths and inversions were traced by the scan shift check on the final
 database that the hand-off views were written from, and its simulation
-passed on it (8 chains, 14,289 shifts each, 0 mismatches, ``make
-scan-shift-top`` in run record "Crossings off M3 in the lane gaps, and
-margins for the last route"). In functional mode ``scan_en`` must be held low.
+passed on it (8 chains, 14,379 shifts each, 0 mismatches, ``make
+scan-shift-top``). In functional mode ``scan_en`` must be held low.
 
 A change of ``scan_en`` is slow to spread through the block. Its net is
-buffered as one chain along the strip, with some 40 loads on each buffer,
-and it reaches lane 7's pin several nanoseconds after the port. No mode
-times a change of ``scan_en``, since each holds it constant, so sign-off
-does not judge this path. The hand-off models of a0d786a give ``scan_en`` a
-setup time to ``clk`` of 8.9 ns at slow, 7.0 ns at typical and 6.0 ns at
+buffered along the strip with at most 24 loads on each buffer, and it
+reaches the far lanes nanoseconds after the port. No mode times a change of
+``scan_en``, since each holds it constant, so sign-off does not judge this
+path. The hand-off models give ``scan_en`` a setup time to ``clk`` of 5.5 ns
+at slow, 4.0 ns at typical and 3.1 ns at
 fast, and the tester must leave at least that much between a change of
 ``scan_en`` and the next rising edge of ``clk``.
 
@@ -236,18 +222,17 @@ inside a lane and 2.5% from the bumps to the lanes' pins and the top's
 cells, since the drops of the two levels add (Azulejo-IBC design plan,
 section Power). The figures below are the levels' own ``signoff run``
 results, added by ``make ir-sum``. The top's drop is taken at the block's
-power of 537.4 mW, which counts each lane at its own run's 63.3 mW.
+power of 538.3 mW, which counts each lane at its own run's 63.3 mW.
 
 ====== ============= ============= ============ =========
 rail   lane (0.5%)   top (2.5%)    sum (3%)     result
 ====== ============= ============= ============ =========
-VDD    0.423%        1.076%        1.500%       met
-VSS    0.417%        1.161%        1.577%       met
+VDD    0.423%        1.077%        1.500%       met
+VSS    0.417%        1.162%        1.578%       met
 ====== ============= ============= ============ =========
 
 The lane figures come from run record "Lane to GDS, second pass", and the
-top figures from the whole ``signoff run`` of the current layout at a0d786a
-(``make ir-sum``). The top's worst drop of each rail lies
+top figures from the whole ``signoff run`` of variant M (``make ir-sum``). The top's worst drop of each rail lies
 at mid-height of a lane, at lane 3 for VDD and at lane 0 for VSS.
 
 The block's abstract shows its supply pins only where the mesh meets the
@@ -369,11 +354,9 @@ views into ``build/handoff/ibc_search_eco`` with the same files as above.
 The top's ECO stage routes globally only the nets that its patch and
 repair change, and the detailed router then takes every net again from its
 guide, so the ECO revision's timing differs a little from the base's. Its
-whole ``signoff run`` (run record "Parasitics in the top's ECO stage, and
-the whole sign-off in phases") gives setup -14.8 ps at SS, worst on a record
-flag that the patch rewrites, and hold -4.3 ps at SS on counter reads into
-``s_axi_rdata``, whose ``axi_clk`` registers the new register's load clocks
-6.1 ps later than in the base, and its port skew passes. The scan ports,
+whole ``signoff run`` on variant M gives setup -19.1 ps at SS on the
+candidate unit's validity check, as in the base, hold +1.5 ps at FF, and
+port skew at ``clk`` of 49.1 ps at SS on 14 port registers. The scan ports,
 clocks and resets are unchanged.
 
 The ECO lane drives every bit of both cost fields, since a flipped
@@ -394,9 +377,8 @@ figure rests on that view, and is an estimate. The power adds 3 mW for
 each macro, its power at the full read rate.
 
 The views also describe a layout that does not yet meet its targets. In its
-whole ``signoff run`` (run record "Crossings off M3 in the lane gaps, and
-margins for the last route") the current layout meets setup and hold at
-every corner, and routing and LVS pass, but it misses the slew limit on 68
-pins at SS, all on prediction crossings between the bands above lanes 3
-and 4. The DRC deck found no marker on the 347 windows that it drew. Its
-models carry those delays as they are.
+whole ``signoff run`` variant M misses setup by 29.7 ps at SS inside the
+candidate unit, hold by 0.6 ps at FF on one register, the slew limit on 10
+pins of crossings between the bands and the port skew window at ``clk`` by
+1.1 ps. Routing, LVS and the DRC deck on the 347 windows that it drew pass.
+Its models carry those delays as they are.

@@ -12,13 +12,13 @@ estimate.
 
 The top's RTL changed after this release, for design review R24 (the
 sequencer's schedule, a result buffer of 16 entries, a prediction buffer of
-six rows and ``STATUS.busy``), and the ECO revision's constraints now time
-the lanes' cost bits 0 and 21 (integration notes, "ECO revision"). The
-figures below are of the top's RTL of dc8b0ef. The top of the current RTL
-has been laid out again and is not signed off (run records "Sequencer
-schedule, deeper output buffers and the prediction rows' fence" and "Result
-pins beside the compare, and hold repair within the setup margin"), and no
-release holds it yet.
+six rows and ``STATUS.busy``) and R25 (the busy term after the last
+prediction row), and the ECO revision's constraints now time the lanes'
+cost bits 0 and 21 (integration notes, "ECO revision"). The figures below
+are of the top's RTL of dc8b0ef. The top of the current RTL (465059e) is
+laid out as variant M, with both revisions and their hand-off views built,
+and is not signed off (run record "Busy credit term, fanout limit and scan
+flop sizes (variant M)"). No release holds it yet.
 
 Status
 ------

@@ -113,6 +113,10 @@ top   643b74b GDS           -8.0     -0.01    -3.2      0            0          
 top   643b74b GDS           -34.4    -3.24    -3.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant K, whole signoff run)
 top   5b706e5 GDS           -18.1    -0.21    -2.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant L, flow timing)
 top   5b706e5 GDS           -18.1    -0.22    -2.2      0            0                  Result pins beside the compare, and hold repair within the setup margin (variant L, signoff run --only slack,electrical,clocks,routing,lvs)
+top   b109c62 placement     +2.9     0.0                                                Busy credit term, fanout limit and scan flop sizes (variant M)
+top   b109c62 global route  -93.0    -7.97    -18.7     10                                Busy credit term, fanout limit and scan flop sizes (variant M)
+top   b109c62 GDS           -29.7    -0.61    -0.6      10           0                  Busy credit term, fanout limit and scan flop sizes (variant M, flow timing)
+top   b109c62 GDS           -29.7    -0.61    -0.6      10           0   6577 um2 cells Busy credit term, fanout limit and scan flop sizes (variant M, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
