@@ -99,7 +99,7 @@ by the scripts of a0d786a.
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.077% = 1.500%; VSS 0.417% + 1.162% = 1.578% | whole `signoff run` of each level and `make ir-sum` |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains of 4,755 to 4,785 flops, 14,379 shifts each, 0 mismatches | `make scan-shift-top` |
-| scan shift through every chain, top ECO | not finished on the ECO top of variant M; previous RTL: 8 chains of 4,597 to 4,788 flops, 14,388 shifts each, 0 mismatches, the four new registers in their chains | `make scan-shift-search-eco` |
+| scan shift through every chain, top ECO | 8 chains of 4,755 to 4,817 flops, 14,475 shifts each, 0 mismatches, the four new registers in their chains | `make scan-shift-search-eco` |
 | DRC and LVS, top | no routing rule finding; LVS passes; DRC deck on 347 of 1,734 windows: no marker in a judged rule | whole `signoff run` |
 | bench coverage and mutants | 100% lines and branches; mutants 29 of 30 and 20 of 20 (lane draw), 29 of 30 and 19 of 20 (top draw), each survivor answered by an `sby` proof | `signoff run --only coverage,mutants` at both levels, `make mutant-proofs`, design review "Surviving mutants" |
 
