@@ -54,9 +54,9 @@ The route stage's worst paths all ran from the candidate map's check
 registers into ``record_slot_valid``. ``check_pairs[4]`` (SDFHx1, 28 fF over
 10 loads, 185 ps) fed an INVx1 with 9 loads (267 ps), and global route's
 repair, which works on placement parasitics, had seen neither as a
-violation. The first round resized both. The first round's only remaining
-miss was ``scan_in`` into lane 4, repaired with the scan input's 40 ps
-margin.
+violation. After the first round's repair on the extracted parasitics the
+only endpoint left below its margin was ``scan_in`` into lane 4, which is
+repaired with the scan input's 40 ps margin.
 
 The second round's repair reached +10.7 ps, and its route took 40 ps back.
 The final worst path is the same check, now from ``check_units[4]``::
