@@ -160,18 +160,16 @@ dict for {key iterms} $groups {
   set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
   set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $micron}]
-  # The write and prediction buses cross over lanes 3 and 4, and global route sent the clock of
-  # the south band's centre columns round them (330 ps late at SS on column 4). Those two roots
-  # stand under the next gap outwards, so that their clock crosses where no bus does.
+  # The write and prediction buses cross over lanes 3 and 4, so the south roots of those columns
+  # stand under the next gap outwards, where their clock crosses clear of any bus.
   if {$band eq "south" && $column in {3 4}} {
     set inner [lindex $lane_insts [expr {$column == 3 ? 2 : 4}]]
     set outer [lindex $lane_insts [expr {$column == 3 ? 3 : 5}]]
     set root_x [expr {([[$inner getBBox] xMax] + [[$outer getBBox] xMin]) / 2.0 / $micron}]
   }
   set feed_net [lindex $level_nets $column]
-  # The crossing to the south band hung on the leaf with its lane and the north group, and
-  # reached the south root 140 ps late with 420 ps of slew at global route. A buffer of its own at
-  # the leaves' level, fed by the quarter above the gap, drives the crossing alone.
+  # A buffer of its own at the leaves' level, fed by the quarter above the gap, drives the crossing
+  # to the south band, which a leaf loaded with its lane and the north group would drive too slowly.
   if {$band eq "south"} {
     set cross [clock_buffer clk_cross_$column $tree_buffer $root_x [expr {$north_bottom + 13 * $row_height}]]
     feed $cross [lindex [dict get $tree_nets quarter] [expr {$column / 2}]]
@@ -503,10 +501,10 @@ report_crossing balanced $pins
 report_lane_balance balanced
 
 # scan chains in the order of the clock leaves
-# The chains were stitched by location before the tree, so neighbours in a chain often hang on
-# different leaves, and each such shift path, with no logic in it, missed hold by the skew between
-# two leaves. Each run of flops that are joined QN to SI is put in the order of their leaf nets,
-# taken in the order in which each leaf first appears in the run, so that a chain changes leaf
+# The chains are stitched by location before the tree, so neighbours in a chain often hang on
+# different leaves, and such a shift path, with no logic in it, has the skew between two leaves
+# against its hold. Each run of flops that are joined QN to SI is put in the order of their leaf
+# nets, taken in the order in which each leaf first appears in the run, so that a chain changes leaf
 # about once for each leaf it visits. Buffered links, lanes and ports end a run and stay as they are.
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -590,10 +588,8 @@ puts "cts: $scan_moves runs of scan flops put in the order of $scan_leaves clock
 # constraints on the finished tree
 # The port budgets count from the register whose clock arrives nearest the mean, taken as the
 # constraints are read. They are read again once the tree's wires are estimated and its branches
-# delayed. Read only before that, they left the repairs a reference that the routed top did not
-# have at its mean, and the routed top carried up to ten hold buffers on each recon_data input,
-# whose hold at FF then had 53 ps to spare in sign-off. The wires are estimated again after them
-# for their output loads.
+# delayed, so that the repairs take the reference that the routed top has, and the wires are
+# estimated again after them for their output loads.
 estimate_parasitics -placement
 read_sdc $::env(SEARCH_SDC)
 
@@ -610,13 +606,12 @@ report_clock_latency -digits 1 > $reports/6_cts_latency.rpt
 set_max_fanout 24 [current_design]
 unset_dont_use {SDFH*}
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 80
-# Pin swapping changed the function of some registers in the lane, so it is left out here too.
+# Pin swapping is left out, as in the lane, since it can change the function of a register.
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 # Hold is repaired 10 ps past zero, which leaves room for the 4 to 6 ps that flat timing takes.
 # The cap on buffers is raised from 20% of the instances, because the scan chains pass between
-# gated and free branches of the tree. Setup violations are not allowed: the return registers
-# would take hold buffers for the nearest lanes behind the OR merge, in the farthest lanes' path
-# too, which took setup from -307 to -795 ps.
+# gated and free branches of the tree. Setup violations are not allowed: hold buffers on the return
+# registers for the nearest lanes would stand behind the OR merge, in the farthest lanes' paths too.
 # Hold repair takes the super-low-threshold delay cells only. A port path's budget counts from the
 # mean clock arrival, so the 5% derates on a clock latency of about 1 ns leave it a narrow window
 # between setup at SS and hold at FF. The regular delay cells are about 1.98 times slower at SS than

@@ -335,11 +335,10 @@ detailed_placement
 unlock $locked
 
 # the base's extracted parasitics, and the placement estimate for the patch's own nets
-# With every net on the placement estimate the clock leaves moved against each other, the hold
-# repair saw -94.6 ps into the patch's registers, and it put 27 buffers into the new CTRL bit's
-# crossing, which then missed setup by 38.9 ps in sign-off. As in the timing ECO of the route
-# stage, the estimate is set first, so that the nets that the repair changes are estimated from
-# their pins, and the base's SPEF is read after it for every net that it holds. The SPEF still
+# The placement estimate alone shifts the clock leaves against each other, which would have hold
+# repair pad paths that meet hold on the extracted wires. As in the timing ECO of the route stage, the
+# estimate is set first, so that the nets that the repair changes are estimated from their pins,
+# and the base's SPEF is read after it for every net that it holds. The SPEF still
 # names the gates and nets that the patch removed and the scan inputs that it moved, and the
 # reader's warnings about them (STA-1648, 1650, 1651) are held back while it reads.
 proc patch_parasitics {} {
@@ -360,12 +359,11 @@ report_corners patched
 patch_slack patched [patch_pins]
 
 # repair
-# Electrical repair may change only patch cells and the nets that touch them. The base's crossings
-# between the bands miss the slew limit where global route took them down the centre gap, and
-# repair there put its buffers over a lane, which legalisation moved back into a band, so every
-# other cell and net is marked dont_touch while it runs. As in the top's route stage the repair
-# runs ahead of one global route, because inside an incremental route every repeater sent its nets
-# back to the router (repair_design had not finished its first net after 10 minutes here).
+# Electrical repair may change only patch cells and the nets that touch them, so every other cell
+# and net is marked dont_touch while it runs: repair on the base's crossings between the bands,
+# which miss the slew limit, would put buffers over a lane that legalisation moves into a band.
+# As in the top's route stage the repair runs ahead of one global route, since inside an
+# incremental route every repeater sends its nets back to the router.
 array set patch_net {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -387,9 +385,8 @@ foreach signal [$block getNets] {
   }
 }
 # A buffer goes in front of a data pin only when the pin's register may change, so the base's
-# registers that take the patch's nets are left free. The hold repair stopped with RSZ-3009 at
-# u_registers.s_axi_rdata[1] otherwise. Their masters are scan flops, which the repair may not
-# swap, so they keep their cell.
+# registers that take the patch's nets are left free. Their masters are scan flops, which the
+# repair may not swap, so they keep their cell.
 foreach target $eco_targets {
   lassign $target kind name
   if {$kind eq "register"} {
@@ -403,10 +400,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 
-# Setup repair may change the base's gates too. The record flags' worst path runs from the base's
-# check_pairs register through 14 base gates into the patch's last gate, and with only the patch
-# free the repair left it at -6.3 ps. It changes only paths below the margin, which covers what the
-# detailed route moved a path after the route stage's last timing ECO round.
+# Setup repair may change the base's gates too, since the record flags' worst path runs from the
+# base's check_pairs register through 14 base gates into the patch's last gate. It changes only
+# paths below the margin, which covers what detailed route moves a path after the route stage's
+# timing ECO.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -419,11 +416,10 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # Hold repair sees only the paths that the ECO makes, and every other hold check is set false for
 # the repair alone. Those are the scan inputs of the new registers and their neighbours, the data
 # pins of the registers that the patch adds or changes, and every register data pin below the
-# hold margin after the patch, where they have at least 100 ps of setup slack at SS. In the routed
-# revision the axi_clk tree arrived 6.1 ps later than in the base, and sign-off found the counter
-# reads into s_axi_rdata 4.3 ps short of hold at SS. On the data pins of the record flags, whose setup
-# is tight, the repair put a 234 ps hold buffer into their worst setup path, so hold into those
-# pins is reported here and not repaired.
+# hold margin after the patch, where they have at least 100 ps of setup slack at SS, since the
+# routed revision's axi_clk tree may arrive later than the base's. Hold into the data pins of the
+# record flags, whose setup is tight, is reported here and not repaired, as a hold buffer there
+# would stand in their worst setup path.
 set hold_margin 10
 set patch_ends {}
 foreach inst [concat $new_registers $neighbours] {
@@ -514,8 +510,7 @@ check_placement -verbose
 global_connect
 
 # incremental route with the top's own layer settings
-# As in the base's route the router weighs wire resistance. Without it, global route of the first
-# run on the 6:1 top read the patch registers at -624.4 ps of setup.
+# As in the base's route, the router weighs wire resistance in its choice of layer.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.0

@@ -218,7 +218,7 @@ def main():
     # Gates of the base that the routed top still holds, found by their values over random
     # patterns of the registers and ports. A net of the patch is taken from such a gate only once
     # ABC proves the two equal, because random patterns rarely reach a lookup in the candidate
-    # unit's map and took a record's new next state for its old one.
+    # unit's map and can mistake a record's new next state for its old one.
     if ABC is None:
         sys.exit("eco_patch: yosys-abc not found")
     sys.setrecursionlimit(100000)

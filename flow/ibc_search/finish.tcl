@@ -6,7 +6,7 @@ set reports $::env(SEARCH_REPORTS)
 global_connect
 
 # nets named after a cell
-# The floorplan's return chains gave each gate's output net the gate's own name. A Verilog netlist
+# The floorplan's return chains give each gate's output net the gate's own name. A Verilog netlist
 # cannot hold a wire and a cell of one name, so those nets take a suffix before anything is written.
 set block [ord::get_db_block]
 set renamed 0

@@ -47,10 +47,9 @@ if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
 }
 
 # return trunks as OR chains
-# Synthesis maps the OR of each half's lanes to wide OR gates at the centre, so every lane's
-# output ran to the centre on its own and the south band carried up to three times the trunk.
 # Each return register's cone, when it holds only OR gates and buffers fed by lane pins, is
 # rebuilt as a chain of OR2 cells that takes in each lane at its pins, outermost lane first.
+# Synthesis maps that OR to wide gates at the centre, which take every lane's output there alone.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -203,10 +202,9 @@ set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($micron)}]
 set lane_height [expr {[$lane_master getHeight] / double($micron)}]
 set row_height 0.27
-# The bands share the 39.4 um that the 6:1 outline leaves beside the lanes. At global route after
-# placement, 92 rows north and 51 south overflowed by 3,366; 84 and 59 by 41,754, and 80 and 63
-# by 171,704, all at the north band's centre, where the candidate unit, sequencer, compare and
-# prediction output sit under the pins and the broadcast trunk leaves in both directions.
+# The bands share the 39.4 um that the 6:1 outline leaves beside the lanes. The north band takes
+# most of it, since routing is densest at its centre, where the candidate unit, sequencer, compare
+# and prediction output sit under the pins and the broadcast trunk leaves in both directions.
 set south_rows 51
 set north_rows 92
 set south_height [expr {$south_rows * $row_height}]
@@ -214,11 +212,9 @@ set north_height [expr {$north_rows * $row_height}]
 set gap 12.0
 set end_margin 1.08
 set lane_pitch [expr {0.432 * floor(($lane_width + $gap) / 0.432 + 1e-6)}]
-# The south band's top rail lies right under the lanes. With the lanes 18 nm above it, pdngen ended
-# the M5 VSS straps at the rail below, and the top row drew its VSS current along 960 um of M2
-# (17% drop). A clearance of 0.3 um lets the straps reach that rail.
-# The north band keeps the same clearance above the lanes. At 0.18 um its M5 straps ended 0.11 um
-# above the lanes' broadcast pins, and the wires into those pins broke M5 spacing 88 times.
+# The bands keep 0.3 um from the lanes. Below them it lets pdngen run the M5 VSS straps up to the
+# south band's top rail, so that the top row does not draw its current along the M2 rail. Above
+# them it keeps the north band's M5 straps far enough from the lanes' broadcast pins for M5 spacing.
 set rail_clearance 0.3
 set core_bottom $row_height
 set lane_bottom [expr {0.192 * ceil(($core_bottom + $south_height + $rail_clearance) / 0.192 - 1e-6)}]
@@ -244,9 +240,9 @@ dict for {lane inst} $lanes {
 }
 
 # M6 keep-outs beside the lanes
-# The lanes' M6 supply straps run to their side edges. A top signal on M6 in a gap, where the
-# wiring turns at the ends of the crossings, touched them and shorted VSS twice at the centre gap.
-# A 0.4 um strip of M6 beside each side edge of every lane is blocked.
+# The lanes' M6 supply straps run to their side edges, where the top's wiring turns at the ends of
+# the crossings. A 0.4 um strip of M6 beside each side edge of every lane is blocked, so that no
+# top signal on M6 in a gap can short to them.
 set m6 [[[ord::get_db] getTech] findLayer M6]
 dict for {lane inst} $lanes {
   set box [$inst getBBox]
@@ -326,11 +322,10 @@ dict for {lane inst} $lanes {
 # The OR trees fed by the lanes' ret_* pins end in the return registers at the centre, and the
 # write port's registers stand at the south pins. These join by name, so that one word of write
 # data and one prediction row cross the lanes, at the centre, from a register. The prediction
-# buffer stands north in the prediction output's fence: with its rows in this band, their read
-# multiplexer or every entry crossed the lanes beside the write data, and global route after the
-# tree overflowed by 1,900 to 314,407. The write hold register stays north, since it feeds the
-# broadcast register. A logic cell in the fan-in of these registers joins the group only if it
-# drives nothing outside it. The fences are exclusive, so every other cell goes north.
+# buffer stands north in the prediction output's fence, so that neither its read multiplexer nor
+# its entries cross the lanes beside the write data. The write hold register stays north, since it
+# feeds the broadcast register. A logic cell in the fan-in of these registers joins the group only
+# if it drives nothing outside it. The fences are exclusive, so every other cell goes north.
 set south [dict create]
 set pending {}
 dict for {lane inst} $lanes {
@@ -482,11 +477,10 @@ foreach group [$block getGroups] {
 }
 
 # return registers at the centre
-# With the prediction rows east of the centre, their fan-in pulled the return registers and the
-# chains' last OR gates to a median of c + 55 um, and the chain from lane 0 missed setup by 218 ps
-# after placement. They are fenced to the band from c - 22 to c + 30 um. In 26 um, from c - 14 um,
-# the returned prediction row and cost fields left them for the north band through about 260 M7
-# tracks, and global route after placement overflowed there by 1,341.
+# The return registers and the chains' last OR gates are fenced to the band from c - 22 to
+# c + 30 um, so that the prediction rows' fan-in east of the centre cannot pull them away from
+# lane 0's chain. Its 52 um width leaves enough M7 tracks for the returned prediction row and
+# cost fields, which leave it for the north band.
 set centre_right [expr {0.432 * round(($die_width / 2 + 30) / 0.432)}]
 set centre_left [expr {$centre_right - 52.272}]
 set return_centre [dict create]
@@ -530,9 +524,9 @@ puts "floorplan: south fence holds $flops registers and [expr {[dict size $south
 # and the write hold register over lane 3's east end, under the orig_* pins and above the recon_*
 # pins, and the prediction buffer and output over the centre gap and lane 4, under the pred_*
 # pins, with the return's crossing registers at the north end of the cost fields' crossing. The
-# candidate unit, whose map and validity check made about 450 of the 925 nets across the north
-# band's centre, stands over lanes 2 and 3 in the band's upper rows. A fence on the compare as well
-# left the sequencer no room near the centre, and the placer put it at the east end of the strip.
+# candidate unit, whose map and validity check make about half the nets across the north band's
+# centre, stands over lanes 2 and 3 in the band's upper rows. The compare has no fence, which
+# leaves the sequencer room near the centre.
 proc fence {name patterns left right bottom top} {
   global block taken micron
   set members [dict create]

@@ -7,10 +7,10 @@ set_wire_rc -clock -layer M5
 set reports $::env(SEARCH_BUILD)/reports
 
 # global route of the placed top, signals on M2 to M7
-# With M7 as its top layer, the router takes M7 over a block whose abstract obstructs M6 as
-# blocked, and the lanes' does, so every crossing between the bands squeezed through the lane
-# gaps. M8 is therefore given to the router with no capacity at all, which leaves M7 over the
-# lanes open (with about half its tracks counted) and keeps every signal on M7 or below.
+# With M7 as its top layer, the router counts M7 over the lanes as blocked, since their abstract
+# obstructs M6, and squeezes every crossing between the bands into the lane gaps. M8 is given to
+# the router with no capacity at all, which leaves M7 over the lanes open (with about half its
+# tracks counted) and keeps every signal on M7 or below.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.15
 # M7 carries only the crossings between the bands, over the lanes, and keeps all its tracks.

@@ -15,12 +15,9 @@ set reports $::env(SEARCH_REPORTS)
 # squeezes every crossing between the bands into the gaps. M8 with no capacity opens M7 over the
 # lanes and still keeps every signal on M7 or below, where detailed routing stays.
 set_routing_layers -signal M2-M8 -clock M4-M7
-# The routing layers below M7 keep 85% of their tracks. With 75%, the south band's centre beside
-# lane 4 overflowed by 154, and the router sent 37 nets through the lanes' corners on M4 and M6,
-# where detailed routing left 46 markers and two shorts into the lane. Outside those corners the
-# detailed router had closed every band, so the 25% held back was more than it needed. At 85%
-# the overflow was 42 and one net entered a lane, and the crossings with the longest routes, those
-# over the slew limit at extraction, had 99 of 487 routes above 250 um against 209.
+# The routing layers below M7 keep 85% of their tracks. The detailed router needs no more held
+# back, and holding back more sends nets through the lanes' corners on M4 and M6 and lengthens
+# the crossings.
 set_global_routing_layer_adjustment M2-M6 0.15
 # M7 carries only the crossings between the bands, over the lanes, and keeps all its tracks.
 set_global_routing_layer_adjustment M7 0.0
@@ -35,20 +32,16 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 
 # repair ahead of the route
-# Repair on routed parasitics did not finish in the congested bands. With routed parasitics each
-# repeater sent its nets back to the router, and repair_design had not ended its first pass after
-# 45 minutes. On placement parasitics inside an incremental route, setup repair crashed the router
-# when it removed a buffer (GlobalRouter::removeNet), and without buffer removal the closing
-# incremental route ran for over 60 minutes. A second full route ended with 97,503 of overflow
-# against the first's 18,817. So the margins are taken here on placement parasitics and the top
-# is routed once, after them. Slew and capacitance keep 20% margin, because extraction has read
-# long routes worse than the estimates.
+# The margins are taken here on placement parasitics and the top is routed once, after them. On
+# routed parasitics every repeater sends its nets back to the router, and repair does not finish in
+# the congested bands. Inside an incremental route, setup repair crashes the router when it removes
+# a buffer (GlobalRouter::removeNet). Slew and capacitance keep 20% margin, because extraction
+# reads long routes worse than the estimates.
 
 # crossing drivers
 # A net from one band to the other runs about 130 um over a lane, where no row can take a
-# repeater, so the buffer that drives it is the strongest of its flavour. Sized by repair on the
-# placement estimate, 870 of the 900 crossings were driven by BUFx2 or BUFx3, and at extraction
-# 486 of the 487 nets over the slew limit were crossings.
+# repeater, so the buffer that drives it is the strongest of its flavour, rather than the size
+# that repair picks on the placement estimate.
 set block [ord::get_db_block]
 set lane_bottom ""
 foreach inst [$block getInsts] {
@@ -97,9 +90,9 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 unset_dont_use {SDFH*}
 repair_design -slew_margin 20 -cap_margin 20
-# Pin swapping changed the function of some registers in the lane, so it is left out here too.
+# Pin swapping is left out, as in the lane, since it can change the function of a register.
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-# Hold keeps the tree stage's 10 ps. A margin of 20 here put 4,301 more buffers into the bands,
+# Hold keeps the tree stage's 10 ps: a larger margin here costs thousands of buffers in the bands,
 # mostly on scan shift paths, and the misses that routing leaves are mended on the routed top.
 # The delay cells are the super-low-threshold ones, as in the tree stage.
 set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
@@ -109,10 +102,9 @@ check_placement -verbose
 global_connect
 
 # global route
-# Congestion is reported and the stage goes on, so that the first passes reach a layout.
-# The router weighs wire resistance in its choice of layer. Without it, prediction crossings that
-# the repair had sized for a straight wire went round the other buses on M3 and M5 (83 fF behind a
-# BUFx3, 864 ps on one wire), and setup at global route was -334.8 ps against -148.0 ps with it.
+# Congestion is reported and the stage goes on, so that a congested route still reaches a layout.
+# The router weighs wire resistance in its choice of layer, so that crossings that repair sized
+# for a straight wire do not go round the other buses on M3 and M5.
 global_route -congestion_report_file $reports/7_groute_congestion.rpt \
   -congestion_iterations $::env(SEARCH_CONGESTION_ITERATIONS) -allow_congestion -resistance_aware -verbose
 

@@ -38,8 +38,8 @@ foreach low [lrange $row_ys 0 end-1] high [lrange $row_ys 1 end] {
 set centre [expr {$die_width / 2}]
 # original rows and write data over the broadcast fence, predictions over their own, candidates
 # west of them over the candidate unit
-# The results stand east of the predictions, where the compare is placed. West of the original
-# rows, res_ready ran 200 um to the result buffer's count and missed setup by 43 ps.
+# The results stand east of the predictions, where the compare is placed, which keeps res_ready's
+# path to the result buffer's count short.
 set original_left [expr {$centre - 0.24 * [llength $original_pins] - 1}]
 set_io_pin_constraint -pin_names [bus_names {cand_*}] -region top:[expr {$original_left - 16}]-$original_left
 set_io_pin_constraint -pin_names $original_pins -region top:$original_left-$centre

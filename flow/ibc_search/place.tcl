@@ -12,11 +12,11 @@ set block [ord::get_db_block]
 set reports $::env(SEARCH_BUILD)/reports
 
 # global placement, pins again from the cells' positions, then the full run
-# The routability-driven mode is left off: it inflated the band cells by 167% and diverged
-# (GPL-0307), since the lanes leave it almost no white space to spread into.
+# The routability-driven mode is left off: the lanes leave it almost no white space to spread the
+# band cells into, and it diverges (GPL-0307).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-# A density of 0.5 spreads the centre's logic, whose local wiring overflowed at 0.6. At 0.35 the
-# centre spread wider and its nets grew longer, and global route overflowed by 42,348 against 27,172.
+# A density of 0.5 spreads the centre's logic enough for its local wiring, without stretching its
+# nets as a lower density does.
 global_placement -skip_io -density 0.5
 source [file dirname [info script]]/pins.tcl
 global_placement -density 0.5 -timing_driven
@@ -41,15 +41,15 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 source [file dirname [info script]]/stitch.tcl
 
 # buffering and legal placement
-# The trunks run on M4 and M6 along the bands and on M5 and M7 across them. The platform's
-# average of 32 ohm/um is about twice their resistance, and repair under it strung repeaters
-# that setup repair then removed, so repair and the placed timing take M4 and M5.
+# The trunks run on M4 and M6 along the bands and on M5 and M7 across them. Repair and the placed
+# timing take M4 and M5, since the platform's average of 32 ohm/um is about twice the trunks'
+# resistance and would have repair add repeaters that they do not need.
 set_wire_rc -signal -layers {M4 M5}
 estimate_parasitics -placement
 buffer_ports
-# The fanout limit is the flow's own and stays out of the constraints. Without it a select net of
-# 44 loads in the candidate unit kept one buffer and ended 74 ps over the slew limit at SS.
-# Repair may upsize scan flops of one function, since a weak launch flop led the worst setup path.
+# The fanout limit is the flow's own and stays out of the constraints. It makes repair split the
+# candidate unit's wide select nets, which one buffer cannot drive within the slew limit at SS.
+# Repair may upsize scan flops of one function, so that no weak launch flop leads a setup path.
 set_max_fanout 24 [current_design]
 unset_dont_use {SDFH*}
 # Repeaters stand at most 80 um apart on the trunks, since a longer ASAP7 span costs more than a

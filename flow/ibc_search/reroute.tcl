@@ -158,10 +158,9 @@ proc route_changed_nets {} {
   }
   puts "reroute: $into_lanes nets had guides inside a lane"
 
-  # Global route took about 400 crossings between the bands down the centre gap on M3, whose
-  # resistance per micron is three times M7's, and they made most of the top's slew misses. These
-  # nets are routed again with M3 closed in the gaps. Routed so on the routed base, they took M7
-  # over the lanes and M5 in the gap, with no overflow and a fifth less wire.
+  # Crossings between the bands that run down a gap on M3, whose resistance per micron is three
+  # times M7's, are routed again with M3 closed in the gaps, so that they take M7 over the lanes
+  # and M5 in the gap.
   set down_gaps 0
   foreach net [nets_down_gaps] {
     foreach iterm [$net getITerms] {
@@ -221,9 +220,8 @@ proc route_changed_nets {} {
   # rerouting around it, as the route stage is.
   global_route -end_incremental -resistance_aware -allow_congestion -congestion_iterations 3 -verbose
 
-  # The detailed router then starts from the guides alone. With the other wires kept, it ripped
-  # up untouched nets beside its markers in later passes and stopped on one of their pins
-  # (DRT-1231, no access point).
+  # The detailed router then starts from the guides alone, since with the other wires kept it rips
+  # up untouched nets beside its markers and can stop on one of their pins (DRT-1231).
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
