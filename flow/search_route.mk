@@ -14,11 +14,11 @@ SEARCH_ROUTE_THREADS ?= 8
 SEARCH_CONGESTION_ITERATIONS ?= 20
 SEARCH_ROUTE_ITERATIONS ?= 24
 # setup margins of the two timing ECO rounds, in ps
-# After the second round's detailed route the worst path read 19.6 ps worse than its repair had
-# left it, partly through a clock trunk net that the router had taken again, so the second round
-# repairs with that much margin.
+# The detailed route after a round reads the worst paths through the centre 20 to 40 ps worse
+# than the round's repair leaves them, since every net is routed again from its guides, so the
+# last round repairs with a margin inside that range.
 SEARCH_ECO_SETUP_MARGIN ?= 5
-SEARCH_ECO_SETUP_MARGIN_2 ?= 20
+SEARCH_ECO_SETUP_MARGIN_2 ?= 30
 SEARCH_FLOW := flow/ibc_search
 SEARCH_ROUTE_SDC := constraints/ibc_search.sdc
 SEARCH_ROUTE_COMMON := flow/common/kit.tcl flow/ibc_lane/timing.tcl $(SEARCH_ROUTE_SDC) \
@@ -30,9 +30,9 @@ SEARCH_KEY_CTS := $(call search_digest,$(SEARCH_FLOW)/cts.tcl $(SEARCH_ROUTE_COM
 SEARCH_KEY_GROUTE := $(call search_digest,$(SEARCH_FLOW)/groute_repair.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_CONGESTION_ITERATIONS))-$(SEARCH_KEY_CTS)
 SEARCH_KEY_ROUTE := $(call search_digest,$(SEARCH_FLOW)/route.tcl,$(SEARCH_ROUTE_ITERATIONS))-$(SEARCH_KEY_GROUTE)
 SEARCH_KEY_EXTRACT := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ROUTE)
-SEARCH_KEY_ECO := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS) $(SEARCH_ECO_SETUP_MARGIN))-$(SEARCH_KEY_EXTRACT)
+SEARCH_KEY_ECO := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS) $(SEARCH_ECO_SETUP_MARGIN) 0)-$(SEARCH_KEY_EXTRACT)
 SEARCH_KEY_EXTRACT_2 := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ECO)
-SEARCH_KEY_ECO_2 := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS) $(SEARCH_ECO_SETUP_MARGIN_2))-$(SEARCH_KEY_EXTRACT_2)
+SEARCH_KEY_ECO_2 := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS) $(SEARCH_ECO_SETUP_MARGIN_2) 1)-$(SEARCH_KEY_EXTRACT_2)
 SEARCH_KEY_FINAL := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON) \
   $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ECO_2)
 
@@ -93,14 +93,14 @@ $(call search_stamp,$(1),$(SEARCH_KEY_$(2))): | $(4)
 	touch $$@
 endef
 
-# stage name, key, extracted stage before, stamp of that stage, setup margin
+# stage name, key, extracted stage before, stamp of that stage, setup margin, clock offsets (0 or 1)
 define search_eco_stage
 $(call search_stamp,$(1),$(SEARCH_KEY_$(2))): | $(4)
 	rm -f $(SEARCH_BUILD)/stamps/$(1).* $(SEARCH_BUILD)/$(1).odb
 	mkdir -p $(SEARCH_BUILD)/reports/$(1)
 	SEARCH_INPUT=$(SEARCH_BUILD)/$(3).odb SEARCH_SPEF=$(SEARCH_BUILD)/$(3).spef SEARCH_DB=$(SEARCH_BUILD)/$(1).odb \
 	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports/$(1) SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
-	  SEARCH_ROUTE_ITERATIONS=$(SEARCH_ROUTE_ITERATIONS) SEARCH_SETUP_MARGIN=$(5) \
+	  SEARCH_ROUTE_ITERATIONS=$(SEARCH_ROUTE_ITERATIONS) SEARCH_SETUP_MARGIN=$(5) SEARCH_CLOCK_OFFSETS=$(6) \
 	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/eco_timing.tcl > $(SEARCH_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(SEARCH_BUILD)/logs/$(1).log; exit 1; }
 	@if grep -E '$(SEARCH_UNMATCHED)' $(SEARCH_BUILD)/logs/$(1).log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
@@ -110,9 +110,9 @@ $(call search_stamp,$(1),$(SEARCH_KEY_$(2))): | $(4)
 endef
 
 $(eval $(call search_extract_stage,8_extract,EXTRACT,$(SEARCH_BUILD)/8_route.odb,$(call search_stamp,8_route,$(SEARCH_KEY_ROUTE))))
-$(eval $(call search_eco_stage,9_eco,ECO,8_extract,$(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT)),$(SEARCH_ECO_SETUP_MARGIN)))
+$(eval $(call search_eco_stage,9_eco,ECO,8_extract,$(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT)),$(SEARCH_ECO_SETUP_MARGIN),0))
 $(eval $(call search_extract_stage,9_extract,EXTRACT_2,$(SEARCH_BUILD)/9_eco.odb,$(call search_stamp,9_eco,$(SEARCH_KEY_ECO))))
-$(eval $(call search_eco_stage,9_eco_2,ECO_2,9_extract,$(call search_stamp,9_extract,$(SEARCH_KEY_EXTRACT_2)),$(SEARCH_ECO_SETUP_MARGIN_2)))
+$(eval $(call search_eco_stage,9_eco_2,ECO_2,9_extract,$(call search_stamp,9_extract,$(SEARCH_KEY_EXTRACT_2)),$(SEARCH_ECO_SETUP_MARGIN_2),1))
 
 # final database, DEF, netlist and parasitics, then the GDS streamed by KLayout with the lanes'
 # own GDS merged in; the LEF paths of the generated technology count from the DEF's folder

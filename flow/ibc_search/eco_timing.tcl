@@ -33,8 +33,8 @@ record_routed_top
 # extracted parasitics for every net as routed
 # The placement estimate is set first, so that the nets that the repair changes are estimated
 # from their pins. Every other net keeps the extracted values read after it. The repair runs
-# without the router's state, since in the session of a global route every net that the repair
-# changed went back to the router, and the repair did not finish its first pass in 15 minutes.
+# without the router's state, since in a global route session every net that it changes goes
+# back to the router, which makes the repair too slow to finish.
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -42,10 +42,9 @@ foreach corner {slow fast} {
 }
 
 # constraints on the extracted tree
-# The port budgets count from the register whose clock arrives nearest the mean. Read before the
-# parasitics, the constraints took a register clocked 27 ps earlier at SS than sign-off's, and the
-# repair read the input paths 27 ps better than sign-off did. The parasitics are read once more
-# after them, for their output loads.
+# The port budgets count from the register whose clock arrives nearest the mean, so the
+# constraints are read after the extracted parasitics, which place that register as sign-off
+# does. The parasitics are read once more after them, for their output loads.
 read_sdc $::env(SEARCH_SDC)
 
 # scan input margin
@@ -56,16 +55,14 @@ read_sdc $::env(SEARCH_SDC)
 set_input_delay {*}[at_mean_arrival clk] -max [expr {100 + 40}] [get_ports {scan_in[*]}]
 
 # input hold margin
-# Flat timing read hold from orig_valid 5 ps worse than the top's own sign-off in the functional
-# mode and 10 ps worse in scan shift, so hold from the core's inputs is repaired with 20 ps less
-# minimum input delay than their budget.
+# Flat timing reads hold from the core's inputs up to 10 ps worse than the top's own sign-off, so
+# hold from them is repaired with 20 ps less minimum input delay than their budget.
 set core_inputs [get_ports {cand_valid cand_data[*] orig_valid orig_data[*] recon_valid recon_addr[*] \
   recon_strobe[*] recon_data[*] res_ready pred_ready}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 $core_inputs
 
 # The same margin covers the scan inputs, whose paths end at a lane's first scan flop behind the
-# lane's scalar hold time, and the register file's inputs. Flat timing of the previous layout read
-# hold 12.4 ps short from scan_in[1] into lane 0 and short from the register file's inputs.
+# lane's scalar hold time, and the register file's inputs, which flat timing also reads worse.
 set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival axi_clk] -min -20 [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid \
   s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
@@ -76,10 +73,10 @@ foreach corner {slow fast} {
 report_corners extracted
 
 # lane clock pins on the routed tree
-# The tree stage balanced each lane against its tap and return registers on estimated clock wires.
-# As routed, the two lanes at the east end were clocked about 40 ps early at SS, and their return
-# registers fell outside the port window. Each lane takes the number of buffers in front of its
-# clock pin that brings it nearest, at both corners, to the middle of its tap and return registers.
+# The tree stage balances each lane against its tap and return registers on estimated clock
+# wires, and the routed wires move them apart. Each lane takes the number of buffers in front of
+# its clock pin that brings it nearest, at both corners, to the middle of its tap and return
+# registers.
 proc clock_arrival {pin corner} {
   return [get_property $pin [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]]
 }
@@ -146,6 +143,122 @@ foreach lane [get_cells -filter "ref_name == ibc_lane" *] {
     [get_full_name $lane] $best_count $best_offset]
 }
 
+# clock offsets, in the last round only
+# Registers are moved behind a chain of buffers below their own leaf net, one chain for each leaf,
+# placed at the middle of the registers that it clocks.
+proc delay_clock_pins {pins count name} {
+  global block stage
+  set micron [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set added 0
+  dict for {leaf loads} $leaves {
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $micron}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {$x + 0.5 * $index}] [expr {$y + 1.0}]] \
+        -buffer_name clkbuf_${stage}_${name}_$added -net_name clknet_${stage}_${name}_$added
+      incr added
+    }
+  }
+  return $added
+}
+
+proc worst_setup {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no setup path for $args"
+  }
+  return $worst
+}
+
+if {$::env(SEARCH_CLOCK_OFFSETS)} {
+  # port registers of clk
+  # The write buffer's input registers sit in the south band, whose clock reaches the band across
+  # the lanes and arrives early there as routed. Each leaf's port registers take the fewest
+  # buffers that bring their mean within half of the port skew window (5% of the period) of
+  # the mean of all port registers of clk at both corners, or else the count that comes nearest.
+  # Fewer buffers leave the inputs more hold slack.
+  set core_ports {cand_* orig_* recon_* res_* pred_*}
+  set port_cells [concat [get_fanout -from [get_ports -filter "direction == input" $core_ports] -endpoints_only -only_cells -flat] \
+    [get_fanin -to [get_ports -filter "direction == output" $core_ports] -startpoints_only -only_cells -flat]]
+  set port_pins {}
+  foreach pin [register_clock_pins $port_cells] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne "ibc_lane"} {
+      dict set port_pins [get_full_name $pin] $pin
+    }
+  }
+  set port_pins [dict values $port_pins]
+  set port_mean [dict create]
+  foreach corner {slow fast} {
+    dict set port_mean $corner [mean_arrival $port_pins $corner]
+  }
+  set port_leaves [dict create]
+  foreach pin $port_pins {
+    dict lappend port_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set port_tolerance [expr {0.05 * 889.0 / 2}]
+  set port_pads 0
+  set port_moved 0
+  dict for {leaf pins} $port_leaves {
+    set best_count 0
+    set best_offset ""
+    for {set count 0} {$count <= 3} {incr count} {
+      set offset 0.0
+      foreach corner {slow fast} {
+        set shifted [expr {[mean_arrival $pins $corner] + $count * [dict get $pad_delay $corner]}]
+        set offset [expr {max($offset, abs($shifted - [dict get $port_mean $corner]))}]
+      }
+      if {$best_offset eq "" || $offset < $best_offset} {
+        set best_count $count
+        set best_offset $offset
+      }
+      if {$offset <= $port_tolerance} break
+    }
+    if {$best_count > 0} {
+      incr port_pads [delay_clock_pins $pins $best_count port]
+      incr port_moved [llength $pins]
+    }
+  }
+  puts [format "eco: %d port registers of clk, mean %.1f ps (SS) and %.1f ps (FF), %d of them behind %d clock buffers" \
+    [llength $port_pins] [dict get $port_mean slow] [dict get $port_mean fast] $port_moved $port_pads]
+
+  # capture of the map's validity check
+  # The check reduces the whole 256-unit map into record_slot_valid in one cycle, and its records
+  # are read by the compare only after the block's passes. The records are clocked later by the
+  # number of buffers that best balances the setup slack of the check against that of the
+  # record's own paths into the compare.
+  set slot_cells [get_cells u_candidate.record_slot_valid*]
+  set slot_clock_pins [register_clock_pins $slot_cells]
+  set slot_data_pins [get_pins -of_objects $slot_cells -filter "lib_pin_name == D"]
+  set into [worst_setup -to $slot_data_pins]
+  set out [worst_setup -from $slot_clock_pins]
+  set step [dict get $pad_delay slow]
+  set slot_count [expr {max(0, min(3, int(round(($out - $into) / (2.0 * $step)))))}]
+  set slot_pads [delay_clock_pins $slot_clock_pins $slot_count slot]
+  puts [format "eco: %d record_slot_valid registers, setup %.1f ps into them and %.1f ps out of them, %d clock buffers each, %d in all" \
+    [llength $slot_clock_pins] $into $out $slot_count $slot_pads]
+  puts [format "eco: after the offsets, setup %.1f ps into the records and %.1f ps out of them" \
+    [worst_setup -to $slot_data_pins] [worst_setup -from $slot_clock_pins]]
+}
+
 # repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
@@ -157,8 +270,8 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SEARCH_SETUP_MARGIN) -skip_pin_swap
 # The delay cells are the super-low-threshold ones, as in the tree stage.
 set_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-# Hold buffers keep the round's setup margin. Without it, hold buffers on pred_ready and orig_valid
-# took their setup paths to 0 ps, and the route then left them at -15 ps.
+# Hold buffers keep the round's setup margin, since the inputs that take hold buffers, such as
+# pred_ready and orig_valid, have little setup slack too.
 repair_timing -hold -hold_margin 5 -setup_margin $::env(SEARCH_SETUP_MARGIN) -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 report_corners repaired
