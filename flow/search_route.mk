@@ -33,8 +33,10 @@ SEARCH_KEY_EXTRACT := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_RO
 SEARCH_KEY_ECO := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS) $(SEARCH_ECO_SETUP_MARGIN) 0)-$(SEARCH_KEY_EXTRACT)
 SEARCH_KEY_EXTRACT_2 := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ECO)
 SEARCH_KEY_ECO_2 := $(call search_digest,$(SEARCH_FLOW)/eco_timing.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_ROUTE_COMMON),$(SEARCH_ROUTE_ITERATIONS) $(SEARCH_ECO_SETUP_MARGIN_2) 1)-$(SEARCH_KEY_EXTRACT_2)
+SEARCH_KEY_EXTRACT_3 := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_ECO_2)
+SEARCH_KEY_SWAP := $(call search_digest,$(SEARCH_FLOW)/vt_swap.tcl $(SEARCH_ROUTE_COMMON),)-$(SEARCH_KEY_EXTRACT_3)
 SEARCH_KEY_FINAL := $(call search_digest,$(SEARCH_FLOW)/finish.tcl $(SEARCH_ROUTE_COMMON) \
-  $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_ECO_2)
+  $(SEARCH_LANE_VIEWS)/ibc_lane.lef $(SEARCH_LANE_GDS),)-$(SEARCH_KEY_SWAP)
 
 # OpenSTA only warns when a constraint names an object that does not exist. STA-1111, an arc of the
 # fast Liberty that the slow one lacks, reads alike in sessions with both corners and is no constraint.
@@ -113,6 +115,22 @@ $(eval $(call search_extract_stage,8_extract,EXTRACT,$(SEARCH_BUILD)/8_route.odb
 $(eval $(call search_eco_stage,9_eco,ECO,8_extract,$(call search_stamp,8_extract,$(SEARCH_KEY_EXTRACT)),$(SEARCH_ECO_SETUP_MARGIN),0))
 $(eval $(call search_extract_stage,9_extract,EXTRACT_2,$(SEARCH_BUILD)/9_eco.odb,$(call search_stamp,9_eco,$(SEARCH_KEY_ECO))))
 $(eval $(call search_eco_stage,9_eco_2,ECO_2,9_extract,$(call search_stamp,9_extract,$(SEARCH_KEY_EXTRACT_2)),$(SEARCH_ECO_SETUP_MARGIN_2),1))
+$(eval $(call search_extract_stage,9_extract_3,EXTRACT_3,$(SEARCH_BUILD)/9_eco_2.odb,$(call search_stamp,9_eco_2,$(SEARCH_KEY_ECO_2))))
+
+# The last paths below the setup target take faster threshold flavours of the same cells, which
+# keeps every wire as routed.
+$(call search_stamp,9_swap,$(SEARCH_KEY_SWAP)): | $(call search_stamp,9_extract_3,$(SEARCH_KEY_EXTRACT_3))
+	rm -f $(SEARCH_BUILD)/stamps/9_swap.* $(SEARCH_BUILD)/9_swap.odb
+	mkdir -p $(SEARCH_BUILD)/reports/9_swap
+	SEARCH_INPUT=$(SEARCH_BUILD)/9_extract_3.odb SEARCH_SPEF=$(SEARCH_BUILD)/9_extract_3.spef \
+	  SEARCH_DB=$(SEARCH_BUILD)/9_swap.odb SEARCH_REPORTS=$(SEARCH_BUILD)/reports/9_swap \
+	  SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/vt_swap.tcl > $(SEARCH_BUILD)/logs/9_swap.log 2>&1 \
+	  || { tail -n 20 $(SEARCH_BUILD)/logs/9_swap.log; exit 1; }
+	@if grep -E '$(SEARCH_UNMATCHED)' $(SEARCH_BUILD)/logs/9_swap.log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
+	  echo "9_swap: a constraint matches nothing"; exit 1; fi
+	grep -E '^swap:' $(SEARCH_BUILD)/logs/9_swap.log
+	touch $@
 
 # final database, DEF, netlist and parasitics, then the GDS streamed by KLayout with the lanes'
 # own GDS merged in; the LEF paths of the generated technology count from the DEF's folder
@@ -125,9 +143,9 @@ SEARCH_GDS := $(foreach vt,L R SL,$(SEARCH_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a
 # mask layer. Any other warning stops the stage.
 SEARCH_GDS_EXPECTED := LEF Cell .fakeram7_128x64. ignored|DEF UNITS does not match reader DBU|No mapping for layer .M6., purpose .BLK.
 
-$(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,9_eco_2,$(SEARCH_KEY_ECO_2))
+$(call search_stamp,6_final,$(SEARCH_KEY_FINAL)): | $(call search_stamp,9_swap,$(SEARCH_KEY_SWAP))
 	rm -f $(SEARCH_BUILD)/stamps/6_final.* $(SEARCH_BUILD)/6_final.*
-	SEARCH_INPUT=$(SEARCH_BUILD)/9_eco_2.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	SEARCH_INPUT=$(SEARCH_BUILD)/9_swap.odb SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
 	  SEARCH_DB=$(SEARCH_BUILD)/6_final.odb SEARCH_DEF=$(SEARCH_BUILD)/6_final.def \
 	  SEARCH_NETLIST=$(SEARCH_BUILD)/6_final.v SEARCH_SPEF=$(SEARCH_BUILD)/6_final.spef \
 	  SEARCH_REPORTS=$(SEARCH_BUILD)/reports \
