@@ -15,7 +15,9 @@ foreach corner {slow fast} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_SPEF)
 }
-read_sdc $::env(SEARCH_SDC)
+foreach sdc $::env(SEARCH_SDC) {
+  read_sdc $sdc
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SEARCH_SPEF)
 }
