@@ -176,7 +176,7 @@ ECO_SEARCH_GDS := $(filter-out $(SEARCH_LANE_GDS),$(SEARCH_GDS)) $(ECO_LANE)/6_f
 ECO_SEARCH_BASE ?= $(call search_stamp,6_final,$(SEARCH_KEY_FINAL))
 # The stage follows the top's synthesis of the patched RTL, read in a second make once it is built.
 ECO_KEY_SEARCH := $(call eco_digest,$(SEARCH_FLOW)/eco.tcl $(SEARCH_FLOW)/reroute.tcl $(SEARCH_FLOW)/eco_patch.py $(SEARCH_FLOW)/eco_rectify.py $(LANE_FLOW)/eco_patch.py \
-  $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/frozen.tcl $(SEARCH_FLOW)/instances.tcl \
+  $(SEARCH_FLOW)/route.tcl $(SEARCH_FLOW)/finish.tcl $(SEARCH_FLOW)/vt_swap.tcl $(SEARCH_FLOW)/frozen.tcl $(SEARCH_FLOW)/instances.tcl \
   $(SEARCH_FLOW)/eco_count.py flow/common/kit.tcl $(LANE_FLOW)/timing.tcl \
   $(ECO_SEARCH_SDC) $(wildcard $(ECO_SEARCH_VIEWS) $(ECO_LANE)/6_final.gds $(ECO_SEARCH_SYNTH)/1_synth.v),\
   $(ECO_SEARCH_CHANGED) $(ECO_SEARCH_NEIGHBOURS) $(ECO_SEARCH_THREADS) $(SEARCH_CONGESTION_ITERATIONS) \
@@ -216,12 +216,24 @@ $(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
 	  || { tail -n 20 $(ECO_SEARCH)/logs/8_route.log; exit 1; }
 	grep -E '^route:' $(ECO_SEARCH)/logs/8_route.log
 	@echo "eco: routed $$(date -u +%H:%M:%S)"
+	mkdir -p $(ECO_SEARCH)/reports/8_extract
 	SEARCH_INPUT=$(ECO_SEARCH)/8_route.odb SEARCH_SDC='$(ECO_SEARCH_SDC)' LANE_VIEWS=$(ECO_LANE_VIEWS) \
+	  SEARCH_DB=$(ECO_SEARCH)/8_extract.odb SEARCH_DEF=$(ECO_SEARCH)/8_extract.def \
+	  SEARCH_NETLIST=$(ECO_SEARCH)/8_extract.v SEARCH_SPEF=$(ECO_SEARCH)/8_extract.spef \
+	  SEARCH_REPORTS=$(ECO_SEARCH)/reports/8_extract \
+	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/finish.tcl > $(ECO_SEARCH)/logs/8_extract.log 2>&1 \
+	  || { tail -n 20 $(ECO_SEARCH)/logs/8_extract.log; exit 1; }
+	SEARCH_INPUT=$(ECO_SEARCH)/8_extract.odb SEARCH_SPEF=$(ECO_SEARCH)/8_extract.spef SEARCH_SDC='$(ECO_SEARCH_SDC)' \
+	  LANE_VIEWS=$(ECO_LANE_VIEWS) SEARCH_DB=$(ECO_SEARCH)/9_swap.odb SEARCH_REPORTS=$(ECO_SEARCH)/reports \
+	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/vt_swap.tcl > $(ECO_SEARCH)/logs/9_swap.log 2>&1 \
+	  || { tail -n 20 $(ECO_SEARCH)/logs/9_swap.log; exit 1; }
+	grep -E '^swap:' $(ECO_SEARCH)/logs/9_swap.log
+	SEARCH_INPUT=$(ECO_SEARCH)/9_swap.odb SEARCH_SDC='$(ECO_SEARCH_SDC)' LANE_VIEWS=$(ECO_LANE_VIEWS) \
 	  SEARCH_DB=$(ECO_SEARCH)/6_final.odb SEARCH_DEF=$(ECO_SEARCH)/6_final.def \
 	  SEARCH_NETLIST=$(ECO_SEARCH)/6_final.v SEARCH_SPEF=$(ECO_SEARCH)/6_final.spef SEARCH_REPORTS=$(ECO_SEARCH)/reports \
 	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/finish.tcl > $(ECO_SEARCH)/logs/6_final.log 2>&1 \
 	  || { tail -n 20 $(ECO_SEARCH)/logs/6_final.log; rm -f $(ECO_SEARCH)/6_final.odb; exit 1; }
-	@for log in 7_eco 6_final; do \
+	@for log in 7_eco 8_extract 9_swap 6_final; do \
 	  if grep -E '$(SEARCH_UNMATCHED)' $(ECO_SEARCH)/logs/$$log.log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
 	    echo "$$log: a constraint matches nothing"; rm -f $(ECO_SEARCH)/6_final.odb; exit 1; fi; \
 	done
