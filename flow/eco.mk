@@ -224,7 +224,7 @@ $(ECO_SEARCH_STAMP): | $(ECO_SEARCH_BASE) $(ECO_LANE_VIEWS_STAMP)
 	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/finish.tcl > $(ECO_SEARCH)/logs/8_extract.log 2>&1 \
 	  || { tail -n 20 $(ECO_SEARCH)/logs/8_extract.log; exit 1; }
 	SEARCH_INPUT=$(ECO_SEARCH)/8_extract.odb SEARCH_SPEF=$(ECO_SEARCH)/8_extract.spef SEARCH_SDC='$(ECO_SEARCH_SDC)' \
-	  LANE_VIEWS=$(ECO_LANE_VIEWS) SEARCH_DB=$(ECO_SEARCH)/9_swap.odb SEARCH_REPORTS=$(ECO_SEARCH)/reports \
+	  LANE_VIEWS=$(ECO_LANE_VIEWS) SEARCH_DB=$(ECO_SEARCH)/9_swap.odb SEARCH_REPORTS=$(ECO_SEARCH)/reports SEARCH_SWAP_CLOCKS=0 \
 	  openroad -exit -no_init -threads $(ECO_SEARCH_THREADS) $(SEARCH_FLOW)/vt_swap.tcl > $(ECO_SEARCH)/logs/9_swap.log 2>&1 \
 	  || { tail -n 20 $(ECO_SEARCH)/logs/9_swap.log; exit 1; }
 	grep -E '^swap:' $(ECO_SEARCH)/logs/9_swap.log

@@ -124,7 +124,7 @@ $(call search_stamp,9_swap,$(SEARCH_KEY_SWAP)): | $(call search_stamp,9_extract_
 	mkdir -p $(SEARCH_BUILD)/reports/9_swap
 	SEARCH_INPUT=$(SEARCH_BUILD)/9_extract_3.odb SEARCH_SPEF=$(SEARCH_BUILD)/9_extract_3.spef \
 	  SEARCH_DB=$(SEARCH_BUILD)/9_swap.odb SEARCH_REPORTS=$(SEARCH_BUILD)/reports/9_swap \
-	  SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) \
+	  SEARCH_SDC=$(SEARCH_ROUTE_SDC) LANE_VIEWS=$(SEARCH_LANE_VIEWS) SEARCH_SWAP_CLOCKS=1 \
 	  openroad -exit -no_init -threads $(SEARCH_ROUTE_THREADS) $(SEARCH_FLOW)/vt_swap.tcl > $(SEARCH_BUILD)/logs/9_swap.log 2>&1 \
 	  || { tail -n 20 $(SEARCH_BUILD)/logs/9_swap.log; exit 1; }
 	@if grep -E '$(SEARCH_UNMATCHED)' $(SEARCH_BUILD)/logs/9_swap.log | grep -v -E '$(SEARCH_NOT_CONSTRAINT)'; then \
