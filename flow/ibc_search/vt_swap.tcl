@@ -294,6 +294,44 @@ proc setup_through {name} {
   return $worst
 }
 
+# A path with no logic cell left to slow, such as an input through hold buffers that are already of
+# the regular flavour, tries the other flavours of the register that it ends at, whose hold time
+# differs by a few ps. The flavour with the most hold is kept where the register's setup paths
+# keep their target.
+proc register_swap {pin} {
+  global block setup_target
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    return ""
+  }
+  set before [[$inst getMaster] getName]
+  if {[string match ICG* $before] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $before -> stem flavour]} {
+    return ""
+  }
+  set data_pins [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
+  set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  set best $before
+  set best_hold [hold_slack $pin]
+  foreach other {R L SL} {
+    if {$other eq $flavour || [[ord::get_db] findMaster $stem$other] eq "NULL"} continue
+    replace_cell $name $stem$other
+    set setup [expr {min([worst_of -path_delay max -scenes slow -to $data_pins], \
+      [worst_of -path_delay max -scenes slow -from $clock_pins])}]
+    set hold [hold_slack [get_pins [get_full_name $pin]]]
+    if {$setup >= $setup_target && $hold > $best_hold} {
+      set best $stem$other
+      set best_hold $hold
+    }
+  }
+  replace_cell $name $best
+  if {$best eq $before} {
+    return ""
+  }
+  return [list $name $before $best]
+}
+
 set hold_ends [dict create]
 foreach corner {slow fast} {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_target \
@@ -319,7 +357,13 @@ foreach endpoint [dict keys $hold_ends] {
         break
       }
     }
-    if {$chosen eq ""} break
+    if {$chosen eq ""} {
+      set register [register_swap $pin]
+      if {$register ne ""} {
+        lappend hold_swaps $register
+      }
+      break
+    }
     dict set tried $chosen 1
     set inst [$block findInst $chosen]
     set before [[$inst getMaster] getName]
