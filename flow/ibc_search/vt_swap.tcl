@@ -298,34 +298,33 @@ proc setup_through {name} {
 # the regular flavour, tries the other flavours of the register that it ends at, whose hold time
 # differs by a few ps. The flavour with the most hold is kept where the register's setup paths
 # keep their target.
+# A swap renews the register's pins, so they are found again by name after each.
 proc register_swap {pin} {
   global block setup_target
+  set pin_name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+  set before [get_property $cell ref_name]
+  if {![regexp {^((SDF|DFF)\w*_ASAP7_75t_)(R|L|SL)$} $before -> stem kind flavour]} {
     return ""
   }
-  set before [[$inst getMaster] getName]
-  if {[string match ICG* $before] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $before -> stem flavour]} {
-    return ""
-  }
-  set data_pins [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
-  set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
   set best $before
   set best_hold [hold_slack $pin]
   foreach other {R L SL} {
     if {$other eq $flavour || [[ord::get_db] findMaster $stem$other] eq "NULL"} continue
     replace_cell $name $stem$other
+    set data_pins [get_pins -of_objects [get_cells $name] -filter "direction == input && is_register_clock == 0"]
+    set clock_pins [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
     set setup [expr {min([worst_of -path_delay max -scenes slow -to $data_pins], \
       [worst_of -path_delay max -scenes slow -from $clock_pins])}]
-    set hold [hold_slack [get_pins [get_full_name $pin]]]
+    set hold [hold_slack [get_pins $pin_name]]
     if {$setup >= $setup_target && $hold > $best_hold} {
       set best $stem$other
       set best_hold $hold
     }
   }
   replace_cell $name $best
+  puts [format "swap: %s tried as %s, %.1f ps of hold at %s" $name [join [lmap other {R L SL} {expr {$other eq $flavour ? [continue] : $other}}] " and "] $best_hold $best]
   if {$best eq $before} {
     return ""
   }
@@ -359,6 +358,7 @@ foreach endpoint [dict keys $hold_ends] {
     }
     if {$chosen eq ""} {
       set register [register_swap $pin]
+      set pin [get_pins $endpoint]
       if {$register ne ""} {
         lappend hold_swaps $register
       }
