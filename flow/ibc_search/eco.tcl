@@ -416,8 +416,10 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # Hold repair sees only the paths that the ECO makes, and every other hold check is set false for
 # the repair alone. Those are the scan inputs of the new registers and their neighbours, the data
 # pins of the registers that the patch adds or changes, and every register data pin below the
-# hold margin after the patch, where they have at least 100 ps of setup slack at SS, since the
-# routed revision's axi_clk tree may arrive later than the base's. Hold into the data pins of the
+# hold margin after the patch where its setup slack at SS allows a hold buffer. A register on
+# axi_clk needs 100 ps of it, since the routed revision's axi_clk tree may arrive later than the
+# base's, and one on clk 30 ps, a delay cell's delay at SS with the setup target left. The write
+# port's inputs, whose hold the revision's route moves by a few ps, are among the latter. Hold into the data pins of the
 # record flags, whose setup is tight, is reported here and not repaired, as a hold buffer there
 # would stand in their worst setup path.
 set hold_margin 10
@@ -447,6 +449,10 @@ foreach inst $patch_registers {
     puts "eco: hold repair takes [get_full_name $data_pin]"
   }
 }
+set axi_data_pins [dict create]
+foreach pin [all_registers -clock axi_clk -data_pins] {
+  dict set axi_data_pins [get_full_name $pin] 1
+}
 # A new search frees the paths of the one before, so the endpoints are listed first.
 set hold_ends {}
 foreach corner {slow fast} {
@@ -465,7 +471,8 @@ foreach end $hold_ends {
     continue
   }
   set slack [setup_slack $pin]
-  if {$slack eq "" || $slack < 100} {
+  set needed [expr {[dict exists $axi_data_pins $name] ? 100 : 30}]
+  if {$slack eq "" || $slack < $needed} {
     continue
   }
   dict set patch_ends $name 1
