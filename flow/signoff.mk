@@ -28,6 +28,7 @@ early-ibc_search: $(EARLY_SEARCH_NETLIST)
 	$(SIGNOFF) run signoff/ibc_search.toml --early $< -j $(JOBS) --out build/signoff-early/ibc_search
 
 # whole sign-off: both levels to GDS, signoff run at each, then the project's own checks
+# Each level's signoff run writes its figures to runs/signoff.csv (--record).
 # Every item runs, whatever failed before it, and the target fails if any item failed. Only
 # SIGNOFF PASS counts as a pass of a level. The items run in four phases, each waiting for the one
 # before. Inside a phase the groups separated by "--" run side by side, so a group never builds a
@@ -59,6 +60,6 @@ signoff-ibc_search_eco: search-eco
 
 signoff-ibc_lane signoff-ibc_search signoff-ibc_lane_eco signoff-ibc_search_eco: signoff-%:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$* > $(SIGNOFF_LOGS)/$*.run 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml --record -j $(JOBS) --out build/signoff/$* > $(SIGNOFF_LOGS)/$*.run 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_LOGS)/$*.run; \
 	  [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_LOGS)/$*.run | grep -q '^SIGNOFF PASS'
