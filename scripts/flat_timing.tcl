@@ -87,6 +87,14 @@ verdict [expr {![llength $missing] && [llength $lanes] == 8}] "link $name" \
   "[llength $lanes] lane netlists linked, [llength $missing] leaf cells without Liberty [lrange $missing 0 4]\
   ($physical physical cells without Liberty aside)"
 
+# The SDC counts the port delays from the mean clock arrival at the port registers, so the
+# parasitics must be read before it asks for arrivals. They are read again after it, since the timer
+# keeps the reduced models from that first query.
+read_spef $top_spef
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $lane_spef
+}
+
 # constraints, as signed off at each level
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1

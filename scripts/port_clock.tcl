@@ -49,6 +49,9 @@ read_verilog $top_netlist
 link_design ibc_search
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
+
+# parasitics before the SDC's arrival query, and again after it
+read_spef $top_spef
 read_sdc constraints/ibc_search.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_spef
