@@ -117,6 +117,10 @@ top   b109c62 placement     +2.9     0.0                                        
 top   b109c62 global route  -93.0    -7.97    -18.7     10                                Busy credit term, fanout limit and scan flop sizes (variant M)
 top   b109c62 GDS           -29.7    -0.61    -0.6      10           0                  Busy credit term, fanout limit and scan flop sizes (variant M, flow timing)
 top   b109c62 GDS           -29.7    -0.61    -0.6      10           0   6577 um2 cells Busy credit term, fanout limit and scan flop sizes (variant M, whole signoff run)
+top   13eb775 GDS           +5.9     0.0      +2.4      10           0                  Clock offsets in the last timing ECO round, and threshold swaps (variant N, flow timing)
+top   13eb775 GDS           +5.9     0.0      +2.3      10           0   6590 um2 cells Clock offsets in the last timing ECO round, and threshold swaps (variant N, whole signoff run)
+top   13eb775 ECO, GDS      +5.2     0.0      +5.8      10           0                  Clock offsets in the last timing ECO round, and threshold swaps (ECO revision, flow timing)
+top   13eb775 ECO, GDS      +2.9     0.0      +5.8      10           0   6623 um2 cells Clock offsets in the last timing ECO round, and threshold swaps (ECO revision, whole signoff run)
 ===== ======= ============= ======== ======== ========= ============ === ============== ====================================
 
 The top's runs up to run 5 used a stand-in abstract of the lane (see the top
