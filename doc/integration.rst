@@ -10,11 +10,12 @@ and are not connected by the integrator. Ports, registers and reset
 behaviour are specified in the Azulejo-IBC interface document, and the
 floorplan is derived in the Azulejo-IBC design plan (section Floorplan).
 
-Unless a table names another run, figures come from variant M, the layout
-of the current RTL (465059e) by the scripts of b109c62 (run record "Busy
-credit term, fanout limit and scan flop sizes (variant M)"), from its whole
-``signoff run`` and from the hand-off views that ``make handoff`` wrote from
-its final database. Variant M is not signed off (Estimates, below). Every
+Unless a table names another run, figures come from variant N, the layout
+of the current RTL (465059e) by the scripts of 13eb775 (run record "Clock
+offsets in the last timing ECO round, and threshold swaps (variant N)"),
+from its whole ``signoff run`` and from the hand-off views that ``make
+handoff`` wrote from its final database, all in one ``make signoff`` run.
+Variant N is not signed off (Estimates, below). Every
 timing, power and IR figure is an estimate, for the reason given under
 Estimates below.
 
@@ -121,17 +122,20 @@ add the lane's own tree, which the lane's row gives.
 ======== ========= ================= ================= =================
 level    clock     slow (ps)         typical (ps)      fast (ps)
 ======== ========= ================= ================= =================
-top      clk       628.5 to 939.7    499.0 to 736.8    422.5 to 617.1
-top      axi_clk   965.7 to 991.4    714.8 to 733.2    564.5 to 578.6
+top      clk       635.7 to 974.2    505.5 to 757.5    428.6 to 632.2
+top      axi_clk   968.1 to 992.6    716.5 to 733.9    565.7 to 579.0
 lane     clk       204.6 to 252.4    153.9 to 191.1    124.5 to 156.1
 ======== ========= ================= ================= =================
 
-Which sinks end the top's ranges was not traced. The whole ``signoff run``
-misses its port skew at ``clk`` by 1.1 ps at SS (45.6 ps against 44.45 ps,
-19 of 906 port registers, the write buffer's staged registers clocked
-early), and meets it at TT and FF. ``make port-clock`` finds every lane's
-tap and return registers within the window at SS and FF, with the lanes'
-clock pins 693.8 to 730.0 ps after the ``clk`` pin at SS.
+Which sinks end the top's ranges was not traced. The 48
+``record_slot_valid`` registers of the candidate unit are clocked about 22
+ps later than their neighbours at SS (Azulejo-IBC design plan, section
+Clocks, resets and test). The whole ``signoff run`` gives port skew at ``clk`` of 36.6 ps at
+SS, 25.1 ps at TT and 22.6 ps at FF, within the window of 44.45 ps. ``make
+port-clock`` finds every lane's tap and return registers within the window
+at FF, and at SS all but lane 0's return registers, which are clocked 47.4
+ps ahead of the lane's own, with the lanes' clock pins 701.0 to 745.1 ps
+after the ``clk`` pin.
 
 Resets
 ------
@@ -222,7 +226,7 @@ inside a lane and 2.5% from the bumps to the lanes' pins and the top's
 cells, since the drops of the two levels add (Azulejo-IBC design plan,
 section Power). The figures below are the levels' own ``signoff run``
 results, added by ``make ir-sum``. The top's drop is taken at the block's
-power of 538.3 mW, which counts each lane at its own run's 63.3 mW.
+power of 538.5 mW, which counts each lane at its own run's 63.4 mW.
 
 ====== ============= ============= ============ =========
 rail   lane (0.5%)   top (2.5%)    sum (3%)     result
@@ -232,7 +236,7 @@ VSS    0.417%        1.162%        1.578%       met
 ====== ============= ============= ============ =========
 
 The lane figures come from run record "Lane to GDS, second pass", and the
-top figures from the whole ``signoff run`` of variant M (``make ir-sum``). The top's worst drop of each rail lies
+top figures from the whole ``signoff run`` of variant N (``make ir-sum``). The top's worst drop of each rail lies
 at mid-height of a lane, at lane 3 for VDD and at lane 0 for VSS.
 
 The block's abstract shows its supply pins only where the mesh meets the
@@ -354,10 +358,9 @@ views into ``build/handoff/ibc_search_eco`` with the same files as above.
 The top's ECO stage routes globally only the nets that its patch and
 repair change, and the detailed router then takes every net again from its
 guide, so the ECO revision's timing differs a little from the base's. Its
-whole ``signoff run`` on variant M gives setup -19.1 ps at SS on the
-candidate unit's validity check, as in the base, hold +1.5 ps at FF, and
-port skew at ``clk`` of 49.1 ps at SS on 14 port registers. The scan ports,
-clocks and resets are unchanged.
+whole ``signoff run`` on variant N gives setup +2.9 ps at SS, hold +5.8 ps
+at FF and port skew at ``clk`` of 42.3 ps at SS, and 27 pins over the slew
+limit at SS. The scan ports, clocks and resets are unchanged.
 
 The ECO lane drives every bit of both cost fields, since a flipped
 orientation's odd flip rate sets bit 0 and a saturated cost sets bit 21. The
@@ -376,9 +379,12 @@ the clock arrivals that the constraints count from) and every power and IR
 figure rests on that view, and is an estimate. The power adds 3 mW for
 each macro, its power at the full read rate.
 
-The views also describe a layout that does not yet meet its targets. In its
-whole ``signoff run`` variant M misses setup by 29.7 ps at SS inside the
-candidate unit, hold by 0.6 ps at FF on one register, the slew limit on 10
-pins of crossings between the bands and the port skew window at ``clk`` by
-1.1 ps. Routing, LVS and the DRC deck on the 347 windows that it drew pass.
-Its models carry those delays as they are.
+The views also describe a layout that does not yet meet every target. In
+its whole ``signoff run`` variant N meets setup, hold and port skew and
+misses the slew limit on 10 pins of crossings between the bands. Routing,
+LVS and the DRC deck on the 347 windows that it drew pass. The project's
+flat timing across the hierarchy misses setup by 7.6 ps at SS on paths
+from ``scan_in`` into lane 4 and from lane 0's prediction output, and hold
+by 3.2 ps at FF on write port inputs, and its lane port clock check misses
+lane 0's return registers by 3.0 ps at SS. The models carry those delays
+as they are.

@@ -225,6 +225,18 @@ tap and return registers on either side of its ports are therefore clocked
 within a few tens of ps of each other, which the lane's port budgets and
 the port skew window of 44.45 ps need.
 
+The last timing ECO round on the routed top moves two groups of registers
+off that balance. The south band's clock crosses the lanes and reaches the
+write buffer's input registers early, so each of their leaves takes the
+fewest buffers that bring its port registers within half the port skew
+window of the mean of all port registers of ``clk``. The 48
+``record_slot_valid`` registers of the candidate unit are clocked later by
+the number of buffers that balances the setup slack of the map's validity
+check into them against that of their own paths into the compare (one
+buffer, about 22 ps at SS, in the current layout). The check is the
+candidate unit's longest path, and the records are read only after the
+block's passes.
+
 Each domain has its own active-low reset, asynchronous at the port and
 synchronised inside by ``ibc_reset_sync``. Flip-flops use synchronous reset,
 and only control state is reset, because ASAP7's scan flip-flops have no

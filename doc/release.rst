@@ -16,9 +16,13 @@ six rows and ``STATUS.busy``) and R25 (the busy term after the last
 prediction row), and the ECO revision's constraints now time the lanes'
 cost bits 0 and 21 (integration notes, "ECO revision"). The figures below
 are of the top's RTL of dc8b0ef. The top of the current RTL (465059e) is
-laid out as variant M, with both revisions and their hand-off views built,
-and is not signed off (run record "Busy credit term, fanout limit and scan
-flop sizes (variant M)"). No release holds it yet.
+laid out as variant N, with both revisions and their hand-off views built
+by one ``make signoff`` run, and is not signed off (run record "Clock
+offsets in the last timing ECO round, and threshold swaps (variant N)").
+Its base meets setup, hold and port skew in its whole ``signoff run`` and
+misses the slew limit on 10 pins of crossings between the bands. Its ECO revision meets
+setup, hold and port skew too, and misses the slew limit on 27 pins.
+No release holds it yet.
 
 Status
 ------

@@ -14,36 +14,45 @@ compare, output buffers and AXI4-Lite registers).
 
 ![routed top](runs/top_route.png)
 
-*The routed 6:1 top of the current RTL after its two rounds of timing ECO
-(run record "Busy credit term, fanout limit and scan flop sizes (variant
-M)"): the eight lanes in one row, the north band with the broadcast trunk,
-the tap registers and the fenced candidate unit, broadcast and prediction
-output, the south band with the return chains and the write port, and the
-crossings between the bands on M7 over lanes 3 and 4.*
+*The routed 6:1 top of the current RTL, variant N, after its two rounds of
+timing ECO and the threshold swap stage (run record "Clock offsets in the
+last timing ECO round, and threshold swaps (variant N)"): the eight lanes
+in one row, the north band with the broadcast trunk, the tap registers and
+the fenced candidate unit, broadcast and prediction output, the south band
+with the return chains and the write port, and the crossings between the
+bands on M7 over lanes 3 and 4.*
 
 **Status: not signed off.** Both levels are built at full size with
 `LANES` = 8. The lane's whole `signoff run` gives SIGNOFF PASS in both
 revisions (run records "Lane to GDS, second pass" and "Lane flip-rate
 ECO"). The top's RTL of 465059e holds the sequencer's schedule, the deeper
 output buffers and `STATUS.busy` of design review R24 and the busy term of
-R25. Its layout, variant M, comes from the scripts of b109c62 (run record
-"Busy credit term, fanout limit and scan flop sizes (variant M)"). The whole
-`signoff run` of variant M passes equivalence, LVS, routing, the DRC deck,
-IR drop, power, the bench, coverage, mutants and the gate-level runs, and
-misses setup by 29.7 ps at SS on 53 endpoints inside the candidate unit,
-hold by 0.6 ps at FF on one endpoint, the slew limit on 10 pins of
-crossings between the bands and the port skew window by 1.1 ps on 19 port
-registers. Its levels and record items also failed, on a lane report
-older than the top's RTL change and on a pending row left from the
-previous figures, and both were put right after the run (run record). It
-is the third layout of the top's current design to miss
-setup (variants K and L before it), so the ECO revision and the hand-off
-views were built from it. The ECO revision of the top, built on variant M,
-adds or moves 271 of 189,255 instances (0.14%), and its whole `signoff run`
-misses setup by 19.1 ps at SS on the same candidate unit paths, the slew
-limit on 24 pins and the port skew window on 14 port registers, and passes
-hold, equivalence, the frozen items, LVS, routing and the DRC deck. Open
-items stand in `signoff/pending`.
+R25. Its layout, variant N, comes from the scripts of 13eb775, which clock
+the write buffer's early port registers and the candidate unit's
+`record_slot_valid` registers later in the last timing ECO round and swap
+threshold flavours on the extracted route (run record "Clock offsets in the
+last timing ECO round, and threshold swaps (variant N)"). Its whole
+`signoff run` gives SIGNOFF OPEN: setup (+5.9 ps at SS), hold (+2.3 ps at
+FF), port skew (36.6 ps at SS against 44.45 ps), equivalence, LVS, routing,
+the DRC deck, IR drop, power, the bench, coverage, mutants and the
+gate-level runs pass, and only the slew limit is missed, on 10 pins of
+crossings between the bands. The ECO revision, built on variant N (434 of 189,406
+instances added or moved, 0.23%), meets setup (+2.9 ps at SS), hold (+5.8
+ps at FF) and port skew (42.3 ps at SS) in its whole `signoff run`, and
+misses the slew limit on 27 pins. That run's verdict was SIGNOFF FAIL only
+because the pending rows of variant M's setup and port skew had nothing
+left under them, and both rows are removed. The project's own flat timing
+across the hierarchy misses setup by 7.6 ps at SS and hold by 3.2 ps at
+FF, and its lane port clock check misses lane 0's return registers by 3.0
+ps at SS (Targets and results, below). Open items stand in
+`signoff/pending`.
+
+`make signoff JOBS=5` ran every item in its four phases from an empty
+build folder at 91902ae, with only documents changed in the checkout. It
+rebuilt both levels of both revisions from synthesis, and the top's stage
+logs repeat the figures of variant N's first build (run record). The flat
+timing and port clock items were run again by hand at b5b1c4c on the same
+layout.
 
 **Release 1.0** is marked on the results of the release notes
 ("Azulejo-IBC release 1.0"), which give both revisions at both levels with
@@ -66,8 +75,8 @@ RTL. The ECO revision's RTL and bench changes are patches in `eco/` that
 
 ## Targets and results
 
-Results of the top without a mark are of variant M, the layout of the RTL
-of 465059e by the scripts of b109c62, and of its whole `signoff run`.
+Results of the top without a mark are of variant N, the layout of the RTL
+of 465059e by the scripts of 13eb775, and of its whole `signoff run` in `make signoff`.
 Results marked "previous RTL" are of the top's layout of the RTL of dc8b0ef
 by the scripts of a0d786a.
 
@@ -75,18 +84,18 @@ by the scripts of a0d786a.
 |---|---|---|
 | core period 889 ps, setup at SS, lane | +19.5 ps (`signoff run`) | "Lane to GDS, second pass", 0d3079f |
 | hold at SS and FF, lane | +38.3 ps (SS), +5.1 ps (FF) (`signoff run`) | same |
-| core period 889 ps, setup at SS, top | -29.7 ps on 53 endpoints (0.61 ns in all), every worst path inside the candidate unit's validity check; variant L (RTL before R25): -18.1 ps; variant K: -34.4 ps; **missed** (previous RTL: +4.1 ps) | "Busy credit term, fanout limit and scan flop sizes (variant M)", whole `signoff run` |
-| hold at SS and FF, top | +0.2 ps (SS), +8.5 ps (TT), -0.6 ps (FF, one endpoint, both modes); **missed** (previous RTL: +3.9 ps at FF) | same |
-| slew, capacitance and fanout, top | slew over 320 ps on 10 pins at SS, worst 0.493 ns, every one a crossing between the bands driven by a BUFx12f; capacitance and fanout pass; **missed** | same |
-| flat timing across the hierarchy | setup -29.7 ps at SS in the functional mode (42 endpoints) and hold -0.6 ps at FF (one endpoint), both the top's own misses; scan shift passes at SS and FF; no path inside a lane fails; **missed** | `make flat-timing` on the parasitics of the whole `signoff run` |
-| skew at the port registers and lane ports, 44.45 ps window | sign-off port skew at `clk` 45.6 ps at SS, 19 of 906 port registers over (passes at TT and FF); `make port-clock` passes at SS and FF (lane clock pins 693.8 to 730.0 ps at SS); **missed** | whole `signoff run` and `make port-clock` |
+| core period 889 ps, setup at SS, top | +5.9 ps (lane 0's `ret_pred_data[23]` into the return chain); +127.6 ps at TT, +189.9 ps at FF; variant M: -29.7 ps on 53 endpoints (previous RTL: +4.1 ps) | "Clock offsets in the last timing ECO round, and threshold swaps (variant N)", whole `signoff run` |
+| hold at SS and FF, top | +6.3 ps (SS), +7.8 ps (TT), +2.3 ps (FF, `recon_data[143]` into the write buffer), the same in the scan shift mode; variant M: -0.6 ps at FF | same |
+| slew, capacitance and fanout, top | slew over 320 ps on 10 pins at SS (9 at TT, 8 at FF), worst 0.481 ns at `wire27423/A`, every one the input of a long-wire repeater on a crossing between the bands driven by a BUFx12f; capacitance and fanout pass; **missed** | same |
+| flat timing across the hierarchy | setup -7.6 ps at SS in the functional mode on 3 endpoints (two from `scan_in[6]` and `scan_in[7]` into lane 4's scan inputs, -1.1 ps from lane 0's `ret_pred_data[23]`, whose lane view is 6.6 ps early); hold -3.2 ps at FF on 36 write port inputs in the functional mode; the scan shift mode passes at SS and FF (hold +3.5 ps at FF); no path inside a lane fails; **missed** | `make flat-timing` (parasitics before the SDC, b5b1c4c) on the parasitics of the whole `signoff run` |
+| skew at the port registers and lane ports, 44.45 ps window | sign-off port skew at `clk` 36.6 ps at SS, 25.1 ps at TT, 22.6 ps at FF, none of 906 port registers over; `make port-clock` passes at FF and misses at SS, where the return registers stand 47.4 ps ahead of lane 0's registers (lane clock pins 701.0 to 745.1 ps); **missed** | whole `signoff run` and `make port-clock` |
 | clock tree of the 6:1 strip, after the tree | previous RTL: every register group's mean within 16 ps of the lanes' registers at SS and at FF after the tree, on placement parasitics (insertion 1,031 ps at SS) | "Top crossings and the south clock", variant Z2, `reports/6_cts_clock_groups_cts.rpt` |
-| top global route without overflow, 6:1 strip | overflow 10 after the tree (1.077 m of wire), one gcell each in the south band at the write port; 0 router markers after the route stage and after each timing ECO round; variant L had none (1.054 m); **missed** | same |
+| top global route without overflow, 6:1 strip | overflow 10 after the tree (1.077 m of wire), one gcell each in the south band at the write port; 0 router markers after the route stage and after each timing ECO round; **missed** | "Busy credit term, fanout limit and scan flop sizes (variant M)", the stages that variant N keeps |
 | lane ECO: at most 2% of instances added or moved | 324 of 75,376 (0.43%) | "Lane flip-rate ECO", `make lane-eco` |
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (30 passed; again on this build folder's clean rebuild at 490f381), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
-| top ECO: at most 2% of instances added or moved | 271 of 189,255 (0.14%), 18 moved; lanes, pins, clock tree cells and supply shapes unchanged; equivalence to the patched RTL passes | `make search-eco` and whole `signoff run signoff/ibc_search_eco.toml` on variant M, "Busy credit term, fanout limit and scan flop sizes (variant M)" |
-| top ECO sign-off | SIGNOFF FAIL: setup -19.1 ps at SS on 26 endpoints, hold +4.7 ps (SS), +7.6 ps (TT), +1.5 ps (FF); slew over 320 ps on 24 pins; port skew 49.1 ps at SS on 14 port registers; bench, coverage, mutants, equivalence, frozen, LVS, routing, IR and the DRC deck pass; **missed** | same |
+| top ECO: at most 2% of instances added or moved | 434 of 189,406 (0.23%): 421 added, 13 moved, 96 resized, 25 removed; 31 threshold swaps for setup and 1 for hold; lanes, pins, clock tree cells and supply shapes unchanged | `make search-eco` on variant N, whole `signoff run signoff/ibc_search_eco.toml` |
+| top ECO sign-off | SIGNOFF FAIL on two pending rows with nothing left under them (variant M's setup and port skew, since removed): setup +2.9 ps at SS (`recon_data[160]` into the write buffer), hold +18.4 ps (SS), +16.0 ps (TT), +5.8 ps (FF); port skew at `clk` 42.3 ps at SS, 28.8 ps at TT, 25.9 ps at FF; slew over 320 ps on 27 pins at SS; bench, coverage, mutants, equivalence, frozen, LVS, routing, IR and the DRC deck pass; **missed** (slew) | same |
 | first original row pair to first result, at most 26 cycles | 25, the worst block over six blocks from idle and three groups of blocks back to back without writes (one-candidate blocks of 8 and 16 rows in turn, 16x16 blocks of eight candidates, blocks of every size with 1 to 8 candidates) | bench `latency`, whole `signoff run` of the top at 465059e |
 | sustained workload, at most 40 cycles per block | 40 | bench `workload`, whole `signoff run` of the top at 465059e |
 | 16x16 blocks of eight candidates without writes, 32 cycles per block | 32 | bench `latency`, whole `signoff run` of the top at 465059e |
@@ -95,7 +104,7 @@ by the scripts of a0d786a.
 | top global route without overflow | see the 6:1 row above; the 5.46:1 top of 77687a2 had 144 after the tree and 4 router markers | "Top bands raised and first route" |
 | strip of 6:1 | 1010.448 x 168.48 um, 6.00:1, on the routed top, every floorplan target met | `make top-floorplan`, same layout |
 | top channels at most 12 um | 11.61 um gaps on the routed 6:1 strip | `make top-floorplan`, same layout |
-| SLVT at most 28% per level | lane 6.7%, top 5.8% (both routed) | `make vt-mix`, same layout |
+| SLVT at most 28% per level | lane 6.7%, top 7.8% (both routed) | `make vt-mix`, same layout |
 | static IR drop at most 3% per rail (0.5% lane, 2.5% top) | VDD 0.423% + 1.077% = 1.500%; VSS 0.417% + 1.162% = 1.578% | whole `signoff run` of each level and `make ir-sum` |
 | DRC and LVS, lane | DRC clean on the windows drawn, LVS pass (`signoff run`) | "Lane to GDS, second pass" |
 | scan shift through every chain, top | 8 chains of 4,755 to 4,785 flops, 14,379 shifts each, 0 mismatches | `make scan-shift-top` |
@@ -140,18 +149,18 @@ Icarus Verilog 13, KLayout, Python 3 and GNU make. Only `SIGNOFF PASS` from
 | `make function` | lock, design and bench at both levels |
 | `make lane-views` | the lane from synthesis to GDS and its slow, fast and typical timing views |
 | `make search-place`, `make search-groute` | top synthesis through placement and global route |
-| `make search-final` | the top's clock tree, routing, two rounds of timing ECO on the extracted parasitics with an incremental global route, final database and GDS (`make search-eco-timing` stops after the ECO) |
+| `make search-final` | the top's clock tree, routing, two rounds of timing ECO on the extracted parasitics with an incremental global route, threshold flavour swaps on the extracted route, final database and GDS (`make search-eco-timing` stops after the ECO) |
 | `make mutant-proofs` / `make mutant-proofs-bad` | `sby` proofs that the mutants surviving the bench change nothing that the lanes use (design review, "Surviving mutants"), and the faulty copies that each proof must reject |
 | `make eco-bench`, `make eco-bench-contrast` | the ECO revision's patched testbench on the patched tree (all runs must pass), and the base testbench on the patched RTL (every run must fail) |
 | `make eco-cost-stage` / `make eco-cost-stage-bad` | the patched lane cost stage alone, with forced operands and registers up to and past saturation, and the faulty copies that it must reject |
 | `make checks` / `make checks-bad` | the project's own checks (scan shift, four-state run, flat timing, lane port clocks, SLVT share, lane utilization, top floorplan, IR sum), and the bad inputs that each must reject |
 | `make eco-tree` | the ECO revision's tree: a copy of `rtl/`, `model/`, `tb/` and `tests/` with every patch of `eco/` applied |
 | `make lane-eco` | the lane's ECO stage on the routed base lane: the patched cones copied into the database, placed, repaired and routed, with the ECO database, netlist, parasitics and GDS |
-| `make search-eco` | the top's ECO stage on the routed base top: the patch taken from the synthesis of the patched RTL, with the record flags rewritten behind their base logic, placed, repaired, routed globally as an increment of the base and then in detail, with its database, netlist, parasitics and GDS |
+| `make search-eco` | the top's ECO stage on the routed base top: the patch taken from the synthesis of the patched RTL, with the record flags rewritten behind their base logic, placed, repaired, routed globally as an increment of the base and then in detail, with threshold flavour swaps on its extracted route, with its database, netlist, parasitics and GDS |
 | `make function-ibc_lane_eco`, `make function-ibc_search_eco` | lock, design and bench of the ECO revision at each level |
 | `make handoff` | hand-off views (GDS, abstract, netlists, timing models and SPEF at slow, fast and typical, constraints of each mode) of every routed level and revision, each in `build/handoff/REVISION`; `make handoff-ibc_lane`, `-ibc_search`, `-ibc_lane_eco`, `-ibc_search_eco` for one |
 | `make handoff-bad` | the bad inputs that the hand-off targets must reject |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side; about six hours from the lane's views, outside CI; every item ran from a clean clone at the scripts of 2197a98 |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each, the project's checks, the lane's ECO revision with its own `signoff run`, the top's ECO stage with its own `signoff run` and scan shift, and the hand-off views, in four phases whose groups run side by side, outside CI; every item ran from an empty build folder at 91902ae in 4 h 54 min |
 
 `build/` holds every stage's output. A stage reruns when the content of its
 inputs changes. `make ci` runs its 18 steps in four groups side by side,
