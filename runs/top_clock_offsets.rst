@@ -181,6 +181,10 @@ nothing left under them::
     SIGNOFF FAIL ibc_search_eco (not signed off): 27 passed; failed: slack, clocks; open: electrical; not applicable: antenna, rebuilt, faults, record
 
 Both rows are removed, and the slew row now gives this layout's 27 pins.
+A second whole ``signoff run --record -j 10`` of the ECO revision on the
+same layout, with those rows removed (3,311 s), gives the same figures and::
+
+    SIGNOFF OPEN ibc_search_eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
 
 =============================== =============== ===============
 whole ``signoff run``, ECO      on variant M    on variant N
@@ -274,6 +278,4 @@ Open
   SS. Why lane 0's clock pin arrives 15 ps later than on variant M, and why
   the flat netlist chooses another reference register for the port delays
   than sign-off, was not traced.
-- A whole ``signoff run`` of the ECO revision with its stale rows removed
-  was started after this record and has no result here.
 - Flat timing and port clock were not run on the ECO revision.

@@ -39,9 +39,10 @@ gate-level runs pass, and only the slew limit is missed, on 10 pins of
 crossings between the bands. The ECO revision, built on variant N (434 of 189,406
 instances added or moved, 0.23%), meets setup (+2.9 ps at SS), hold (+5.8
 ps at FF) and port skew (42.3 ps at SS) in its whole `signoff run`, and
-misses the slew limit on 27 pins. That run's verdict was SIGNOFF FAIL only
-because the pending rows of variant M's setup and port skew had nothing
-left under them, and both rows are removed. The project's own flat timing
+misses the slew limit on 27 pins. The verdict of its run in `make signoff` was
+SIGNOFF FAIL only because the pending rows of variant M's setup and port
+skew had nothing left under them. With both rows removed, a second whole
+run on the same layout gives SIGNOFF OPEN, with only the slew limit open. The project's own flat timing
 across the hierarchy misses setup by 7.6 ps at SS and hold by 3.2 ps at
 FF, and its lane port clock check misses lane 0's return registers by 3.0
 ps at SS (Targets and results, below). Open items stand in
@@ -95,7 +96,7 @@ by the scripts of a0d786a.
 | lane ECO: final cost stage at least 90 ps of setup slack at SS | +209.7 ps before, +91.9 ps after | same |
 | lane ECO sign-off | SIGNOFF PASS (30 passed; again on this build folder's clean rebuild at 490f381), setup +25.3 ps, hold +5.7 ps at FF, power 63.4 mW, figures recorded in `runs/signoff.csv` | whole `signoff run signoff/ibc_lane_eco.toml --record` of the layout of 97cf9af |
 | top ECO: at most 2% of instances added or moved | 434 of 189,406 (0.23%): 421 added, 13 moved, 96 resized, 25 removed; 31 threshold swaps for setup and 1 for hold; lanes, pins, clock tree cells and supply shapes unchanged | `make search-eco` on variant N, whole `signoff run signoff/ibc_search_eco.toml` |
-| top ECO sign-off | SIGNOFF FAIL on two pending rows with nothing left under them (variant M's setup and port skew, since removed): setup +2.9 ps at SS (`recon_data[160]` into the write buffer), hold +18.4 ps (SS), +16.0 ps (TT), +5.8 ps (FF); port skew at `clk` 42.3 ps at SS, 28.8 ps at TT, 25.9 ps at FF; slew over 320 ps on 27 pins at SS; bench, coverage, mutants, equivalence, frozen, LVS, routing, IR and the DRC deck pass; **missed** (slew) | same |
+| top ECO sign-off | SIGNOFF OPEN, only slew open (second whole run; the run in `make signoff` gave SIGNOFF FAIL on two pending rows with nothing left under them, variant M's setup and port skew, since removed): setup +2.9 ps at SS (`recon_data[160]` into the write buffer), hold +18.4 ps (SS), +16.0 ps (TT), +5.8 ps (FF); port skew at `clk` 42.3 ps at SS, 28.8 ps at TT, 25.9 ps at FF; slew over 320 ps on 27 pins at SS; bench, coverage, mutants, equivalence, frozen, LVS, routing, IR and the DRC deck pass; **missed** (slew) | same |
 | first original row pair to first result, at most 26 cycles | 25, the worst block over six blocks from idle and three groups of blocks back to back without writes (one-candidate blocks of 8 and 16 rows in turn, 16x16 blocks of eight candidates, blocks of every size with 1 to 8 candidates) | bench `latency`, whole `signoff run` of the top at 465059e |
 | sustained workload, at most 40 cycles per block | 40 | bench `workload`, whole `signoff run` of the top at 465059e |
 | 16x16 blocks of eight candidates without writes, 32 cycles per block | 32 | bench `latency`, whole `signoff run` of the top at 465059e |
